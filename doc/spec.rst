@@ -1,0 +1,260 @@
+Blusher-ACQ specification
+=========================
+
+Blusher-ACQ is the blind APSK acquisition engine of a satellite set-top
+demodulator. One engine serves the 16 demodulator channels in turn. For the
+channel that software selects, it captures the latest 12,288 samples into a
+frame buffer and replays the buffer in passes of one symbol per cycle. The
+passes find the symbol rate, the frame start, the carrier offset and phase,
+the equalizer taps and the MODCOD, and each acquisition ends in a 128-bit
+result record on the east edge.
+
+The block ``acq`` is built flat in ASAP7 at 1.0625 GHz, with about 50,000
+cells and 16 SRAM macros. Ports, registers, the record and the reset rules
+are given in the interface document (*Blusher-ACQ interface*). This document
+gives the function, the internal structure that the RTL follows, and the
+floorplan and clocking.
+
+Acquisition
+-----------
+
+Software writes the configuration, selects a channel and writes ``START``.
+The sequencer samples every register that the acquisition uses in that
+cycle, so later writes affect only the next acquisition.
+
+1. **Check.** A start with no candidate rate enabled, or with an enabled
+   rate outside 1.5 to 4.0 samples per symbol, ends at once with
+   ``bad_config``.
+2. **Warm start.** If the channel's context valid bit is set, its taps are
+   loaded from the context RAM. Otherwise the equalizer starts cold, from a
+   single centre tap.
+3. **Capture.** The capture enable is raised. When 3,072 words have been
+   written since the enable, the enable falls and the FIFO is drained.
+   Draining ends only when the ingress has acknowledged the disable, its
+   last write pointer has crossed and the FIFO is empty. If the words do
+   not arrive within ``CAP_TIMEOUT``, the acquisition ends with
+   ``no_data``. A reset of the capture domain ends it with
+   ``capture_reset``.
+4. **Rate search.** One full-buffer pass for each enabled candidate rate,
+   in index order, with the timing loop closed. The candidate with the
+   largest rate metric wins, the lower index on a tie.
+5. **Header pass.** A full-buffer pass at the winning rate. Each new maximum
+   of the SOF correlation magnitude restarts the storing of the 90 header
+   symbols (SOF and signalling field), from the first SOF symbol, into bank
+   0 of the symbol store. At the end of the pass the peak is tested against
+   ``SOF_THRESH`` times the mean correlation magnitude of the pass. A peak
+   whose 90 header symbols are not all inside the window is a miss.
+6. **Header decode.** The decoder reads the stored header back and decodes
+   the signalling field at five trial frequencies around the coarse one
+   from the correlation peak. For each it measures the phase on the 26
+   known SOF symbols, derotates, descrambles and folds the signalling
+   field, and runs the 32-point Hadamard transform for both values of the
+   seventh bit. The trial with the largest Hadamard magnitude gives the
+   MODCOD, the frame type, a refined frequency and the phase. The maximum
+   is tested against ``PLS_THRESH`` times the sum of the folded magnitudes.
+7. **Window check.** If fewer than ``MIN_SYMBOLS`` symbols follow the
+   header in the window, the capture is a miss with ``short_window``.
+8. **Retry.** A miss in steps 5 to 7 recaptures, up to ``RETRIES`` times,
+   and then ends with the status of the last miss.
+9. **Carrier passes.** ``CARRIER_PASSES`` passes at the winning rate. Every
+   pass replays the whole buffer with the same timing loop start, so the
+   symbols and their indices repeat exactly, and the carrier units act only
+   from the first SOF symbol on. Each pass starts its phase from the known
+   SOF and signalling symbols and carries only the frequency and the taps
+   from the previous pass. The first pass estimates the frequency from the
+   pilot blocks, with the physical-layer scrambling removed, or from the 90
+   known header symbols when no complete pilot block lies in the window or
+   the frame has no pilots. The later passes run the phase loop and the
+   equalizer, and write the equalized header and pilot symbols into the
+   symbol store, alternating banks.
+10. **Result.** The record is written to the result buffer. Only ``ok``
+    saves the taps, frequency and phase to the context RAM and sets the
+    channel's valid bit.
+
+The frame start in the record is the capture sample time of the on-time
+sample of the first SOF symbol: the window's first sample time plus the
+sample position that the resampler reported for that symbol in the header
+pass.
+
+Throughput
+~~~~~~~~~~
+
+The frame buffer delivers one 64-bit word of four samples per cycle at
+most, and the resampler emits one symbol per cycle at most. At 2.0 samples
+per symbol a full-buffer pass covers 6,144 symbols, so a pass of one symbol
+per cycle takes 6,144 cycles plus the pipeline latency. The specification's
+goal is at most 6,200 cycles from the first frame-buffer read of a pass to
+its done event. The sequencer counts these cycles for the header pass and
+shows them in ``PASS_CYCLES``.
+
+An acquisition with eight candidates and four carrier passes takes about
+14 passes, or 87,000 cycles (82 us) after the capture. The capture itself
+takes 6,144 transfers at 720 MHz when ``cap_valid`` is continuous (8.5 us).
+
+Structure
+---------
+
+The symbol path is a straight pipeline from west to east. The frame buffer
+feeds the resampler, and every unit after it takes one symbol per cycle
+with no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``acq_capture``
+     - cap, core
+     - ingress, capture FIFO and frame buffer together
+   * - ``acq_cap_ingress``
+     - cap
+     - input registers, capture time base, pairing, FIFO write side, Gray
+       write pointer, enable synchronizer and acknowledgement
+   * - ``acq_cap_fifo``
+     - cap, core
+     - two-clock FIFO around the 64x64 register file, pointer
+       synchronizers, read side
+   * - ``acq_fb``
+     - core
+     - frame buffer writes from the FIFO, word streaming for passes, 12:1
+       bank select into the first read register
+   * - ``acq_resamp``
+     - core
+     - two-lane cubic Farrow interpolator, rate NCO, zero-crossing timing
+       error detector, timing loop filter, rate metric
+   * - ``acq_sof_corr``
+     - core
+     - differential products, correlation with the SOF, peak search,
+       coarse frequency, header store writes
+   * - ``acq_pls_dec``
+     - core
+     - trial derotation, SOF phase, signalling field descrambling, folding,
+       serial Hadamard transform
+   * - ``acq_carrier``
+     - core
+     - the carrier units together
+   * - ``acq_freq_est``
+     - core
+     - frequency estimate from pilot blocks or the header
+   * - ``acq_pl_scrambler``
+     - core
+     - physical-layer scrambling sequence for pilots
+   * - ``acq_eq``
+     - core
+     - radius-aware multimodulus equalizer, ``TAPS`` complex taps
+   * - ``acq_derot``
+     - core
+     - phase to sine and cosine, complex derotation
+   * - ``acq_phase_loop``
+     - core
+     - APSK slicer, phase detector, proportional-plus-integral filter,
+       phase accumulator
+   * - ``acq_seq``
+     - core
+     - pass sequencer, warm start and context save, pass cycle count
+   * - ``acq_sym_store``
+     - core
+     - ping-pong header and pilot store
+   * - ``acq_ctx_store``
+     - core
+     - per-channel context RAM and valid bits
+   * - ``acq_cfg_axi``
+     - cfg
+     - AXI4-Lite slave, register file, bridge to the core
+   * - ``acq_result``
+     - core
+     - two-entry record buffer on valid/ready
+   * - wrappers
+     -
+     - ``acq_ram_fb``, ``acq_ram_fifo``, ``acq_ram_ctx``, ``acq_ram_sym``,
+       ``acq_icg``, ``acq_sync``, ``acq_reset_sync``
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every internal signal below is on ``clk_core`` and every strobe lasts one
+cycle. ``rst_n`` is the core domain's reset, synchronous in assertion and
+release.
+
+Symbols travel as the *symbol stream*, one symbol a cycle at most:
+
+=============== ===== ===================================================
+signal          width meaning
+=============== ===== ===================================================
+``sym_valid``   1     a symbol in this cycle
+``sym_i``       12    in-phase, signed, 3 fractional bits of the samples'
+                      scale, saturated
+``sym_q``       12    quadrature, as ``sym_i``
+``sym_index``   13    symbol number in the pass, from 0
+``sym_pos``     14    sample index (0 to 12,287) of the on-time sample,
+                      integer part
+``sym_last``    1     the last symbol of the pass
+=============== ===== ===================================================
+
+Words from the frame buffer travel as the *word stream*: ``fb_valid``,
+``fb_data[63:0]``, ``fb_ready`` and ``fb_last`` (word 3,071), starting at
+word 0 on ``fb_start``. A word moves in a cycle with ``fb_valid`` and
+``fb_ready`` high.
+
+Symbol store words are ``{q[15:0], i[15:0]}``, sign-extended from the
+symbols' 12 bits. Bank 0 addresses 0 to 89 hold the raw header after the
+header pass. A carrier pass writes equalized and derotated header symbols
+at 0 to 89 and pilot symbols from 90 on, in order of arrival, up to
+address 255. Store reads have a latency of two cycles.
+
+Context RAM word ``8c + w`` belongs to channel ``c``. Word 0 holds the
+frequency in bits 15:0 and the phase in bits 27:16. Word ``1 + k`` holds
+tap ``k``, real part in bits 15:0 and imaginary part in bits 31:16, for
+``k`` below ``TAPS``.
+
+Unit sections
+~~~~~~~~~~~~~
+
+The number formats and algorithms of each unit are given in the unit
+sections that follow.
+
+.. include:: units/capture.rst
+.. include:: units/search.rst
+.. include:: units/carrier.rst
+.. include:: units/control.rst
+
+Frames and signals
+------------------
+
+The engine expects DVB-S2 physical-layer frames, as described in the
+DVB-S2 standard's section on physical-layer framing. A frame starts with
+the 26-symbol SOF (0x18D2E82, pi/2-BPSK) and the 64-symbol signalling
+field, which carries 7 bits (MODCOD in 5, frame type in 2) in a
+(64, 7) code. Slots of 90 symbols follow, and with pilots a block of 36
+pilot symbols follows every 16 slots. Every symbol after the header,
+pilots included, is multiplied by the complex scrambling sequence, which
+turns it by a multiple of 90 degrees. Pilot block ``k`` (from 1) therefore
+starts ``90 + 1440k + 36(k - 1)`` symbols after the frame start.
+
+A normal frame lasts 13,000 to 33,000 symbols, so a 6,144-symbol window
+holds a whole header in only 18 to 45% of captures, and the retry count
+covers the rest.
+
+Clocking and reset
+------------------
+
+``clk_cfg`` is ``clk_core`` divided by two at the chip top, with rising
+edges aligned, so every path between the two is timed as a synchronous
+path. ``clk_cap`` is asynchronous to both, and only Gray-coded pointers,
+two-flop synchronizers and held data qualified by a synchronized signal
+cross it.
+
+Each reset input enters an ``acq_reset_sync`` in its own domain. Its first
+two flops assert asynchronously and release after two clock edges, and two
+plain flops behind them make assertion synchronous too. Every other
+register, handshake gate and crossing status uses that last output, so a
+reset never reaches running logic in another domain at an arbitrary time.
+The capture FIFO's pointers, the ingress pairing register and the enable
+synchronizer form one group, held in reset while
+either ``rst_cap_n`` or ``rst_core_n`` is asserted. Each reset reaches the
+other domain through an ``acq_sync``, because a pointer that is reset on
+one side alone breaks the Gray-code crossing.
+
+Every clock gate is forced open while its domain is in reset, so gated
+registers see the reset too. A reset lasts at least 8 cycles of its clock.
