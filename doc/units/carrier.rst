@@ -1,0 +1,746 @@
+Carrier units
+^^^^^^^^^^^^^
+
+``acq_carrier`` removes the carrier offset and the intersymbol interference
+from the frame that the header pass found. In each carrier pass it acts
+on one frame, from its first SOF symbol to its last symbol or the
+end of the window. The first carrier pass (``car_mode`` = 0) only
+estimates the frequency, from the pilot blocks or the header. The later
+passes (``car_mode`` = 1) run the equalizer, the derotator and the phase
+loop, and write the equalized and derotated header and pilot symbols into
+the symbol store. Because every pass replays the same symbols, the taps
+and the frequency improve from pass to pass, while the phase starts afresh
+at the frame start each time.
+
+The units inside are ``acq_freq_est`` (frequency estimate and the angle
+computation), ``acq_pl_scrambler`` (the scrambling sequence),
+``acq_pl_header`` (the known header symbols), ``acq_eq`` (equalizer),
+``acq_derot`` (sine, cosine and derotation) and ``acq_phase_loop``
+(slicer, phase detector and loop filter). In ``car_mode`` 1 the symbols
+pass through the equalizer, the derotator and the phase loop in that
+order. The equalizer's error depends only on the modulus of its output, so
+it needs no derotation and stays outside the phase loop.
+
+Arithmetic follows the conventions of the search units (``floor``,
+``sat_n``, ``vec``). In addition, ``ssat_n(v)`` clamps ``v`` to the
+symmetric range ``-(2^(n-1) - 1)`` to ``2^(n-1) - 1``, and ``wrap_n(v)``
+keeps the low ``n`` bits of ``v``. Complex values are written ``(re, im)``.
+
+Ports
+"""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``pass_start``
+     - in
+     - 1
+     - starts a pass, all inputs below are stable from here to ``car_done``
+   * - ``car_mode``
+     - in
+     - 1
+     - 0 frequency estimate, 1 equalizer and phase loop
+   * - ``car_first``
+     - in
+     - 1
+     - the taps are set at ``pass_start``
+   * - ``car_warm``
+     - in
+     - 1
+     - with ``car_first``: 1 loads ``car_taps_in``, 0 starts cold
+   * - ``car_frame_index``
+     - in
+     - 13
+     - ``sym_index`` of the first SOF symbol
+   * - ``car_freq_in``
+     - in
+     - 16
+     - frequency in cycles per symbol, 16 fractional bits
+   * - ``car_phase_in``
+     - in
+     - 12
+     - phase at the first SOF symbol in turns, 12 fractional bits
+   * - ``car_modcod``, ``car_type``
+     - in
+     - 5, 2
+     - as decoded, type bit 1 short frame, bit 0 pilots
+   * - ``car_scramble_init``
+     - in
+     - 18
+     - start state of the scrambling sequence's x register
+   * - ``car_kp``, ``car_ki``, ``car_mu``
+     - in
+     - 4 each
+     - loop and step shifts from ``GAINS``
+   * - ``car_mean_mag``
+     - in
+     - 16
+     - ``sof_mean_mag`` of the header pass, in symbol units
+   * - ``car_taps_in``
+     - in
+     - 192
+     - tap ``k`` in bits ``32k+31:32k``, real part low
+   * - symbol stream
+     - in
+     -
+     - ``sym_valid``, ``sym_i``, ``sym_q``, ``sym_index``, ``sym_pos``
+       (unused), ``sym_last``
+   * - ``eqs_we``, ``eqs_addr``, ``eqs_data``
+     - out
+     - 1, 8, 32
+     - store writes, ``{q, i}`` sign-extended to 16 bits each
+   * - ``car_done``
+     - out
+     - 1
+     - the pass has finished and the outputs below are valid
+   * - ``car_freq_out``
+     - out
+     - 16
+     - frequency after the pass
+   * - ``car_phase_out``
+     - out
+     - 12
+     - phase at the first SOF symbol after the pass
+   * - ``car_taps_out``
+     - out
+     - 192
+     - taps after the pass, format of ``car_taps_in``, unused taps 0
+
+Number formats
+""""""""""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - unit
+   * - input symbol ``x``
+     - 12-bit signed
+     - symbol units of the symbol stream
+   * - tap ``w``
+     - 16-bit signed, 10 fractional bits, accumulated in 24 bits with 18
+     - maps ``x`` to ``y``
+   * - equalizer output ``y``, derotated symbol ``z``
+     - 14-bit signed, symmetric
+     - 1024 is the unit circle
+   * - phase ``P`` and frequency ``I`` of the loop
+     - 24 bits, wrapping
+     - turns
+   * - phase error ``e``
+     - 16-bit signed
+     - 2^-11 turn
+   * - sine and cosine
+     - 12-bit signed
+     - 2048 is 1
+
+The output scale puts the header and pilot symbols, and the data at unit
+mean energy, at radius 1024. The store therefore holds values up to about
+1,310 for the outer ring of 32APSK.
+
+Frame positions
+"""""""""""""""
+
+A symbol's position in the frame is ``d = sym_index - car_frame_index``.
+The frame has ``S`` slots of 90 symbols after its header, and with pilots
+a block of 36 pilot symbols after every 16 slots, except after the last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - MODCOD
+     - family
+     - ``S`` normal
+     - ``S`` short
+   * - 1 to 11
+     - QPSK
+     - 360
+     - 90
+   * - 12 to 17
+     - 8PSK
+     - 240
+     - 60
+   * - 18 to 23
+     - 16APSK
+     - 180
+     - 45
+   * - 24 to 28
+     - 32APSK
+     - 144
+     - 36
+
+MODCOD 0 and 29 to 31 are handled as QPSK. The frame length is
+``L = 90 (S + 1) + 36 Np`` with ``Np = floor((S - 1) / 16)`` pilot blocks,
+or ``Np = 0`` without pilots. A symbol is *in the frame* when ``0 <= d <
+L``, and the units act only on such symbols. Short frames of 8PSK, 16APSK
+and 32APSK end inside a full window, and the symbols after them are
+ignored.
+
+Symbols with ``d`` below 90 are the *header*. For ``d >= 90`` let ``i = d -
+90``. The symbol is a *pilot* when ``i mod 1476 >= 1440`` and ``floor(i /
+1476) < Np``, and *data* otherwise. A pilot block is *complete* when its
+last symbol (``i mod 1476 = 1475``) is in the window.
+
+Every symbol that is known to the receiver, header and pilots, lies at
+``exp(j pi/4) j^k`` for a known quadrant ``k``:
+
+* header symbol ``d`` with bit ``b_d`` (the SOF and the signalling field
+  exactly as the signalling code of the search units builds them from
+  ``car_modcod`` and ``car_type``): ``k = (d mod 2) + 2 b_d``, mod 4;
+* pilot with ``i = d - 90``: ``k = R(i)``, the scrambling sequence below.
+
+Scrambling sequence
+"""""""""""""""""""
+
+The sequence is the DVB-S2 standard's complex physical-layer scrambling
+sequence (its section on PL scrambling). It restarts at ``d`` = 90 and
+scrambles every symbol after the header, pilots included, by multiplying
+it with ``j^R(i)``. Two 18-bit registers ``X`` and ``Y`` hold ``x(i)`` to
+``x(i + 17)`` and ``y(i)`` to ``y(i + 17)`` in bits 0 to 17. At ``i`` = 0,
+``X = car_scramble_init`` and ``Y`` = 0x3FFFF. For every ``i``:
+
+::
+
+   z0   = X[0] ^ Y[0]
+   z1   = X[4] ^ X[6] ^ X[15] ^ Y[5] ^ Y[6] ^ Y[8] ^ Y[9] ^ Y[10] ^ Y[11]
+          ^ Y[12] ^ Y[13] ^ Y[14] ^ Y[15]
+   R(i) = 2 z1 + z0
+   X    = (X >> 1) | ((X[0] ^ X[7]) << 17)
+   Y    = (Y >> 1) | ((Y[0] ^ Y[5] ^ Y[7] ^ Y[10]) << 17)
+
+``z1`` is the Gold sequence 131,072 steps ahead. We checked its taps by
+stepping both registers that far in the prototype. ``acq_pl_scrambler``
+steps once for each symbol in the frame with ``d >= 90``.
+
+Symbol pipeline
+"""""""""""""""
+
+The units form one pipeline that moves exactly when a symbol arrives. A
+cycle with ``sym_valid`` is a *step*, and every register of the pipeline
+advances by one place in it, and only then. All delays below are therefore
+counted in symbols, and the results do not depend on gaps in the symbol
+stream. After ``sym_last`` the unit adds 15 steps of its own (4 in
+``car_mode`` 0) with ``x = (0, 0)``, outside the frame, which carry the
+last symbols through. The same 15 steps run once after reset and clear the
+pipeline, so the equalizer sees ``x = (0, 0)`` before the first symbol of
+every pass.
+
+Step ``n`` brings input symbol ``n`` (``sym_index = n``). The equalizer
+output for symbol ``m`` needs inputs up to ``m + c``, with the centre tap
+``c = floor((TAPS - 1) / 2)``, so every result for symbol ``m`` belongs to
+``m`` and not to the step in which it is computed.
+
+Frequency estimate
+""""""""""""""""""
+
+In the first pass, ``car_mode`` = 0, the unit estimates the frequency from
+the known symbols and changes nothing else. With ``x_n`` the input symbol
+and ``k_n`` its known quadrant, the reference is removed exactly by
+
+::
+
+   r_n = x_n j^(-k_n)                    (13 bits, swap and negation)
+   p_n = ( floor((r_n.re r_n-1.re + r_n.im r_n-1.im) / 64),
+           floor((r_n.im r_n-1.re - r_n.re r_n-1.im) / 64) )
+
+The factor ``exp(j pi/4)`` cancels in the product. ``p_n`` is formed when
+symbol ``n`` and symbol ``n - 1`` are both in the header, or both in the
+same pilot block. The sums ``SH`` (header products, ``d`` = 1 to 89) and
+``SP`` (pilot products) are kept in 30 bits. The estimate is
+
+::
+
+   S    = SP  if car_type bit 0 is 1 and a pilot block is complete
+          SH  otherwise
+   f    = vec(floor(S.re / 2^s), floor(S.im / 2^s))
+
+where ``s`` is the smallest shift that brings both parts into 13-bit
+signed range, so ``vec`` gets at least 12 significant bits. The estimate
+covers ``±0.5`` cycles per symbol. ``car_freq_out`` is ``f``,
+``car_phase_out`` is ``car_phase_in``, and the taps stay as they were set
+at ``pass_start``.
+
+With lag-one products the estimate is rough. On the test signal described
+under expected performance, over 60 windows, the error of the pilot
+estimate was 0.0019 cycles per symbol rms (0.0039 at most) for QPSK at 8
+dB Es/N0, and that of the header estimate 0.0024 rms (0.0055 at most). At
+the higher Es/N0 of the other families both were near 0.001 rms. The phase
+loop's integral path removes the rest in the next pass.
+
+Equalizer
+"""""""""
+
+The equalizer is a T-spaced filter with ``TAPS`` complex taps ``w_0`` to
+``w_(TAPS-1)``, tap ``k`` acting on symbol ``m + c - k``. Its error is the
+radius-aware multimodulus error ``y (|y|^2 - R^2)``, with ``R`` the radius
+of the ring that ``|y|`` is nearest to. The taps follow a delayed LMS
+update with a step of ``2^-car_mu``, normalized to the input level. The
+filter runs on every step in ``car_mode`` 1, and the taps adapt on every
+symbol in the frame, header and pilots included. For those, ``R`` is 1,
+because every known symbol lies on the unit circle, and that gives the
+update a trained start in the header.
+
+Filter, for output ``m`` with ``x'_k = x_(m+c-k)`` and ``W_k`` the 16-bit
+taps:
+
+::
+
+   y.re = ssat_14(floor((sum_k (W_k.re x'_k.re - W_k.im x'_k.im) + 512) / 1024))
+   y.im = ssat_14(floor((sum_k (W_k.re x'_k.im + W_k.im x'_k.re) + 512) / 1024))
+
+Ring decision and error:
+
+::
+
+   q2   = y.re^2 + y.im^2
+   ring = number of thresholds T_j with q2 >= T_j       (data symbols)
+   R2   = R2_ring for data, 1048576 for header and pilots
+   dq   = sat_20(q2 - R2)
+   E    = (y.re dq, y.im dq)                               (34 bits)
+   Es   = (ssat_16(floor(E.re / 2^v)), ssat_16(floor(E.im / 2^v)))
+
+Update, for every tap ``k``, from output ``m``:
+
+::
+
+   D_k.re = floor((Es.re x'_k.re + Es.im x'_k.im + 2048) / 4096)
+   D_k.im = floor((Es.im x'_k.re - Es.re x'_k.im + 2048) / 4096)
+   A_k    = sat_24(A_k - D_k)            (re and im)
+   W_k    = floor(A_k / 256)
+
+The update from output ``m`` is first used by the filter for output ``m +
+12``. The pipeline holds the 11 updates in between.
+
+The shift ``v`` normalizes the step to the input level ``Am =
+car_mean_mag``. With ``h`` the position of the highest one of ``Am`` and
+``g = h + 1`` when the bit below it is also one (``g = h`` otherwise, and
+``g`` = 0 for ``Am`` = 0), the shift is ``v = min(max(car_mu + 2 g - 10,
+0), 31)``. Since ``2^g`` lies within a factor of 1.5 of ``Am``, the
+effective step is ``2^-car_mu`` in normalized units to within a factor of
+about two. As an example, ``Am`` = 400 gives ``g`` = 9 and, with
+``car_mu`` = 6, ``v`` = 14.
+
+Taps at the start of an acquisition
+"""""""""""""""""""""""""""""""""""
+
+With ``car_first`` set, the taps are set at ``pass_start``. A warm start
+loads ``A_k = W_k 256`` from ``car_taps_in``. A cold start clears every tap
+except the centre tap, whose real part is
+
+::
+
+   W_c.re = min(floor(N / Am), 32767)           (32767 for Am = 0)
+
+with ``N`` from the ring table. The mean output modulus then equals the
+constellation's mean radius, and the ring decisions start in the right
+place. The division is serial and sets the tap 17 cycles after
+``pass_start``, which is harmless because the first pass has ``car_mode``
+0. The taps stay in the unit between passes, and ``car_taps_out`` shows
+``W_k`` at all times.
+
+Ring table
+""""""""""
+
+The rings follow the DVB-S2 standard's constellations, with ``R2/R1`` (and
+``R3/R1``) the ratios that the standard gives for the code rate, scaled to
+unit mean energy. ``R2_j`` is ``round(R_j^2 2^20)``, the thresholds are
+``round(((R_j + R_(j+1)) / 2)^2 2^20)``, and ``N`` is ``round(2^20)`` times
+the mean radius of the constellation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MODCOD
+     - ``R2_0``
+     - ``R2_1``
+     - ``R2_2``
+     - ``T_1``
+     - ``T_2``
+     - ``N``
+   * - QPSK, 8PSK
+     - 1048576
+     -
+     -
+     -
+     -
+     - 1048576
+   * - 18 (2/3)
+     - 136323
+     - 1352660
+     -
+     - 586954
+     -
+     - 987734
+   * - 19 (3/4)
+     - 165342
+     - 1342987
+     -
+     - 612694
+     -
+     - 994110
+   * - 20 (4/5)
+     - 177068
+     - 1339079
+     -
+     - 622506
+     -
+     - 996442
+   * - 21 (5/6)
+     - 183398
+     - 1336969
+     -
+     - 627678
+     -
+     - 997650
+   * - 22 (8/9)
+     - 197101
+     - 1332401
+     -
+     - 638606
+     -
+     - 1000154
+   * - 23 (9/10)
+     - 201507
+     - 1330932
+     -
+     - 642046
+     -
+     - 1000928
+   * - 24 (3/4)
+     - 61550
+     - 496441
+     - 1709434
+     - 226899
+     - 1012075
+     - 971733
+   * - 25 (4/5)
+     - 71052
+     - 525672
+     - 1685135
+     - 245812
+     - 1023294
+     - 977173
+   * - 26 (5/6)
+     - 77653
+     - 541209
+     - 1671832
+     - 257217
+     - 1028868
+     - 980178
+   * - 27 (8/9)
+     - 87977
+     - 567590
+     - 1649465
+     - 275622
+     - 1038056
+     - 984835
+   * - 28 (9/10)
+     - 89086
+     - 570233
+     - 1647206
+     - 277524
+     - 1038945
+     - 985296
+
+The phase states of each ring are those of the standard's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring
+     - points
+     - phases
+   * - QPSK, ring 0 of 16APSK and 32APSK
+     - 4
+     - 45 degrees plus multiples of 90
+   * - 8PSK
+     - 8
+     - multiples of 45 degrees
+   * - ring 1 of 16APSK and 32APSK
+     - 12
+     - 15 degrees plus multiples of 30
+   * - ring 2 of 32APSK
+     - 16
+     - multiples of 22.5 degrees
+
+Derotator
+"""""""""
+
+The derotator turns ``y`` back by the loop phase ``P`` that belongs to the
+symbol. Only the top ten bits of ``P`` are used, and the table is taken at
+the middle of each step, so that truncation leaves no bias:
+
+::
+
+   a   = floor(P / 2^14)                         (0 to 1023)
+   co  = max(min(round(2048 cos(2 pi (a + 0.5) / 1024)), 2047), -2047)
+   si  = max(min(round(2048 sin(2 pi (a + 0.5) / 1024)), 2047), -2047)
+   z.re = ssat_14(floor((y.re co + y.im si + 1024) / 2048))
+   z.im = ssat_14(floor((y.im co - y.re si + 1024) / 2048))
+
+The hardware holds a 128-entry table of one octant and finds the others by
+symmetry, which gives exactly these values.
+
+Phase loop
+""""""""""
+
+The slicer decides the nearest phase state of the symbol's ring, the phase
+detector takes the imaginary part of ``z`` turned back by that state, and
+a proportional-plus-integral filter drives the phase. Header and pilot
+symbols use their known state, so the loop runs data-aided there. For data
+the ring comes from the equalizer's decision, which is the same for ``z``
+because the derotation keeps the modulus. The scrambling turns data by
+multiples of 90 degrees, and every constellation is symmetric under that
+turn, so data need no descrambling.
+
+Quadrant fold. For a known symbol ``q = k``. Otherwise ``q`` is 0 when
+``z.re > 0`` and ``z.im >= 0``, 1 when ``z.re <= 0`` and ``z.im > 0``, 2
+when ``z.re < 0`` and ``z.im <= 0``, 3 when ``z.re >= 0`` and ``z.im < 0``,
+and 0 for ``z = 0``. Then ``u = z j^(-q)``, that is ``(z.re, z.im)``,
+``(z.im, -z.re)``, ``(-z.re, -z.im)`` or ``(-z.im, z.re)``.
+
+Octant fold. When ``u.im > u.re``, ``v = (u.im, u.re)`` and ``f`` = 1.
+Otherwise ``v = u`` and ``f`` = 0.
+
+Candidates and boundaries, all from ``v``:
+
+::
+
+   e0  = v.im
+   e15 = floor((989 v.im - 265 v.re + 512) / 1024)
+   e22 = floor((946 v.im - 392 v.re + 512) / 1024)
+   e45 = floor((724 (v.im - v.re) + 512) / 1024)
+   b11 = 1024 v.im >= 204 v.re
+   b22 = 1024 v.im >= 424 v.re
+   b30 = 1024 v.im >= 591 v.re
+   b34 = 1024 v.im >= 684 v.re
+
+Selection of the error ``c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - ``c``
+   * - header or pilot, QPSK, ring 0 of 16APSK and 32APSK
+     - ``e45``
+   * - 8PSK
+     - ``e45`` if ``b22``, else ``e0``
+   * - ring 1 of 16APSK and 32APSK
+     - ``e45`` if ``b30``, else ``e15``
+   * - ring 2 of 32APSK
+     - ``e45`` if ``b34``, else ``e22`` if ``b11``, else ``e0``
+
+The phase error is ``e = -c`` when ``f`` = 1 and ``e = c`` otherwise. It is
+``|z|`` times the sine of the angle from the state to ``z``, and the loop
+reads it as a phase in units of 2^-11 turn, so the detector gain is ``pi``
+times the amplitude. A positive ``e`` means that ``z`` leads the state.
+
+Loop filter and accumulator. For every symbol ``m`` in the frame:
+
+::
+
+   prop_m = floor(e_m 2^13 / 2^kp)
+   int_m  = floor(e_m 2^13 / 2^(kp + ki))
+   P_m+1  = wrap_24(P_m + I_m + prop_(m-9))
+   I_m+1  = wrap_24(I_m + int_(m-9))
+
+with ``m`` counted from the frame start (``m = d``), ``kp = car_kp``,
+``ki = car_ki``, ``prop`` and ``int`` zero for ``m < 0``, ``P_0 = car_phase_in 2^12`` and ``I_0 =
+car_freq_in 2^8`` (both as 24-bit words). ``P_m`` is the phase for symbol
+``m``, so the error of a symbol first acts on the phase of the symbol ten
+places later. Symbols before the frame do not move ``P``.
+
+The proportional gain is thus ``pi 2^-kp`` and the integral gain ``pi
+2^-(kp+ki)`` per symbol. With ``kp`` = 7 and ``ki`` = 5 the natural
+frequency is about 0.028 radian per symbol and the damping about 0.44, so
+the loop pulls in the residual frequency of the first pass within a few
+hundred symbols. That setting gave no cycle slip in the runs below. The
+``GAINS`` reset value (``kp`` = 6, ``ki`` = 4) doubles the bandwidth, and
+with it most 8PSK, 16APSK and 32APSK runs slipped at least once, so
+software should write ``GAINS`` bits 15:8 as 0x57.
+
+Header phase. The sum ``C = sum over d = 0..89 of u_d``, with ``u`` the
+quadrant-folded header symbol (21 bits), holds the mean phase error on the
+known header. After the pass
+
+::
+
+   delta         = wrap16(vec(floor(C.re / 2^s), floor(C.im / 2^s)) - 0x2000)
+   car_phase_out = wrap_12(car_phase_in + floor((delta + 8) / 16))
+
+with ``s`` the normalizing shift of the frequency estimate. The offset
+0x2000 takes away the 45 degrees of the reference points. This is the
+carrier phase at the first SOF symbol as seen behind the equalizer, which
+may turn the signal slightly as its taps adapt.
+
+Loop budget
+"""""""""""
+
+The loop from a symbol's phase to the phase of a later symbol holds ten
+registers. Each stage below is planned against the budget of 20 NAND2
+levels (16 full-adder levels) at SS, by the depth of its widest
+operation. The two accumulators each close in one cycle by themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - logic
+     - levels
+   * - 1
+     - octant value
+     - octant reflection of the address (XOR), 128-entry table
+     - about 12 NAND2
+   * - 2
+     - sine and cosine
+     - octant swap and negation (12 bits)
+     - about 10 NAND2
+   * - 3
+     - half products
+     - eight 14 by 6 products (``co``, ``si`` split at bit 6)
+     - about 10 FA
+   * - 4
+     - ``z``
+     - 4:2 compression, 27-bit adder with rounding, saturation
+     - about 13 FA
+   * - 5
+     - ``u``
+     - quadrant decision, negation and swap
+     - about 14 NAND2
+   * - 6
+     - ``v``
+     - 14-bit comparison and swap
+     - about 12 NAND2
+   * - 7
+     - candidates
+     - constant products as sums of 3 to 7 shifted terms
+     - about 12 FA
+   * - 8
+     - ``e``
+     - selection and negation
+     - about 14 NAND2
+   * - 9
+     - ``prop``, ``int``
+     - shifts by ``kp`` and ``kp + ki``
+     - about 10 NAND2
+   * - 10
+     - ``P``, ``I``
+     - three-input 24-bit add, two-input 24-bit add
+     - about 12 FA
+
+At one symbol a cycle, the error of a symbol therefore reaches the
+derotator ten cycles after the symbol took its phase, within the plan's
+limit of 12. The tap accumulators ``A_k`` also close in one cycle (a 24-bit
+subtraction and saturation).
+
+Store writes
+""""""""""""
+
+In ``car_mode`` 1 the unit writes the header symbols ``z`` at addresses 0
+to 89 and the pilots, with the scrambling removed, at 90 upwards, in the
+order in which they arrive. The scrambling is removed by ``u = z
+j^(-R(i))``, so a clean pilot lies near (724, 724). Writes stop at address
+255, which holds four pilot blocks with 22 places to spare. Each write is
+one cycle of ``eqs_we`` with ``eqs_data = {sext16(z.im), sext16(z.re)}``
+(or ``u`` for pilots). Symbol ``m`` is written in the cycle after the step
+that brings input ``m + c + 8``, so writes may come in consecutive cycles.
+
+Outputs and latency
+"""""""""""""""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - ``car_mode`` 0
+     - ``car_mode`` 1
+   * - ``car_freq_out``
+     - ``f``
+     - ``wrap16(floor((I_end + 128) / 256))``
+   * - ``car_phase_out``
+     - ``car_phase_in``
+     - from the header phase
+   * - ``car_taps_out``
+     - taps as set at ``pass_start``
+     - taps after the last update
+   * - store
+     - not written
+     - header and pilots
+
+``I_end`` is the loop frequency after the last symbol of the frame or of
+the window. All outputs are valid from ``car_done`` to the next
+``pass_start``. ``car_done`` follows the cycle of ``sym_last`` by 36 cycles
+in ``car_mode`` 1 and by 25 in ``car_mode`` 0: one input register, the
+flushing steps, three cycles to choose and shift the sum, and the 14
+iterations of ``vec``.
+
+The sequencer starts every pass at once, so the unit also runs in the rate
+search and header passes, as ``car_mode`` 0 with ``car_first``. There it
+only sets the taps again and computes an estimate that nobody reads. Its
+``car_done`` then comes one cycle before the correlator's ``sof_done`` in
+the header pass. ``sym_pos`` is not used.
+
+Expected performance
+""""""""""""""""""""
+
+The test signal is a window of 6,144 symbols with one frame starting at
+symbol 300: random data, pilots, scrambling, a carrier offset of 20% of
+either sign, a random phase, Gaussian noise, and a channel made of the
+root-raised-cosine pulse (roll-off 0.35) sampled at the symbol instants
+plus an echo of 0.13 one symbol later, which together leave intersymbol
+interference of about -18 dB. The amplitude is 320 symbol units. The phase
+given as ``car_phase_in`` is off by 0.01 turn rms. After the first pass,
+three passes with ``kp`` = 7, ``ki`` = 5 and ``car_mu`` = 6 gave the
+following over eight windows per line (four seeds, both signs of the
+offset). The results are those of a bit-exact model of this section, which
+matched the RTL in every unit bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MODCOD, frame
+     - Es/N0 (dB)
+     - EVM after the last pass (dB)
+     - frequency error, rms (cycles per symbol)
+     - phase error, rms (turns)
+   * - 4 (QPSK 1/2), normal
+     - 8
+     - -8.3
+     - 1.5e-4
+     - 0.009
+   * - 13 (8PSK 2/3), normal
+     - 12
+     - -12.0
+     - 1.5e-4
+     - 0.011
+   * - 19 (16APSK 3/4), normal
+     - 16
+     - -15.3
+     - 8e-5
+     - 0.004
+   * - 26 (32APSK 5/6), short
+     - 20
+     - -18.4
+     - 8e-5
+     - 0.007
+   * - 26 (32APSK 5/6), normal
+     - 20
+     - -18.5
+     - 3e-5
+     - 0.004
+
+The EVM is measured on the derotated symbols from 1,000 symbols after the
+frame start against the nearest constellation point. No run slipped. The
+phase error is that of ``car_phase_out`` against the true phase at the
+first SOF symbol.
+
+Frames without pilots have no known symbols after the header, so the loop
+runs decision-directed throughout. With the same signal but no pilots, two
+of eight QPSK runs at 8 dB and one of eight normal-frame 32APSK runs at 20
+dB slipped, while 8PSK at 12 dB and 16APSK at 16 dB did not.
