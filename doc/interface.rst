@@ -217,7 +217,7 @@ reordered.
      - ``pls_metric``
      - largest Hadamard magnitude, saturated
 
-Fields after ``status`` hold 0 when the status is not ``ok``, except
+When the status is not ``ok``, every field holds 0 except ``status``,
 ``channel``, ``retries`` and, for ``no_sof`` and ``bad_header``,
 ``sof_peak``.
 
@@ -301,12 +301,12 @@ unmapped address, or a read of an unmapped address, completes with SLVERR
    * - 0x018
      - ``SOF_THRESH``
      - RW
-     - 0x40
+     - 0x38
      - bits 7:0 peak against mean correlation magnitude, 4 fractional bits
    * - 0x01C
      - ``PLS_THRESH``
      - RW
-     - 0x80
+     - 0xE0
      - bits 7:0 Hadamard maximum against the sum of folded magnitudes, 8
        fractional bits
    * - 0x020
@@ -333,7 +333,7 @@ unmapped address, or a read of an unmapped address, completes with SLVERR
    * - 0x030
      - ``GAINS``
      - RW
-     - 0x0006_4642
+     - 0x0006_5742
      - bits 3:0 timing loop proportional shift, 7:4 timing loop integral
        shift, 11:8 phase loop proportional shift, 15:12 phase loop
        integral shift, 19:16 equalizer step shift
@@ -380,7 +380,10 @@ write. ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are 1 only while
 no response is outstanding, so a second request waits until ``cfg_bready``
 or ``cfg_rready`` has taken the previous response.
 
-A ``START`` while busy completes with SLVERR and has no effect. A ``START``
+A ``START`` while busy completes with SLVERR and has no effect. A write
+of ``START`` with bit 0 clear completes with OKAY and has no effect, except
+during a core reset, when it gets SLVERR. ``PASS_CYCLES`` reads 0 during a
+core reset. A ``START``
 with no candidate rate enabled, or an enabled rate outside 0x18000 to
 0x3FFFF, is accepted and ends at once with ``bad_config``. Registers may be
 written while busy. The acquisition runs with the values it sampled in the
