@@ -1,0 +1,139 @@
+Reference model
+===============
+
+The reference model in ``model/`` is a Python description of the engine,
+written from the specification and the unit sections. It takes a case's
+sample stream and register values and produces the result record that the
+block should send. It also generates the DVB-S2 signals that the testbench
+replays, so the test inputs and the expected results come from one place.
+It needs only Python 3 and NumPy.
+
+Running it
+----------
+
+Every command runs from the repository root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``python3 -m model.gen_cases``
+     - writes every case into ``tests/cases`` from fixed seeds, in about
+       15 seconds
+   * - ``python3 -m model.check``
+     - checks the frame generator against an ideal receiver, then runs the
+       model on every case and compares it with the case's ``expect.hex``.
+       It exits with 1 if an unlisted case differs and with 2 if it finds
+       no cases.
+   * - ``python3 -m model.check NAME ...``
+     - the same for some cases
+   * - ``python3 -m model.gen_cases --spread 20``
+     - runs the model on 20 fresh draws of every case and prints the spread
+       of its errors against the truth, from which the tolerances come
+       (several minutes on 14 cores)
+
+A case is run at capture offsets of 0, 32 and 64 transfers, because the
+testbench cannot fix the transfer at which the capture begins. Each offset
+must give the expected outcome.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``dvbs2.py``
+     - frames (SOF, signalling code, pi/2-BPSK header, QPSK to 32APSK
+       payload, pilots, scrambling, normal and short frames) and the channel
+   * - ``fixed.py``
+     - saturation, wrapping, the magnitude estimate and the CORDIC
+   * - ``search.py``
+     - resampler, SOF correlator and signalling field decoder
+   * - ``carrier.py``
+     - scrambling sequence, frame positions, frequency estimate,
+       equalizer, derotator and phase loop
+   * - ``acq_model.py``
+     - capture window, registers, context and the sequencer
+   * - ``framing.py``
+     - ideal-receiver check of the generator
+   * - ``gen_cases.py``, ``check.py``
+     - case generator and model check
+
+What is exact
+-------------
+
+The search and carrier units follow the number formats of their sections
+bit for bit. These are the Catmull-Rom interpolator, the timing loop with its
+16-symbol correction delay, the rate metric, the differential SOF
+correlation with its peak and threshold test, the coarse frequency, the
+five-trial signalling decoder with the CORDIC and the Hadamard transform,
+the scrambling registers, the lag-one frequency estimate, the equalizer with
+its 12-symbol update delay, the derotator table, the slicer and phase
+detector, the loop filter with its 10-symbol delay and the header phase.
+These parts are only as right as our reading of the sections. They have not
+yet been compared with the RTL.
+
+The rest is modelled by function, not by cycle.
+
+* The capture window is the 6,144 transfers from a chosen stream line, with
+  the stream advancing one line per transfer. The clock crossing, the FIFO
+  and the moment of the first transfer are not modelled. The time-out is
+  checked against the ``cap_valid`` pattern at 720 MHz against 1.0625 GHz,
+  and a capture reset ends the acquisition when the caller asks for one.
+* The sequencer follows the control section's data flow. The first
+  carrier pass estimates the frequency, every later pass starts from the
+  decoder's phase and the previous pass's frequency and taps, and
+  ``tap_set`` bit 0 is the number of carrier passes modulo 2. A recapture
+  starts at a stream offset that the caller gives, because its timing
+  depends on the cycle counts of the passes.
+* The context RAM keeps the frequency, phase and taps of a channel, but not
+  in its word format.
+* AXI, the result buffer, resets and every cycle count are outside the
+  model.
+
+Signals
+-------
+
+A case is a run of back-to-back frames of one MODCOD, with random payload
+symbols of unit mean energy. Symbol ``k`` is placed at sample time
+``start + k T``, and every sample is computed directly from the
+root-raised-cosine pulse (12 symbols each side), so a symbol-rate error
+needs no resampling filter. The channel then applies its taps, one sample
+apart with the main tap first, turns the signal by the carrier, adds
+Gaussian noise, scales the total to 40 units rms and rounds to 8 bits.
+
+Es/N0 follows the DVB-S2 standard's definition, with the noise spread over
+the whole sampled band. Because the engine has no matched filter, the
+signal-to-noise ratio of its symbols is about 3 dB below Es/N0 at two
+samples per symbol. The Es/N0 figures of the unit sections' prototypes were
+measured on symbols and are 3 dB more favourable than ours for the same
+figure.
+
+The truth of a case is the on-time instant of the first SOF symbol and the
+carrier phase at that instant, which includes the phase of the channel
+response at the on-time sample.
+
+Known limits
+------------
+
+The phase in the record is the phase behind the equalizer, and the
+equalizer's error ignores the phase. Over several passes its taps can turn
+the signal by 10 to 30 degrees on a noisy channel, and the reported phase
+turns with them.
+
+Each carrier pass measures the header phase as the mean residual of the
+loop on the 90 header symbols, starting from the decoder's phase and the
+previous pass's frequency. A frequency error from the first pass therefore
+moves the phase of the second pass, by about 45 symbols times that error,
+less what the loop pulls in on the header. At 10 dB this is the largest
+part of the phase error.
+
+The decision-directed phase loop holds 16APSK only from about 18 dB and
+32APSK from about 21 dB in our streams. Below that it slips, and a pass
+that ends on a slip hands a wrong frequency to the next pass. The
+workload case (16APSK at 14 dB) is such a case, so the model ends it with
+the right status, frame start and MODCOD but with a frequency and phase
+outside its tolerance. The check lists it as a miss.
