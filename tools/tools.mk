@@ -1,0 +1,15 @@
+# tools behind the flow's steps
+
+# synthesis: gatesyn, 8 threads (set in the script)
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout: laypnr, which runs OpenROAD's Tcl
+LAYOUT = laypnr -threads 8 -exit
+
+# equivalence: eqcheck of a layout netlist against the RTL
+EQUIVALENCE = tools/equiv.sh
+
+.PHONY: eqcheck
+eqcheck: equivalence
+
+TOOL_FILES = tools/tools.mk tools/synth.tcl tools/equiv.sh
