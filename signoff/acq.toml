@@ -1,0 +1,74 @@
+include = "signoff/acq.limits.toml"
+design = "design.json"
+
+# the layout that sign-off reads; make signoff points it at the furthest stage built
+[vars]
+layout = "build/flow/results/final.def"
+
+[files]
+synth = "build/flow/synth/acq.v"
+def = "$layout"
+gds = "build/flow/results/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan_mode gate on scan_out are put in after synthesis"
+
+# resets in function
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_cap_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through acq_reset_sync in their own domain"
+
+# resets in shift
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_cap_n"]
+modes = ["shift"]
+reason = "the tester holds every reset inactive while it shifts"
+
+# clk_cap crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_ingress.wptr_gray_q", "u_capture.u_ingress.group_active_q",
+  "u_capture.u_ingress.ack_q", "u_capture.u_ingress.first_flag_q",
+  "u_capture.u_cap_reset_sync.rsync_stage4_q"]
+reason = "Gray write pointer and capture status into clk_core through acq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.rsync_stage4_q", "u_capture.u_fb.capture_enable_q"]
+reason = "core reset and capture enable into clk_cap through acq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.u_ingress.ctime_first_q"]
+gated_by = ["u_capture.u_fifo.u_status_sync.sync_stage2_q"]
+reason = "first transfer time, held in clk_cap while its flag crosses the status synchronizer"
