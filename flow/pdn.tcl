@@ -1,0 +1,40 @@
+# power grid
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage floorplan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M8 and M9 form the block's mesh and carry its supply pins on M9. M6 and
+# M8 both run east-west, so sparse M7 straps under the M9 straps join them.
+# The via cut pitches keep V6 and V8 arrays at the spacing that the kit's
+# deck wants.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 21.6 -offset 2.528
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros
+# The core's M5 straps cross every macro and land on its M4 supply pins.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.4 0.5 0.4 0.5}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage pdn

@@ -1,0 +1,264 @@
+# floorplan and scan check of a placed layout, CHECK_DEF=placed.def openroad -exit check_floorplan.tcl
+
+set def_file $::env(CHECK_DEF)
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set misses 0
+
+proc figure {name value verdict} {
+  puts [format "%-36s %-34s %s" $name $value [expr {$verdict ? "ok" : "MISS"}]]
+  if {!$verdict} { incr ::misses }
+}
+
+proc um {value} { expr {$value / $::units} }
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+
+# utilization
+# Cells and taps over the core, fill and decap left out, macros counted by
+# their LEF outlines.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match {*FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {![$inst isPlaced]} { incr unplaced }
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+figure "placed instances" "$unplaced unplaced" [expr {$unplaced == 0}]
+figure "core (um)" [format "%.2f x %.2f" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]] \
+  [expr {abs(($core_top - $core_bottom) / ($core_right - $core_left) - 1.6) < 0.02}]
+figure "macro area (um2)" [format %.0f $macro_area] [expr {abs($macro_area - 9724) < 5}]
+figure "utilization (%)" [format "%.1f, at most 62" $utilization] [expr {$utilization <= 62.0}]
+
+# macros
+# Only R0 and MY, inside the core, and on the east and west either flush with
+# the core edge or another macro, or with 14 um of rows beside them.
+set edge 0.05
+set boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  dict set boxes [$inst getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set counts {}
+foreach inst $macros {
+  dict incr counts [[$inst getMaster] getName]
+}
+figure "macros by master" [join [lsort [dict values $counts]] /] \
+  [expr {[lsort -integer [dict values $counts]] eq {1 1 2 12}}]
+foreach inst $macros {
+  set name [$inst getName]
+  lassign [dict get $boxes $name] left bottom right top
+  set orient [$inst getOrient]
+  set inside [expr {$left >= $core_left - $edge && $right <= $core_right + $edge
+    && $bottom >= $core_bottom - $edge && $top <= $core_top + $edge}]
+  set west_gap [expr {$left - $core_left}]
+  set east_gap [expr {$core_right - $right}]
+  set overlaps 0
+  dict for {other other_box} $boxes {
+    if {$other eq $name} continue
+    lassign $other_box other_left other_bottom other_right other_top
+    if {$other_top <= $bottom + $edge || $other_bottom >= $top - $edge} continue
+    if {$other_left < $right - $edge && $other_right > $left + $edge} { incr overlaps }
+    if {$other_right <= $left + $edge} { set west_gap [expr {min($west_gap, $left - $other_right)}] }
+    if {$other_left >= $right - $edge} { set east_gap [expr {min($east_gap, $other_left - $right)}] }
+  }
+  set rows_ok 1
+  foreach gap [list $west_gap $east_gap] {
+    if {$gap > $edge && $gap < 14.0} { set rows_ok 0 }
+  }
+  set label [string map {\\ {}} $name]
+  figure $label [format "%s at %.1f %.1f, rows %.1f/%.1f" $orient $left $bottom $west_gap $east_gap] \
+    [expr {$orient in {R0 MY} && $inside && !$overlaps && $rows_ok}]
+}
+
+# pins
+# Edges as the interface places them; clk_core on M6 at mid-height.
+proc pin_place {bterm} {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+      return [list $x $y [[$box getTechLayer] getName]]
+    }
+  }
+  return {}
+}
+
+proc pin_edge {x y} {
+  set gaps [list [list west $x] [list east [expr {$::die_width - $x}]] \
+    [list south $y] [list north [expr {$::die_height - $y}]]]
+  return [lindex [lsort -real -index 1 $gaps] 0 0]
+}
+
+set rules {
+  {cap_* west 0 0.34} {clk_cap west 0 0.34} {rst_cap_n west 0 0.34}
+  {cfg_* north 0 1} {clk_cfg north 0 1} {rst_cfg_n north 0 1}
+  {res_* east 0.25 0.75} {clk_core west 0.33 0.67}
+  {rst_core_n south 0 1} {scan_* south 0 1}
+}
+set pin_misses {}
+set signal_layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set place [pin_place $bterm]
+  if {$place eq ""} {
+    lappend pin_misses "$name unplaced"
+    continue
+  }
+  lassign $place x y layer
+  dict incr signal_layers $layer
+  foreach rule $rules {
+    lassign $rule pattern side low high
+    if {![string match $pattern $name]} continue
+    set along [expr {$side in {west east} ? $y / $die_height : $x / $die_width}]
+    if {[pin_edge $x $y] ne $side || $along < $low || $along > $high} {
+      lappend pin_misses "$name at [format "%.1f %.1f" $x $y]"
+    }
+    break
+  }
+}
+lassign [pin_place [$block findBTerm clk_core]] x y clock_layer
+figure "pins off their edge" "[llength $pin_misses] [lrange $pin_misses 0 3]" [expr {![llength $pin_misses]}]
+figure "clk_core pin layer" $clock_layer [expr {$clock_layer eq "M6"}]
+
+# routing layers
+# Signal pins and the flow's routing layers stay on M1 to M7, and the
+# supply pins sit on M9.
+set signal_top 0
+dict for {layer count} $signal_layers {
+  set signal_top [expr {max($signal_top, [string range $layer 1 end])}]
+}
+figure "highest signal pin layer" M$signal_top [expr {$signal_top <= 7}]
+set setup [open $::env(FLOW_DIR)/setup.tcl]
+set flow_layers [regexp -inline {set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)} [read $setup]]
+close $setup
+figure "flow routing layers" [lrange $flow_layers 1 end] \
+  [expr {[llength $flow_layers] == 5 && [lindex $flow_layers 2] <= 7 && [lindex $flow_layers 4] <= 7}]
+foreach supply {VDD VSS} {
+  set layers {}
+  foreach pin [[$block findBTerm $supply] getBPins] {
+    foreach box [$pin getBoxes] { dict set layers [[$box getTechLayer] getName] 1 }
+  }
+  figure "$supply pin layers" [dict keys $layers] [expr {[dict keys $layers] eq "M9"}]
+}
+set wire_top 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[catch {set layer [[$shape getTechLayer] getName]}]} continue
+    if {[regexp {^M(\d)$} $layer -> level]} { set wire_top [expr {max($wire_top, $level)}] }
+  }
+}
+figure "highest signal wire layer" [expr {$wire_top ? "M$wire_top" : "no wires yet"}] [expr {$wire_top <= 7}]
+
+# scan chains
+# Each chain runs from scan_in[i] through scan flops of one clock domain to
+# the AND gate on scan_out[i].
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$driver findITerm $input]
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# the scan input of the next flop, through buffers the repair may have added
+proc next_scan_flop {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+      if {[string match AND2* $master] && [string match scan_out_gate* [$inst getName]]} { return [list end $inst] }
+      if {[regexp {^(BUF|HB)} $master]} { lappend next [[$inst findITerm Y] getNet] }
+    }
+    if {[llength $next] != 1} { return {} }
+    set net [lindex $next 0]
+  }
+  return {}
+}
+
+set total_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr total_flops }
+  if {[string match *sync_stage* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    figure "[$inst getName] scanned" yes 0
+  }
+}
+set lengths {}
+set on_chains 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set domains {}
+  set length 0
+  set ended 0
+  while {$net ne "NULL" && $length <= $total_flops} {
+    set step [next_scan_flop $net]
+    if {![llength $step]} break
+    lassign $step kind inst
+    if {$kind eq "end"} {
+      set out [[$inst findITerm Y] getNet]
+      set ended [expr {[llength [$out getBTerms]] && [[lindex [$out getBTerms] 0] getName] eq "scan_out\[$chain\]"}]
+      set mode_net [[$inst findITerm B] getNet]
+      set ended [expr {$ended && $mode_net ne "NULL" && [llength [$mode_net getBTerms]]
+        && [[lindex [$mode_net getBTerms] 0] getName] eq "scan_mode"}]
+      break
+    }
+    dict set domains [clock_port $inst] 1
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  incr on_chains $length
+  set domain [dict keys $domains]
+  dict lappend lengths $domain $length
+  figure "chain $chain" "$length flops, $domain" [expr {$ended && [llength $domain] == 1}]
+}
+figure "scan flops on chains" "$on_chains of $total_flops" [expr {$on_chains == $total_flops && $total_flops > 0}]
+dict for {domain list} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
+  figure "chain balance in $domain" "lengths differ by $spread" [expr {$spread <= 1}]
+}
+
+puts "floorplan check: $misses misses"
+exit [expr {$misses ? 1 : 0}]
