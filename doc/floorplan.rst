@@ -1,0 +1,200 @@
+Floorplan
+=========
+
+The block is a 1.6:1 rectangle with its long edges west and east. The
+frame-buffer array fills the west side, the symbol path runs from there to
+the result port on the east edge, and the other four memories sit in the
+corners next to the logic that uses them. Every macro is placed by
+``flow/floorplan.tcl``, which finds the macros by their masters and reads a
+bank's number from its instance name.
+
+Outline
+-------
+
+The core follows from the utilization target of 52% at RTL freeze, where
+utilization counts standard cells with taps (no fill or decap) and the
+macros by their LEF outlines (9,724 um2, which is more than the Liberty
+areas). The plan's figure of about 7,000 um2 of cells gave a trial core of
+142 x 227 um. The full netlist came out larger, and its first placement
+holds 11,518 um2 of cells, scan flops, taps and buffers, so we sized the
+core from that.
+
+.. math::
+
+   A_{core} = \frac{11\,518 + 9\,724}{0.52} = 40\,850~\mathrm{um^2}, \qquad
+   w = \sqrt{A_{core} / 1.6} = 159.8~\mathrm{um}, \qquad h = 1.6\,w = 255.7~\mathrm{um}
+
+Rounded to the ASAP7 site (0.054 um) and row (0.27 um), the core is 2,960
+sites by 947 rows, 159.84 x 255.69 um (40,869 um2). The die adds a margin
+of 1.08 um on each side for the pins, so it is 162.00 x 257.85 um. The
+clock tree and hold buffers still add area, so the first routed run will
+size the outline again.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - size (um)
+     - place
+     - orientation
+   * - frame buffer, banks 0-3 (column A)
+     - 16.72 x 42.0 each
+     - flush with the west core edge
+     - MY, pins east
+   * - frame buffer, banks 4-7 (column B)
+     - 16.72 x 42.0 each
+     - 15 um east of column A
+     - R0, pins west
+   * - frame buffer, banks 8-11 (column C)
+     - 16.72 x 42.0 each
+     - back to back with column B
+     - MY, pins east
+   * - capture FIFO
+     - 8.36 x 28.0
+     - south edge, 15.12 um from the west edge
+     - R0, pins west
+   * - context RAM
+     - 16.72 x 21.6
+     - north-east corner
+     - R0, pins west
+   * - symbol RAMs
+     - 8.36 x 42.0 each
+     - south edge, east corner, 14.04 um apart
+     - R0, pins west
+
+Each column stacks four banks with no rows between them, south to north in
+bank order. The array is 3 x 16.72 + 15 = 65.16 um wide and 4 x 42 = 168 um
+tall. Its south edge is 148 rows (39.96 um) above the core edge, which
+leaves room below it for the FIFO and the ingress registers, and 47.7 um
+of rows above it.
+
+A fakeram has all its signal pins on the west edge of its outline. Column A
+is mirrored so that its pins face east, and column B faces west, so both
+columns are served from the 15 um channel between them. That channel holds
+the bank select and the write and address registers of columns A and B.
+Column C faces east, into the resampler.
+
+Rows beside a macro only get tap cells when the row piece is at least
+14 um long. Rows are cut 0.432 um from each macro's east and west side, so
+the 15 um channel keeps 14.14 um of rows. Every other macro side is either
+flush with a core edge or another macro, or has more than 14 um of rows
+next to it. Taps are placed every 25 um, within the 30 um that sign-off
+allows.
+
+Pins
+----
+
+The pins sit on the edge that faces their logic. West and east pins are
+on M4 and north and south pins on M5, except ``clk_core``, which enters on
+M6 at mid-height of the west edge, beside the frame-buffer array. The array
+is the nearest group of clock sinks, so it can be clocked early without
+pushing the far sinks past the insertion limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - stretch (um, die)
+     - pitch (um)
+   * - west
+     - ``cap_*``, ``clk_cap``, ``rst_cap_n``
+     - 35
+     - y 2 to 39
+     - 1.06
+   * - west
+     - ``clk_core``
+     - 1
+     - y 128.9, on M6
+     -
+   * - north
+     - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
+     - 108
+     - x 20 to 142
+     - 1.13
+   * - east
+     - ``res_*``
+     - 130
+     - y 79 to 179
+     - 0.77
+   * - south
+     - ``rst_core_n``, ``scan_*``
+     - 35
+     - x 30 to 126
+     - 2.7
+
+The capture pins stay below the frame-buffer array, because column A is
+flush with the west edge above y = 41. The densest edge, east, needs one
+pin every 0.77 um, which is 16 M4 tracks.
+
+Power grid
+----------
+
+The rails are on M1 and M2. Vertical M5 straps (0.12 um, 5.4 um pitch) and
+horizontal M6 straps (0.288 um, 5.4 um pitch) cover the core, and the M5
+straps also cross every macro, where they land on its M4 supply pins. The
+block's mesh is on M8 (horizontal) and M9 (vertical), 1.6 um straps at a
+21.6 um pitch, with the supply pins on M9. M6 and M8 both run east to
+west, so M7 carries sparse vertical straps (0.544 um, under each M9 strap)
+only to join them. Signal routing is on M2 to M7.
+
+The kit's rule deck needs via arrays at a larger cut pitch than the grid
+generator uses by default. The M6 to M7 vias use a cut pitch of 0.078 um
+and the M8 to M9 vias 0.114 um.
+
+Scan
+----
+
+Every functional flop becomes an SDFH scan flop after the floorplan, except
+the stages of the synchronizers (``sync_stage*_q``) and reset synchronizers
+(``rsync_stage*_q``). After the first global placement the flops are
+stitched into 16 chains by location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+   * - 0
+     - ``clk_cap``
+   * - 1
+     - ``clk_cfg``
+   * - 2 to 15
+     - ``clk_core``
+
+The flops of a domain are cut into vertical strips of equal count, one per
+chain. Each chain runs north through the west half of its strip and back
+south through the east half, so it starts and ends near the south edge,
+where ``scan_in`` and ``scan_out`` are. The last flop of chain i drives
+``scan_out[i]`` through an AND gate with ``scan_mode``, so ``scan_out`` is 0
+in function. A chain never ends on a synchronizer stage, because those are
+not scan flops.
+
+Checks
+------
+
+``make check`` reads the placed layout and holds it to this floorplan. It
+prints each figure and fails on a miss. The rules are the following.
+
+- The core is 1.6:1 within 0.02, and the macros add up to 9,724 um2.
+- Utilization after placement is at most 62%, a ceiling for routing. The
+  52% that sizes the outline is measured on the routed database.
+- Every macro is R0 or MY, lies inside the core, overlaps no other macro,
+  and has either no gap or at least 14 um of rows on its east and west
+  sides.
+- Every pin is on its edge as in the table above, with ``cap_*`` in the
+  southern third, ``res_*`` in the middle half and ``clk_core`` on M6 in
+  the middle third.
+- Signal pins and the flow's routing layers stay on M1 to M7, and the
+  supply pins are on M9.
+- Each of the 16 chains runs from ``scan_in[i]`` to ``scan_out[i]`` through
+  flops of one clock domain. Every scan flop is on a chain, no synchronizer
+  stage is scanned, and the chains of a domain differ in length by at most
+  one flop.
+
+``make check-bad`` turns one frame-buffer macro to R90 and expects the check
+to fail.
