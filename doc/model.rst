@@ -73,8 +73,11 @@ five-trial signalling decoder with the CORDIC and the Hadamard transform,
 the scrambling registers, the lag-one frequency estimate, the equalizer with
 its 12-symbol update delay, the derotator table, the slicer and phase
 detector, the loop filter with its 10-symbol delay and the header phase.
-These parts are only as right as our reading of the sections. They have not
-yet been compared with the RTL.
+These parts are only as right as our reading of the sections. The carrier
+part was compared with the RTL's carrier group bit for bit in 12 unit runs
+(workload, chan_b, no_pilots and fam_32apsk streams and five synthetic
+windows), and the search part only through the RTL's own unit benches
+against a prototype of the same rules.
 
 The rest is modelled by function, not by cycle.
 
@@ -134,6 +137,7 @@ part of the phase error.
 The decision-directed phase loop holds 16APSK only from about 18 dB and
 32APSK from about 21 dB in our streams. Below that it slips, and a pass
 that ends on a slip hands a wrong frequency to the next pass. The
-workload case (16APSK at 14 dB) is such a case, so the model ends it with
-the right status, frame start and MODCOD but with a frequency and phase
-outside its tolerance. The check lists it as a miss.
+carrier section's pilot check then keeps the frequency from the last pilot
+block at which the loop still held. In the workload case (16APSK at
+14 dB) that brings the committed draw inside its tolerance, but about half
+of fresh draws still miss it (90th percentile 76 against 32).

@@ -9,6 +9,8 @@ PILOT_PERIOD = dvbs2.SLOT_LEN * dvbs2.SLOTS_PER_PILOT + dvbs2.PILOT_LEN
 STORE_WORDS = 256
 LOOP_DELAY = 9
 UPDATE_DELAY = 12
+HOLD_DELAY = 5
+REFINED_LIMIT = 22
 
 # Ring table: R2 per ring, thresholds, N
 RINGS = {
@@ -201,6 +203,11 @@ def selection_for(modcod, ring):
     return "e45"
 
 
+def pilot_held(block_re, block_im):
+    """The block's mean lies within about 14 degrees of (724, 724)."""
+    return 5 * block_im - 3 * block_re > 0 and 5 * block_re - 3 * block_im > 0
+
+
 def step_shift(mean_mag, mu):
     if mean_mag <= 0:
         g = 0
@@ -217,8 +224,10 @@ class Carrier:
         self.taps = taps
         self.centre = (taps - 1) // 2
         self.acc = [(0, 0)] * taps
+        self.refined = False
 
     def set_taps(self, warm_taps, mean_mag, modcod):
+        self.refined = False
         if warm_taps is not None:
             self.acc = [(re * 256, im * 256) for re, im in warm_taps]
         else:
@@ -243,6 +252,11 @@ class Carrier:
         delayed = []
         header_sum = [0, 0]
         store = []
+        block = [0, 0, 0]
+        blocks = 0
+        held = True
+        hold_at = None
+        frequencies = []
 
         for m in range(frame.index, frame.end):
             if m - UPDATE_DELAY in pending:
@@ -286,6 +300,14 @@ class Carrier:
                 store.append((z_re, z_im))
             elif kind == "pilot" and len(store) < STORE_WORDS:
                 store.append(u)
+            if kind == "pilot":
+                block = [block[0] + u[0], block[1] + u[1], block[2] + 1]
+                if block[2] == dvbs2.PILOT_LEN:
+                    blocks += 1
+                    held = held and pilot_held(block[0], block[1])
+                    if held:
+                        hold_at = m - frame.index + HOLD_DELAY
+                    block = [0, 0, 0]
 
             # loop filter
             delayed.append(error)
@@ -295,9 +317,33 @@ class Carrier:
             integral = ((late << 13) >> (kp + ki)) if late is not None else 0
             phase = wrap(phase + freq + proportional, 24)
             freq = wrap(freq + integral, 24)
+            frequencies.append(freq)
+
+        # the flush carries the last errors and updates through
+        length = frame.end - frame.index
+        for d in range(length, length + LOOP_DELAY):
+            if d >= LOOP_DELAY:
+                freq = wrap(freq + ((delayed[d - LOOP_DELAY] << 13) >> (kp + ki)), 24)
+            frequencies.append(freq)
+        for m in sorted(pending):
+            for k, (d_re, d_im) in enumerate(pending[m]):
+                a_re, a_im = self.acc[k]
+                self.acc[k] = (sat(a_re - d_re, 24), sat(a_im - d_im, 24))
+
+        # a pass that slipped before its first pilot block keeps the frequency it was given
+        if blocks == 0:
+            chosen = freq
+        else:
+            chosen = wrap(freq_in << 8, 24)
+            if hold_at is not None:
+                held_freq = frequencies[hold_at - 1]
+                change = wrap_signed(wrap16((wrap_signed(held_freq, 24) + 128) >> 8) - freq_in, 16)
+                if not self.refined or abs(change) <= REFINED_LIMIT:
+                    chosen = held_freq
+                    self.refined = True
 
         s = fit_shift(header_sum[0], header_sum[1], 13)
         delta = wrap16(vec(header_sum[0] >> s, header_sum[1] >> s) - 0x2000)
         phase_out = wrap(phase_in + ((delta + 8) >> 4), 12)
-        freq_out = wrap16((wrap_signed(freq, 24) + 128) >> 8)
+        freq_out = wrap16((wrap_signed(chosen, 24) + 128) >> 8)
         return freq_out, phase_out, store

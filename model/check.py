@@ -13,10 +13,7 @@ from . import acq_model, framing
 from .gen_cases import CAPTURE_OFFSETS, MAGIC
 
 # Cases whose model outcome is known to differ from the expectation
-LISTED_MISSES = {
-    "workload": "the decision-directed phase loop slips on 16APSK at 14 dB, so the carrier passes "
-                "end with frequency and phase outside the tolerance",
-}
+LISTED_MISSES = {}
 
 
 def read_hex(path):

@@ -6,7 +6,8 @@
 // form one pipeline that moves once per symbol on gated clocks, so every
 // result depends on the symbol order alone. After the last symbol the
 // pipeline is flushed with empty steps and the angle of the chosen sum is
-// found.
+// found. The pilot blocks tell whether the phase loop held, and a pass
+// whose loop slipped before them hands on the frequency it was given.
 module acq_carrier #(
   parameter int TAPS = 4
 ) (
@@ -138,6 +139,29 @@ module acq_carrier #(
 
   logic               store_write;
   logic [8:0]         store_address_q;
+
+  logic               pilot_add;
+  logic               pilot_last;
+  logic [5:0]         pilot_count_q;
+  logic signed [19:0] block_re_q;
+  logic signed [19:0] block_im_q;
+  logic signed [19:0] block_sum_re_q;
+  logic signed [19:0] block_sum_im_q;
+  logic [23:0]        block_freq_q;
+  logic               block_end_q;
+  logic signed [22:0] margin_lead;
+  logic signed [22:0] margin_lag;
+  logic               block_aligned_q;
+  logic               block_check_q;
+  logic               blocks_seen_q;
+  logic               held_q;
+  logic               held_valid_q;
+  logic [15:0]        held_freq_q;
+  logic [15:0]        freq_in_q;
+  logic signed [15:0] held_change;
+  logic               held_near_q;
+  logic               refined_q;
+  logic               take_held;
 
   // Symbol input
   always_ff @(posedge clk) begin
@@ -378,6 +402,7 @@ module acq_carrier #(
       pilot_blocks_q   <= pilot_blocks;
       frame_index_q    <= car_frame_index;
       phase_in_q       <= car_phase_in;
+      freq_in_q        <= car_freq_in;
       kp_q             <= car_kp;
       integral_shift_q <= {1'b0, car_kp} + {1'b0, car_ki};
       ring_count_q     <= ring_count;
@@ -599,6 +624,89 @@ module acq_carrier #(
     end
   end
 
+  // Pilot blocks, to tell whether the loop still held at each one
+  assign pilot_add  = advance_q && mode_q && tag_frame_q[CENTRE+8] && tag_pilot_q[CENTRE+8];
+  assign pilot_last = pilot_add && pilot_count_q == 6'd35;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      pilot_count_q <= '0;
+      block_re_q    <= '0;
+      block_im_q    <= '0;
+    end else if (pilot_last) begin
+      pilot_count_q <= '0;
+      block_re_q    <= '0;
+      block_im_q    <= '0;
+    end else if (pilot_add) begin
+      pilot_count_q <= pilot_count_q + 6'd1;
+      block_re_q    <= block_re_q + 20'(u_re);
+      block_im_q    <= block_im_q + 20'(u_im);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pilot_last) begin
+      block_sum_re_q <= block_re_q + 20'(u_re);
+      block_sum_im_q <= block_im_q + 20'(u_im);
+      block_freq_q   <= loop_freq;
+    end
+  end
+
+  // Within about 14 degrees of the pilot point when both margins are positive
+  assign margin_lead = (23'(block_sum_im_q) <<< 2) + 23'(block_sum_im_q) - (23'(block_sum_re_q) <<< 1) - 23'(block_sum_re_q);
+  assign margin_lag  = (23'(block_sum_re_q) <<< 2) + 23'(block_sum_re_q) - (23'(block_sum_im_q) <<< 1) - 23'(block_sum_im_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      block_end_q   <= 1'b0;
+      block_check_q <= 1'b0;
+    end else begin
+      block_end_q   <= pilot_last;
+      block_check_q <= block_end_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_end_q) begin
+      block_aligned_q <= margin_lead > 23'sd0 && margin_lag > 23'sd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      blocks_seen_q <= 1'b0;
+      held_q        <= 1'b1;
+      held_valid_q  <= 1'b0;
+    end else if (block_check_q) begin
+      blocks_seen_q <= 1'b1;
+      if (held_q && block_aligned_q) begin
+        held_valid_q <= 1'b1;
+        held_freq_q  <= 16'((block_freq_q + 24'd128) >> 8);
+      end else begin
+        held_q <= 1'b0;
+      end
+    end
+  end
+
+  assign held_change = signed'(held_freq_q - freq_in_q);
+
+  always_ff @(posedge clk) begin
+    held_near_q <= held_change >= -16'sd22 && held_change <= 16'sd22;
+  end
+
+  // A later pass may move a refined frequency by less than half a turn per pilot period
+  assign take_held = held_valid_q && (!refined_q || held_near_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refined_q <= 1'b0;
+    end else if (pass_start && car_first) begin
+      refined_q <= 1'b0;
+    end else if (state_q == S_ANGLE && angle_done && mode_q && blocks_seen_q && take_held) begin
+      refined_q <= 1'b1;
+    end
+  end
+
   // Results
   assign phase_change = 12'((angle - 16'h2000 + 16'd8) >> 4);
   assign freq_rounded = 16'((loop_freq + 24'd128) >> 8);
@@ -606,7 +714,13 @@ module acq_carrier #(
   always_ff @(posedge clk) begin
     if (state_q == S_ANGLE && angle_done) begin
       if (mode_q) begin
-        car_freq_out  <= freq_rounded;
+        if (!blocks_seen_q) begin
+          car_freq_out <= freq_rounded;
+        end else if (take_held) begin
+          car_freq_out <= held_freq_q;
+        end else begin
+          car_freq_out <= freq_in_q;
+        end
         car_phase_out <= phase_in_q + phase_change;
       end else begin
         car_freq_out  <= angle;

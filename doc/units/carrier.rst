@@ -10,7 +10,9 @@ passes (``car_mode`` = 1) run the equalizer, the derotator and the phase
 loop, and write the equalized and derotated header and pilot symbols into
 the symbol store. Because every pass replays the same symbols, the taps
 and the frequency improve from pass to pass, while the phase starts afresh
-at the frame start each time.
+at the frame start each time. A pass whose loop slips before a pilot block
+hands on the frequency it was given rather than its own (see the pilot
+check below).
 
 The units inside are ``acq_freq_est`` (frequency estimate and the angle
 computation), ``acq_pl_scrambler`` (the scrambling sequence),
@@ -559,10 +561,15 @@ The proportional gain is thus ``pi 2^-kp`` and the integral gain ``pi
 2^-(kp+ki)`` per symbol. With ``kp`` = 7 and ``ki`` = 5 the natural
 frequency is about 0.028 radian per symbol and the damping about 0.44, so
 the loop pulls in the residual frequency of the first pass within a few
-hundred symbols. That setting gave no cycle slip in the runs below. The
-``GAINS`` reset value (``kp`` = 6, ``ki`` = 4) doubles the bandwidth, and
-with it most 8PSK, 16APSK and 32APSK runs slipped at least once, so
-software should write ``GAINS`` bits 15:8 as 0x57.
+hundred symbols. That setting, which is the ``GAINS`` reset value, gave no
+cycle slip in the runs below. Twice the bandwidth (``kp`` = 6, ``ki`` = 4)
+made most 8PSK, 16APSK and 32APSK runs slip at least once. At lower Es/N0
+the loop still slips with ``kp`` = 7. On 21 draws of the 16APSK 2/3 test
+case at 14 dB behind a three-tap channel, each at three capture starts,
+the loop stayed within 14 degrees at every pilot block in only 3 of the 63
+first loop passes and in at most 1 of the later ones. Once the error passes
+15 degrees the outer ring's 12 states pull the loop towards the next state,
+and it drifts off or runs at a wrong frequency for hundreds of symbols.
 
 Header phase. The sum ``C = sum over d = 0..89 of u_d``, with ``u`` the
 quadrant-folded header symbol (21 bits), holds the mean phase error on the
@@ -577,6 +584,63 @@ with ``s`` the normalizing shift of the frequency estimate. The offset
 0x2000 takes away the 45 degrees of the reference points. This is the
 carrier phase at the first SOF symbol as seen behind the equalizer, which
 may turn the signal slightly as its taps adapt.
+
+Pilot check
+"""""""""""
+
+The loop frequency ``I`` at the end of a pass is of no use once the loop
+has slipped, and a later pass that starts from it slips again. The pilots
+show a slip, because the loop runs data-aided on them and a slipped loop
+leaves them turned by 30 degrees or more. For every complete pilot block
+``b`` the unit sums the 36 values ``u`` (the folded pilots that the store
+receives)
+
+::
+
+   B_b  = sum of u over the block                  (20 bits)
+   ok_b = 5 B_b.im - 3 B_b.re > 0  and  5 B_b.re - 3 B_b.im > 0
+
+so that ``ok_b`` holds when ``B_b`` lies within 14.04 degrees (``atan(1/4)``)
+of the pilot point (724, 724). The loop *held* up to block ``b`` when
+``ok`` holds for block ``b`` and every block before it. For the last block
+that held, the unit keeps ``I_hold = I_(m+5)``, with ``m`` the block's last
+symbol, which is the loop frequency in the cycle in which that symbol's
+``u`` is formed. ``I`` goes on after the frame as the flush carries the
+last errors in, so ``I_(m+5)`` exists for a block at the end of the window.
+
+The frequency that the pass hands on is then
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - ``car_freq_out``
+   * - no complete pilot block in the window
+     - ``wrap16(floor((I_end + 128) / 256))``
+   * - the loop held at the first block, and the pass may refine
+     - ``wrap16(floor((I_hold + 128) / 256))``
+   * - otherwise
+     - ``car_freq_in``
+
+Any pass may refine the first time. Once an earlier pass of the
+acquisition has handed on ``I_hold``, a pass may refine only when its
+``I_hold`` lies within 22 of ``car_freq_in``, half a turn per pilot period,
+because a loop that ran off at a wrong frequency can pass a
+single block by chance at a whole number of turns per block. The unit
+keeps a flag for this between passes, clears it with ``car_first`` and
+sets it in every pass that hands on ``I_hold``.
+
+Frames without pilots, and windows that end before the first pilot block
+is complete, keep ``I_end`` and have no such protection.
+
+On 20 draws of the 16APSK test case at three capture starts each, with four
+passes, the frequency error in 2^-16 cycles per symbol fell from 209, 520
+and 785 (median, 90th percentile and largest, as the test case document
+gives them for the unit without the check) to 30, 76 and 184, and the
+phase error in 2^-12 turns from 228, 753 and 1,032 to 52, 117 and 189. The
+remaining misses come from draws in which few loop passes hold up to their
+first pilot block, so that the result stays near the first pass's lag-one
+estimate.
 
 Loop budget
 """""""""""
@@ -637,7 +701,9 @@ operation. The two accumulators each close in one cycle by themselves.
 At one symbol a cycle, the error of a symbol therefore reaches the
 derotator ten cycles after the symbol took its phase, within the plan's
 limit of 12. The tap accumulators ``A_k`` also close in one cycle (a 24-bit
-subtraction and saturation).
+subtraction and saturation). The pilot check lies outside the loop. It
+takes the block sums, the two margins and the choice in separate cycles,
+once per pilot block.
 
 Store writes
 """"""""""""
@@ -662,7 +728,7 @@ Outputs and latency
      - ``car_mode`` 1
    * - ``car_freq_out``
      - ``f``
-     - ``wrap16(floor((I_end + 128) / 256))``
+     - as chosen by the pilot check
    * - ``car_phase_out``
      - ``car_phase_in``
      - from the header phase
@@ -673,8 +739,9 @@ Outputs and latency
      - not written
      - header and pilots
 
-``I_end`` is the loop frequency after the last symbol of the frame or of
-the window. All outputs are valid from ``car_done`` to the next
+``I_end`` is the loop frequency after the flush, which includes the
+integral term of every symbol in the frame or the window. The tap updates
+from the last 12 outputs also land during the flush. All outputs are valid from ``car_done`` to the next
 ``pass_start``. ``car_done`` follows the cycle of ``sym_last`` by 36 cycles
 in ``car_mode`` 1 and by 25 in ``car_mode`` 0: one input register, the
 flushing steps, three cycles to choose and shift the sum, and the 14
