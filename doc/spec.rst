@@ -170,6 +170,19 @@ with no back-pressure.
      - ``acq_ram_fb``, ``acq_ram_fifo``, ``acq_ram_ctx``, ``acq_ram_sym``,
        ``acq_icg``, ``acq_sync``, ``acq_reset_sync``
 
+Size and the equalizer length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan counted about 50,000 cells, and the equalizer's ``TAPS``
+parameter (3 to 6) was left to be set after the first synthesis. That
+synthesis gave 70,865 cells (12,132 registers, 19,733 um2) at ``TAPS`` = 4
+and 67,806 cells (11,959 registers, 19,284 um2) at ``TAPS`` = 3, so
+``TAPS`` is 3, the value nearest the plan. The block is still about 36%
+above the planned count, mostly because the search units (about 30,000
+cells against 17,000) and the equalizer (17,800 cells at four taps against
+14,000) came out larger than their planning figures. No logic was added or
+removed to move the count.
+
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 

@@ -27,7 +27,7 @@ REGISTER_RESET = {
     "RATE": [0x20000] * 8,
 }
 
-TAPS = 4
+TAPS = 3
 CORE_HZ = 1.0625e9
 CAP_HZ = 720e6
 

@@ -1,6 +1,6 @@
 // Blusher-ACQ blind APSK acquisition engine, top level
 module acq #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,
