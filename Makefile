@@ -24,7 +24,7 @@ SETUP := flow/setup.tcl constraints/func.sdc
 STAGE = scripts/stamp.sh $(STAMPS)/$(1) $(LOGS)/$(1).log
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all synth floorplan pdn scan global place early equivalence check check-global \
+.PHONY: ci-scan all synth floorplan pdn scan global place early equivalence check check-global \
   check-bad bench ci signoff image clean
 
 all: place early equivalence check image
@@ -83,7 +83,11 @@ check-bad: global
 bench:
 	signoff run signoff/acq.toml --only lock,design,bench --out build/signoff/bench
 
-ci: bench global early equivalence check-global check-bad
+ci: bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan
+
+# The chains are checked on the netlist of global placement, where CI stops.
+ci-scan: global
+	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(RESULTS)/global.v
 
 # The picture is cut to 16 colours (pngquant, a Debian package) to keep it small.
 image: place
@@ -99,3 +103,6 @@ signoff: place
 
 clean:
 	rm -rf $(BUILD)
+
+include tools/sim.mk
+include scripts/checks.mk

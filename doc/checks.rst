@@ -1,0 +1,190 @@
+Checks beyond sign-off
+======================
+
+Two of the project's own checks run outside the sign-off command. Each is a
+make target that prints its figures and exits non-zero on a miss, and each
+has a second target that feeds it a broken input and passes only if the
+check fails for the expected reason. The simulator commands and options are
+in ``tools/sim.mk`` and the targets in ``scripts/checks.mk``. Work files go
+to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+     - time
+   * - ``make xcheck``
+     - four-state reset simulation of the RTL
+     - under a second
+   * - ``make xcheck-bad``
+     - the same on two broken RTL copies, which must fail
+     - about a second
+   * - ``make scan-sim``
+     - scan shift simulation of the stitched netlist
+     - about 5 s
+   * - ``make scan-sim-bad``
+     - the same on two broken netlist copies, which must fail
+     - about 15 s
+
+Four-state reset simulation
+---------------------------
+
+The testbench ``tests/reset_xcheck/acq_reset_xcheck_tb.sv`` simulates the
+RTL top ``acq`` with the clock-gate model ``tb/models/ICGx1_ASAP7_75t_L.sv``
+and the SRAM models in ``tb/models``. Every register starts unknown and
+every input is held at a known value. ``clk_core`` runs at 0.941176 ns,
+``clk_cfg`` at half that rate with rising edges aligned, and ``clk_cap`` at
+1.388889 ns from an offset of 0.3791 ns. The three resets are inactive for
+the first few cycles, so the design runs in its unknown state, then each
+falls between two edges of its clock and is held for 10 cycles of that
+clock.
+
+From the third rising edge after a reset input falls, the first after its
+synchronizer's output has fallen, the testbench counts every edge at which
+an output of that domain is unknown. It judges ``cfg_awready``,
+``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` on
+``clk_cfg``, ``cfg_bresp`` and ``cfg_rresp`` whenever their valid is not 0,
+and ``res_valid`` and ``scan_out`` on ``clk_core``. A probe bound into every
+``acq_icg`` counts the core cycles in reset in which the gated clock is not
+high, which is the test of design review finding DR-07. After the resets
+the testbench writes ``CHANNEL``, reads it back, reads ``ID``, writes
+``RATE_EN`` to 0 and writes ``START``. The acquisition ends at once with
+``bad_config``, and the record must be fully known with status 4 and
+channel 5. A last read of ``STATUS`` must show that status too.
+
+Result on the current RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - unknown output samples (cfg domain, 52 edges judged)
+     - 0
+   * - unknown output samples (core domain, 110 edges judged)
+     - 0
+   * - clock gates found, gate cycles judged, gate cycles not open
+     - 3, 21, 0
+   * - record
+     - known, status 4 (``bad_config``), channel 5
+   * - result
+     - pass
+
+``make xcheck-bad`` runs two copies of the RTL made in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - what the check reported
+   * - ``acq_result.sv`` without the reset of ``out_valid_q``
+     - ``res_valid`` unknown at 58 of 110 edges and a record of unknown bits,
+       fail
+   * - ``acq_eq.sv`` without ``!rst_n`` in the enable of the tap clock gate
+     - the gate closed in 7 of 21 gate cycles in reset, no output unknown,
+       fail
+
+The second copy shows why the gate probe is there. The registers behind the
+tap gate do not reach a control output in this short sequence, so the
+unknown outputs alone would have passed it.
+
+Scan shift simulation
+---------------------
+
+The flow swaps every functional flop except the synchronizer stages for an
+``SDFHx*`` scan flop and stitches 16 chains by location, each inside one
+clock domain. ``flow/scan_stitch.tcl`` connects each flop's ``QN`` straight
+to the next ``SI``, so a chain inverts once per flop, and ends it in an
+``AND2`` with ``scan_mode``. Layout may later put buffers on these nets.
+
+``make scan-sim`` copies ``SCAN_NETLIST`` (``build/flow/results/placed.v``
+by default) and ``SCAN_REPORT``, the stitch report
+``build/flow/reports/scan_chains.txt``, into ``build/checks/scan``.
+``scripts/scan_sim/prepare.py`` renames every L and SL cell of the copy to its
+R twin, because the kit has Verilog models for R cells only. It takes each
+chain's length and domain from the report, and counts the scan flops of
+each domain by following their clock pins back through buffers and clock
+gates to a clock port. The netlist is then simulated with the kit's models,
+their timing checks off, and the SRAM models of ``tb/models``.
+
+The testbench ``scripts/scan_sim/acq_scan_tb.sv`` drives all three clock
+ports from one 200 MHz clock, holds ``scan_en`` and ``scan_mode`` at 1 and
+the resets inactive, and shifts a pseudo-random pattern into each chain for
+the longest chain plus 288 cycles. ``scripts/scan_sim/judge.py`` then
+requires of each chain that ``scan_out`` first becomes known exactly after
+as many edges as the report gives, that every later bit equals the bit
+shifted in that many edges earlier (complemented for a chain of odd
+length), and that at least 256 bits were compared. It also requires that
+every flop on the chain is clocked from the chain's domain, and that the
+chains of each domain hold all of its scan flops.
+
+Result on the placed netlist, with 12,237 scan flops and 1,121 shift cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - length
+     - ``scan_out``
+     - bits compared
+     - result
+   * - 0
+     - ``clk_cap``
+     - 211
+     - inverted
+     - 911
+     - pass
+   * - 1
+     - ``clk_cfg``
+     - 375
+     - inverted
+     - 747
+     - pass
+   * - 2 to 5, 7 to 10, 12 to 14
+     - ``clk_core``
+     - 832
+     - true
+     - 290
+     - pass
+   * - 6, 11, 15
+     - ``clk_core``
+     - 833
+     - inverted
+     - 289
+     - pass
+
+The report's lengths add up to the scan flops found in each domain (211,
+375 and 11,651). The netlist after global placement,
+``build/flow/results/global.v``, passed the same check.
+
+``make scan-sim-bad`` breaks chain 4 of a copy with
+``scripts/scan_sim/break_chain.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - what the check reported
+   * - ``SI`` of the chain's 301st and 501st flops swapped, which leaves a
+       chain of 632 and a loop of 200
+     - chain 4 known after 632 edges, 154 of 290 bits wrong, fail
+   * - ``SI`` of the 301st flop tied low
+     - chain 4 known after 532 edges, 146 of 290 bits wrong, fail
+
+Limits
+------
+
+The reset check runs one reset order and one sequence, with no capture
+traffic, so it says nothing about a register that only a capture or a full
+acquisition reaches. The gate probe judges every gate in the core domain's
+reset window, which holds while all gates of ``acq`` are on ``clk_core``.
+
+The scan check takes its expected lengths from the flow's own report, so a
+report and a netlist from different runs of the flow fail it wherever their
+chains differ. It expects no inverter between two flops of a chain, as the
+stitch script builds them. Renaming L and SL cells to R assumes that the
+flavours share their functions. A comparison of the Liberty functions of the
+netlist's L and SL cells with those of their R twins found them equal, but
+it was run once by hand and is not part of the check.

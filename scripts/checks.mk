@@ -1,0 +1,71 @@
+# checks beyond sign-off: reset from an unknown state, scan shift
+
+CHECKS := build/checks
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS = $(filter-out %/ICGx1_ASAP7_75t_L.sv,$(wildcard tb/models/*.sv))
+
+XCHECK_DIR = $(CHECKS)/xcheck
+XCHECK_TB = tests/reset_xcheck/acq_reset_xcheck_tb.sv
+
+# netlist and stitch report under test
+SCAN_NETLIST ?= build/flow/results/placed.v
+SCAN_REPORT ?= build/flow/reports/scan_chains.txt
+SCAN_DIR = $(CHECKS)/scan
+
+.PHONY: xcheck xcheck-bad scan-sim scan-sim-bad
+
+# $(1) work folder, $(2) RTL files
+xcheck_run = mkdir -p $(1) && rm -f $(1)/sim.log \
+  && printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) $(2) $(XCHECK_TB) > $(1)/files.f \
+  && { start=$$(date +%s%N); \
+    $(call SIMULATE_RTL,acq_reset_xcheck_tb,$(1)/files.f,$(1)/sim.log); status=$$?; \
+    grep -i '^xcheck:\|fatal\|error' $(1)/sim.log; \
+    echo "xcheck: simulation $$(( ($$(date +%s%N) - start) / 1000000 )) ms, exit $$status"; \
+    [ $$status -eq 0 ] && grep -qx 'xcheck: PASS' $(1)/sim.log; }
+
+xcheck:
+	@$(call xcheck_run,$(XCHECK_DIR),$(CHECK_RTL))
+
+# The check must fail on an RTL copy whose res_valid register has no reset,
+# and on one whose tap clock gate is not forced open in reset.
+xcheck-bad:
+	@mkdir -p $(XCHECK_DIR)/bad_result $(XCHECK_DIR)/bad_gate
+	sed "/out_valid_q    <= 1'b0;/d" rtl/acq_result.sv > $(XCHECK_DIR)/bad_result/acq_result.sv
+	! cmp -s rtl/acq_result.sv $(XCHECK_DIR)/bad_result/acq_result.sv
+	@! { $(call xcheck_run,$(XCHECK_DIR)/bad_result,$(patsubst rtl/acq_result.sv,$(XCHECK_DIR)/bad_result/acq_result.sv,$(CHECK_RTL))); }
+	grep -q '^xcheck: res_valid *[1-9]' $(XCHECK_DIR)/bad_result/sim.log
+	sed 's/ || !rst_n;/;/' rtl/acq_eq.sv > $(XCHECK_DIR)/bad_gate/acq_eq.sv
+	! cmp -s rtl/acq_eq.sv $(XCHECK_DIR)/bad_gate/acq_eq.sv
+	@! { $(call xcheck_run,$(XCHECK_DIR)/bad_gate,$(patsubst rtl/acq_eq.sv,$(XCHECK_DIR)/bad_gate/acq_eq.sv,$(CHECK_RTL))); }
+	grep -q '^xcheck: clock gates not open in reset: [1-9]' $(XCHECK_DIR)/bad_gate/sim.log
+
+# $(1) work folder, $(2) netlist, $(3) stitch report
+scan_run = mkdir -p $(1) && rm -f $(1)/sim.log $(1)/result.txt \
+  && python3 scripts/scan_sim/prepare.py $(2) $(3) $(1) \
+  && printf '%s\n' +incdir+$(1) $(MACRO_MODELS) $(1)/netlist.v scripts/scan_sim/acq_scan_tb.sv > $(1)/files.f \
+  && { start=$$(date +%s%N); \
+    $(call SIMULATE_GATES,acq_scan_tb,$(1)/files.f,$(1)/sim.log); status=$$?; \
+    grep -i 'fatal\|error' $(1)/sim.log; \
+    echo "scan-sim: simulation $$(( ($$(date +%s%N) - start) / 1000000 )) ms, exit $$status"; \
+    [ $$status -eq 0 ] && python3 scripts/scan_sim/judge.py $(1)/chains.json $(1)/sim.log > $(1)/result.txt; \
+    result=$$?; cat $(1)/result.txt 2>/dev/null; [ $$status -eq 0 ] && [ $$result -eq 0 ]; }
+
+# The netlist and report are copied first, because the flow may rewrite them.
+scan-sim:
+	@mkdir -p $(SCAN_DIR)
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	cp $(SCAN_REPORT) $(SCAN_DIR)/scan_chains.txt
+	@$(call scan_run,$(SCAN_DIR)/run,$(SCAN_DIR)/netlist.v,$(SCAN_DIR)/scan_chains.txt)
+
+# The check must fail on a copy with two SI pins of one chain swapped, and
+# on one with an SI pin tied low.
+scan-sim-bad:
+	@mkdir -p $(SCAN_DIR)/bad_swap $(SCAN_DIR)/bad_tie
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist_bad.v
+	cp $(SCAN_REPORT) $(SCAN_DIR)/scan_chains_bad.txt
+	python3 scripts/scan_sim/break_chain.py $(SCAN_DIR)/netlist_bad.v $(SCAN_DIR)/bad_swap/broken.v
+	@! { $(call scan_run,$(SCAN_DIR)/bad_swap,$(SCAN_DIR)/bad_swap/broken.v,$(SCAN_DIR)/scan_chains_bad.txt); }
+	grep -q '^scan-sim: chain 4: ' $(SCAN_DIR)/bad_swap/result.txt
+	python3 scripts/scan_sim/break_chain.py --tie $(SCAN_DIR)/netlist_bad.v $(SCAN_DIR)/bad_tie/broken.v
+	@! { $(call scan_run,$(SCAN_DIR)/bad_tie,$(SCAN_DIR)/bad_tie/broken.v,$(SCAN_DIR)/scan_chains_bad.txt); }
+	grep -q '^scan-sim: chain 4: ' $(SCAN_DIR)/bad_tie/result.txt
