@@ -6,7 +6,9 @@ the plan alone and working concrete cases through it. Each row gives the
 failing case, its severity, the fix taken into the specification, and the
 bench run or flow run that covers it. Bench runs are named by their
 plusargs (``+test=NAME``). The last column says what that run has shown so
-far, and ``open`` means that it has not been run yet or has failed.
+far, with the run and commit, and ``open`` means that it has not been run
+yet. Run mut1 is the sign-off command's bench check, and runs p3 and p4
+are placed layouts (see the runs table).
 
 First review
 ------------
@@ -30,7 +32,7 @@ First review
        stored, then derotated by the coarse frequency and by the phase
        measured on the 26 SOF symbols before the transform.
      - ``families``
-     - open
+     - passed in run mut1 at 3994633
    * - DR-02
      - Registered ready inputs show a handshake a cycle late, so a record
        or response is sent twice or withdrawn early.
@@ -38,7 +40,7 @@ First review
      - ``res_ready``, ``cfg_bready`` and ``cfg_rready`` enable their output
        stage directly.
      - ``backpressure``
-     - open
+     - passed in run mut1 at 3994633
    * - DR-03
      - A window without a whole header, a capture with no data and a start
        with no candidate rate had no outcome.
@@ -47,7 +49,7 @@ First review
        recapture up to ``RETRIES``, and the statuses ``no_sof``,
        ``no_data`` and ``bad_config``.
      - ``frame_phase``, ``errors``
-     - open
+     - passed in run mut1 at 3994633
    * - DR-04
      - A reset of one side cleared one FIFO pointer only, so the FIFO
        showed 101 entries in 64, or a Gray pointer jumped several bits.
@@ -56,7 +58,7 @@ First review
        reset together while either reset is asserted, and the core
        ignores FIFO status until both sides are out of reset.
      - ``reset_cap``, ``reset_core``
-     - open
+     - passed in run mut1 at 3994633
    * - DR-05
      - The context RAM is not reset, so a first acquisition loaded unknown
        taps and a failed one saved diverged taps.
@@ -64,7 +66,7 @@ First review
      - Sixteen context valid bits, cold start from a centre tap, and a
        save only after ``ok``.
      - ``warm_start``
-     - open
+     - passed in run mut1 at 3994633
    * - DR-06
      - Carrier passes started from the phase at the end of the previous
        pass, about 72 degrees off at a 20% offset, which false-locks a
@@ -73,7 +75,7 @@ First review
      - Each carrier pass starts at the frame start with its phase from the
        known symbols and carries only frequency and taps.
      - ``families``
-     - open
+     - passed in run mut1 at 3994633
    * - DR-07
      - A clock gate closed at the first reset edge leaves its registers
        unreset, and four-state simulation hides it.
@@ -81,7 +83,7 @@ First review
      - Every clock gate is forced open while its domain is in reset, and a
        reset lasts at least 8 cycles.
      - four-state reset simulation, ``reset_core``
-     - open
+     - passed in run mut1 at 3994633, and the four-state check at 6697d9b
    * - DR-08
      - A registered ``cfg_awready`` or ``res_valid`` stays 1 in the cycle
        in which its reset asserts.
@@ -89,7 +91,7 @@ First review
      - The ready and valid outputs are gated by the domain's synchronized
        reset after the port register.
      - assertions in every bench run
-     - open
+     - passed in run mut1 at 3994633
    * - DR-09
      - With ``clk_core`` entering south-centre, the early frame-buffer
        group sat 255 to 265 um from the root and pushed the late groups
@@ -106,13 +108,13 @@ First review
      - A budget of 20 NAND2 levels (16 XOR or full-adder levels) per
        stage, with the phase loop counted before its RTL.
      - placed timing at SS within 5% of the period
-     - open
+     - met, placed WNS 0.0 ps in run p4
    * - DR-11
      - A 10 um channel between frame-buffer columns gets no tap cells.
      - medium
      - A 15 um channel and an array about 65 um wide.
      - ``signoff run --early`` tap check, CI floorplan check
-     - open
+     - passed, early sign-off and floorplan check of run p3
    * - DR-12
      - A delay cell driving 16 flops gives 114 ps of clock slew against
        60 ps, and the kit bars the cells.
@@ -154,7 +156,7 @@ specification.
        ``SCRAMBLE_INIT``, restarted after the header, removes the
        sequence from the pilots. The stimulus scrambles every frame.
      - ``window`` (scrambled), every run with pilots
-     - open
+     - passed in run mut1 at 3994633
    * - DR-15
      - A header after symbol 4,578 has no whole pilot block behind it in
        the window, and a frame without pilots never has one.
@@ -163,7 +165,7 @@ specification.
        header symbols, and fewer than ``MIN_SYMBOLS`` symbols after the
        header is a miss with ``short_window``.
      - ``window`` (no_pilots, short_window)
-     - open
+     - passed in run mut1 at 3994633
    * - DR-16
      - A reset synchronizer output asserts asynchronously, so a sequencer
        in another domain can see it at an edge in some flops and not in
@@ -172,7 +174,7 @@ specification.
      - Two plain flops follow each reset synchronizer, and every
        cross-domain reset status passes through a two-flop synchronizer.
      - ``reset_cap``, ``reset_core``, crossings check
-     - open
+     - passed in run mut1 at 3994633; crossings check passed once by hand on run p3
    * - DR-17
      - The coarse frequency from the correlation peak has about 0.023 rad
        a symbol of error for 16APSK at Es/N0 9 dB, so the phase 45
@@ -181,7 +183,7 @@ specification.
      - The decoder tries five frequencies around the coarse one and keeps
        the one with the largest Hadamard magnitude.
      - ``families``
-     - open
+     - passed in run mut1 at 3994633
    * - DR-18
      - The frame start had no time reference that the tracker could use,
        since retries, passes and back-pressure change the delay.
@@ -189,7 +191,7 @@ specification.
      - A 32-bit capture time base counts every transfer from
        ``rst_cap_n``, and the frame start is reported in its sample time.
      - every bench run that checks a record
-     - open
+     - passed in run mut1 at 3994633
    * - DR-19
      - The FIFO looked drained before the disable reached the write side,
        so one or two old words and a half pair led the next window.
@@ -198,4 +200,4 @@ specification.
        acknowledgement, the final pointer and an empty FIFO, and the
        pairing register clears on disable.
      - ``fifo_tail``
-     - open
+     - passed in run mut1 at 3994633
