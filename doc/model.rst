@@ -19,13 +19,13 @@ Every command runs from the repository root.
    * - command
      - what it does
    * - ``python3 -m model.gen_cases``
-     - writes every case into ``tests/cases`` from fixed seeds, in about
-       15 seconds
+     - writes every case into ``tests/cases`` from fixed seeds, with its
+       ``exact.hex``, in about 12 seconds
    * - ``python3 -m model.check``
      - checks the frame generator against an ideal receiver, then runs the
-       model on every case and compares it with the case's ``expect.hex``.
-       It exits with 1 if an unlisted case differs and with 2 if it finds
-       no cases.
+       model on every case and compares it with the case's ``expect.hex``,
+       and every ``exact.hex`` with a fresh model run. It exits with 1 if
+       an unlisted case differs and with 2 if it finds no cases.
    * - ``python3 -m model.check NAME ...``
      - the same for some cases
    * - ``python3 -m model.gen_cases --spread 20``
@@ -33,9 +33,12 @@ Every command runs from the repository root.
        of its errors against the truth, from which the tolerances come
        (several minutes on 14 cores)
 
-A case is run at capture offsets of 0, 32 and 64 transfers, because the
-testbench cannot fix the transfer at which the capture begins. Each offset
-must give the expected outcome.
+A case is run at capture offsets of 0, 32 and 64 transfers, and each
+offset must give the expected outcome within the tolerances of
+``expect.hex``. The testbench also starts most captures exactly at line 0,
+by holding ``cap_valid`` low across START, and checks those acquisitions
+bit for bit against ``exact.hex``, which holds the model's record, context
+words and symbol store for a capture from line 0.
 
 Files
 -----
@@ -76,8 +79,9 @@ detector, the loop filter with its 10-symbol delay and the header phase.
 These parts are only as right as our reading of the sections. The carrier
 part was compared with the RTL's carrier group bit for bit in 12 unit runs
 (workload, chan_b, no_pilots and fam_32apsk streams and five synthetic
-windows), and the search part only through the RTL's own unit benches
-against a prototype of the same rules.
+windows). The whole model was compared with the whole design through the
+testbench's exact checks. In 25 acquisitions of 13 cases, every record
+field, context word and written symbol store word matched.
 
 The rest is modelled by function, not by cycle.
 
@@ -92,8 +96,13 @@ The rest is modelled by function, not by cycle.
   ``tap_set`` bit 0 is the number of carrier passes modulo 2. A recapture
   starts at a stream offset that the caller gives, because its timing
   depends on the cycle counts of the passes.
-* The context RAM keeps the frequency, phase and taps of a channel, but not
-  in its word format.
+* The context RAM keeps the frequency, phase and taps of a channel, and
+  gives the words ``8c`` to ``8c + 3`` that the save writes.
+* The symbol store is modelled by the words that an acquisition writes.
+  The header pass writes the raw header of its peak into bank 0, and
+  carrier pass ``j`` from 1 on writes its header and pilots into bank
+  ``(j + 1) mod 2``. Words that the acquisition leaves alone are not
+  modelled.
 * AXI, the result buffer, resets and every cycle count are outside the
   model.
 

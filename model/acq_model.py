@@ -65,6 +65,19 @@ class Context:
     def load(self, channel):
         return self.words[channel] if self.valid[channel] else None
 
+    def ram_words(self, channel):
+        """Words 8c to 8c + TAPS as the save writes them, 64 bits each."""
+        freq, phase, taps = self.words[channel]
+        words = {0: (freq & 0xFFFF) | (phase & 0xFFF) << 16}
+        for k, (re, im) in enumerate(taps):
+            words[1 + k] = (re & 0xFFFF) | (im & 0xFFFF) << 16
+        return words
+
+
+def store_word(re, im):
+    """{sext16(im), sext16(re)}"""
+    return (re & 0xFFFF) | (im & 0xFFFF) << 16
+
 
 # Capture
 def capture(words, offset, timeout, valid=None):
@@ -94,6 +107,8 @@ class Result:
         self.status = status
         self.frame_start = self.rate_index = self.loop_rate = self.freq = self.phase = 0
         self.modcod = self.frame_type = self.tap_set = self.sof_peak = self.pls_metric = 0
+        self.store = ({}, {})
+        self.context = {}
         self.__dict__.update(fields)
 
     def __repr__(self):
@@ -115,6 +130,9 @@ def acquire(words, config, offset=0, context=None, valid=None, capture_reset=Fal
 
     retries = 0
     offsets = [offset] + list(recapture_offsets)
+
+    # symbol store words that this acquisition writes, by bank and address
+    store = ({}, {})
     while True:
         if capture_reset:
             return Result("capture_reset", channel=channel, retries=retries)
@@ -134,6 +152,8 @@ def acquire(words, config, offset=0, context=None, valid=None, capture_reset=Fal
         rate_index, symbols = best
 
         peak = search.correlate(symbols, config.SOF_THRESH)
+        for address in range(min(90, len(symbols) - peak.index)):
+            store[0][address] = store_word(symbols.i[peak.index + address], symbols.q[peak.index + address])
         status, decoded = None, None
         if not peak.found:
             status = "no_sof"
@@ -149,6 +169,7 @@ def acquire(words, config, offset=0, context=None, valid=None, capture_reset=Fal
             result = Result(status, channel=channel, retries=retries,
                             sof_peak=peak.peak if status in ("no_sof", "bad_header") else 0)
             result.diag = {"peak": peak, "decoded": decoded, "symbols": symbols}
+            result.store = store
             return result
         retries += 1
 
@@ -160,10 +181,12 @@ def acquire(words, config, offset=0, context=None, valid=None, capture_reset=Fal
     freq = carrier.estimate_frequency(symbols, frame)
     phase = decoded.phase
     history = [(freq, phase)]
-    for _ in range(1, config.carrier_passes()):
-        freq, phase, _ = unit.run(symbols, frame, freq, decoded.phase, config.gain("phase_p"),
-                                  config.gain("phase_i"), config.gain("eq"), peak.mean_mag)
+    for number in range(1, config.carrier_passes()):
+        freq, phase, written = unit.run(symbols, frame, freq, decoded.phase, config.gain("phase_p"),
+                                        config.gain("phase_i"), config.gain("eq"), peak.mean_mag)
         history.append((freq, phase))
+        for address, (re, im) in enumerate(written):
+            store[(number + 1) % 2][address] = store_word(re, im)
     bank = config.carrier_passes() % 2
 
     taps = unit.weights()
@@ -177,4 +200,6 @@ def acquire(words, config, offset=0, context=None, valid=None, capture_reset=Fal
     )
     result.diag = {"peak": peak, "decoded": decoded, "symbols": symbols, "history": history,
                    "taps": taps}
+    result.store = store
+    result.context = context.ram_words(channel)
     return result

@@ -10,7 +10,7 @@ import sys
 import numpy as np
 
 from . import acq_model, framing
-from .gen_cases import CAPTURE_OFFSETS, MAGIC
+from .gen_cases import CAPTURE_OFFSETS, MAGIC, exact_files
 
 # Cases whose model outcome is known to differ from the expectation
 LISTED_MISSES = {}
@@ -95,6 +95,32 @@ def warm_start(folder_a, folder_b):
     return problems
 
 
+def exact_check(folder, names):
+    """Every exact.hex equals what the model writes from the folder's streams."""
+    problems = []
+    try:
+        files = exact_files(folder)
+    except (OSError, ValueError) as error:
+        return [str(error)]
+    for name in names:
+        path = os.path.join(folder, name, "exact.hex")
+        if name not in files:
+            if os.path.exists(path):
+                problems.append(f"{name}: exact.hex for a case that no exact chain runs")
+            continue
+        try:
+            found = read_hex(path)
+        except (OSError, ValueError) as error:
+            problems.append(str(error))
+            continue
+        differ = [n for n, (a, b) in enumerate(zip(found, files[name])) if a != b]
+        if len(found) != len(files[name]):
+            problems.append(f"{name}: exact.hex has {len(found)} words, expected {len(files[name])}")
+        elif differ:
+            problems.append(f"{name}: exact.hex differs in {len(differ)} words, first at word {differ[0]}")
+    return problems
+
+
 def describe(result, expect):
     if result.status != "ok":
         return result.status
@@ -153,6 +179,13 @@ def main(argv=None):
             print(f"    {problem}")
         failed += bool(problems)
         passed += not problems
+
+    problems = exact_check(args.cases, names)
+    print(("FAIL" if problems else "PASS") + " exact: exact.hex against the model from line 0")
+    for problem in problems:
+        print(f"    {problem}")
+    failed += bool(problems)
+    passed += not problems
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

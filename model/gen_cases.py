@@ -21,7 +21,7 @@ NO_HEADER = 0xFFFFFFFF
 class Case:
     def __init__(self, name, seed, text, modcod, freq, esn0, short=False, pilots=True,
                  code=0, taps=(1.0,), ppm=0.0, rolloff=0.25, header=750, status="ok",
-                 rates=(2.0,), rate_index=0, channel=0, passes=2, retries=3, **registers):
+                 rates=(2.0,), rate_index=0, channel=0, passes=2, retries=3, rms=40.0, **registers):
         self.name = name
         self.seed = seed
         self.text = text
@@ -41,6 +41,7 @@ class Case:
         self.channel = channel
         self.passes = passes
         self.retries = retries
+        self.rms = rms
         self.registers = registers
 
 
@@ -76,7 +77,28 @@ CASES = [
          modcod=25, freq=-0.15, esn0=22.0, channel=9, rolloff=0.20, ppm=60.0),
     Case("basic", 601, "QPSK 3/4, no noise, 1% offset, one carrier pass",
          modcod=7, freq=0.01, esn0=None, passes=1, rolloff=0.35),
+    Case("loud", 701, "channel 5, QPSK 3/5 at 90 units rms, 2.02 samples per symbol, two candidate rates, "
+         "timing integral gain 3, three carrier passes",
+         modcod=5, freq=0.04, esn0=16.0, rms=90.0, ppm=-9900.0, rolloff=0.25, rates=(1.94, 2.02),
+         rate_index=1, channel=5, passes=3, GAINS=0x00065732),
 ]
+
+# Acquisitions of the testbench whose capture starts at line 0, in the order
+# in which each run makes them. A chain shares one context RAM.
+EXACT_CHAINS = (
+    ("workload",),
+    ("fam_qpsk", "fam_8psk", "fam_16apsk", "fam_32apsk"),
+    ("basic", "basic", "basic"),
+    ("frame_hit", "frame_miss"),
+    ("short_window", "no_pilots", "scrambled"),
+    ("chan_a",),
+    ("loud",),
+)
+EXACT_MAGIC = 0xACE50002
+EXACT_BLOCKS = 3
+BLOCK_WORDS = 544
+COLD = 0xFFFFFFFF
+NO_BLOCK = 0xFFFFFFFE
 
 
 def config_of(case, code_init):
@@ -122,7 +144,7 @@ def build(case, variant=None):
     code = int(rng.integers(1, dvbs2.GOLD_PERIOD - 1)) if case.code == "random" else case.code
     channel = dvbs2.Channel(
         sps=2.0, ppm=case.ppm, rolloff=case.rolloff, taps=case.taps, freq=case.freq,
-        phase=rng.uniform(0, 1), esn0=case.esn0,
+        phase=rng.uniform(0, 1), esn0=case.esn0, rms=case.rms,
     )
     length = dvbs2.frame_length(case.modcod, case.short, case.pilots)
     header = place_header(case, rng, length, channel.sps)
@@ -161,6 +183,7 @@ TOLERANCES = {
     "fam_16apsk": (32, 176), "fam_32apsk": (32, 128), "frame_hit": (32, 264),
     "frame_miss": (0, 0), "no_pilots": (32, 136), "scrambled": (40, 280),
     "short_window": (0, 0), "chan_a": (32, 264), "chan_b": (32, 112), "basic": (88, 32),
+    "loud": (32, 72),
 }
 START_TOLERANCE = 2
 
@@ -196,6 +219,68 @@ def write_hex(path, values):
     with open(path, "w") as out:
         for value in values:
             out.write(f"{int(value) & 0xFFFFFFFF:08x}\n")
+
+
+# Exact results
+def read_hex(path):
+    with open(path) as source:
+        return [int(line, 16) for line in source if line.strip()]
+
+
+def exact_block(source, result):
+    block = [0] * BLOCK_WORDS
+    block[0] = source
+    block[1] = acq_model.STATUS[result.status]
+    if result.status == "ok":
+        block[2] = result.frame_start
+    block[3:13] = [result.rate_index, result.loop_rate, result.freq, result.phase, result.modcod,
+                   result.frame_type, result.tap_set, result.retries, result.sof_peak, result.pls_metric]
+    for w, value in result.context.items():
+        block[13] |= 1 << w
+        block[16 + 2 * w] = value & 0xFFFFFFFF
+        block[17 + 2 * w] = value >> 32
+    for bank, written in enumerate(result.store):
+        if sorted(written) != list(range(len(written))):
+            raise RuntimeError("symbol store writes are not a prefix of the bank")
+        block[14 + bank] = len(written)
+        for address, value in written.items():
+            block[32 + 256 * bank + address] = value
+    return block
+
+
+def exact_files(folder):
+    """exact.hex of every case, from the case folders' stream.hex and expect.hex."""
+    from .check import config_of
+
+    numbers = {case.name: n for n, case in enumerate(CASES)}
+    blocks = {case.name: [] for case in CASES}
+    for chain in EXACT_CHAINS:
+        context = acq_model.Context()
+        tags = {}
+        for name in chain:
+            stream = np.array(read_hex(os.path.join(folder, name, "stream.hex")), dtype=np.int64)
+            config = config_of(read_hex(os.path.join(folder, name, "expect.hex")))
+            channel = config.CHANNEL & 15
+            source = tags[channel] if context.valid[channel] else COLD
+            result = acq_model.acquire(stream, config, offset=0, context=context)
+            known = [b for b, block in enumerate(blocks[name]) if block[0] == source]
+            if known:
+                index = known[0]
+            else:
+                index = len(blocks[name])
+                blocks[name].append(exact_block(source, result))
+            if result.status == "ok":
+                tags[channel] = numbers[name] << 8 | index
+    files = {}
+    for name, found in blocks.items():
+        if len(found) > EXACT_BLOCKS:
+            raise RuntimeError(f"{name}: {len(found)} exact blocks, the file holds {EXACT_BLOCKS}")
+        if not found:
+            continue
+        header = [EXACT_MAGIC, numbers[name], len(found), BLOCK_WORDS] + [0] * 12
+        unused = [NO_BLOCK] + [0] * (BLOCK_WORDS - 1)
+        files[name] = header + [w for block in found for w in block] + unused * (EXACT_BLOCKS - len(found))
+    return files
 
 
 def spread_one(job):
@@ -261,6 +346,10 @@ def main(argv=None):
         write_hex(os.path.join(folder, "expect.hex"), expect_words(case, truth, config))
         print(f"{case.name}: frame_start {truth['frame_start']:#x} freq {truth['freq']} "
               f"phase {truth['phase']} clip {truth['clip']:.5f}")
+
+    for name, words in exact_files(args.out).items():
+        if not args.only or name in args.only:
+            write_hex(os.path.join(args.out, name, "exact.hex"), words)
     return 0
 
 
