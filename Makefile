@@ -15,17 +15,19 @@ export RESULTS_DIR := $(CURDIR)/$(RESULTS)
 export REPORTS_DIR := $(CURDIR)/$(REPORTS)
 export NETLIST := $(CURDIR)/$(BUILD)/synth/acq.v
 export SDC_FILE := $(CURDIR)/constraints/func.sdc
+export SHIFT_SDC_FILE := $(CURDIR)/constraints/shift.sdc
 export TMPDIR := /tmp
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETUP := flow/setup.tcl constraints/func.sdc
+SETUP := flow/setup.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 STAGE = scripts/stamp.sh $(STAMPS)/$(1) $(LOGS)/$(1).log
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: ci-scan all synth floorplan pdn scan global place early equivalence check check-global \
-  check-bad bench ci signoff image clean
+.PHONY: ci-scan all synth floorplan pdn scan global place cts route-global route gds early \
+  equivalence check check-global check-bad metrics bench ci signoff image routed-image clean
 
 all: place early equivalence check image
 
@@ -57,6 +59,24 @@ global: scan
 place: global
 	@$(call STAGE,place) $(STAMPS)/global $(SETUP) flow/place_detail.tcl -- \
 	  $(LAYOUT) flow/place_detail.tcl
+
+cts: place
+	@$(call STAGE,cts) $(STAMPS)/place $(SETUP) flow/cts.tcl constraints/shift.sdc -- \
+	  $(LAYOUT) flow/cts.tcl
+
+route-global: cts
+	@$(call STAGE,route_global) $(STAMPS)/cts $(SETUP) flow/route_global.tcl constraints/shift.sdc -- \
+	  $(LAYOUT) flow/route_global.tcl
+
+route: route-global
+	@$(call STAGE,route) $(STAMPS)/route_global $(SETUP) flow/route_detail.tcl constraints/shift.sdc -- \
+	  $(LAYOUT) flow/route_detail.tcl
+
+# The cell layouts are merged into the routed DEF by KLayout. No fakeram
+# has a layout in the kit, so those cells stay empty.
+gds: route
+	@$(call STAGE,gds) $(STAMPS)/route flow/gds.py -- \
+	  $(PYTHON_EXE) flow/gds.py $(RESULTS)/final.def $(RESULTS)/final.gds
 
 # checks
 early: global
@@ -94,12 +114,53 @@ image: place
 	DEF=$(RESULTS)/placed.def PNG=$(BUILD)/placed.png $(OPENROAD) scripts/image.tcl > $(LOGS)/image.log 2>&1
 	pngquant --force --posterize 2 --quality 10-40 16 --output runs/placed.png $(BUILD)/placed.png
 
-# The whole sign-off on the furthest layout that the flow has built so far.
-# Until the flow routes, that is the placed design, and routing, decks and
-# parasitic timing fail.
-signoff: place
-	signoff run signoff/acq.toml \
-	  -D layout=$(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/placed.def)
+routed-image: route
+	DEF=$(RESULTS)/final.def PNG=$(BUILD)/routed.png $(OPENROAD) scripts/image.tcl > $(LOGS)/routed_image.log 2>&1
+	pngquant --force --posterize 2 --quality 0-40 16 --output runs/routed.png $(BUILD)/routed.png
+
+# the project's own measurements on the routed layout
+ROUTED := CHECK_DEF=$(RESULTS)/final.def
+TIMED = $(ROUTED) CORNER=$(1) SPEF=$(RESULTS)/final.spef SDC=constraints/func.sdc \
+  SCHEDULE=$(REPORTS)/schedule_intent.rpt
+
+.PHONY: utilization hold-share slvt-share clock-report metrics-bad
+
+utilization: route
+	$(ROUTED) $(OPENROAD) scripts/utilization.tcl
+
+hold-share: route
+	$(ROUTED) $(OPENROAD) scripts/hold_share.tcl
+
+slvt-share: route
+	$(ROUTED) $(OPENROAD) scripts/slvt_share.tcl
+
+clock-report: route
+	$(call TIMED,slow) $(LAYOUT) scripts/clock_report.tcl
+	$(call TIMED,fast) $(LAYOUT) scripts/clock_report.tcl
+
+metrics: utilization hold-share slvt-share clock-report
+
+# Each measurement must refuse a bad layout: the floorplan without its
+# cells, every gate renamed as a hold buffer, every cell made SLVT, and the
+# placement before its clock trees.
+metrics-bad: route
+	! CHECK_DEF=$(RESULTS)/floorplan.def $(OPENROAD) scripts/utilization.tcl
+	sed -E 's/\b_([0-9]+)_\b/hold\1/g' $(RESULTS)/final.def > $(RESULTS)/bad_hold.def
+	! CHECK_DEF=$(RESULTS)/bad_hold.def $(OPENROAD) scripts/hold_share.tcl
+	sed -E 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(RESULTS)/final.def > $(RESULTS)/bad_slvt.def
+	! CHECK_DEF=$(RESULTS)/bad_slvt.def $(OPENROAD) scripts/slvt_share.tcl
+	! CHECK_DEF=$(RESULTS)/placed.def CORNER=slow SDC=constraints/func.sdc \
+	  SCHEDULE=$(REPORTS)/schedule_intent.rpt $(LAYOUT) scripts/clock_report.tcl
+
+# The whole sign-off of the routed block in both modes at SS and FF, then
+# the project's own measurements. Every stage is rebuilt as its inputs ask.
+# RECORD=1 renews runs/signoff.csv, which is committed with the change
+# that moved the figures.
+signoff: gds
+	status=0; \
+	signoff run signoff/acq.toml --out build/signoff/acq $(if $(RECORD),--record) || status=1; \
+	$(MAKE) -k metrics || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -48,12 +48,17 @@ set column_x [list $core_left \
   [expr {$core_left + $bank_width + $channel}] \
   [expr {$core_left + 2 * $bank_width + $channel}]]
 set column_orient {MY R0 MY}
+
+# A bank's lowest pin (rd_out[0]) lies 0.048 um above its edge, and a wire
+# to it breaks M4 spacing to an abutting bank below. Banks stand two rows
+# apart, which the tap halo keeps free of rows.
+set bank_gap 0.54
 set banks [instances_of fakeram_256x64]
 if {[llength $banks] != 12} { error "expected 12 frame-buffer macros, found [llength $banks]" }
 foreach inst $banks {
   set bank [bank_of $inst]
   set column [expr {$bank / 4}]
-  set y [expr {$array_bottom + ($bank % 4) * $bank_height}]
+  set y [expr {$array_bottom + ($bank % 4) * ($bank_height + $bank_gap)}]
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $column_orient $column]
 }

@@ -1,0 +1,343 @@
+# clock trees, skew schedule and timing repair
+
+set timing_modes 1
+source $::env(FLOW_DIR)/setup.tcl
+load_stage placed
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# arrival of a clock's rising edge at a pin, midway between early and late
+proc arrival {pin {scene func_slow}} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# mean arrival at a clock's registers, macros and clock gates left out
+proc mean_arrival {clock {scene func_slow}} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    set time [arrival $pin $scene]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# port buffers
+# Every port that switches gets a buffer of its own, so that no port meets
+# logic directly. Clock ports and the test ports held by case analysis are
+# left out.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# frame-buffer lead
+# The lead buys read time and takes the macros' 50 ps input hold off the
+# hold buffers, but every picosecond of it comes off the address, data and
+# enable paths into the macros. It is the setup slack into the banks at
+# placement, less 40 ps for the tree and the wires, in steps of 5 ps, and
+# at most 60 ps.
+estimate_parasitics -placement
+set banks [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"]
+set into_banks [find_timing_paths -path_delay max -sort_by_slack \
+  -to [get_pins -of_objects $banks -filter "direction == input"]]
+set out_of_banks [find_timing_paths -path_delay max -sort_by_slack -from $banks]
+set slack_in [get_property [lindex $into_banks 0] slack]
+set slack_out [get_property [lindex $out_of_banks 0] slack]
+set lead [expr {max(0, min(60, 5 * int(($slack_in - 40) / 5)))}]
+set schedule [open $reports/schedule_intent.rpt w]
+puts $schedule [format "placed setup slack into the banks %.1f ps, out of them %.1f ps" $slack_in $slack_out]
+puts $schedule "frame_buffer lead $lead"
+
+# macro clock pins off the tree
+# The tree builder would put the macros on a tree of their own. They are
+# hung from the register tree after it is built instead.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    lappend macro_pins [list $inst [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# trees
+# Clock wires are estimated on M5, whose resistance is a third of the
+# platform's clock default.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers {*}[tree_options]
+estimate_parasitics -placement
+
+# clock network of one clock, as {net level} pairs from its port down,
+# through buffers and inverters only
+proc tree_nets {clock} {
+  set block [ord::get_db_block]
+  set found {}
+  set front [list [$block findNet $clock]]
+  set level 0
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend found [list $net $level]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set front $next
+    incr level
+  }
+  return $found
+}
+
+# trunk of clk_core
+set trunk [clock_trunk clk_core]
+keep_on_layers [get_nets $trunk] M6-M7
+puts "clk_core trunk: [llength $trunk] nets on M6-M7"
+
+# macro groups
+# A group's target is the mean register arrival of its clock. The frame
+# buffer aims 10 ps inside its lead, because the placement estimate reads
+# the group's long net about 10 ps faster than extraction does.
+set mean_core [mean_arrival clk_core]
+set mean_cap [mean_arrival clk_cap]
+puts $schedule [format "mean register arrival clk_core %.1f ps, clk_cap %.1f ps" $mean_core $mean_cap]
+
+proc pin_location {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+}
+
+# tree nets of a clock as {net x y arrival}, located at their drivers
+proc candidates {clock} {
+  set found {}
+  foreach entry [tree_nets $clock] {
+    set net [lindex $entry 0]
+    if {[regexp {^(hang_|frame_buffer_clock|group_delay_)} [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set where [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+      set pin [get_ports [$net getName]]
+    } else {
+      set where [$driver getBBox]
+      set pin [get_pins [$driver getName]]
+    }
+    set x [expr {([$where xMin] + [$where xMax]) / 2.0 / $::units}]
+    set y [expr {([$where yMin] + [$where yMax]) / 2.0 / $::units}]
+    set time [arrival $pin]
+    if {$time ne ""} { lappend found [list $net $x $y $time] }
+  }
+  return $found
+}
+
+# tree net whose arrival, plus the wire to x y, comes nearest the wanted
+# arrival at the buffer's input; nets over 60 um away pay for the distance
+proc best_net {nets x y wanted} {
+  set best ""
+  set best_cost 1e9
+  foreach entry $nets {
+    lassign $entry net nx ny time
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    set cost [expr {abs($time + 0.3 * $distance - $wanted) + ($distance > 60 ? $distance - 60 : 0)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+# Every macro clock pin gets its own BUFx8 beside it. The twelve
+# frame-buffer buffers share one group buffer in the channel between
+# columns A and B, so the group moves as one.
+proc hang {pins name location} {
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $pins] \
+    -location $location -buffer_name $name -net_name $name
+  [[[[ord::get_db_block] findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst
+}
+
+set groups {}
+set bank_pins {}
+set bank_x 0.0
+set bank_y 0.0
+foreach entry $macro_pins {
+  lassign $entry inst pin clock
+  set iterm [$inst findITerm $pin]
+  $iterm connect [$block findNet $clock]
+  lassign [pin_location $inst $pin] x y
+  set name hang_[string map {. _ \\ {} [ _ ] _} [$inst getName]]_$pin
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend bank_pins [$iterm getName]
+    set bank_x [expr {$bank_x + $x / 12.0}]
+    set bank_y [expr {$bank_y + $y / 12.0}]
+    continue
+  }
+  set target [expr {$clock eq "clk_cap" ? $mean_cap : $mean_core}]
+  dict set groups [$inst getName]/$pin [list $clock $target [list [$iterm getName]] \
+    [hang [$iterm getName] $name [list [expr {$x + 1.0}] $y]]]
+}
+set group_buffer [hang $bank_pins frame_buffer_clock [list $bank_x $bank_y]]
+foreach pin $bank_pins {
+  set iterm [$block findITerm $pin]
+  lassign [pin_location [$iterm getInst] [[$iterm getMTerm] getName]] x y
+  hang $pin hang_[string map {. _ \\ {} [ _ ] _ / _} $pin] [list [expr {$x + 1.0}] $y]
+}
+dict set groups frame_buffer [list clk_core [expr {$mean_core - $lead + 10}] $bank_pins $group_buffer]
+
+# mean arrival at a group's macro pins
+proc group_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [arrival [get_pins $pin]]}] }
+  expr {$sum / [llength $pins]}
+}
+
+# The single macros move from net to net until each is within 5 ps of the
+# mean register arrival, or the best net is the one it is on.
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set candidates_of [dict create clk_core [candidates clk_core] clk_cap [candidates clk_cap]]
+  set moved 0
+  dict for {group entry} $groups {
+    if {$group eq "frame_buffer"} continue
+    lassign $entry clock target pins buffer
+    set miss [expr {[group_arrival $pins] - $target}]
+    if {abs($miss) <= 5} continue
+    set input [$buffer findITerm A]
+    set box [$buffer getBBox]
+    set net [best_net [dict get $candidates_of $clock] [expr {[$box xMin] / $::units}] \
+      [expr {[$box yMin] / $::units}] [expr {[arrival [get_pins [$input getName]]] - $miss}]]
+    if {$net eq [$input getNet]} continue
+    $input disconnect
+    $input connect $net
+    incr moved
+  }
+  if {!$moved} break
+}
+
+# The frame-buffer group hangs from the clock port itself, beside the
+# array, through a chain of BUFx4 ahead of its group buffer. Each pass adds
+# a chain buffer while the group is early by over 10 ps, and sizes the
+# group buffer for the rest.
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+lassign [dict get $groups frame_buffer] clock target pins buffer
+set input [$buffer findITerm A]
+$input disconnect
+$input connect [$block findNet clk_core]
+set box [$buffer getBBox]
+set location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
+set chain 0
+set tried {}
+for {set pass 0} {$pass < 16} {incr pass} {
+  estimate_parasitics -placement
+  set miss [expr {[group_arrival $pins] - $target}]
+  set size [lsearch $sizes [[$buffer getMaster] getName]]
+  if {abs($miss) <= 5 || [dict exists $tried $chain,$size]} break
+  dict set tried $chain,$size $miss
+  if {$miss < -10 || ($miss < 0 && $size == 0)} {
+    incr chain
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$input getName]] \
+      -location $location -buffer_name group_delay_$chain -net_name group_delay_$chain
+  } elseif {$miss < 0 && $size > 0} {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size - 1}]]]
+  } elseif {$miss > 0 && $size < [llength $sizes] - 1} {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+  } else {
+    break
+  }
+}
+
+# Where the sizes step over the target, the group keeps the size that
+# misses least without leading by more than the lead.
+if {abs($miss) > 5} {
+  set best ""
+  dict for {key value} $tried {
+    lassign [split $key ,] tried_chain tried_size
+    if {$tried_chain != $chain || $value < -5} continue
+    if {$best eq "" || $value < [dict get $tried $best]} { set best $key }
+  }
+  if {$best ne ""} {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [lindex [split $best ,] 1]]]
+  }
+}
+puts $schedule "frame_buffer chain $chain, group buffer [[$buffer getMaster] getName]"
+estimate_parasitics -placement
+dict for {group entry} $groups {
+  lassign $entry clock target pins buffer
+  puts $schedule [format "%s target %.1f achieved %.1f" $group $target [group_arrival $pins]]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(hang_|frame_buffer_clock|group_delay_)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# clk_cfg against clk_core
+# clk_cfg has far fewer registers, so its tree is shorter. Buffers at its
+# root delay the whole tree until its mean arrival is within 10 ps of
+# clk_core's, as the synchronous paths between the two assume.
+set mean_cfg [mean_arrival clk_cfg]
+set step 0
+while {$mean_cfg < $mean_core - 10 && $step < 20} {
+  incr step
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets clk_cfg] \
+    -buffer_name cfg_delay_$step -net_name cfg_delay_$step
+  estimate_parasitics -placement
+  set mean_cfg [mean_arrival clk_cfg]
+}
+puts $schedule [format "clk_cfg mean arrival %.1f ps after %d root buffers" $mean_cfg $step]
+close $schedule
+
+detailed_placement
+
+# repair against the built trees
+# The constraints are read again with the tree built, so that the port
+# budgets count from each clock's mean register arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  report_checks -scene $scene -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 1 > $reports/cts_setup_$scene.rpt
+  report_checks -scene $scene -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 1 > $reports/cts_hold_$scene.rpt
+}
+set summary [open $reports/cts_summary.rpt w]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -scene $scene -path_delay $side -sort_by_slack] 0]
+    puts $summary [format "%s %s worst slack %.1f" $scene $side [get_property $path slack]]
+  }
+}
+foreach side {max min} {
+  with_output_to_variable text { report_tns -$side -digits 1 }
+  puts $summary [string trim $text]
+}
+close $summary
+report_clock_latency -digits 1 > $reports/cts_latency.rpt
+report_clock_skew -digits 1 >> $reports/cts_latency.rpt
+report_design_area >> $reports/cts_summary.rpt
+
+save_stage cts
