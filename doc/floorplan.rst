@@ -27,8 +27,10 @@ core from that.
 Rounded to the ASAP7 site (0.054 um) and row (0.27 um), the core is 2,960
 sites by 947 rows, 159.84 x 255.69 um (40,869 um2). The die adds a margin
 of 1.08 um on each side for the pins, so it is 162.00 x 257.85 um. The
-clock tree and hold buffers still add area, so the first routed run will
-size the outline again.
+routed run r4 measures 51.7% (11,415 um2 of cells and taps), with the clock
+trees and 2,209 hold buffers in and the cells resized by timing repair. It
+lies within a point of 52%, so the outline stands. ``make utilization``
+measures it on the routed layout.
 
 Macros
 ------
@@ -65,10 +67,14 @@ Macros
      - south edge, east corner, 14.04 um apart
      - R0, pins west
 
-Each column stacks four banks with no rows between them, south to north in
-bank order. The array is 3 x 16.72 + 15 = 65.16 um wide and 4 x 42 = 168 um
+Each column stacks four banks, south to north in bank order, 0.54 um (two
+rows) apart. A bank's lowest pin lies 0.048 um above its edge, and the
+first routed run (``runs/r1_first_route.rst``) showed that a wire to it
+breaks M4 spacing to an abutting bank below. The tap halo of 0.54 um
+removes the rows in each gap, so no cell is placed between two banks. The
+array is 3 x 16.72 + 15 = 65.16 um wide and 4 x 42 + 3 x 0.54 = 169.62 um
 tall. Its south edge is 148 rows (39.96 um) above the core edge, which
-leaves room below it for the FIFO and the ingress registers, and 47.7 um
+leaves room below it for the FIFO and the ingress registers, and 46.1 um
 of rows above it.
 
 A fakeram has all its signal pins on the west edge of its outline. Column A

@@ -1,15 +1,20 @@
 Runs
 ====
 
-Each row is a layout run of the full RTL. Timing is setup and hold at SS
-with ideal clocks, 5% derates (10% on the macros) and 30/8 ps of
-uncertainty, in ``func``. Figures through the SRAMs rest on their
-typical-only views and are estimates. Overflow is from global routing of
-the placed design, and no run has been routed in detail yet, so there is
-no DRC count. The commit is the one checked out when the run was made. The
-runs p1, p2 and p4 took parts of the RTL from the working tree before they
-were committed (p4 a newer ``acq_carrier.sv``), and all of them used the
-flow files of the working tree.
+Each row is a layout run of the full RTL. The rows p1 to p4 end at
+detailed placement, with timing at SS on ideal clocks in ``func`` and
+overflow from global routing of the placed design. The rows r1 to r4 are
+routed. Their setup WNS and TNS are at SS in ``func``, and their hold is the
+worst hold or removal slack over both modes and all corners, as the
+sign-off command found it where it ran, and as the flow's own extraction
+gave it otherwise (marked "flow"). Every run uses 5% derates (10% on the
+macros) and 30/8 ps of uncertainty. Figures through the SRAMs rest on their
+typical-only views and are estimates. The DRC count is the router's markers
+and, where sign-off ran, the rule deck's. The commit is the one checked out
+when the run was made. The runs p1, p2 and p4 took parts of the RTL from
+the working tree before they were committed (p4 a newer
+``acq_carrier.sv``), and all runs used the flow files of the working tree.
+The runs r1 to r4 took the RTL of commit e25e465 with no local changes.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +26,7 @@ flow files of the working tree.
      - hold (ps)
      - overflow
      - DRC
-     - placed area (um2)
+     - area, cells and macros (um2)
      - commit
      - date
    * - p1, trial core 142 x 227 um
@@ -65,6 +70,47 @@ flow files of the working tree.
      - d3d70af
      - 2026-12-20
 
+   * - r1, core 159.8 x 255.7 um
+     - GDS
+     - +40.7
+     - 0.0
+     - -73.2 (removal, shift)
+     - 0
+     - 0 router, deck not run
+     - 21,077 (51.6%)
+     - e25e465
+     - 2026-12-20
+   * - r2
+     - GDS, whole sign-off
+     - +37.4
+     - 0.0
+     - +7.9
+     - 0
+     - 0 router, 0 deck
+     - 21,142 (51.7%)
+     - e25e465
+     - 2026-12-20
+   * - r3
+     - GDS
+     - +27.1 (flow)
+     - 0.0
+     - +7.7 (flow)
+     - 0
+     - 0 router, deck not run
+     - not kept
+     - e25e465
+     - 2026-12-20
+   * - r4
+     - GDS, whole sign-off
+     - +38.8
+     - 0.0
+     - +7.6
+     - 0
+     - 0 router, 0 deck
+     - 21,139 (51.7%)
+     - e25e465
+     - 2026-12-20
+
 Records
 -------
 
@@ -74,6 +120,14 @@ Records
 - ``core_resize.rst``: the core sized from the full netlist.
 - ``channel_congestion.rst``: no blockage at the frame-buffer channel.
 - ``placed_timing.rst``: worst setup path of each unit after placement.
+- ``r1_first_route.rst``: the banks of a column stand apart, and the flow
+  times the shift mode.
+- ``r2_both_modes.rst``: repair in both modes at both corners, and the
+  first whole sign-off.
+- ``r4_lead_trim.rst``: the frame-buffer lead is trimmed on global routes.
+- ``signoff_r4.rst``: the sign-off report and timing of run r4.
 
-``placed.png`` shows the placed layout of run p4, with the supply straps
-hidden.
+``placed.png`` shows the placed layout of run p4 and ``routed.png`` the
+routed layout of run r4, both with the supply straps hidden.
+``signoff.csv`` holds the main figures of run r4, against which the
+sign-off's record check compares later runs.

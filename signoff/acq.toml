@@ -1,7 +1,7 @@
 include = "signoff/acq.limits.toml"
 design = "design.json"
 
-# the layout that sign-off reads; make signoff points it at the furthest stage built
+# the routed layout; make signoff builds it from a clean checkout
 [vars]
 layout = "build/flow/results/final.def"
 
@@ -33,6 +33,18 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# AXI inputs that the register file does not read
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, and bits 1 and 0 are ignored, as the interface specification says under Ports"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]",
+  "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[3]"]
+reason = "every writable field lies in bits 23:0 and the bits above are reserved, which ignore writes, so the top byte and its strobe are not stored"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,175 @@
+Clocking
+========
+
+The block has three clock trees, one for each clock port. ``clk_core``
+clocks the symbol path, the frame buffer and the other SRAMs, ``clk_cfg``
+clocks the AXI4-Lite registers and is balanced to ``clk_core`` because the
+two are edge-aligned at the chip top, and ``clk_cap`` clocks the capture
+side of the two-clock FIFO. In scan shift the tester drives all three ports
+from one 200 MHz clock. The trees are built by ``flow/cts.tcl`` after
+detailed placement, and every figure below is from the routed run r4
+(commit e25e465) with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - entry
+     - tree sinks
+     - tree buffers
+     - levels
+   * - ``clk_core``
+     - 941.176
+     - west edge, mid-height, M6
+     - 11,361
+     - 602
+     - 7
+   * - ``clk_cfg``
+     - 1882.353
+     - north edge
+     - 379
+     - 27, and 5 root buffers
+     - 3
+   * - ``clk_cap``
+     - 1388.889
+     - west edge, southern third
+     - 219
+     - 21
+     - 5
+
+Tree structure
+--------------
+
+The trees are built from LVT buffers (``BUFx4`` to ``BUFx12f``, with a
+``BUFx16f`` at each root), for a clock-pin slew of at most 60 ps at SS, so
+that the 60 ps limit at TT holds with room. The builder may not skew
+registers on purpose. Clock wires are estimated on M5 while the tree is
+built, because the platform's default clock wire (51 ohm/um) is nearly
+three times as resistive as M5 (19 ohm/um), and clock wires are routed
+on M4 to M7, none of which comes near that figure.
+
+``clk_core`` enters beside the frame-buffer array, which makes the array the
+nearest group of sinks. The nets of its tree that drive only buffers form
+the trunk, and the router keeps them on M6 and M7. The trunk has 56 nets in
+run r4.
+
+The SRAM clock pins are taken off the clock nets before the tree is built,
+because the tree builder would put the macros on a tree of their own and
+clock them far ahead of their registers. After the tree, each macro clock
+pin gets its own ``BUFx8`` beside it, which meets the rule that each 25 fF
+frame-buffer clock pin is driven by a ``BUFx4`` or larger. The capture
+FIFO, the context RAM and the two symbol RAMs are unscheduled sinks. Each
+hangs from the tree net whose arrival, plus its buffer, comes nearest the
+mean register arrival of its clock.
+
+``clk_cfg`` has far fewer registers than ``clk_core``, so its own tree is
+about 120 ps shorter. Five ``BUFx4`` at its root delay it until its mean
+arrival is within 10 ps of that of ``clk_core``.
+
+Skew schedule
+-------------
+
+The frame-buffer macros are the one scheduled group. An early clock at the
+macros gives their read data more time and takes the macros' 50 ps input
+hold off the hold buffers, but it comes off the address, data and enable
+paths into the macros. The lead is therefore taken from the placed timing
+of run r4, with ideal clocks at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - worst setup slack (ps)
+   * - into the frame-buffer macros
+     - 582.6
+   * - out of the frame-buffer macros
+     - 449.3
+
+The lead is the slack into the banks, less 40 ps for the tree and the
+wires, capped at the plan's 60 ps, so it is 60 ps. The twelve macro buffers
+share a group buffer in the channel between columns A and B, which hangs
+from the ``clk_core`` port beside the array through a chain of ``BUFx4``.
+The clock tree stage adds chain buffers and sizes the group buffer until
+the group's mean arrival, by the placement estimate, is within 5 ps of an
+aim 10 ps inside the lead. The placement estimate reads the group's long
+net faster than extraction does, so the group led by 62.4 ps and 64.1 ps
+after routing in runs r2 and r3. Global routing therefore trims the group
+again on its own estimates, which came within 2.5 ps of extraction in r3
+and erred early, until it leads by at most 60 ps and by no less than
+45 ps. In run r4 the clock tree stage left one chain buffer and a ``BUFx8``
+group buffer (a lead of 66.5 ps on global routes), and the trim made it a
+``BUFx6f`` (57.3 ps).
+
+No late group is built. At sign-off of run r4 the worst setup path, in the
+resampler's interpolator, meets at SS with 38.8 ps to spare. In run r2 the
+worst endpoint of the phase loop had 39.7 ps and the equalizer's 30.1 ps,
+so the reports show no need for one. No port register is scheduled, and
+the clock report checks that no scheduled sink is joined to a port by a
+timed path.
+
+The offsets are the mean late arrival at a group's clock pins less the
+mean late arrival at the unscheduled sinks of its clock. They rest on
+the macros' clock pin load from their typical-only Liberty views, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - intended (ps)
+     - achieved at SS (ps)
+     - achieved at FF (ps)
+     - spread in group, SS (ps)
+   * - frame buffer
+     - 12 ``fakeram_256x64`` clock pins
+     - -60
+     - -58.4 (estimate)
+     - -46.3 (estimate)
+     - 9.9
+
+The lead is smaller at FF, where the whole tree is faster (a mean arrival
+of 148.4 ps, against 249.3 ps at SS).
+
+Insertion delay and skew
+------------------------
+
+Insertion delay is the latest late arrival at any sink of a clock,
+scheduled sinks included, with 5% derates. Skew is taken among the
+unscheduled sinks of each clock, which are the registers and the
+unscheduled macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+     - skew at SS (ps)
+     - skew at FF (ps)
+   * - ``clk_core``
+     - 270.7
+     - 161.7
+     - 57.8
+     - 36.7
+   * - ``clk_cfg``
+     - 243.2
+     - 142.5
+     - 4.8
+     - 4.1
+   * - ``clk_cap``
+     - 189.5
+     - 116.7
+     - 7.2
+     - 5.9
+
+The limits are 350 ps of insertion delay and 80 ps of skew. The skew of
+``clk_core`` is set by two unscheduled macros: the second symbol RAM is its
+earliest sink (212.9 ps at SS) and the context RAM its latest (270.7 ps),
+against a mean of 249.3 ps. Each hangs from the tree net nearest the mean
+arrival, and the tree has only a few nets near them. These two figures
+rest on the macros' typical-only views and are estimates.
+
+``make clock-report`` measures these figures on the routed layout at each
+corner and fails on a miss.
