@@ -101,7 +101,7 @@ check-bad: global
 	! CHECK_DEF=$(RESULTS)/bad_orient.def $(OPENROAD) scripts/check_floorplan.tcl
 
 bench:
-	signoff run signoff/acq.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 ci: bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan
 

@@ -8,7 +8,8 @@ bench run or flow run that covers it. Bench runs are named by their
 plusargs (``+test=NAME``). The last column says what that run has shown so
 far, with the run and commit, and ``open`` means that it has not been run
 yet. Run mut1 is the sign-off command's bench check, and runs p3 and p4
-are placed layouts (see the runs table).
+are placed layouts and r4 the routed layout that signed off (see the
+runs table).
 
 First review
 ------------
@@ -100,7 +101,7 @@ First review
      - ``clk_core`` enters on M6 at the west edge beside the array, and the
        early offset comes from placed timing.
      - first clock tree run
-     - open
+     - met, clk_core insertion 270.7 ps at SS and frame-buffer group -58.4 ps (estimate) in run r4
    * - DR-10
      - The stage budget assumed 20 ps per NAND2 at SS, where 34 ps is
        right, so a cycle holds about 20 levels and not 35.
@@ -122,14 +123,14 @@ First review
      - Delay chains stand ahead of a BUFx4 or larger leaf buffer, and each
        frame-buffer clock pin is driven by a BUFx4 or larger.
      - clock slew in the timing check after the first tree
-     - open
+     - met, clock-pin slew within the limit in the clocks check of run r4
    * - DR-13
      - Macro area was taken from Liberty (9,520 um2) rather than the LEF
        outlines (9,724 um2).
      - low
      - The plan uses 9,724 um2.
      - utilization script at RTL freeze
-     - open
+     - met, utilization 51.7% with 9,724 um2 of macros in run r4
 
 Second review
 -------------
