@@ -167,3 +167,27 @@ clean:
 
 include tools/sim.mk
 include scripts/checks.mk
+
+# hand-off views for chip integration, from the routed layout
+# Each timing view is written in a session that holds only its corner, from
+# the functional SDC without set_driving_cell, since the top drives the
+# inputs with its own cells. ASAP7 has one set of extraction rules, so the
+# flow's own SPEF serves every corner.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+export HANDOFF_DIR := $(CURDIR)/$(HANDOFF)
+HANDOFF_STEP = scripts/stamp.sh $(HANDOFF)/stamps/$(1) $(HANDOFF)/logs/$(1).log
+
+.PHONY: handoff
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/final.gds $(HANDOFF)/acq.gds
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/func_view.sdc
+	@$(call HANDOFF_STEP,abstract) $(STAMPS)/gds flow/handoff.tcl -- \
+	  $(LAYOUT) flow/handoff.tcl
+	@$(foreach corner,$(HANDOFF_CORNERS),cp $(RESULTS)/final.spef $(HANDOFF)/acq_$(corner).spef && \
+	  $(call HANDOFF_STEP,view_$(corner)) $(STAMPS)/gds $(HANDOFF)/func_view.sdc flow/handoff_view.tcl -- \
+	  env HANDOFF_CORNER=$(corner) $(LAYOUT) flow/handoff_view.tcl && ) true
+	$(PYTHON_EXE) flow/handoff_check.py $(HANDOFF) res_valid $(HANDOFF_CORNERS) > $(HANDOFF)/check.rpt; \
+	  status=$$?; cat $(HANDOFF)/check.rpt; exit $$status

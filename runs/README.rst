@@ -126,6 +126,7 @@ Records
   first whole sign-off.
 - ``r4_lead_trim.rst``: the frame-buffer lead is trimmed on global routes.
 - ``signoff_r4.rst``: the sign-off report and timing of run r4.
+- ``handoff.rst``: the hand-off views of run r4 and their sanity figures.
 
 ``placed.png`` shows the placed layout of run p4 and ``routed.png`` the
 routed layout of run r4, both with the supply straps hidden.

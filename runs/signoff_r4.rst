@@ -82,4 +82,4 @@ sign-off stands for the files as they are.
 
 Nothing failed. Not checked here: the scan shift and four-state reset
 simulations, which run in CI, and the hand-off views (LEF, Liberty), which
-the flow does not write yet.
+``make handoff`` writes after this run (see ``handoff.rst``).

@@ -1,0 +1,98 @@
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed block that the chip top
+needs into ``build/handoff/``. It first brings the layout up to date as
+``make gds`` does, so a clean checkout builds everything from the committed
+files, and then reads only ``build/flow/results``. The target is not part
+of CI, which stops at global placement. No view is committed.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - how it is made
+   * - layout
+     - ``acq.gds``
+     - a copy of ``final.gds``, the routed DEF with the cell layouts
+       merged by KLayout
+   * - abstract
+     - ``acq.lef``
+     - ``write_abstract_lef`` from ``final.odb`` in ``flow/handoff.tcl``
+   * - netlist
+     - ``acq.v``
+     - ``write_verilog`` from ``final.odb`` in the same session, without
+       fill and tap cells
+   * - timing
+     - ``acq_SS.lib``, ``acq_TT.lib``, ``acq_FF.lib``
+     - ``write_timing_model`` in ``flow/handoff_view.tcl``, one laypnr
+       session for each corner with only that corner's libraries loaded
+   * - parasitics
+     - ``acq_SS.spef``, ``acq_TT.spef``, ``acq_FF.spef``
+     - copies of ``final.spef``, the flow's own extraction with the kit's
+       ``rcx_patterns.rules``
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - copies of the files in ``constraints/``
+
+The abstract carries VDD and VSS as the eight M9 straps of each net, which
+span the height of the core at a 21.6 um pitch. The signal pins stay
+where the floorplan placed them, on M4 at the west and east edges, on M5
+at the north and south edges, and ``clk_core`` on M6 at the west edge.
+
+Each timing view reads the routed database, the flow's SPEF and
+``func_view.sdc``, which is ``func.sdc`` without its ``set_driving_cell``
+line, so that no arc counts a driver that the top does not have. Each
+corner has a session of its own, so that no view takes another corner's
+figures. In a trial with SS and FF loaded together, the FF view kept its
+own arcs but took the SS minimum period of each clock and the libraries'
+typical operating conditions (``runs/handoff.rst``). ASAP7 has one set of
+extraction rules, so the three SPEF files are the same extraction.
+
+``flow/handoff_check.py`` then reads the three views and writes
+``check.rpt``. It gives the clock-to-output of ``res_valid`` and the
+minimum period of each clock at each corner, and fails the target unless
+every delay arc and minimum period of the FF view is below that of the SS
+view.
+
+Reading the views at the top
+----------------------------
+
+The top places and routes the block as the macro of ``acq.lef`` and merges
+``acq.gds`` when it streams out. Its supply grid lands on the block's M9
+straps, so its own M9 straps over the block should line up with them. The
+block was timed with no wires above it, so the top should route across it
+only on M8 and M9, between the block's straps.
+
+Each view belongs in the scene of its own corner, next to the top's
+libraries of that corner. Every arc has a late and an early table group,
+and the early one carries an ``sdf_cond``. OpenSTA takes the late group for
+setup and the early one for hold, as a test with a one-instance top in
+``sta`` showed. The clock ports carry the block's insertion delay as clock
+tree paths, against which the top balances its tiles (see
+``integration.rst``). For paths that the views leave out, the top can time
+flat with ``acq.v``, each corner's SPEF read with ``-path`` on the block's
+instance, and the block's two SDC files.
+
+Caveats
+-------
+
+- Figures through the SRAMs rest on their typical-only views and are
+  estimates. Every view carries the same typical SRAM figures, whatever its
+  corner, with the 10% derate of ``func.sdc``.
+- The views are of the functional mode. The scan ports and the AXI inputs
+  that the register file does not read have no arcs. Shift timing at the
+  top needs flat timing with ``shift.sdc``.
+- laypnr warns that ``write_timing_model`` leaves out exceptions with
+  ``-through`` or ``-to``, and that the model may then be too tight. In
+  ``func.sdc`` these are the bounds on the crossings between ``clk_cap`` and
+  ``clk_core`` inside the block.
+- The fakerams have no layout in the kit, so their cells in ``acq.gds`` are
+  empty. The block's sign-off took them as their LEF pins.
+- The flow's extraction read setup about 12 ps worse than sign-off's in run
+  r4 (``runs/signoff_r4.rst``), so the late arcs of the views may be a
+  little slow.

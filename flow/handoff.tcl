@@ -1,0 +1,19 @@
+# abstract and netlist of the routed block
+
+set handoff $::env(HANDOFF_DIR)
+read_db $::env(RESULTS_DIR)/final.odb
+
+# The supply pins are the M9 straps of the power grid, and the signal pins
+# stay where the floorplan placed them.
+write_abstract_lef $handoff/acq.lef
+
+# netlist without fill and tap cells
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach pin [$master getMTerms] { incr signals [expr {[$pin getSigType] ni {POWER GROUND}}] }
+    if {!$signals} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $handoff/acq.v

@@ -1,0 +1,83 @@
+Hand-off views of run r4
+========================
+
+``make handoff`` ran on the routed layout of run r4. Every layout stage was
+up to date, so nothing in ``build/flow`` was rebuilt, and the views were
+written in 44 s from an empty ``build/handoff``. A second call found every
+step up to date and took under 2 s. ``doc/handoff.rst`` says how each view is
+made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - size (bytes)
+   * - ``acq.gds``
+     - 136,518,550
+   * - ``acq.lef``
+     - 1,919,153
+   * - ``acq.v``
+     - 9,628,588
+   * - ``acq_SS.lib``
+     - 735,543
+   * - ``acq_TT.lib``
+     - 754,626
+   * - ``acq_FF.lib``
+     - 766,627
+   * - ``acq_SS.spef``, ``acq_TT.spef``, ``acq_FF.spef``
+     - 78,535,630 each
+   * - ``func.sdc``
+     - 4,782
+   * - ``shift.sdc``
+     - 2,560
+
+The abstract has 309 signal pins and VDD and VSS on eight M9 straps each.
+
+Sanity figures
+--------------
+
+These are from ``check.rpt``, with the delays at a 20 ps clock slew and the
+10 fF load of ``func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``res_valid`` late rise (ps)
+     - ``res_valid`` early fall (ps)
+     - ``clk_core`` minimum period (ps)
+   * - SS
+     - 453.8
+     - 381.3
+     - 914.2
+   * - TT
+     - 327.6
+     - 277.7
+     - 667.5
+   * - FF
+     - 255.6
+     - 218.2
+     - 567.9
+
+All 683 delay arcs and minimum periods of the FF view are below those of
+the SS view, at 0.54 to 0.62 times the SS figure (median 0.57). The
+minimum period of ``clk_core`` at SS leaves 27.0 ps of the 941.2 ps
+period, which is the flow's own setup slack of run r4.
+
+A top of one ``acq`` instance, timed in ``sta`` with the SS and the FF view,
+read 454.2 ps late and 381.6 ps early at ``res_valid`` at SS, and 255.8 and
+218.4 ps at FF. The 0.4 ps over ``check.rpt`` is the port's own pin load
+on top of the 10 fF.
+
+Trials
+------
+
+Two sessions outside the target tried what the precautions guard against.
+With SS and FF loaded together through ``flow/setup.tcl``, the FF view
+written with ``-scene func_fast`` had the same arcs as the FF view of
+``make handoff``, but the SS minimum periods (``clk_core`` 914.2 ps) and
+nominal conditions of 25 C and 0.70 V in place of 0 C and 0.77 V.
+``flow/handoff_check.py`` fails such a view. An SS view written from
+``func.sdc`` with its ``set_driving_cell`` line was the same as the one
+without it, apart from the header, so with laypnr 0.25.0 the driver did
+not reach the arcs. The target still leaves the line out.
