@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and
-the plan alone and working concrete cases through it. Each row gives the
+Each finding below came from working concrete cases through the
+requirements and the plan before the design work. Each row gives the
 failing case, its severity, the fix taken into the specification, and the
 bench run or flow run that covers it. Bench runs are named by their
 plusargs (``+test=NAME``). The last column says what that run has shown so

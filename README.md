@@ -91,7 +91,7 @@ with OpenROAD-flow-scripts' platform files, and Python 3 with NumPy.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | layout stages in OpenROAD Tcl |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and small tools of the flow |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
 | `runs/` | the table of runs, run records and the layout picture |
