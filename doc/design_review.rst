@@ -202,3 +202,75 @@ specification.
        pairing register clears on disable.
      - ``fifo_tail``
      - passed in run mut1 at 3994633
+
+Third review
+------------
+
+The changes made after the second review were read the same way, against
+the requirements, the plan and the specification as it now stands, with
+cases worked on the model. Five faults were found. They are not fixed yet,
+so each stands as an open item with the fix that the case suggests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-20
+     - The pilot check guards a hand-on of the loop frequency only after an
+       earlier pass has handed one on. In workload draw 6 at capture start
+       0, passes 1 and 2 fail the first pilot block and pass 3 holds only
+       block 1, at 119 units from the pass-0 estimate, so the record ends
+       159 off (tolerance 32). Of 27 draws in 60 that miss, 17 end on a
+       handed-on frequency.
+     - medium
+     - Require two consecutive held blocks that agree within 22 units
+       before the first hand-on, or take the frequency from the angle step
+       between held pilot blocks. Add that draw as a case.
+     - model trace of workload draws 0 to 19
+     - open
+   * - DR-21
+     - The five decoder trials reach +-0.0195 cycles a symbol. A coarse
+       error of 0.0198 at 9 dB decodes MODCOD 19 as 17 in 32 of 200 noise
+       draws, and the wrong codeword passes ``PLS_THRESH`` (ratio 0.96
+       against 0.875), so a wrong MODCOD is reported with ``ok``.
+     - medium
+     - Seven trials, reaching about +-0.027, and a case with a coarse error
+       of 0.0198.
+     - model decoder sweep
+     - open
+   * - DR-22
+     - ``CTX_CLEAR`` is held for two core cycles. A context save in the
+       first of them is cleared again in the second, so an acquisition can
+       end ``ok`` with its valid bit 0, against the interface rule.
+     - low
+     - Turn the clear into a one-cycle pulse in the core, and add a bench
+       case in which a clear meets a save.
+     - reading of ``acq_seq`` and ``acq_ctx_store``
+     - open
+   * - DR-23
+     - A ``rst_cap_n`` pulse after the capture has ended (during the rate
+       search) restarts the time base, yet the acquisition still ends
+       ``ok`` with a frame start in the old time base.
+     - medium
+     - End the acquisition with ``capture_reset`` on any capture-domain
+       reset between the capture's start and the record, and add a bench
+       run with ``rst_cap_n`` during a pass.
+     - reading of ``acq_seq``
+     - open
+   * - DR-24
+     - The rows between the two symbol RAMs are 13.12 um long, against the
+       14 um that the floorplan rule asks for, and the floorplan check
+       measures the macro gap (14.04 um) rather than the rows. The rows got
+       tap cells anyway, so the layout is sound, but the rule and its check
+       do not match it.
+     - low
+     - Widen the gap to at least 14.87 um, or state the rule and its check
+       by the tap placement itself.
+     - run r4 layout
+     - open

@@ -56,6 +56,12 @@ review findings with the run that covers each in `doc/design_review.rst`.
   (`acq_fb`, `acq_pls_dec`, `acq_pl_header`). Those indices never leave
   their ranges in operation, which the bench's exact comparisons support
   but no proof covers.
+- A review of the changes made after the second review found five open
+  faults (DR-20 to DR-24 in `doc/design_review.rst`): the pilot check's
+  first hand-on is unguarded, the decoder's trials stop at +-0.0195 cycles
+  a symbol, `CTX_CLEAR` can undo a save, a capture reset after the capture
+  leaves the frame start in the old time base, and the rows between the
+  symbol RAMs are shorter than the floorplan rule states.
 - The one surviving mutant is the resampler's saturation at +2047, which
   8-bit samples cannot reach (the largest interpolator output is 1,279).
 - The rule deck ran on 89 of the die's 442 windows, as the sign-off command
