@@ -128,6 +128,18 @@ Records
 - ``signoff_r4.rst``: the sign-off report and timing of run r4.
 - ``handoff.rst``: the hand-off views of run r4 and their sanity figures.
 
+Release check
+-------------
+
+``make signoff`` from a clean clone of commit 821f6a0, with an empty build
+folder, rebuilt every stage from synthesis to GDS and ran the whole
+sign-off and the project's measurements in 34 min 44 s. It ended in
+``SIGNOFF PASS acq: 29 passed`` (frozen, antenna, rebuilt, levels and
+faults not applicable), and its record check matched ``runs/signoff.csv``
+on all 16 figures, so the committed flow reproduces run r4. Utilization
+read 51.7%, and the hold-buffer, SLVT and clock reports were within their
+targets.
+
 ``placed.png`` shows the placed layout of run p4 and ``routed.png`` the
 routed layout of run r4, both with the supply straps hidden.
 ``signoff.csv`` holds the main figures of run r4, against which the
