@@ -20,3 +20,11 @@ proc finish_routing {} {
 proc wiring_faults {} {
   check_wiring
 }
+
+# ECO on a routed design: repair on extracted parasitics, then route the
+# touched nets again on the signal layers
+proc repair_on_routes {args} {
+  repair_routed_timing {*}$args \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}
