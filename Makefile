@@ -26,7 +26,7 @@ SETUP := flow/setup.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 STAGE = scripts/stamp.sh $(STAMPS)/$(1) $(LOGS)/$(1).log
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: ci-scan all synth floorplan pdn scan global place cts route-global route gds early \
+.PHONY: ci-scan all synth floorplan pdn scan global place cts route-global route eco gds early \
   equivalence check check-global check-bad metrics bench ci signoff image routed-image clean
 
 all: place early equivalence check image
@@ -72,10 +72,16 @@ route: route-global
 	@$(call STAGE,route) $(STAMPS)/route_global $(SETUP) flow/route_detail.tcl constraints/shift.sdc -- \
 	  $(LAYOUT) flow/route_detail.tcl
 
+# The ECO stage repairs what still fails on the routed database, then fills
+# and writes the final views.
+eco: route
+	@$(call STAGE,eco) $(STAMPS)/route $(SETUP) flow/eco.tcl constraints/shift.sdc -- \
+	  $(LAYOUT) flow/eco.tcl
+
 # The cell layouts are merged into the routed DEF by KLayout. No fakeram
 # has a layout in the kit, so those cells stay empty.
-gds: route
-	@$(call STAGE,gds) $(STAMPS)/route flow/gds.py -- \
+gds: eco
+	@$(call STAGE,gds) $(STAMPS)/eco flow/gds.py -- \
 	  $(PYTHON_EXE) flow/gds.py $(RESULTS)/final.def $(RESULTS)/final.gds
 
 # checks
@@ -114,7 +120,7 @@ image: place
 	DEF=$(RESULTS)/placed.def PNG=$(BUILD)/placed.png $(OPENROAD) scripts/image.tcl > $(LOGS)/image.log 2>&1
 	pngquant --force --posterize 2 --quality 10-40 16 --output runs/placed.png $(BUILD)/placed.png
 
-routed-image: route
+routed-image: eco
 	DEF=$(RESULTS)/final.def PNG=$(BUILD)/routed.png $(OPENROAD) scripts/image.tcl > $(LOGS)/routed_image.log 2>&1
 	pngquant --force --posterize 2 --quality 0-40 16 --output runs/routed.png $(BUILD)/routed.png
 
@@ -125,16 +131,16 @@ TIMED = $(ROUTED) CORNER=$(1) SPEF=$(RESULTS)/final.spef SDC=constraints/func.sd
 
 .PHONY: utilization hold-share slvt-share clock-report metrics-bad
 
-utilization: route
+utilization: eco
 	$(ROUTED) $(OPENROAD) scripts/utilization.tcl
 
-hold-share: route
+hold-share: eco
 	$(ROUTED) $(OPENROAD) scripts/hold_share.tcl
 
-slvt-share: route
+slvt-share: eco
 	$(ROUTED) $(OPENROAD) scripts/slvt_share.tcl
 
-clock-report: route
+clock-report: eco
 	$(call TIMED,slow) $(LAYOUT) scripts/clock_report.tcl
 	$(call TIMED,fast) $(LAYOUT) scripts/clock_report.tcl
 
@@ -143,7 +149,7 @@ metrics: utilization hold-share slvt-share clock-report
 # Each measurement must refuse a bad layout: the floorplan without its
 # cells, every gate renamed as a hold buffer, every cell made SLVT, and the
 # placement before its clock trees.
-metrics-bad: route
+metrics-bad: eco
 	! CHECK_DEF=$(RESULTS)/floorplan.def $(OPENROAD) scripts/utilization.tcl
 	sed -E 's/\b_([0-9]+)_\b/hold\1/g' $(RESULTS)/final.def > $(RESULTS)/bad_hold.def
 	! CHECK_DEF=$(RESULTS)/bad_hold.def $(OPENROAD) scripts/hold_share.tcl
