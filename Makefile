@@ -144,12 +144,12 @@ clock-report: eco
 	$(call TIMED,slow) $(LAYOUT) scripts/clock_report.tcl
 	$(call TIMED,fast) $(LAYOUT) scripts/clock_report.tcl
 
-metrics: utilization hold-share slvt-share clock-report
+metrics: utilization hold-share slvt-share clock-report loop-slack
 
 # Each measurement must refuse a bad layout: the floorplan without its
 # cells, every gate renamed as a hold buffer, every cell made SLVT, and the
 # placement before its clock trees.
-metrics-bad: eco
+metrics-bad: eco loop-slack-bad
 	! CHECK_DEF=$(RESULTS)/floorplan.def $(OPENROAD) scripts/utilization.tcl
 	sed -E 's/\b_([0-9]+)_\b/hold\1/g' $(RESULTS)/final.def > $(RESULTS)/bad_hold.def
 	! CHECK_DEF=$(RESULTS)/bad_hold.def $(OPENROAD) scripts/hold_share.tcl

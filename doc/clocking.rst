@@ -173,3 +173,48 @@ rest on the macros' typical-only views and are estimates.
 
 ``make clock-report`` measures these figures on the routed layout at each
 corner and fails on a miss.
+
+Loop slack
+----------
+
+The one-cycle accumulators and the 12-cycle loops cannot take another
+register stage without changing the loop, so we watch their margins apart
+from the block's worst path. ``make loop-slack`` reads the routed layout
+with its extracted parasitics at SS and at FF, in the functional mode, and
+prints the worst setup and hold slack of each group below with the path
+that sets it. The groups are found by the registers' RTL names and the
+SRAMs by their instance names. A path ends only at a data pin, because a
+scan input would report the hold check to the chain neighbour, which the
+shift mode times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - paths
+   * - phase accumulator
+     - ``phase`` and ``freq`` of ``acq_phase_loop`` to themselves, one cycle
+   * - phase loop
+     - among the derotator's registers and the slicer, detector and loop
+       filter stages of ``acq_phase_loop``, back to ``phase`` and ``freq``
+   * - tap accumulators
+     - ``acc_re_q`` and ``acc_im_q`` of ``acq_eq`` to themselves, one cycle
+   * - tap update return
+     - among the filter, error, update and tap registers of ``acq_eq``,
+       and from its output into the derotator's first stage
+   * - frame buffer
+     - into and out of the 12 ``fakeram_256x64`` banks
+   * - capture FIFO
+     - into and out of the ``fakeregfile_64x64``, both clocks
+   * - context RAM
+     - into and out of the ``fakeram7_128x64``
+   * - symbol RAMs
+     - into and out of the two ``fakeram7_256x32``
+
+The report fails when a register pattern or SRAM matches nothing, when a
+group has no timed setup or hold path, when a slack is negative, and when
+a driver with loads has no parasitics, which catches a SPEF of another
+layout. ``make loop-slack-bad`` runs it on a copy with the phase registers
+renamed and on the placement without parasitics, and expects both to fail.
+The SRAM figures rest on the macros' typical-only views, so they are
+estimates.

@@ -64,7 +64,7 @@ Macros
      - R0, pins west
    * - symbol RAMs
      - 8.36 x 42.0 each
-     - south edge, east corner, 14.04 um apart
+     - south edge, east corner, 15 um apart
      - R0, pins west
 
 Each column stacks four banks, south to north in bank order, 0.54 um (two
@@ -83,12 +83,17 @@ columns are served from the 15 um channel between them. That channel holds
 the bank select and the write and address registers of columns A and B.
 Column C faces east, into the resampler.
 
-Rows beside a macro only get tap cells when the row piece is at least
-14 um long. Rows are cut 0.432 um from each macro's east and west side, so
-the 15 um channel keeps 14.14 um of rows. Every other macro side is either
-flush with a core edge or another macro, or has more than 14 um of rows
-next to it. Taps are placed every 25 um, within the 30 um that sign-off
-allows.
+A row piece shorter than 14 um beside a macro can be left without tap
+cells, so every row piece in the core must be at least 14 um long. The
+tap placement cuts each row 0.432 um short of a macro's east and west
+sides and then trims it to whole sites, so the rows in a gap are 0.9 to
+1.0 um shorter than the gap itself. The 15 um channel and the 15 um gap
+between the two symbol RAMs both keep rows of 14.09 um, and the rows west
+of the FIFO are 14.69 um long. The symbol RAMs first stood 14.04 um apart,
+which left rows of only 13.12 um (DR-24). They still got tap cells, but
+the rule was not met. Every other macro side is flush with a core edge or
+another macro, or has more than 60 um of rows beside it. Taps are placed
+every 25 um, within the 30 um that sign-off allows.
 
 Pins
 ----
@@ -106,7 +111,7 @@ pushing the far sinks past the insertion limit.
      - ports
      - pins
      - stretch (um, die)
-     - pitch (um)
+     - mean pitch (um)
    * - west
      - ``cap_*``, ``clk_cap``, ``rst_cap_n``
      - 35
@@ -180,6 +185,53 @@ where ``scan_in`` and ``scan_out`` are. The last flop of chain i drives
 in function. A chain never ends on a synchronizer stage, because those are
 not scan flops.
 
+Placement
+---------
+
+Global placement is driven by timing and routing, with a target density
+of 0.62. The logic packs into the east part of the core, and the rows
+north of the frame-buffer array (46.1 um deep) and south of it (40 um)
+stay nearly empty. ``make check`` prints the cell density of four regions
+that tile the core around the array, and on the placed layout it gives
+the figures below. Density counts standard cells and taps over the core
+that the macros leave free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free core (um2)
+     - cell density (%)
+   * - north of the array, west of x = 66.2 um
+     - 3,004
+     - 0.3
+   * - south of the array, west of x = 66.2 um
+     - 2,370
+     - 4.6
+   * - within the array (the channel)
+     - 2,626
+     - 23.4
+   * - east of the array
+     - 23,146
+     - 45.9
+
+The placer spreads cells only until no bin is denser than the target. The
+11,356 um2 of cells and taps need about 18,300 um2 at 62%, and the core
+east of the array has 23,146 um2 free, so nothing forces cells west. Nor
+do their nets pull them there. West of the array's east face the only
+connections are the banks' pins, the FIFO and the capture pins. The
+configuration registers feed the symbol path, so all 375 cells of the AXI
+block are placed east of the array, and the pin placement leaves only 9 of
+the 106 ``cfg_*`` pins west of x = 66 um. South of the array there are
+only the ingress registers between the capture pins and the FIFO.
+
+A trial of ``make eco`` with a target density of 0.50 spread cells into
+both regions (27.2% north and 19.7% south of the array). The routed wires
+grew by 11% (477,276 um against 430,667 um), and the worst setup slack at
+SS fell from 30.4 ps to 22.7 ps. The outline is fixed by the utilization
+target, so the empty rows hold no area that could be saved, and we keep
+the target at 0.62.
+
 Checks
 ------
 
@@ -189,9 +241,11 @@ prints each figure and fails on a miss. The rules are the following.
 - The core is 1.6:1 within 0.02, and the macros add up to 9,724 um2.
 - Utilization after placement is at most 62%, a ceiling for routing. The
   52% that sizes the outline is measured on the routed database.
-- Every macro is R0 or MY, lies inside the core, overlaps no other macro,
-  and has either no gap or at least 14 um of rows on its east and west
-  sides.
+- Every macro is R0 or MY, lies inside the core and overlaps no other
+  macro. On its east and west sides it is either flush with a core edge or
+  another macro, or the row pieces beside it are at least 14 um long.
+- No row piece in the core is shorter than 14 um. Both rules measure the
+  rows as the tap placement cut them, not the gaps between macro outlines.
 - Every pin is on its edge as in the table above, with ``cap_*`` in the
   southern third, ``res_*`` in the middle half and ``clk_core`` on M6 in
   the middle third.
@@ -202,5 +256,6 @@ prints each figure and fails on a miss. The rules are the following.
   stage is scanned, and the chains of a domain differ in length by at most
   one flop.
 
-``make check-bad`` turns one frame-buffer macro to R90 and expects the check
-to fail.
+The check also prints the cell density of the four regions above, which
+it reports without judging. ``make check-bad`` turns one frame-buffer macro
+to R90 and expects the check to fail.

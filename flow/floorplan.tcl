@@ -77,10 +77,12 @@ place_macro -macro_name [[lindex $context 0] getName] \
   -location [list [expr {$core_right - 16.72}] [expr {$core_top - 21.6}]] -orientation R0
 
 # symbol RAMs
-# South-east, both facing west, with 14 um of rows between them.
+# South-east, both facing west, 15 um apart like the frame-buffer channel.
+# The tap halo and the site grid take about 0.9 um off the gap, so 15 um
+# leaves rows of 14.09 um where 14 um left only 13.12 um.
 set symbol [lsort -command {apply {{a b} {expr {[bank_of $a] - [bank_of $b]}}}} \
   [instances_of fakeram7_256x32]]
-foreach inst $symbol x [list [expr {$core_right - 30.76}] [expr {$core_right - 8.36}]] {
+foreach inst $symbol x [list [expr {$core_right - 31.72}] [expr {$core_right - 8.36}]] {
   place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
 }
 

@@ -58,8 +58,36 @@ figure "utilization (%)" [format "%.1f, at most 62" $utilization] [expr {$utiliz
 
 # macros
 # Only R0 and MY, inside the core, and on the east and west either flush with
-# the core edge or another macro, or with 14 um of rows beside them.
+# the core edge or another macro, or with rows of at least 14 um beside them.
+# The rows are measured as the tap placement cut them, because the halo and
+# the site grid take up to 1 um off the gap between the outlines.
 set edge 0.05
+set shortest_row 14.0
+set rows {}
+set lengths {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  lappend lengths [um [expr {[$box xMax] - [$box xMin]}]]
+}
+set least [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+figure "shortest row (um)" [format "%.2f of %d rows" $least [llength $rows]] \
+  [expr {[llength $rows] && $least >= $shortest_row}]
+
+# the shortest row piece ending within 1 um of a macro side, or "none"
+proc side_rows {side left bottom right top} {
+  set shortest none
+  foreach row $::rows {
+    lassign $row row_left row_bottom row_right row_top
+    if {$row_top <= $bottom + $::edge || $row_bottom >= $top - $::edge} continue
+    set distance [expr {$side eq "west" ? $left - $row_right : $row_left - $right}]
+    if {$distance < -$::edge || $distance > 1.0} continue
+    set length [expr {$row_right - $row_left}]
+    if {$shortest eq "none" || $length < $shortest} { set shortest $length }
+  }
+  return $shortest
+}
+
 set boxes {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -89,12 +117,73 @@ foreach inst $macros {
     if {$other_left >= $right - $edge} { set east_gap [expr {min($east_gap, $other_left - $right)}] }
   }
   set rows_ok 1
-  foreach gap [list $west_gap $east_gap] {
-    if {$gap > $edge && $gap < 14.0} { set rows_ok 0 }
+  set beside {}
+  foreach side {west east} gap [list $west_gap $east_gap] {
+    if {$gap <= $edge} {
+      lappend beside flush
+      continue
+    }
+    set length [side_rows $side $left $bottom $right $top]
+    if {$length eq "none" || $length < $shortest_row} { set rows_ok 0 }
+    lappend beside [expr {$length eq "none" ? "none" : [format %.2f $length]}]
   }
   set label [string map {\\ {}} $name]
-  figure $label [format "%s at %.1f %.1f, rows %.1f/%.1f" $orient $left $bottom $west_gap $east_gap] \
+  figure $label [format "%s at %.2f %.2f, rows %s" $orient $left $bottom [join $beside /]] \
     [expr {$orient in {R0 MY} && $inside && !$overlaps && $rows_ok}]
+}
+
+# cell density beside the frame-buffer array
+# Reported only. The cells sit where their nets pull them, and these
+# figures show how much of the west side they leave empty.
+set array_right $core_left
+set array_bottom $core_top
+set array_top $core_bottom
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  lassign [dict get $boxes [$inst getName]] left bottom right top
+  set array_right [expr {max($array_right, $right)}]
+  set array_bottom [expr {min($array_bottom, $bottom)}]
+  set array_top [expr {max($array_top, $top)}]
+}
+set regions [list \
+  "north of the array" [list $core_left $array_top $array_right $core_top] \
+  "south of the array" [list $core_left $core_bottom $array_right $array_bottom] \
+  "within the array" [list $core_left $array_bottom $array_right $array_top] \
+  "east of the array" [list $array_right $core_bottom $core_right $core_top]]
+
+proc overlap {low high other_low other_high} {
+  expr {max(0.0, min($high, $other_high) - max($low, $other_low))}
+}
+
+set region_cells {}
+foreach {name region} $regions { dict set region_cells $name 0.0 }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [string match {*FILLER*} $master_name] || [string match {DECAP*} $master_name]} continue
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  foreach {name region} $regions {
+    lassign $region left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+      dict set region_cells $name [expr {[dict get $region_cells $name] + $area}]
+      break
+    }
+  }
+}
+foreach {name region} $regions {
+  lassign $region left bottom right top
+  set free [expr {($right - $left) * ($top - $bottom)}]
+  dict for {other other_box} $boxes {
+    lassign $other_box other_left other_bottom other_right other_top
+    set covered [expr {[overlap $left $right $other_left $other_right]
+      * [overlap $bottom $top $other_bottom $other_top]}]
+    set free [expr {$free - $covered}]
+  }
+  set density [expr {$free > 0 ? 100.0 * [dict get $region_cells $name] / $free : 0.0}]
+  figure "cell density $name (%)" [format "%.1f of %.0f um2" $density $free] 1
 }
 
 # pins

@@ -69,3 +69,25 @@ scan-sim-bad:
 	python3 scripts/scan_sim/break_chain.py --tie $(SCAN_DIR)/netlist_bad.v $(SCAN_DIR)/bad_tie/broken.v
 	@! { $(call scan_run,$(SCAN_DIR)/bad_tie,$(SCAN_DIR)/bad_tie/broken.v,$(SCAN_DIR)/scan_chains_bad.txt); }
 	grep -q '^scan-sim: chain 4: ' $(SCAN_DIR)/bad_tie/result.txt
+
+# worst slack of the loops and the SRAM paths on the routed layout
+LOOP_DIR = $(CHECKS)/loop
+LOOP_SLACK = CORNER=$(2) SPEF=$(RESULTS)/final.spef SDC=constraints/func.sdc \
+  CHECK_DEF=$(1) $(LAYOUT) scripts/loop_slack.tcl
+
+.PHONY: loop-slack loop-slack-bad
+
+loop-slack: eco
+	$(call LOOP_SLACK,$(RESULTS)/final.def,slow)
+	$(call LOOP_SLACK,$(RESULTS)/final.def,fast)
+
+# The report must fail on a copy whose phase registers are renamed, and on
+# the placement, which has no extracted parasitics.
+loop-slack-bad: eco
+	@mkdir -p $(LOOP_DIR)
+	sed 's/u_phase_loop\.phase\b/u_phase_loop.angle/g' $(RESULTS)/final.def > $(LOOP_DIR)/renamed.def
+	! $(call LOOP_SLACK,$(LOOP_DIR)/renamed.def,slow) > $(LOOP_DIR)/renamed.log 2>&1
+	grep -q '^phase accumulator .*matches no register' $(LOOP_DIR)/renamed.log
+	! CORNER=slow SDC=constraints/func.sdc CHECK_DEF=$(RESULTS)/placed.def \
+	  $(LAYOUT) scripts/loop_slack.tcl > $(LOOP_DIR)/placed.log 2>&1
+	grep -q '^loop slack: no SPEF' $(LOOP_DIR)/placed.log
