@@ -257,16 +257,22 @@ foreach supply {VDD VSS} {
   }
   figure "$supply pin layers" [dict keys $layers] [expr {[dict keys $layers] eq "M9"}]
 }
+# The database gives no layer per wire segment in Tcl, so the layers are
+# read from the routed segments of the DEF's regular nets.
 set wire_top 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[catch {set layer [[$shape getTechLayer] getName]}]} continue
-    if {[regexp {^M(\d)$} $layer -> level]} { set wire_top [expr {max($wire_top, $level)}] }
+set def [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^NETS \d+} $line]} { set in_nets 1 }
+    continue
+  }
+  if {[string match "END NETS*" $line]} break
+  if {[regexp {(?:ROUTED|FIXED|COVER|NEW) M(\d+)} $line -> level]} {
+    set wire_top [expr {max($wire_top, $level)}]
   }
 }
+close $def
 figure "highest signal wire layer" [expr {$wire_top ? "M$wire_top" : "no wires yet"}] [expr {$wire_top <= 7}]
 
 # scan chains
