@@ -10,7 +10,10 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 
 # arrival of a clock's rising edge at a pin, midway between early and late
 proc arrival {pin {scene func_slow}} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  # report_arrival prints past with_output_to_variable in plain OpenROAD
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
@@ -127,7 +130,7 @@ proc candidates {clock} {
   set found {}
   foreach entry [tree_nets $clock] {
     set net [lindex $entry 0]
-    if {[regexp {^(hang_|frame_buffer_clock|group_delay_)} [$net getName]]} continue
+    if {[regexp {^(hang_|frame_buffer_clock|group_delay_|macro_delay_)} [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set where [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
@@ -206,8 +209,16 @@ proc group_arrival {pins} {
 }
 
 # The single macros move from net to net until each is within 5 ps of the
-# mean register arrival, or the best net is the one it is on.
-for {set pass 0} {$pass < 6} {incr pass} {
+# mean register arrival. Where no other net comes nearer, an early macro
+# gets a BUFx4 ahead of its buffer and a late one a larger buffer. The
+# first cell of each hang is its head, which the moves reconnect.
+set hang_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set heads {}
+dict for {group entry} $groups {
+  dict set heads $group [lindex $entry 3]
+}
+set delays 0
+for {set pass 0} {$pass < 10} {incr pass} {
   estimate_parasitics -placement
   set candidates_of [dict create clk_core [candidates clk_core] clk_cap [candidates clk_cap]]
   set moved 0
@@ -216,13 +227,26 @@ for {set pass 0} {$pass < 6} {incr pass} {
     lassign $entry clock target pins buffer
     set miss [expr {[group_arrival $pins] - $target}]
     if {abs($miss) <= 5} continue
-    set input [$buffer findITerm A]
-    set box [$buffer getBBox]
-    set net [best_net [dict get $candidates_of $clock] [expr {[$box xMin] / $::units}] \
-      [expr {[$box yMin] / $::units}] [expr {[arrival [get_pins [$input getName]]] - $miss}]]
-    if {$net eq [$input getNet]} continue
-    $input disconnect
-    $input connect $net
+    set head [dict get $heads $group]
+    set input [$head findITerm A]
+    set box [$head getBBox]
+    set location [list [expr {[$box xMin] / $::units}] [expr {[$box yMin] / $::units}]]
+    set net [best_net [dict get $candidates_of $clock] {*}$location \
+      [expr {[arrival [get_pins [$input getName]]] - $miss}]]
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+    } elseif {$miss < -10} {
+      incr delays
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$input getName]] \
+        -location $location -buffer_name macro_delay_$delays -net_name macro_delay_$delays
+      dict set heads $group [$block findInst macro_delay_$delays]
+    } elseif {$miss > 5 && [set size [lsearch $hang_sizes [[$buffer getMaster] getName]]] >= 0 \
+        && $size < [llength $hang_sizes] - 1} {
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $hang_sizes [expr {$size + 1}]]]
+    } else {
+      continue
+    }
     incr moved
   }
   if {!$moved} break
@@ -280,7 +304,7 @@ dict for {group entry} $groups {
   puts $schedule [format "%s target %.1f achieved %.1f" $group $target [group_arrival $pins]]
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^(hang_|frame_buffer_clock|group_delay_)} [$inst getName]]} {
+  if {[regexp {^(hang_|frame_buffer_clock|group_delay_|macro_delay_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -22,14 +22,17 @@ read_constraints
 # group's long net faster than extraction does. Global-route estimates come
 # within a few picoseconds of extraction, and err early, so the group is
 # trimmed here to lead by no more than the intended lead and by at most
-# 15 ps less: a size step of its buffer, or a BUFx4 more ahead of it, at a
-# time.
+# 15 ps less, 5 ps of slack allowed: a size step of its buffer, or a BUFx4
+# more ahead of it, at a time.
 set intent [open $reports/schedule_intent.rpt]
 regexp -line {^frame_buffer lead ([0-9.]+)} [read $intent] -> lead
 close $intent
 
 proc late_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene func_slow -digits 3 $pin }
+  # report_arrival prints past with_output_to_variable in plain OpenROAD
+  sta::redirect_string_begin
+  report_arrival -scene func_slow -digits 3 $pin
+  set text [sta::redirect_string_end]
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return $late }
   return ""
 }
@@ -55,15 +58,39 @@ set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_
 foreach inst [$block getInsts] {
   if {[string match frame_buffer_clock* [$inst getName]]} { set group_buffer $inst }
 }
+# A size that was tried once is not tried again. Where the sizes step over
+# the window, a trim buffer goes ahead of the group buffer, or the group
+# keeps whichever size missed the window by less.
+proc window_miss {offset} {
+  if {$offset < -$::lead - 5} { return [expr {-$::lead - 5 - $offset}] }
+  if {$offset > -$::lead + 15} { return [expr {$offset + $::lead - 15}] }
+  return 0
+}
 set trims 0
-for {set step 0} {$step < 6} {incr step} {
+set tried {}
+for {set step 0} {$step < 8} {incr step} {
   set offset [frame_buffer_offset]
   puts [format "frame-buffer offset on global routes: %.1f ps" $offset]
-  if {$offset >= -$lead && $offset <= -$lead + 15} break
+  if {[window_miss $offset] == 0} break
   set size [lsearch $sizes [[$group_buffer getMaster] getName]]
+  dict set tried $size,$trims $offset
+  set smaller [expr {$size - 1}],$trims
+  set larger [expr {$size + 1}],$trims
+  if {$offset > -$lead + 15 && [dict exists $tried $larger]} {
+    if {[window_miss [dict get $tried $larger]] < [window_miss $offset]} {
+      global_route -start_incremental
+      $group_buffer setDoNotTouch 0
+      $group_buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      $group_buffer setDoNotTouch 1
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    }
+    break
+  }
   global_route -start_incremental
   $group_buffer setDoNotTouch 0
-  if {$offset < -$lead && $size > 0} {
+  if {$offset < -$lead && $size > 0 && ![dict exists $tried $smaller]} {
     $group_buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size - 1}]]]
   } elseif {$offset < -$lead} {
     incr trims

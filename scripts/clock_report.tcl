@@ -15,7 +15,10 @@ proc figure {name value verdict} {
 
 # late arrival of the rising edge, derated
 proc arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
+  # report_arrival prints past with_output_to_variable in plain OpenROAD
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return $late }
   return ""
 }

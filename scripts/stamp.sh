@@ -14,7 +14,10 @@ done
 shift
 
 # The hash covers the command too, so a changed option reruns the step.
-hash=$( { printf '%s\n' "$*"; sha256sum "${inputs[@]}"; } | sha256sum | cut -d' ' -f1)
+# Only the inputs' content counts, not their paths, so that a copy of the
+# project in another folder finds its steps up to date.
+hash=$( { printf '%s\n' "$*"; for input in "${inputs[@]}"; do sha256sum < "$input"; done; } \
+  | sha256sum | cut -d' ' -f1)
 name=$(basename "$stamp")
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "$name: up to date"
