@@ -161,11 +161,13 @@ metrics-bad: eco loop-slack-bad
 # The whole sign-off of the routed block in both modes at SS and FF, then
 # the project's own measurements. Every stage is rebuilt as its inputs ask.
 # RECORD=1 renews runs/signoff.csv, which is committed with the change
-# that moved the figures.
-signoff: gds
+# that moved the figures. The hand-off views come first, because sign-off
+# compares them with their committed copies.
+signoff: handoff
 	status=0; \
 	signoff run signoff/acq.toml --out build/signoff/acq $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k metrics || status=1; \
+	$(MAKE) -k metrics check xcheck || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	exit $$status
 
 clean:
@@ -197,3 +199,9 @@ handoff: gds
 	  env HANDOFF_CORNER=$(corner) $(LAYOUT) flow/handoff_view.tcl && ) true
 	$(PYTHON_EXE) flow/handoff_check.py $(HANDOFF) res_valid $(HANDOFF_CORNERS) > $(HANDOFF)/check.rpt; \
 	  status=$$?; cat $(HANDOFF)/check.rpt; exit $$status
+
+# The abstract and the timing views are committed in handoff/, and the
+# sign-off checks that they equal the ones just built.
+.PHONY: handoff-views
+handoff-views: handoff
+	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) handoff/

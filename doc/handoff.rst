@@ -5,7 +5,20 @@ Hand-off views
 needs into ``build/handoff/``. It first brings the layout up to date as
 ``make gds`` does, so a clean checkout builds everything from the committed
 files, and then reads only ``build/flow/results``. The target is not part
-of CI, which stops at global placement. No view is committed.
+of CI, which stops at global placement.
+
+The abstract and the three timing views are also committed in
+``handoff/`` (``acq.lef``, ``acq_SS.lib``, ``acq_TT.lib``,
+``acq_FF.lib``), so the top can take them from the release commit alone.
+``make handoff-views`` copies them there from ``build/handoff/``. The
+committed copies were written from the routed database of run r4. The
+sign-off command's rebuilt check compares them with the views of the last
+``make handoff``, the abstract byte for byte and the timing views within
+1% or 0.5 ps, so a layout that moves them fails sign-off until they are
+copied again. Each file begins with a comment naming the script that wrote
+it, and none holds a date, a path or a tool version. The GDS, the netlist
+and the SPEF are not committed, because they are large and rebuild from
+the committed files.
 
 Views
 -----
@@ -29,8 +42,9 @@ Views
        fill and tap cells
    * - timing
      - ``acq_SS.lib``, ``acq_TT.lib``, ``acq_FF.lib``
-     - ``write_timing_model`` in ``flow/handoff_view.tcl``, one laypnr
-       session for each corner with only that corner's libraries loaded
+     - ``write_timing_model`` in ``flow/handoff_view.tcl``, one session
+       of the layout tool for each corner with only that corner's
+       libraries loaded
    * - parasitics
      - ``acq_SS.spef``, ``acq_TT.spef``, ``acq_FF.spef``
      - copies of ``final.spef``, the flow's own extraction with the kit's
@@ -73,8 +87,8 @@ libraries of that corner. Every arc has a late and an early table group,
 and the early one carries an ``sdf_cond``. OpenSTA takes the late group for
 setup and the early one for hold, as a test with a one-instance top in
 ``sta`` showed. The clock ports carry the block's insertion delay as clock
-tree paths, against which the top balances its tiles (see
-``integration.rst``). For paths that the views leave out, the top can time
+tree paths, against which the top balances its tiles (see the
+integration notes). For paths that the views leave out, the top can time
 flat with ``acq.v``, each corner's SPEF read with ``-path`` on the block's
 instance, and the block's two SDC files.
 
@@ -87,10 +101,13 @@ Caveats
 - The views are of the functional mode. The scan ports and the AXI inputs
   that the register file does not read have no arcs. Shift timing at the
   top needs flat timing with ``shift.sdc``.
-- laypnr warns that ``write_timing_model`` leaves out exceptions with
-  ``-through`` or ``-to``, and that the model may then be too tight. In
-  ``func.sdc`` these are the bounds on the crossings between ``clk_cap`` and
-  ``clk_core`` inside the block.
+- The timing views leave out exceptions with ``-through`` or ``-to``, so
+  they may be too tight. In ``func.sdc`` these are the bounds on the
+  crossings between ``clk_cap`` and ``clk_core``. They bound paths
+  between registers inside the block, so we expect no arc at the pins to
+  change, but no flat timing run has compared the two.
+- The timing views hold no power figures. The power that the block's IR
+  analysis assumed is in the integration notes.
 - The fakerams have no layout in the kit, so their cells in ``acq.gds`` are
   empty. The block's sign-off took them as their LEF pins.
 - The flow's extraction read setup about 12 ps worse than sign-off's in run

@@ -7,6 +7,16 @@ read_db $::env(RESULTS_DIR)/final.odb
 # stay where the floorplan placed them.
 write_abstract_lef $handoff/acq.lef
 
+# The abstract is committed and must rebuild byte for byte, so the writer's
+# own comment lines, which carry its version, give way to a fixed header.
+set file [open $handoff/acq.lef]
+set text [read $file]
+close $file
+regsub {^(#[^\n]*\n)+} $text {} text
+set file [open $handoff/acq.lef w]
+puts -nonewline $file "# acq abstract, written by flow/handoff.tcl (make handoff) from the routed database\n$text"
+close $file
+
 # netlist without fill and tap cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

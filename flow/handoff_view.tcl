@@ -28,3 +28,13 @@ read_sdc $handoff/func_view.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name acq_$corner $handoff/acq_$corner.lib
+
+# The views are committed and compared with each rebuild, so the writer's
+# own comment lines, which carry its version, give way to a fixed header.
+set file [open $handoff/acq_$corner.lib]
+set text [read $file]
+close $file
+regsub {^(/\*[^\n]*\*/\n)+} $text {} text
+set file [open $handoff/acq_$corner.lib w]
+puts -nonewline $file "/* acq timing view at $corner, written by flow/handoff_view.tcl (make handoff) from the routed database */\n$text"
+close $file

@@ -79,5 +79,56 @@ written with ``-scene func_fast`` had the same arcs as the FF view of
 nominal conditions of 25 C and 0.70 V in place of 0 C and 0.77 V.
 ``flow/handoff_check.py`` fails such a view. An SS view written from
 ``func.sdc`` with its ``set_driving_cell`` line was the same as the one
-without it, apart from the header, so with laypnr 0.25.0 the driver did
-not reach the arcs. The target still leaves the line out.
+without it, apart from the header, so with the layout tool of this run the
+driver did not reach the arcs (the version is in the tools notes). The
+target still leaves the line out.
+
+Committed views
+---------------
+
+The abstract and the three timing views are now committed in ``handoff/``
+and compared with each rebuild by the sign-off command's rebuilt check.
+The layout tool put its own name and version in the first line of each of
+these files, so a new tool version would have failed the check on an
+unchanged layout. ``flow/handoff.tcl`` and ``flow/handoff_view.tcl`` now
+replace that line with a fixed header naming the script. We rebuilt the
+views of run r4 from its routed database with the new scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - size before (bytes)
+     - size after (bytes)
+   * - ``acq.lef``
+     - 1,919,153
+     - 1,919,187
+   * - ``acq_SS.lib``
+     - 735,543
+     - 735,591
+   * - ``acq_TT.lib``
+     - 754,626
+     - 754,674
+   * - ``acq_FF.lib``
+     - 766,627
+     - 766,675
+
+Below the header every file was the same as before. Two sessions with
+different thread counts wrote identical files. A checkout of commit c2c8149
+rebuilt the layout from synthesis to the same ``final.def`` (the same
+SHA-256), and its ``make handoff`` took 51 s, of which 13 s for the GDS,
+and gave views equal to the committed ones byte for byte:
+
+::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+           pass handoff/acq.lef: equals build/handoff/acq.lef
+           pass handoff/acq_SS.lib: 0 entries differ from build/handoff/acq_SS.lib
+
+With one LEF pin moved by 0.048 um and one Liberty constraint raised from
+800.6 to 820.0 ps in the committed copies, the same check failed on both
+files and passed the other two.
+
+``make handoff-views``, which copies the built views into ``handoff/``,
+was not run, because the target is not in the Makefile yet. The committed
+files are plain copies of the built ones.

@@ -84,3 +84,71 @@ scheme = "qualified"
 from = ["u_capture.u_ingress.ctime_first_q"]
 gated_by = ["u_capture.u_fifo.u_status_sync.sync_stage2_q"]
 reason = "first transfer time, held in clk_cap while its flag crosses the status synchronizer"
+
+# hand-off views, copied from build/handoff by make handoff-views
+[[rebuilt]]
+committed = "handoff/acq.lef"
+built = "build/handoff/acq.lef"
+
+[[rebuilt]]
+committed = "handoff/acq_SS.lib"
+built = "build/handoff/acq_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/acq_TT.lib"
+built = "build/handoff/acq_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/acq_FF.lib"
+built = "build/handoff/acq_FF.lib"
+
+# faults in the project's own checks
+[[fault]]
+name = "res_valid_without_reset"
+patch = "tests/faults/result_valid_unreset.patch"
+command = "make xcheck"
+says = "xcheck: MISS unknown record status"
+
+[[fault]]
+name = "tap_gate_closed_in_reset"
+patch = "tests/faults/tap_gate_closed_in_reset.patch"
+command = "make xcheck"
+says = "xcheck: FAIL"
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 scripts/scan_sim/break_chain.py build/flow/results/placed.v build/flow/results/placed.v"
+command = "make scan-sim"
+says = "scan-sim: chain 4:"
+needs = ["build/flow/results/placed.v", "build/flow/reports/scan_chains.txt"]
+
+[[fault]]
+name = "scan_input_tied_low"
+build = "python3 scripts/scan_sim/break_chain.py --tie build/flow/results/placed.v build/flow/results/placed.v"
+command = "make scan-sim"
+says = "scan-sim: chain 4:"
+needs = ["build/flow/results/placed.v", "build/flow/reports/scan_chains.txt"]
+
+# the first frame-buffer macro turned R90
+[[fault]]
+name = "frame_buffer_turned"
+build = '''sed -i -E '0,/fakeram_256x64 \+ (FIXED|PLACED) \(([ 0-9]+)\) (N|FN)/s//fakeram_256x64 + FIXED (\2) W/' build/flow/results/placed.def'''
+command = "make check"
+says = "R90 at"
+needs = ["build/flow/results/placed.def"]
+
+# the placement before its clock trees in place of the routed layout
+[[fault]]
+name = "no_clock_trees"
+build = "cp build/flow/results/placed.def build/flow/results/final.def"
+command = "make clock-report"
+says = "misses"
+needs = ["build/flow/results/placed.def", "build/flow/results/final.def", "build/flow/results/final.spef"]
+
+# the SS timing view in place of the FF one
+[[fault]]
+name = "fast_view_from_slow_corner"
+build = "cp build/handoff/acq_SS.lib build/handoff/acq_FF.lib"
+command = "make handoff"
+says = "not faster:"
+needs = ["build/handoff/acq_SS.lib", "build/handoff/acq_FF.lib", "build/handoff/acq_TT.lib"]
