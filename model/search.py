@@ -1,4 +1,8 @@
-"""Resampler, SOF correlator and signalling field decoder, bit for bit."""
+"""Resampler, SOF correlator and signalling field decoder, bit for bit.
+
+``python3 -m model.search --sweep RUNS`` measures the coarse frequency error
+and the decoder's reach over fresh draws.
+"""
 
 import numpy as np
 
@@ -142,6 +146,7 @@ def correlate(symbols, sof_thresh):
 # Signalling field decoder
 SOF_SIGNS = [1 - 2 * int(b) for b in dvbs2.SOF_BITS]
 PLS_SIGNS = [1 - 2 * int(c) for c in dvbs2.PLS_SCRAMBLE]
+TRIALS = 7
 
 
 def angle(n, freq, phase):
@@ -157,11 +162,11 @@ class Decoded:
     pass
 
 
-def decode(header, freq_in, pls_thresh):
+def decode(header, freq_in, pls_thresh, trials=TRIALS):
     z = [(sat(i, 14), sat(q, 14)) for i, q in header]
     best = None
-    for t in range(5):
-        f_t = wrap16(freq_in + 512 * (t - 2))
+    for t in range(trials):
+        f_t = wrap16(freq_in + 512 * (t - trials // 2))
 
         s_x = s_y = 0
         for n in range(26):
@@ -201,3 +206,70 @@ def decode(header, freq_in, pls_thresh):
     best.metric = min(abs(best.w), 4095)
     best.ok = 256 * abs(best.w) >= pls_thresh * best.total
     return best
+
+
+# Coarse frequency sweep
+SWEEP_MODCODS = (4, 11, 13, 19, 24)
+SWEEP_ERRORS = (0.0156, 0.0195, 0.0198, 0.0234, 0.0260, 0.0273, 0.0300)
+
+
+def sweep_draw(job):
+    """Coarse error of one fresh draw, and the decoder's MODCOD at set coarse errors."""
+    from . import acq_model, gen_cases
+
+    draw, esn0, header = job
+    rng = np.random.default_rng((0x5EB, draw))
+    modcod = SWEEP_MODCODS[draw % len(SWEEP_MODCODS)]
+    case = gen_cases.Case("sweep", (0x5EA, draw), "", modcod=modcod, freq=float(rng.uniform(-0.2, 0.2)),
+                          esn0=esn0, rolloff=float(rng.choice((0.20, 0.25, 0.35))),
+                          ppm=float(rng.uniform(-200, 200)),
+                          header=header if header is not None else int(rng.integers(100, 5900)))
+    words, truth = gen_cases.build(case)
+    window = acq_model.capture(words, 0, 0x40000)
+    symbols = resample(window.real.astype(int), window.imag.astype(int), 0x20000, 2, 4)
+    peak = correlate(symbols, 0x38)
+    if abs(peak.pos - truth["frame_start"]) > 2:
+        return modcod, None, []
+    outcomes = []
+    if modcod == 19:
+        for error in SWEEP_ERRORS:
+            freq_in = wrap16(truth["freq"] + int(round(error * 65536 * rng.choice((-1, 1)))))
+            for trials in (5, 7):
+                decoded = decode(peak.header, freq_in, 0xE0, trials)
+                outcomes.append((error, trials, decoded.modcod == modcod, decoded.ok))
+    return modcod, wrap16(peak.freq - truth["freq"]) / 65536, outcomes
+
+
+def sweep(runs, esn0, header, jobs):
+    from multiprocessing import Pool
+
+    with Pool(jobs) as pool:
+        rows = pool.map(sweep_draw, [(draw, esn0, header) for draw in range(runs)], chunksize=4)
+    errors = np.abs([row[1] for row in rows if row[1] is not None])
+    print(f"{runs} draws at {esn0} dB, {len(errors)} with the true SOF peak")
+    print(f"coarse error rms {np.sqrt(np.mean(errors ** 2)):.4f}, p99 {np.percentile(errors, 99):.4f}, "
+          f"p99.9 {np.percentile(errors, 99.9):.4f}, max {errors.max():.4f} cycles a symbol")
+    print(f"beyond the reach of 5 trials (0.0195) {np.sum(errors > 0.0195)}, "
+          f"of 7 trials (0.0273) {np.sum(errors > 0.0273)}")
+    print("MODCOD 19 with a set coarse error: right / wrong with ok / wrong without ok")
+    outcomes = [o for row in rows for o in row[2]]
+    for error in SWEEP_ERRORS:
+        line = f"  {error:.4f}"
+        for trials in (5, 7):
+            found = [o for o in outcomes if o[0] == error and o[1] == trials]
+            right = sum(o[2] for o in found)
+            wrong_ok = sum(not o[2] and o[3] for o in found)
+            line += f"   {trials} trials {right:3d} / {wrong_ok:3d} / {len(found) - right - wrong_ok:3d}"
+        print(line)
+
+
+if __name__ == "__main__":
+    import argparse
+
+    parser = argparse.ArgumentParser(description="coarse frequency error and decoder reach over fresh draws")
+    parser.add_argument("--sweep", type=int, default=1000, metavar="RUNS")
+    parser.add_argument("--esn0", type=float, default=9.0)
+    parser.add_argument("--header", type=int, help="stream symbol of the header, anywhere when not given")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+    sweep(args.sweep, args.esn0, args.header, args.jobs)

@@ -86,6 +86,8 @@ module acq_fb (
 
   logic [63:0] queue_data_q [QUEUE_DEPTH];
   logic        queue_last_q [QUEUE_DEPTH];
+  logic [63:0] queue_data_view [8];
+  logic        queue_last_view [8];
   logic [2:0]  queue_write_q;
   logic [2:0]  queue_read_q;
   logic [2:0]  queue_count_q;
@@ -302,9 +304,23 @@ module acq_fb (
     end
   end
 
+  // The read goes through a view that spans the pointer's full range, so
+  // that no read can pass the end of the queue. Entries past QUEUE_DEPTH
+  // are never addressed and read as 0.
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      queue_data_view[e] = '0;
+      queue_last_view[e] = 1'b0;
+    end
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_data_view[e] = queue_data_q[e];
+      queue_last_view[e] = queue_last_q[e];
+    end
+  end
+
   assign fb_valid = queue_count_q != 3'd0;
-  assign fb_data  = queue_data_q[queue_read_q];
-  assign fb_last  = queue_last_q[queue_read_q];
+  assign fb_data  = queue_data_view[queue_read_q];
+  assign fb_last  = queue_last_view[queue_read_q];
 
   assign capture_enable   = capture_enable_q;
   assign cap_done         = cap_done_q;

@@ -6,8 +6,9 @@ module acq_pl_header (
   output logic [1:0] quadrant
 );
 
-  // SOF, then the signalling field's scrambling bits, first bit on top
-  localparam logic [89:0] FIXED_BITS = {26'h18D2E82, 64'h719D83C953422DFA};
+  // SOF, then the signalling field's scrambling bits, first bit at 89. The
+  // zero bits above cover every value of the 7-bit index.
+  localparam logic [127:0] FIXED_BITS = {38'd0, 26'h18D2E82, 64'h719D83C953422DFA};
 
   logic [5:0] field_position;
   logic [4:0] row_select;

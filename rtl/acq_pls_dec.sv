@@ -1,5 +1,5 @@
 // Signalling field decoder for the stored header.
-// For each of five trial frequencies the header is read from the symbol
+// For each of seven trial frequencies the header is read from the symbol
 // store and streamed through one pipelined CORDIC three or four times:
 // to measure the phase on the SOF, to measure the phase drift across the
 // signalling field, and once per value of the seventh bit to make soft
@@ -24,9 +24,12 @@ module acq_pls_dec (
   output logic [11:0] pls_metric
 );
 
-  localparam logic [25:0] SOF_BITS      = 26'h18D2E82;
+  // SOF_BITS is zero-padded to the full range of its 5-bit index
+  localparam logic [31:0] SOF_BITS      = {6'd0, 26'h18D2E82};
   localparam logic [63:0] PLS_SCRAMBLE  = 64'h719D83C953422DFA;
   localparam logic [15:0] TRIAL_SPACING = 16'd512;
+  localparam logic [15:0] FIRST_TRIAL   = 16'd1536;
+  localparam logic [2:0]  LAST_TRIAL    = 3'd6;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -384,7 +387,7 @@ module acq_pls_dec (
         PERMUTE: state_q <= stage_q == 3'd4 ? READOUT : BUTTERFLY;
         READOUT: begin
           if (quad_q == 3'd7) begin
-            state_q <= fold_minus_q && trial_q == 3'd4 ? SETTLE : READ;
+            state_q <= fold_minus_q && trial_q == LAST_TRIAL ? SETTLE : READ;
           end
         end
         SETTLE: state_q <= COMPARE;
@@ -400,8 +403,8 @@ module acq_pls_dec (
       phase_q        <= SOF_PHASE;
       trial_q        <= 3'd0;
       fold_minus_q   <= 1'b0;
-      trial_freq_q   <= pls_freq_in - (TRIAL_SPACING <<< 1);
-      freq_q         <= pls_freq_in - (TRIAL_SPACING <<< 1);
+      trial_freq_q   <= pls_freq_in - FIRST_TRIAL;
+      freq_q         <= pls_freq_in - FIRST_TRIAL;
       phase_offset_q <= 16'sd0;
       freq_sum_q     <= 16'd0;
       read_count_q   <= 7'd0;

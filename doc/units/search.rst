@@ -240,6 +240,8 @@ The phase of ``-j C(p*)`` is the carrier advance per symbol:
 
 with ``vec`` the vectoring CORDIC below. Its error in the prototype was
 0.0045 cycles per symbol rms at 9 dB Es/N0, with single errors up to 0.02.
+The model's figures, which set the decoder's trial range, are given with
+the decoder trials.
 
 SOF correlator outputs
 """"""""""""""""""""""
@@ -272,7 +274,7 @@ time with ``sof_found`` 0.
 Signalling field decoder
 """"""""""""""""""""""""
 
-The decoder reads the stored header five times over, once per trial
+The decoder reads the stored header seven times over, once per trial
 frequency, and keeps the trial and codeword with the largest Hadamard
 magnitude. For each trial it first measures the phase on the 26 known SOF
 symbols, then refines the frequency from the signalling field itself, and
@@ -320,9 +322,9 @@ header symbols 26 to 89 in pi/2-BPSK.
 Decoder trials
 """"""""""""""
 
-With ``F`` the value of ``pls_freq_in``, trial ``t`` (0 to 4) uses
-``f_t = wrap16(F + 512 (t - 2))``, which spaces the trials by 2^-7 cycles per
-symbol and covers the coarse error to about ±0.02. ``z_n`` is stored header
+With ``F`` the value of ``pls_freq_in``, trial ``t`` (0 to 6) uses
+``f_t = wrap16(F + 512 (t - 3))``, which spaces the trials by 2^-7 cycles per
+symbol. The number of trials is derived below. ``z_n`` is stored header
 symbol ``n``, read as 16-bit signed values and saturated to 14 bits. The
 rotation that undoes pi/2-BPSK, a frequency ``f`` and a phase ``phi`` at
 symbol ``n`` is
@@ -359,6 +361,70 @@ each of which maps ``v`` to ``(v_0 + v_1, v_2 + v_3, ..., v_30 + v_31, v_0 -
 v_1, ..., v_30 - v_31)``, two butterflies a cycle. ``v`` fits 10 bits and
 ``W`` 15 bits.
 
+Trial range
+"""""""""""
+
+We size the trial range from the coarse frequency error at 9 dB Es/N0, the
+lowest level for which this section gives figures. A trial decodes
+correctly when the true frequency lies within about half a spacing
+(2^-8 cycles per symbol) of it, because step 2 then pulls the rest in. With
+``N`` trials the decoder therefore reaches about ``N 2^-8`` cycles per
+symbol, which is 0.0195 for five trials and 0.0273 for seven. Beyond that
+reach the largest Hadamard magnitude often belongs to a wrong codeword
+whose ratio still passes ``PLS_THRESH``, and a wrong MODCOD is then
+reported with ``ok``.
+
+The model sweep (``python3 -m model.search --sweep 2000``) draws 2,000
+fresh signals at 9 dB, with MODCODs 4, 11, 13, 19 and 24, carrier offsets
+within ±20%, roll-off 0.20 to 0.35, symbol rates within ±200 ppm and the
+header anywhere in the window. In the 1,886 draws in which the correlator
+found the true header, the coarse error was 0.0052 cycles per symbol rms,
+0.0146 at the 99th percentile, 0.0189 at the 99.9th and 0.0201 at most.
+For the 380 draws of MODCOD 19 the sweep also decodes the stored header
+from a coarse frequency set off the true one by a fixed error of random
+sign:
+
+.. list-table:: MODCOD 19 decoded wrongly with ``pls_ok``, of 380 draws
+   :header-rows: 1
+
+   * - coarse error
+     - five trials
+     - seven trials
+   * - 0.0156
+     - 0
+     - 0
+   * - 0.0195
+     - 12
+     - 0
+   * - 0.0198
+     - 71
+     - 0
+   * - 0.0234
+     - 331
+     - 0
+   * - 0.0260
+     - 247
+     - 0
+   * - 0.0273
+     - 343
+     - 13
+   * - 0.0300
+     - 276
+     - 294
+
+Five trials already fail at 0.0195, which is near the 99.9th percentile
+of the coarse error. Seven trials hold to 0.0260, about 1.3 times the
+largest error seen, so the decoder runs seven. Nine would reach about 0.035
+for another 862 cycles.
+
+The largest coarse errors belong to headers near the start of the window,
+where the timing loop has not settled yet. With every header at stream
+symbol 140 (``python3 -m model.search --sweep 4000 --header 140``), 3,711
+of 4,000 draws found the true header, and their coarse error was 0.0061
+rms, 0.0209 at the 99.9th percentile and 0.0246 at most. Five trials missed
+12 of them and seven none, so seven trials still cover this case, with less
+margin.
+
 Decoder decision
 """"""""""""""""
 
@@ -393,7 +459,9 @@ and ``pls_phase`` within 0.04 turns.
 
 All outputs are valid from ``pls_done`` to the next ``pls_start``. The
 decoder reads the store with ``pls_rd_en`` and takes the data two cycles
-later. ``pls_done`` follows ``pls_start`` by 2,159 cycles.
+later. ``pls_done`` follows ``pls_start`` by 3,021 cycles, which is 431
+cycles a trial and 4 more. The decode starts after the header pass has
+ended, so it lengthens the acquisition but not ``PASS_CYCLES``.
 
 CORDIC
 """"""
@@ -443,7 +511,7 @@ Latency
    * - ``sym_last`` to ``sof_done``
      - 30
    * - ``pls_start`` to ``pls_done``
-     - 2,159
+     - 3,021
 
 A header pass at 2.0 samples per symbol has about 6,141 symbols. From the
 cycle in which word 0 is taken to ``sof_done`` it then takes about 6,180 cycles
