@@ -58,7 +58,6 @@ verilog_design1_top: acq
 verilog_design2_top: acq
 liberty_files: [$lib_list]
 mode: replace
-golden_x: dont_care
 coarse_cells: true
 clock: [clk_core, clk_cfg, clk_cap]
 control_rule: off
