@@ -128,11 +128,13 @@ its reset input rises, and its ports accept a transfer from the first
 cycle after that. At power-up the top can assert all three together and
 release them once every clock runs.
 
-Note that a ``rst_cap_n`` pulse during the passes of an acquisition
-restarts the capture time base, while the record can still end ``ok`` with
-a frame start counted in the old one (DR-23, whose state is in the design
-review table). Software should not reset the capture domain while an
-acquisition runs.
+A ``rst_cap_n`` pulse during the passes of an acquisition restarts the
+capture time base, so the acquisition ends with ``capture_reset`` rather
+than with a frame start counted in the old one (DR-23). A pulse that
+enters less than about 8 core cycles before an ``ok`` record is written,
+or while the record waits for room, still leaves that record's frame start
+in the old time base, as the interface document states. Software should
+therefore not reset the capture domain while an acquisition runs.
 
 In shift the tester holds all three resets inactive.
 

@@ -31,6 +31,8 @@ module acq_ctx_store (
   logic [6:0]  ram_address_q;
   logic [63:0] ram_write_data_q;
   logic [15:0] valid_q;
+  logic [15:0] valid_clear_q;
+  logic [15:0] clear_pulse;
 
   // Request registers
   always_ff @(posedge clk) begin
@@ -64,6 +66,15 @@ module acq_ctx_store (
     .read_data  (read_data)
   );
 
+  // valid_clear is held for a clk_cfg cycle, which is two core cycles. We
+  // clear in the first of them only, so a save in that cycle is not undone
+  // in the second (DR-22).
+  always_ff @(posedge clk) begin
+    valid_clear_q <= valid_clear;
+  end
+
+  assign clear_pulse = valid_clear & ~valid_clear_q;
+
   // Valid bits. A save in the same cycle as a clear wins, because the
   // clear is taken to come first.
   always_ff @(posedge clk) begin
@@ -73,7 +84,7 @@ module acq_ctx_store (
       for (int channel = 0; channel < 16; channel++) begin
         if (valid_set && valid_channel == 4'(channel)) begin
           valid_q[channel] <= 1'b1;
-        end else if (valid_clear[channel]) begin
+        end else if (clear_pulse[channel]) begin
           valid_q[channel] <= 1'b0;
         end
       end

@@ -233,6 +233,7 @@ module acq_seq #(
   // Strobes and bridge
   logic        cap_arm_q;
   logic        cap_stop_q;
+  logic        cap_reset_q;
   logic        pass_start_q;
   logic        pls_start_q;
   logic        start_ack_q;
@@ -258,6 +259,7 @@ module acq_seq #(
   logic        fb_take;
   logic        timeout_hit;
   logic [2:0]  last_carrier_pass;
+  logic        capture_lost;
 
   assign idle = state_q == S_IDLE;
 
@@ -272,6 +274,7 @@ module acq_seq #(
   assign fb_take = fb_valid & fb_ready;
   assign timeout_hit = (timeout_count_q == cap_timeout_q);
   assign last_carrier_pass = (carrier_passes_q == 3'd0) ? 3'd0 : carrier_passes_q - 3'd1;
+  assign capture_lost = cap_reset_q | cap_in_reset;
 
   // Sampled configuration, no reset
   always_ff @(posedge clk) begin
@@ -313,6 +316,7 @@ module acq_seq #(
       pass_kind_q    <= PASS_RATE;
       cap_arm_q      <= 1'b0;
       cap_stop_q     <= 1'b0;
+      cap_reset_q    <= 1'b0;
       pass_start_q   <= 1'b0;
       pls_start_q    <= 1'b0;
       pass_active_q  <= 1'b0;
@@ -320,15 +324,20 @@ module acq_seq #(
       last_status_q  <= STATUS_OK;
       last_retries_q <= 3'd0;
       pass_cycles_q  <= 16'd0;
-      ctx_valid_set  <= 1'b0;
       warm_pipe_q    <= 2'b00;
     end else begin
       cap_arm_q      <= 1'b0;
       cap_stop_q     <= 1'b0;
       pass_start_q   <= 1'b0;
       pls_start_q    <= 1'b0;
-      ctx_valid_set  <= 1'b0;
       warm_pipe_q    <= {warm_pipe_q[0], state_q == S_WARM_READ};
+
+      // Capture resets since the last arm
+      if (cap_arm_q) begin
+        cap_reset_q <= 1'b0;
+      end else if (cap_in_reset) begin
+        cap_reset_q <= 1'b1;
+      end
 
       // Header pass cycle count, from the first word read to the done event
       if (state_q == S_PASS_START) begin
@@ -493,9 +502,8 @@ module acq_seq #(
         // Context save, only after a good acquisition
         S_SAVE: begin
           if (save_word_q == 3'(TAPS)) begin
-            ctx_valid_set <= 1'b1;
-            status_q      <= STATUS_OK;
-            state_q       <= S_RECORD_PREP;
+            status_q <= STATUS_OK;
+            state_q  <= S_RECORD_PREP;
           end
         end
 
@@ -515,6 +523,14 @@ module acq_seq #(
           state_q <= S_IDLE;
         end
       endcase
+
+      // A capture reset after the window was taken restarts ctime under
+      // its frame start, so the acquisition ends at the next point where
+      // no unit is running, before any save (DR-23).
+      if (capture_lost && (state_q == S_PASS_END || state_q == S_WINDOW_CHECK || state_q == S_MISS)) begin
+        status_q <= STATUS_CAPTURE_RESET;
+        state_q  <= S_RECORD_PREP;
+      end
     end
   end
 
@@ -616,7 +632,7 @@ module acq_seq #(
         end
       end
       S_MISS: begin
-        if (retries_used_q < retries_q) begin
+        if (retries_used_q < retries_q && !capture_lost) begin
           retries_used_q <= retries_used_q + 3'd1;
         end
       end
@@ -839,5 +855,9 @@ module acq_seq #(
   assign pass_start    = pass_start_q;
   assign pls_start     = pls_start_q;
   assign record_write  = (state_q == S_RECORD) & !record_full;
+
+  // The valid bit is set with the record, so a clear applied while busy
+  // never outlasts an ok acquisition's save (DR-22).
+  assign ctx_valid_set = record_write & (status_q == STATUS_OK);
 
 endmodule

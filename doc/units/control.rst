@@ -72,7 +72,8 @@ are set to known values at start (0, with ``car_first`` = 1).
    * - ``PASS_END``
      - rate pass: keeps the best metric. Carrier pass: takes
        ``car_freq_out``, ``car_phase_out`` and ``car_taps_out``
-     - ``RATE_NEXT``, ``HEADER_SETUP``, ``HEADER_CHECK``,
+     - ``RECORD_PREP`` with ``capture_reset`` after a capture reset, else
+       ``RATE_NEXT``, ``HEADER_SETUP``, ``HEADER_CHECK``,
        ``CARRIER_SETUP`` or ``SAVE``
    * - ``HEADER_CHECK``
      - tests ``sof_found`` and the header end
@@ -83,18 +84,21 @@ are set to known values at start (0, with ``car_first`` = 1).
      - ``WINDOW_CHECK`` with ``pls_ok``, else ``MISS`` with ``bad_header``
    * - ``WINDOW_CHECK``
      - tests the symbols left after the header
-     - ``MISS`` with ``short_window``, else ``CARRIER_SETUP``
+     - ``RECORD_PREP`` with ``capture_reset`` after a capture reset, else
+       ``MISS`` with ``short_window``, else ``CARRIER_SETUP``
    * - ``MISS``
      - counts a recapture if any is left
-     - ``CAPTURE_ARM``, or ``RECORD_PREP`` with the miss's status
+     - ``RECORD_PREP`` with ``capture_reset`` after a capture reset, else
+       ``CAPTURE_ARM``, or ``RECORD_PREP`` with the miss's status
    * - ``SAVE``
-     - writes context words ``8c`` to ``8c + TAPS``, then sets the valid bit
+     - writes context words ``8c`` to ``8c + TAPS``
      - ``RECORD_PREP`` with ``ok``
    * - ``RECORD_PREP``
      - adds the frame start
      - ``RECORD``
    * - ``RECORD``
-     - writes the record when the result buffer has room
+     - writes the record when the result buffer has room, and for ``ok``
+       sets the channel's valid bit
      - ``IDLE``
 
 The configuration check fails when ``RATE_EN`` is 0 or when an enabled
@@ -109,6 +113,18 @@ every capture at once. ``cap_done`` with ``cap_ok`` = 0 ends it with
 ``cap_stop`` strobe as soon as ``cap_in_reset`` is 1, even if the capture
 group has not yet answered, so a capture that starts while ``rst_cap_n`` is
 held low ends at once.
+
+A capture reset after ``cap_done`` restarts ``ctime`` under the window, so
+it must end the acquisition as well (DR-23). The passes and the decoder
+have no stop input, so we cannot end it at once. Instead ``cap_reset_q``
+is set by ``cap_in_reset`` in any cycle after the ``cap_arm`` strobe and
+is cleared by the next strobe. ``PASS_END``, ``WINDOW_CHECK`` and ``MISS``
+test it together with ``cap_in_reset`` ahead of their own choice, and go
+to ``RECORD_PREP`` with ``capture_reset``. These are the states in which
+no unit runs, and one of them follows every pass and every decode. A
+``MISS`` that ends this way counts no recapture. The last test is made in
+the ``PASS_END`` of the last carrier pass, so a reset seen during ``SAVE``
+or later leaves the ``ok`` record.
 
 The rate search runs one pass per enabled candidate in index order and
 keeps the candidate with the largest ``rs_metric``, compared as an unsigned
@@ -149,9 +165,8 @@ acquisition.
 After the last carrier pass the sequencer saves the context of channel
 ``c``: word ``8c`` holds the last ``car_freq_out`` in bits 15:0 and the last
 ``car_phase_out`` in bits 27:16, and word ``8c + 1 + k`` holds tap ``k`` in
-bits 31:0. All other bits are 0. The valid bit is set at the second edge after the
-last word is requested, before the record is written. Only an acquisition
-that ends with ``ok`` reaches ``SAVE``.
+bits 31:0. All other bits are 0. Only an acquisition that ends with ``ok``
+reaches ``SAVE``, and its record sets the valid bit.
 
 Record
 """"""
@@ -159,7 +174,10 @@ Record
 The record is built from the sequencer's registers in ``RECORD``. It is
 written into the result buffer at the ``clk_core`` edge that ends the first
 ``RECORD`` cycle in which the buffer has room. At that same edge busy
-falls and ``STATUS`` bits 6:1 take the record's status and retries. When
+falls, ``STATUS`` bits 6:1 take the record's status and retries, and an
+``ok`` record sets its channel's valid bit. The set thus waits with the
+record when the buffer is full, and a ``CTX_CLEAR`` that comes while busy
+cannot outlast it (DR-22). When
 the output register was empty, ``res_valid`` is 1 from that edge on. A
 ``bad_config`` record is written at the third edge after the start.
 
@@ -263,9 +281,13 @@ OKAY.
      - SLVERR, 0
      - SLVERR, 0
 
-``CTX_CLEAR`` drives its byte-masked bits for one ``clk_cfg`` cycle, and the
-core clears those valid bits in both ``clk_core`` cycles of it. A save that
-sets a valid bit in the same cycle wins over the clear.
+``CTX_CLEAR`` drives its byte-masked bits for one ``clk_cfg`` cycle, which
+spans two ``clk_core`` cycles. ``acq_ctx_store`` registers them and clears
+only in the first of the two, because a save in the first cycle would
+otherwise be cleared again in the second (DR-22). Two clears are at least
+two ``clk_cfg`` cycles apart, since a write waits for the previous
+response, so the edge detection never merges them. A save and a clear in
+the same cycle leave the bit set.
 
 AXI slave
 """""""""
@@ -313,8 +335,8 @@ goes first, then the header write, then the decoder read.
 
 The context store belongs to the sequencer while busy (warm-start reads
 and the save) and to the register bridge while idle. Its 16 valid bits are
-flops. ``rst_core_n`` clears them, ``CTX_CLEAR`` clears them and the save
-sets them.
+flops. ``rst_core_n`` clears them, ``CTX_CLEAR`` clears them and an ``ok``
+record sets them.
 
 Resets
 """"""
@@ -344,8 +366,9 @@ and payload registers have no reset.
        its record leaves on the result port. The ready outputs are 1 in
        the first cycle after the reset.
    * - ``rst_cap_n``
-     - A capture in progress ends with ``capture_reset``. The sequencer
-       looks at ``cap_in_reset`` only while it waits for a capture.
+     - The acquisition ends with ``capture_reset``, at once while it
+       waits for the capture and at the next ``PASS_END``,
+       ``WINDOW_CHECK`` or ``MISS`` after it, up to its last carrier pass.
 
 A core reset while a START request is waiting returns SLVERR, and a START
 that reaches the core in its first cycle out of reset is taken. Note that
