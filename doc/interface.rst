@@ -128,14 +128,14 @@ Timing budgets
 
 Port delays are given against the mean clock arrival at the registers.
 
-============ ======== ============== ==============
-ports        clock    input (ps)     output (ps)
-============ ======== ============== ==============
+============ ======== =============== ===============
+ports        clock    input (ps)      output (ps)
+============ ======== =============== ===============
 ``cap_*``    clk_cap  0 min, 650 max
 ``cfg_*``    clk_cfg  0 min, 900 max  0 min, 900 max
 ``res_*``    clk_core 0 min, 380 max  0 min, 380 max
 all (shift)  5 ns     0 min, 2000 max 0 min, 2000 max
-============ ======== ============== ==============
+============ ======== =============== ===============
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries
 10 fF.
@@ -238,7 +238,8 @@ When the status is not ``ok``, every field holds 0 except ``status``,
      - no correlation peak passed ``SOF_THRESH`` in the last capture
    * - 3
      - ``capture_reset``
-     - ``rst_cap_n`` asserted during the capture
+     - the capture domain was in reset after the capture was armed and
+       before the last carrier pass ended (see Resets)
    * - 4
      - ``bad_config``
      - no candidate rate enabled, or a rate outside 1.5 to 4.0
@@ -391,9 +392,18 @@ cycle of its start.
 
 Reads of ``CTX`` and ``SYM`` while busy, or while the core is in reset,
 complete with SLVERR and read 0, because the passes own both memories.
-Writes to them always complete with SLVERR. ``CTX_CLEAR`` while busy takes
-effect at once, and the running acquisition still saves its context and
-sets its valid bit if it ends with ``ok``.
+Writes to them always complete with SLVERR.
+
+A ``CTX_CLEAR`` acts at exactly one ``clk_core`` edge, the first after the
+``clk_cfg`` edge at which its ``cfg_bvalid`` rises, so a ``STATUS`` read
+issued after the response shows the bits cleared. An acquisition that ends
+with ``ok`` sets its channel's valid bit at the edge at which its record is
+written and busy falls. When the clear and the set fall on the same edge,
+the set wins, and otherwise the later of the two decides. A clear while
+busy thus never removes the bit of an acquisition that ends with ``ok``.
+A clear whose ``cfg_bvalid`` rises at or after the edge at which busy falls
+removes it. Because the slave serves one write at a time, a ``START``
+written after a ``CTX_CLEAR`` of its channel always starts cold.
 
 Resets
 ------
@@ -414,7 +424,8 @@ its domain is in reset. A reset must last at least 8 cycles of its clock.
    * - ``rst_cap_n``
      - Ingress, capture time base and capture FIFO clear. The core ignores
        FIFO status until both domains are out of reset, and a running
-       capture ends with ``capture_reset``. ``cap_valid`` is ignored.
+       acquisition ends with ``capture_reset`` as described below.
+       ``cap_valid`` is ignored.
    * - ``rst_core_n``
      - Sequencer, datapath, result port and capture FIFO clear.
        ``res_valid`` is 0. AXI accesses to ``START``, ``RESULT*``, ``CTX``
@@ -427,3 +438,21 @@ its domain is in reset. A reset must last at least 8 cycles of its clock.
        ``cfg_rvalid`` are 0. A running acquisition finishes with the values
        it sampled at its start, and its record still leaves on the result
        port.
+
+A capture reset restarts ``ctime``, so a window taken before it has no
+frame start in the new time base. The acquisition therefore ends with
+``capture_reset`` when the capture domain is in reset at any time from the
+arm of its capture (each recapture is armed anew) to the end of its last
+carrier pass. During the capture it ends at once. Later it ends when the
+running pass or header decode finishes, and no context is saved. The
+record's ``retries`` field gives the recaptures used before the reset.
+
+The core sees the capture domain's reset 2 or 3 ``clk_core`` edges after
+the domain enters reset. It stops looking at the end of the last carrier
+pass, 6 ``clk_core`` cycles before an ``ok`` record is written when the
+result buffer has room. Measured against that record edge, a capture
+domain that enters reset more than 9 ``clk_core`` cycles before it gives
+``capture_reset``, and one that enters reset less than 8 cycles before it
+leaves the ``ok`` record. Between the two the synchronizer decides. Such a
+late record holds a frame start in the old time base, as does a record
+that waits for room or sits in the buffer when the reset comes.

@@ -33,8 +33,10 @@ cycle, so later writes affect only the next acquisition.
    Draining ends only when the ingress has acknowledged the disable, its
    last write pointer has crossed and the FIFO is empty. If the words do
    not arrive within ``CAP_TIMEOUT``, the acquisition ends with
-   ``no_data``. A reset of the capture domain ends it with
-   ``capture_reset``.
+   ``no_data``. A reset of the capture domain at any time from the capture
+   to the end of the last pass ends the acquisition with
+   ``capture_reset``, because it restarts the time base of the frame
+   start (DR-23).
 4. **Rate search.** One full-buffer pass for each enabled candidate rate,
    in index order, with the timing loop closed. The candidate with the
    largest rate metric wins, the lower index on a tie.
@@ -45,7 +47,7 @@ cycle, so later writes affect only the next acquisition.
    ``SOF_THRESH`` times the mean correlation magnitude of the pass. A peak
    whose 90 header symbols are not all inside the window is a miss.
 6. **Header decode.** The decoder reads the stored header back and decodes
-   the signalling field at five trial frequencies around the coarse one
+   the signalling field at seven trial frequencies around the coarse one
    from the correlation peak. For each it measures the phase on the 26
    known SOF symbols, derotates, descrambles and folds the signalling
    field, and runs the 32-point Hadamard transform for both values of the
@@ -64,12 +66,16 @@ cycle, so later writes affect only the next acquisition.
    from the previous pass. The first pass estimates the frequency from the
    pilot blocks, with the physical-layer scrambling removed, or from the 90
    known header symbols when no complete pilot block lies in the window or
-   the frame has no pilots. The later passes run the phase loop and the
-   equalizer, and write the equalized header and pilot symbols into the
-   symbol store, alternating banks.
+   the frame has no pilots. The later passes run the equalizer and write
+   the equalized header and pilot symbols into the symbol store,
+   alternating banks. The second pass keeps the phase loop open and
+   measures the frequency from the angle steps across the known header and
+   on to the first complete pilot block. The passes after it close the
+   loop and keep the measured frequency.
 10. **Result.** The record is written to the result buffer. Only ``ok``
-    saves the taps, frequency and phase to the context RAM and sets the
-    channel's valid bit.
+    saves the taps, frequency and phase to the context RAM, and the
+    channel's valid bit is set in the cycle in which the record is written
+    (DR-22).
 
 The frame start in the record is the capture sample time of the on-time
 sample of the first SOF symbol: the window's first sample time plus the
