@@ -319,7 +319,11 @@ unmapped address, or a read of an unmapped address, completes with SLVERR
      - ``CARRIER_PASSES``
      - RW
      - 4
-     - bits 2:0 carrier and equalizer passes, 1 to 7 (0 counts as 1)
+     - bits 2:0 carrier and equalizer passes, 1 to 7 (0 counts as 1). With
+       1 the frequency is only the lag-one estimate, and with 2 the last
+       symbol store bank is written with the loop open. At least 3 are
+       recommended. The reset value acquires the workload case within its
+       frequency tolerance.
    * - 0x028
      - ``SCRAMBLE_INIT``
      - RW

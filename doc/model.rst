@@ -32,6 +32,11 @@ Every command runs from the repository root.
      - runs the model on 20 fresh draws of every case and prints the spread
        of its errors against the truth, from which the tolerances come
        (several minutes on 14 cores)
+   * - ``python3 -m model.fresh_draws``
+     - the frequency error over 60 fresh draws of the workload case (``make
+       model-fresh``), with ``--ladder`` also over steps of Es/N0 (``make
+       model-fresh-ladder``) and with ``--margins`` also the measuring
+       pass's turn choices and range by family
 
 A case is run at capture offsets of 0, 32 and 64 transfers, and each
 offset must give the expected outcome within the tolerances of
@@ -64,6 +69,8 @@ Files
      - ideal-receiver check of the generator
    * - ``gen_cases.py``, ``check.py``
      - case generator and model check
+   * - ``fresh_draws.py``
+     - frequency error over fresh draws of the workload and other cases
 
 What is exact
 -------------
@@ -137,16 +144,17 @@ the signal by 10 to 30 degrees on a noisy channel, and the reported phase
 turns with them.
 
 Each carrier pass measures the header phase as the mean residual of the
-loop on the 90 header symbols, starting from the decoder's phase and the
-previous pass's frequency. A frequency error from the first pass therefore
-moves the phase of the second pass, by about 45 symbols times that error,
-less what the loop pulls in on the header. At 10 dB this is the largest
-part of the phase error.
+derotated header symbols, starting from the decoder's phase. In the
+measuring pass the loop is open, and the phase is taken back by the
+measured frequency change over the 44.5 symbols to the header's centre.
+In the later passes the loop starts from the measured frequency, so a
+wrong turn choice in the measuring pass also moves their phase.
 
 The decision-directed phase loop holds 16APSK only from about 18 dB and
-32APSK from about 21 dB in our streams. Below that it slips, and a pass
-that ends on a slip hands a wrong frequency to the next pass. The
-carrier section's pilot check then keeps the frequency from the last pilot
-block at which the loop still held. In the workload case (16APSK at
-14 dB) that brings the committed draw inside its tolerance, but about half
-of fresh draws still miss it (90th percentile 76 against 32).
+32APSK from about 21 dB in our streams. Below that it slips, so the
+frequency comes from the measuring pass, with the loop open, and every
+later pass hands it on unchanged. In the workload case (16APSK at 14 dB)
+60 fresh draws gave a 90th percentile of 1 against the tolerance of 32
+(``make model-fresh``). The turn choice of that measurement fails in a
+few draws of every family, and the carrier section lists those rates
+under the limits of the measurement.

@@ -3,14 +3,17 @@
 import math
 
 from . import dvbs2
-from .fixed import fit_shift, sat, ssat, vec, wrap, wrap16, wrap_signed
+from .fixed import fit_shift, sat, ssat, vec, wrap, wrap16
 
 PILOT_PERIOD = dvbs2.SLOT_LEN * dvbs2.SLOTS_PER_PILOT + dvbs2.PILOT_LEN
 STORE_WORDS = 256
 LOOP_DELAY = 9
 UPDATE_DELAY = 12
-HOLD_DELAY = 5
-REFINED_LIMIT = 22
+HALF_HEADER = 45
+BLOCK_SPAN = 1503
+HALF_SCALE = round(2 ** 16 / HALF_HEADER)
+TURN_SCALE = round(64 * BLOCK_SPAN / HALF_HEADER)
+SPAN_SCALE = round(2 ** 24 / BLOCK_SPAN)
 
 # Ring table: R2 per ring, thresholds, N
 RINGS = {
@@ -203,9 +206,26 @@ def selection_for(modcod, ring):
     return "e45"
 
 
-def pilot_held(block_re, block_im):
-    """The block's mean lies within about 14 degrees of (724, 724)."""
-    return 5 * block_im - 3 * block_re > 0 and 5 * block_re - 3 * block_im > 0
+def angle_of(re, im):
+    shift = fit_shift(re, im, 13)
+    return vec(re >> shift, im >> shift)
+
+
+def measured_change(first_half, header, block):
+    """Residual frequency from the angle steps of the known symbols in an open-loop pass.
+
+    The step between the two header halves (45 symbols) is coarse but
+    unambiguous. It picks the whole number of turns in the step from the
+    header to the first complete pilot block (BLOCK_SPAN symbols between
+    their centres), which then gives the frequency.
+    """
+    second = (header[0] - first_half[0], header[1] - first_half[1])
+    half_step = wrap16(angle_of(*second) - angle_of(*first_half))
+    if block is None:
+        return (half_step * HALF_SCALE + (1 << 15)) >> 16
+    step = wrap16(angle_of(*block) - angle_of(*header))
+    turns = (((half_step * TURN_SCALE) >> 6) - step + (1 << 15)) >> 16
+    return ((step + (turns << 16)) * SPAN_SCALE + (1 << 23)) >> 24
 
 
 def step_shift(mean_mag, mu):
@@ -224,10 +244,10 @@ class Carrier:
         self.taps = taps
         self.centre = (taps - 1) // 2
         self.acc = [(0, 0)] * taps
-        self.refined = False
+        self.measured = False
 
     def set_taps(self, warm_taps, mean_mag, modcod):
-        self.refined = False
+        self.measured = False
         if warm_taps is not None:
             self.acc = [(re * 256, im * 256) for re, im in warm_taps]
         else:
@@ -240,7 +260,12 @@ class Carrier:
         return [(re >> 8, im >> 8) for re, im in self.acc]
 
     def run(self, symbols, frame, freq_in, phase_in, kp, ki, mu, mean_mag):
-        """One pass in car_mode 1. Returns freq, phase and the store writes."""
+        """One pass in car_mode 1. Returns freq, phase and the store writes.
+
+        The first such pass after the taps are set runs with the loop open and
+        measures the frequency. Later ones close the loop and keep that
+        frequency.
+        """
         count = len(symbols)
         xi, xq = symbols.i, symbols.q
         r2_table, thresholds, _ = ring_table(frame.modcod)
@@ -249,14 +274,14 @@ class Carrier:
 
         phase = wrap(phase_in << 12, 24)
         freq = wrap(freq_in << 8, 24)
+        measuring = not self.measured
+        self.measured = True
         delayed = []
         header_sum = [0, 0]
+        first_half = [0, 0]
         store = []
         block = [0, 0, 0]
-        blocks = 0
-        held = True
-        hold_at = None
-        frequencies = []
+        first_block = None
 
         for m in range(frame.index, frame.end):
             if m - UPDATE_DELAY in pending:
@@ -297,53 +322,44 @@ class Carrier:
             if kind == "header":
                 header_sum[0] += u[0]
                 header_sum[1] += u[1]
+                if m - frame.index < HALF_HEADER:
+                    first_half[0] += u[0]
+                    first_half[1] += u[1]
                 store.append((z_re, z_im))
             elif kind == "pilot" and len(store) < STORE_WORDS:
                 store.append(u)
             if kind == "pilot":
                 block = [block[0] + u[0], block[1] + u[1], block[2] + 1]
                 if block[2] == dvbs2.PILOT_LEN:
-                    blocks += 1
-                    held = held and pilot_held(block[0], block[1])
-                    if held:
-                        hold_at = m - frame.index + HOLD_DELAY
+                    first_block = first_block or (block[0], block[1])
                     block = [0, 0, 0]
 
             # loop filter
             delayed.append(error)
             d = m - frame.index
-            late = delayed[d - LOOP_DELAY] if d >= LOOP_DELAY else None
+            late = delayed[d - LOOP_DELAY] if d >= LOOP_DELAY and not measuring else None
             proportional = ((late << 13) >> kp) if late is not None else 0
             integral = ((late << 13) >> (kp + ki)) if late is not None else 0
             phase = wrap(phase + freq + proportional, 24)
             freq = wrap(freq + integral, 24)
-            frequencies.append(freq)
 
         # the flush carries the last errors and updates through
         length = frame.end - frame.index
         for d in range(length, length + LOOP_DELAY):
-            if d >= LOOP_DELAY:
+            if d >= LOOP_DELAY and not measuring:
                 freq = wrap(freq + ((delayed[d - LOOP_DELAY] << 13) >> (kp + ki)), 24)
-            frequencies.append(freq)
         for m in sorted(pending):
             for k, (d_re, d_im) in enumerate(pending[m]):
                 a_re, a_im = self.acc[k]
                 self.acc[k] = (sat(a_re - d_re, 24), sat(a_im - d_im, 24))
 
-        # a pass that slipped before its first pilot block keeps the frequency it was given
-        if blocks == 0:
-            chosen = freq
-        else:
-            chosen = wrap(freq_in << 8, 24)
-            if hold_at is not None:
-                held_freq = frequencies[hold_at - 1]
-                change = wrap_signed(wrap16((wrap_signed(held_freq, 24) + 128) >> 8) - freq_in, 16)
-                if not self.refined or abs(change) <= REFINED_LIMIT:
-                    chosen = held_freq
-                    self.refined = True
+        # a closed loop keeps the measured frequency, because it slips between pilot blocks
+        change = 0
+        if measuring:
+            change = measured_change(first_half, header_sum, first_block)
+        freq_out = wrap16(freq_in + change)
 
-        s = fit_shift(header_sum[0], header_sum[1], 13)
-        delta = wrap16(vec(header_sum[0] >> s, header_sum[1] >> s) - 0x2000)
+        # an open loop sees the header's mean phase 44.5 symbols late
+        delta = wrap16(angle_of(*header_sum) - 0x2000 - ((change * (2 * HALF_HEADER - 1)) >> 1))
         phase_out = wrap(phase_in + ((delta + 8) >> 4), 12)
-        freq_out = wrap16((wrap_signed(chosen, 24) + 128) >> 8)
         return freq_out, phase_out, store

@@ -81,6 +81,17 @@ CASES = [
          "timing integral gain 3, three carrier passes",
          modcod=5, freq=0.04, esn0=16.0, rms=90.0, ppm=-9900.0, rolloff=0.25, rates=(1.94, 2.02),
          rate_index=1, channel=5, passes=3, GAINS=0x00065732),
+    Case("workload_d6", (101, 6),
+         "draw 6 of the workload case, whose first loop passes lose the carrier before the first "
+         "pilot block",
+         modcod=18, freq=0.05, esn0=14.0, taps=(1.0, 0.16 * np.exp(0.9j), 0.07 * np.exp(-2.1j)),
+         ppm=200.0, rolloff=0.20, rates=(1.90, 2.00, 2.10, 2.25), rate_index=1, passes=4),
+    Case("coarse_edge", 41396, "16APSK 3/4 at 9 dB with its header near the window start, where the timing "
+         "loop has not settled and the coarse frequency is about 0.021 cycles per symbol off, one carrier pass",
+         modcod=19, freq=0.10, esn0=9.0, header=140, passes=1),
+    Case("no_block", 410, "8PSK 3/4 with pilots, +8% offset, 16 dB, header 4,700 symbols into the window, so "
+         "no pilot block is complete and the header halves alone set the frequency, three carrier passes",
+         modcod=14, freq=0.08, esn0=16.0, rolloff=0.25, ppm=80.0, header=4700, passes=3),
 ]
 
 # Acquisitions of the testbench whose capture starts at line 0, in the order
@@ -93,6 +104,9 @@ EXACT_CHAINS = (
     ("short_window", "no_pilots", "scrambled"),
     ("chan_a",),
     ("loud",),
+    ("workload_d6",),
+    ("coarse_edge",),
+    ("no_block",),
 )
 EXACT_MAGIC = 0xACE50002
 EXACT_BLOCKS = 3
@@ -140,7 +154,7 @@ def place_header(case, rng, frame_len, sps):
 
 
 def build(case, variant=None):
-    rng = np.random.default_rng(case.seed if variant is None else (case.seed, variant))
+    rng = np.random.default_rng(case.seed if variant is None else (*np.atleast_1d(case.seed), variant))
     code = int(rng.integers(1, dvbs2.GOLD_PERIOD - 1)) if case.code == "random" else case.code
     channel = dvbs2.Channel(
         sps=2.0, ppm=case.ppm, rolloff=case.rolloff, taps=case.taps, freq=case.freq,
@@ -177,13 +191,13 @@ def build(case, variant=None):
 # Tolerances
 # Twice the 90th percentile of the model's error over 20 draws of each case at
 # three capture offsets (--spread), rounded up to a multiple of 8, and at
-# least 32. The workload's are those of fam_16apsk, whose loop holds.
+# least 32.
 TOLERANCES = {
-    "workload": (32, 176), "fam_qpsk": (48, 464), "fam_8psk": (32, 232),
-    "fam_16apsk": (32, 176), "fam_32apsk": (32, 128), "frame_hit": (32, 264),
-    "frame_miss": (0, 0), "no_pilots": (32, 136), "scrambled": (40, 280),
-    "short_window": (0, 0), "chan_a": (32, 264), "chan_b": (32, 112), "basic": (88, 32),
-    "loud": (32, 72),
+    "workload": (32, 136), "workload_d6": (32, 128), "fam_qpsk": (32, 144), "fam_8psk": (32, 96),
+    "fam_16apsk": (32, 72), "fam_32apsk": (32, 88), "frame_hit": (32, 40),
+    "frame_miss": (0, 0), "no_pilots": (32, 56), "scrambled": (32, 40),
+    "short_window": (0, 0), "chan_a": (32, 56), "chan_b": (32, 32), "basic": (88, 32),
+    "loud": (32, 56), "coarse_edge": (472, 336), "no_block": (32, 88),
 }
 START_TOLERANCE = 2
 

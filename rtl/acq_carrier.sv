@@ -6,8 +6,9 @@
 // form one pipeline that moves once per symbol on gated clocks, so every
 // result depends on the symbol order alone. After the last symbol the
 // pipeline is flushed with empty steps and the angle of the chosen sum is
-// found. The pilot blocks tell whether the phase loop held, and a pass
-// whose loop slipped before them hands on the frequency it was given.
+// found. The first loop pass of an acquisition keeps the loop open and
+// measures the frequency from the angle steps between the header halves and
+// from the header to the first pilot block, and later passes keep it.
 module acq_carrier #(
   parameter int TAPS = 4
 ) (
@@ -48,13 +49,15 @@ module acq_carrier #(
   localparam int TAG_DEPTH      = CENTRE + 13;
   localparam int FLUSH_LOOP     = 15;
   localparam int FLUSH_ESTIMATE = 4;
+  localparam int SOLVE_LAST     = 6;
 
-  localparam logic [1:0] S_IDLE  = 2'd0;
-  localparam logic [1:0] S_RUN   = 2'd1;
-  localparam logic [1:0] S_FLUSH = 2'd2;
-  localparam logic [1:0] S_ANGLE = 2'd3;
+  localparam logic [2:0] S_IDLE  = 3'd0;
+  localparam logic [2:0] S_RUN   = 3'd1;
+  localparam logic [2:0] S_FLUSH = 3'd2;
+  localparam logic [2:0] S_ANGLE = 3'd3;
+  localparam logic [2:0] S_SOLVE = 3'd4;
 
-  logic [1:0]         state_q;
+  logic [2:0]         state_q;
   logic [3:0]         flush_count_q;
   logic               booting_q;
   logic               angle_start_q;
@@ -125,7 +128,6 @@ module acq_carrier #(
   logic signed [13:0] z_re;
   logic signed [13:0] z_im;
   logic [23:0]        loop_phase;
-  logic [23:0]        loop_freq;
   logic signed [13:0] u_re;
   logic signed [13:0] u_im;
   logic signed [13:0] zu_re;
@@ -135,7 +137,37 @@ module acq_carrier #(
   logic               angle_done;
   logic [15:0]        angle;
   logic [11:0]        phase_change;
-  logic [15:0]        freq_rounded;
+
+  logic               measured_q;
+  logic               measuring_q;
+  logic               header_add;
+  logic [6:0]         header_count_q;
+  logic signed [20:0] header_first_re_q;
+  logic signed [20:0] header_first_im_q;
+  logic [1:0]         angle_index_q;
+  logic signed [20:0] given_re;
+  logic signed [20:0] given_im;
+  logic [15:0]        angle_first_q;
+  logic [15:0]        angle_second_q;
+  logic [15:0]        angle_block_q;
+  logic [15:0]        angle_header_q;
+  logic [2:0]         solve_count_q;
+  logic signed [15:0] half_step_q;
+  logic signed [15:0] step_q;
+  logic signed [28:0] half_step_scaled;
+  logic signed [23:0] turn_sum;
+  logic signed [7:0]  turns_q;
+  logic signed [27:0] coarse_sum;
+  logic signed [11:0] coarse_change_q;
+  logic signed [23:0] unwrapped_q;
+  logic signed [31:0] fine_upper_q;
+  logic signed [29:0] fine_lower_q;
+  logic signed [39:0] fine_sum;
+  logic signed [11:0] change_q;
+  logic signed [17:0] lateness;
+  logic [15:0]        lateness_q;
+  logic [15:0]        measured_delta;
+  logic [11:0]        measured_phase_change;
 
   logic               store_write;
   logic [8:0]         store_address_q;
@@ -145,23 +177,10 @@ module acq_carrier #(
   logic [5:0]         pilot_count_q;
   logic signed [19:0] block_re_q;
   logic signed [19:0] block_im_q;
-  logic signed [19:0] block_sum_re_q;
-  logic signed [19:0] block_sum_im_q;
-  logic [23:0]        block_freq_q;
-  logic               block_end_q;
-  logic signed [22:0] margin_lead;
-  logic signed [22:0] margin_lag;
-  logic               block_aligned_q;
-  logic               block_check_q;
-  logic               blocks_seen_q;
-  logic               held_q;
-  logic               held_valid_q;
-  logic [15:0]        held_freq_q;
+  logic signed [19:0] first_block_re_q;
+  logic signed [19:0] first_block_im_q;
+  logic               block_seen_q;
   logic [15:0]        freq_in_q;
-  logic signed [15:0] held_change;
-  logic               held_near_q;
-  logic               refined_q;
-  logic               take_held;
 
   // Symbol input
   always_ff @(posedge clk) begin
@@ -191,7 +210,10 @@ module acq_carrier #(
       flush_count_q <= 4'(FLUSH_LOOP);
       booting_q     <= 1'b1;
       angle_start_q <= 1'b0;
+      angle_index_q <= 2'd3;
       mode_q        <= 1'b0;
+      measuring_q   <= 1'b0;
+      measured_q    <= 1'b0;
       car_done      <= 1'b0;
       advance_q     <= 1'b0;
     end else begin
@@ -199,9 +221,11 @@ module acq_carrier #(
       car_done      <= 1'b0;
       advance_q     <= advance;
       if (pass_start) begin
-        state_q   <= S_RUN;
-        mode_q    <= car_mode;
-        booting_q <= 1'b0;
+        state_q     <= S_RUN;
+        mode_q      <= car_mode;
+        measuring_q <= car_mode && !measured_q;
+        measured_q  <= !car_first && (measured_q || car_mode);
+        booting_q   <= 1'b0;
       end else begin
         case (state_q)
           S_RUN: begin
@@ -215,11 +239,25 @@ module acq_carrier #(
             if (flush_count_q == 4'd1) begin
               state_q       <= booting_q ? S_IDLE : S_ANGLE;
               angle_start_q <= !booting_q;
+              angle_index_q <= measuring_q ? 2'd0 : 2'd3;
               booting_q     <= 1'b0;
             end
           end
           S_ANGLE: begin
             if (angle_done) begin
+              if (angle_index_q != 2'd3) begin
+                angle_start_q <= 1'b1;
+                angle_index_q <= angle_index_q == 2'd1 && !block_seen_q ? 2'd3 : angle_index_q + 2'd1;
+              end else if (measuring_q) begin
+                state_q <= S_SOLVE;
+              end else begin
+                state_q  <= S_IDLE;
+                car_done <= 1'b1;
+              end
+            end
+          end
+          S_SOLVE: begin
+            if (solve_count_q == 3'(SOLVE_LAST)) begin
               state_q  <= S_IDLE;
               car_done <= 1'b1;
             end
@@ -516,9 +554,9 @@ module acq_carrier #(
     .block_end       (live && in_pilot && period_q == 11'd1475),
     .use_pilots      (pilots_q),
     .angle_start     (angle_start_q),
-    .angle_of_header (mode_q),
-    .header_re       (header_re),
-    .header_im       (header_im),
+    .angle_of_given  (mode_q),
+    .given_re        (given_re),
+    .given_im        (given_im),
     .angle_done      (angle_done),
     .angle           (angle)
   );
@@ -584,10 +622,10 @@ module acq_carrier #(
     .z_ring       (ring_z_q),
     .step         (advance),
     .enter        (tag_frame_q[CENTRE+3] && mode_q),
-    .error_valid  (tag_frame_q[CENTRE+11] && mode_q),
-    .header_add   (advance_q && tag_frame_q[CENTRE+8] && tag_header_q[CENTRE+8] && mode_q),
+    .error_valid  (tag_frame_q[CENTRE+11] && mode_q && !measuring_q),
+    .header_add   (header_add),
     .phase        (loop_phase),
-    .freq         (loop_freq),
+    .freq         (),
     .u_re         (u_re),
     .u_im         (u_im),
     .zu_re        (zu_re),
@@ -624,7 +662,23 @@ module acq_carrier #(
     end
   end
 
-  // Pilot blocks, to tell whether the loop still held at each one
+  // Header halves and the first pilot block, for the measured frequency
+  assign header_add = advance_q && tag_frame_q[CENTRE+8] && tag_header_q[CENTRE+8] && mode_q;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      header_count_q    <= '0;
+      header_first_re_q <= '0;
+      header_first_im_q <= '0;
+    end else if (header_add) begin
+      header_count_q <= header_count_q + 7'd1;
+      if (header_count_q < 7'd45) begin
+        header_first_re_q <= header_first_re_q + 21'(u_re);
+        header_first_im_q <= header_first_im_q + 21'(u_im);
+      end
+    end
+  end
+
   assign pilot_add  = advance_q && mode_q && tag_frame_q[CENTRE+8] && tag_pilot_q[CENTRE+8];
   assign pilot_last = pilot_add && pilot_count_q == 6'd35;
 
@@ -645,87 +699,101 @@ module acq_carrier #(
   end
 
   always_ff @(posedge clk) begin
-    if (pilot_last) begin
-      block_sum_re_q <= block_re_q + 20'(u_re);
-      block_sum_im_q <= block_im_q + 20'(u_im);
-      block_freq_q   <= loop_freq;
-    end
-  end
-
-  // Within about 14 degrees of the pilot point when both margins are positive
-  assign margin_lead = (23'(block_sum_im_q) <<< 2) + 23'(block_sum_im_q) - (23'(block_sum_re_q) <<< 1) - 23'(block_sum_re_q);
-  assign margin_lag  = (23'(block_sum_re_q) <<< 2) + 23'(block_sum_re_q) - (23'(block_sum_im_q) <<< 1) - 23'(block_sum_im_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || pass_start) begin
-      block_end_q   <= 1'b0;
-      block_check_q <= 1'b0;
-    end else begin
-      block_end_q   <= pilot_last;
-      block_check_q <= block_end_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (block_end_q) begin
-      block_aligned_q <= margin_lead > 23'sd0 && margin_lag > 23'sd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (pass_start) begin
-      blocks_seen_q <= 1'b0;
-      held_q        <= 1'b1;
-      held_valid_q  <= 1'b0;
-    end else if (block_check_q) begin
-      blocks_seen_q <= 1'b1;
-      if (held_q && block_aligned_q) begin
-        held_valid_q <= 1'b1;
-        held_freq_q  <= 16'((block_freq_q + 24'd128) >> 8);
-      end else begin
-        held_q <= 1'b0;
+      block_seen_q <= 1'b0;
+    end else if (pilot_last) begin
+      block_seen_q <= 1'b1;
+    end
+    if (pilot_last && !block_seen_q) begin
+      first_block_re_q <= block_re_q + 20'(u_re);
+      first_block_im_q <= block_im_q + 20'(u_im);
+    end
+  end
+
+  // Sums whose angles the measuring pass needs, the header's last
+  always_comb begin
+    case (angle_index_q)
+      2'd0: begin
+        given_re = header_first_re_q;
+        given_im = header_first_im_q;
       end
-    end
+      2'd1: begin
+        given_re = header_re - header_first_re_q;
+        given_im = header_im - header_first_im_q;
+      end
+      2'd2: begin
+        given_re = 21'(first_block_re_q);
+        given_im = 21'(first_block_im_q);
+      end
+      default: begin
+        given_re = header_re;
+        given_im = header_im;
+      end
+    endcase
   end
-
-  assign held_change = signed'(held_freq_q - freq_in_q);
-
-  always_ff @(posedge clk) begin
-    held_near_q <= held_change >= -16'sd22 && held_change <= 16'sd22;
-  end
-
-  // A later pass may move a refined frequency by less than half a turn per pilot period
-  assign take_held = held_valid_q && (!refined_q || held_near_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refined_q <= 1'b0;
-    end else if (pass_start && car_first) begin
-      refined_q <= 1'b0;
-    end else if (state_q == S_ANGLE && angle_done && mode_q && blocks_seen_q && take_held) begin
-      refined_q <= 1'b1;
-    end
-  end
-
-  // Results
-  assign phase_change = 12'((angle - 16'h2000 + 16'd8) >> 4);
-  assign freq_rounded = 16'((loop_freq + 24'd128) >> 8);
 
   always_ff @(posedge clk) begin
     if (state_q == S_ANGLE && angle_done) begin
+      case (angle_index_q)
+        2'd0:    angle_first_q  <= angle;
+        2'd1:    angle_second_q <= angle;
+        2'd2:    angle_block_q  <= angle;
+        default: angle_header_q <= angle;
+      endcase
+    end
+  end
+
+  // Measured frequency. The half-header step over 45 symbols picks the
+  // whole turns of the step over the 1503 symbols from the header's centre
+  // to the first block's centre. The constants are 2^16/45, 64*1503/45 and
+  // 2^24/1503, the last split as 87*128 + 26 over two stages to keep each
+  // stage shallow. Every register below settles within SOLVE_LAST cycles of
+  // the last angle and holds until the next pass.
+  always_ff @(posedge clk) begin
+    if (state_q == S_SOLVE) begin
+      solve_count_q <= solve_count_q + 3'd1;
+    end else begin
+      solve_count_q <= '0;
+    end
+  end
+
+  assign half_step_scaled = 29'(half_step_q) * 29'sd2138;
+  assign turn_sum         = 24'(half_step_scaled >>> 6) - 24'(step_q) + 24'sd32768;
+  assign coarse_sum       = 28'(half_step_q) * 28'sd1456 + 28'sd32768;
+  assign fine_sum         = (40'(fine_upper_q) <<< 7) + 40'(fine_lower_q);
+  assign lateness         = 18'(change_q) * 18'sd89;
+
+  always_ff @(posedge clk) begin
+    half_step_q     <= angle_second_q - angle_first_q;
+    step_q          <= angle_block_q - angle_header_q;
+    turns_q         <= 8'(turn_sum >>> 16);
+    coarse_change_q <= 12'(coarse_sum >>> 16);
+    unwrapped_q     <= 24'(step_q) + (24'(turns_q) <<< 16);
+    fine_upper_q    <= 32'(unwrapped_q) * 32'sd87;
+    fine_lower_q    <= 30'(unwrapped_q) * 30'sd26 + 30'sd8388608;
+    change_q        <= block_seen_q ? 12'(fine_sum >>> 24) : coarse_change_q;
+    lateness_q      <= 16'(lateness >>> 1);
+  end
+
+  // The open loop sees the header's mean phase 44.5 symbols after its start
+  assign measured_delta        = angle_header_q - 16'h2000 - lateness_q;
+  assign measured_phase_change = 12'((measured_delta + 16'd8) >> 4);
+
+  // Results
+  assign phase_change = 12'((angle - 16'h2000 + 16'd8) >> 4);
+
+  always_ff @(posedge clk) begin
+    if (state_q == S_ANGLE && angle_done && angle_index_q == 2'd3 && !measuring_q) begin
       if (mode_q) begin
-        if (!blocks_seen_q) begin
-          car_freq_out <= freq_rounded;
-        end else if (take_held) begin
-          car_freq_out <= held_freq_q;
-        end else begin
-          car_freq_out <= freq_in_q;
-        end
+        car_freq_out  <= freq_in_q;
         car_phase_out <= phase_in_q + phase_change;
       end else begin
         car_freq_out  <= angle;
         car_phase_out <= phase_in_q;
       end
+    end else if (state_q == S_SOLVE && solve_count_q == 3'(SOLVE_LAST)) begin
+      car_freq_out  <= freq_in_q + 16'(change_q);
+      car_phase_out <= phase_in_q + measured_phase_change;
     end
   end
 

@@ -2,7 +2,7 @@
 //
 // Each known symbol is turned back by its known quadrant, and the products
 // of neighbours within the header or within one pilot block are summed.
-// The angle of the chosen sum, or of the header sum from the phase loop, is
+// The angle of the chosen sum, or of a sum that the carrier unit gives, is
 // found after the pass by a serial CORDIC, after a shift that brings both
 // parts into 13 bits.
 module acq_freq_est (
@@ -20,9 +20,9 @@ module acq_freq_est (
   input  logic               block_end,
   input  logic               use_pilots,
   input  logic               angle_start,
-  input  logic               angle_of_header,
-  input  logic signed [20:0] header_re,
-  input  logic signed [20:0] header_im,
+  input  logic               angle_of_given,
+  input  logic signed [20:0] given_re,
+  input  logic signed [20:0] given_im,
   output logic               angle_done,
   output logic        [15:0] angle
 );
@@ -159,9 +159,9 @@ module acq_freq_est (
 
   // Angle: choose the sum, find the shift, then shift
   always_comb begin
-    if (angle_of_header) begin
-      chosen_re = 30'(header_re);
-      chosen_im = 30'(header_im);
+    if (angle_of_given) begin
+      chosen_re = 30'(given_re);
+      chosen_im = 30'(given_im);
     end else if (use_pilots && block_seen_q) begin
       chosen_re = pilot_sum_re_q;
       chosen_im = pilot_sum_im_q;

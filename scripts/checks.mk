@@ -91,3 +91,12 @@ loop-slack-bad: eco
 	! CORNER=slow SDC=constraints/func.sdc CHECK_DEF=$(RESULTS)/placed.def \
 	  $(LAYOUT) scripts/loop_slack.tcl > $(LOOP_DIR)/placed.log 2>&1
 	grep -q '^loop slack: no SPEF' $(LOOP_DIR)/placed.log
+
+# model frequency error over fresh workload draws, minutes, outside CI
+.PHONY: model-fresh model-fresh-ladder
+
+model-fresh:
+	python3 -m model.fresh_draws
+
+model-fresh-ladder:
+	python3 -m model.fresh_draws --ladder

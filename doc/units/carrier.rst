@@ -5,14 +5,14 @@ Carrier units
 from the frame that the header pass found. In each carrier pass it acts
 on one frame, from its first SOF symbol to its last symbol or the
 end of the window. The first carrier pass (``car_mode`` = 0) only
-estimates the frequency, from the pilot blocks or the header. The later
-passes (``car_mode`` = 1) run the equalizer, the derotator and the phase
-loop, and write the equalized and derotated header and pilot symbols into
-the symbol store. Because every pass replays the same symbols, the taps
-and the frequency improve from pass to pass, while the phase starts afresh
-at the frame start each time. A pass whose loop slips before a pilot block
-hands on the frequency it was given rather than its own (see the pilot
-check below).
+estimates the frequency, roughly, from the pilot blocks or the header. The
+later passes (``car_mode`` = 1) run the equalizer, the derotator and the
+phase loop, and write the equalized and derotated header and pilot symbols
+into the symbol store. The first of them keeps the loop open and measures
+the frequency from the known symbols (see the frequency measurement
+below), and the ones after it close the loop and keep that frequency.
+Because every pass replays the same symbols, the taps improve from pass to
+pass, while the phase starts afresh at the frame start each time.
 
 The units inside are ``acq_freq_est`` (frequency estimate and the angle
 computation), ``acq_pl_scrambler`` (the scrambling sequence),
@@ -270,8 +270,8 @@ With lag-one products the estimate is rough. On the test signal described
 under expected performance, over 60 windows, the error of the pilot
 estimate was 0.0019 cycles per symbol rms (0.0039 at most) for QPSK at 8
 dB Es/N0, and that of the header estimate 0.0024 rms (0.0055 at most). At
-the higher Es/N0 of the other families both were near 0.001 rms. The phase
-loop's integral path removes the rest in the next pass.
+the higher Es/N0 of the other families both were near 0.001 rms. The
+measuring pass removes the rest.
 
 Equalizer
 """""""""
@@ -555,21 +555,45 @@ with ``m`` counted from the frame start (``m = d``), ``kp = car_kp``,
 ``ki = car_ki``, ``prop`` and ``int`` zero for ``m < 0``, ``P_0 = car_phase_in 2^12`` and ``I_0 =
 car_freq_in 2^8`` (both as 24-bit words). ``P_m`` is the phase for symbol
 ``m``, so the error of a symbol first acts on the phase of the symbol ten
-places later. Symbols before the frame do not move ``P``.
+places later. Symbols before the frame do not move ``P``. In the measuring
+pass (see the frequency measurement below) ``prop`` and ``int`` are zero
+throughout, so ``P`` grows by exactly ``I_0`` per symbol.
 
 The proportional gain is thus ``pi 2^-kp`` and the integral gain ``pi
-2^-(kp+ki)`` per symbol. With ``kp`` = 7 and ``ki`` = 5 the natural
-frequency is about 0.028 radian per symbol and the damping about 0.44, so
-the loop pulls in the residual frequency of the first pass within a few
-hundred symbols. That setting, which is the ``GAINS`` reset value, gave no
-cycle slip in the runs below. Twice the bandwidth (``kp`` = 6, ``ki`` = 4)
-made most 8PSK, 16APSK and 32APSK runs slip at least once. At lower Es/N0
-the loop still slips with ``kp`` = 7. On 21 draws of the 16APSK 2/3 test
-case at 14 dB behind a three-tap channel, each at three capture starts,
-the loop stayed within 14 degrees at every pilot block in only 3 of the 63
-first loop passes and in at most 1 of the later ones. Once the error passes
-15 degrees the outer ring's 12 states pull the loop towards the next state,
-and it drifts off or runs at a wrong frequency for hundreds of symbols.
+2^-(kp+ki)`` per symbol. With ``kp`` = 7 and ``ki`` = 5, the ``GAINS``
+reset value, the natural frequency is about 0.028 radian per symbol and the
+damping about 0.44. The loop holds through the frame at the Es/N0 of the
+family cases, but not at the workload's 14 dB. We traced the carrier passes
+of workload draws 0 to 19 at capture start 0 in the model against the
+transmitted symbols (the trace script is not kept), and found the
+following, with frequencies in 2^-16 cycles per symbol:
+
+* Behind the equalizer the error vector is about -12 dB, noise and the
+  intersymbol interference that three taps leave. An outer-ring 16APSK
+  symbol's phase scatters by about 9 degrees rms and an inner one's by
+  about 32, so even a locked loop makes 15% to 25% wrong decisions on
+  either ring, and the outer ring's 12 states give a pull-in range of
+  only 15 degrees.
+* The loop passes started from the first pass's lag-one estimate, which was
+  73 off rms. The data-aided header pulled ``I`` through the true value,
+  and at symbol 90 it was typically half the starting error or more off on
+  the other side (draw 1: -110 at the start, +41 to +49 at symbol 90). The
+  loop then slipped by one outer-ring state within 130 to 300 symbols.
+* From a good start the integral path still wandered by 20 to 65 within a
+  few hundred symbols, and most passes slipped after 250 to 1,800 symbols,
+  before the first pilot block at symbol 1,530. With the true frequency
+  put in place of the lag-one estimate, 11 of 60 acquisitions still ended
+  more than 32 off.
+* A pass that slipped handed on the frequency that it was given, so the
+  next pass replayed the same symbols from the same start and slipped at
+  the same place. In draw 6 the median residual phase over symbols 180 to
+  360 was -23, -28 and -28 degrees in passes 1 to 3, and over symbols 360
+  to 540 it was -32, -31 and -34.
+* The equalizer's taps turned the signal by less than 13 degrees in a pass,
+  slowly enough for the loop to follow.
+
+The frequency therefore comes from the known symbols with the loop open,
+and the closed loop only tracks the phase for the symbol store.
 
 Header phase. The sum ``C = sum over d = 0..89 of u_d``, with ``u`` the
 quadrant-folded header symbol (21 bits), holds the mean phase error on the
@@ -577,70 +601,206 @@ known header. After the pass
 
 ::
 
-   delta         = wrap16(vec(floor(C.re / 2^s), floor(C.im / 2^s)) - 0x2000)
+   delta         = wrap16(vec(floor(C.re / 2^s), floor(C.im / 2^s)) - 0x2000 - floor(89 df / 2))
    car_phase_out = wrap_12(car_phase_in + floor((delta + 8) / 16))
 
-with ``s`` the normalizing shift of the frequency estimate. The offset
+with ``s`` the normalizing shift of the frequency estimate and ``df`` the
+measured change of frequency below, 0 in the other passes. The offset
 0x2000 takes away the 45 degrees of the reference points. This is the
 carrier phase at the first SOF symbol as seen behind the equalizer, which
-may turn the signal slightly as its taps adapt.
+may turn the signal slightly as its taps adapt. With the loop open the
+header's mean phase is that of its centre, 44.5 symbols after its start,
+which the term in ``df`` takes back.
 
-Pilot check
-"""""""""""
+Frequency measurement
+"""""""""""""""""""""
 
-The loop frequency ``I`` at the end of a pass is of no use once the loop
-has slipped, and a later pass that starts from it slips again. The pilots
-show a slip, because the loop runs data-aided on them and a slipped loop
-leaves them turned by 30 degrees or more. For every complete pilot block
-``b`` the unit sums the 36 values ``u`` (the folded pilots that the store
-receives)
+The first pass with ``car_mode`` 1 after ``car_first`` is the *measuring
+pass*. It keeps the loop open, so the derotator turns every symbol back by
+a phase that grows by exactly ``car_freq_in`` per symbol, and any error in
+that frequency shows as a steady turn of the folded known symbols ``u``.
+The unit keeps three sums of ``u``: the first half of the header (``d`` =
+0 to 44, 21 bits), the whole header ``C`` and the first complete pilot
+block ``B`` (20 bits). After the pass their angles come from the same
+CORDIC, each sum normalized as for the frequency estimate:
 
 ::
 
-   B_b  = sum of u over the block                  (20 bits)
-   ok_b = 5 B_b.im - 3 B_b.re > 0  and  5 B_b.re - 3 B_b.im > 0
+   h  = wrap16(vec(C - first half) - vec(first half))     turn over 45 symbols
+   t  = wrap16(vec(B) - vec(C))                            turn over 1,503 symbols, wrapped
+   n  = floor((floor(2138 h / 64) - t + 2^15) / 2^16)
+   df = floor((11162 (t + 2^16 n) + 2^23) / 2^24)           with a complete block
+   df = floor((1456 h + 2^15) / 2^16)                       without one
+   car_freq_out = wrap16(car_freq_in + df)
 
-so that ``ok_b`` holds when ``B_b`` lies within 14.04 degrees (``atan(1/4)``)
-of the pilot point (724, 724). The loop *held* up to block ``b`` when
-``ok`` holds for block ``b`` and every block before it. For the last block
-that held, the unit keeps ``I_hold = I_(m+5)``, with ``m`` the block's last
-symbol, which is the loop frequency in the cycle in which that symbol's
-``u`` is formed. ``I`` goes on after the frame as the flush carries the
-last errors in, so ``I_(m+5)`` exists for a block at the end of the window.
+The constants are ``64 x 1503 / 45``, ``2^24 / 1503`` and ``2^16 / 45``,
+rounded. The step between the header halves is coarse (about 11 rms in
+2^-16 cycles per symbol at the workload's 14 dB), but it is unambiguous
+within +-728, half a turn over 45 symbols. It picks the whole number of
+turns ``n`` in the step from the header's centre (``d`` = 44.5) to the first
+block's centre (``d`` = 1,547.5), and that long step gives the frequency to
+within about one unit. The choice of ``n`` fails when the half-header step
+is off by more than 21.8, half a turn over 1,503 symbols, and the result is
+then 43.6 off. For example, in workload draw 6 the lag-one estimate is 40
+low, and the measuring pass hands on the true frequency to within one
+unit. When the window holds no complete pilot block (a frame without
+pilots, or a header less than 1,566 symbols before the end of the window)
+the half-header step alone sets the frequency.
 
-The frequency that the pass hands on is then
+The later passes close the loop and hand on ``car_freq_in`` unchanged,
+with or without a complete pilot block, because the closed loop slips at
+the workload's Es/N0 and its own frequency is worse than the measurement.
+A flag kept between passes, cleared at a ``pass_start`` with ``car_first``
+and set at every ``pass_start`` with ``car_mode`` 1, tells the measuring
+pass.
+
+Windows without a complete pilot block show the effect most clearly. Over
+the same 60 draws with four passes (``python3 -m model.fresh_draws
+--margins``), the frequency error in 2^-16 cycles per symbol was as
+follows. The first column is the measuring pass, which every later pass
+now hands on. The second is the loop's own frequency after the last
+pass, which the unit handed on before. It was measured with the model of
+that earlier unit, which is not kept.
 
 .. list-table::
    :header-rows: 1
 
-   * - condition
-     - ``car_freq_out``
-   * - no complete pilot block in the window
-     - ``wrap16(floor((I_end + 128) / 256))``
-   * - the loop held at the first block, and the pass may refine
-     - ``wrap16(floor((I_hold + 128) / 256))``
-   * - otherwise
-     - ``car_freq_in``
+   * - draws
+     - measuring pass, p50/p90/max (beyond 32)
+     - loop's frequency after 4 passes
+   * - workload without pilots
+     - 7/18/27 (0)
+     - 41/121/181 (32)
+   * - workload, header at 4,700
+     - 5/14/26 (0)
+     - 12/57/108 (15)
+   * - ``no_pilots``
+     - 4/10/12 (0)
+     - 4/10/16 (0)
 
-Any pass may refine the first time. Once an earlier pass of the
-acquisition has handed on ``I_hold``, a pass may refine only when its
-``I_hold`` lies within 22 of ``car_freq_in``, half a turn per pilot period,
-because a loop that ran off at a wrong frequency can pass a
-single block by chance at a whole number of turns per block. The unit
-keeps a flag for this between passes, clears it with ``car_first`` and
-sets it in every pass that hands on ``I_hold``.
+The price is a worse phase where the loop's frequency had been better than
+the measurement. For ``fam_8psk`` without pilots the 90th percentile of
+the phase error is 64 in 2^-12 turns, against 47 with the earlier unit's
+model, while the frequency error changed little (6/13/17 against
+5/12/21).
 
-Frames without pilots, and windows that end before the first pilot block
-is complete, keep ``I_end`` and have no such protection.
+Over 60 fresh draws of the workload case at capture start 0 (``make
+model-fresh``, which runs ``python3 -m model.fresh_draws``), the frequency
+error changed as follows, in 2^-16 cycles per symbol against the case's
+tolerance of 32:
 
-On 20 draws of the 16APSK test case at three capture starts each, with four
-passes, the frequency error in 2^-16 cycles per symbol fell from 209, 520
-and 785 (median, 90th percentile and largest, as the test case document
-gives them for the unit without the check) to 30, 76 and 184, and the
-phase error in 2^-12 turns from 228, 753 and 1,032 to 52, 117 and 189. The
-remaining misses come from draws in which few loop passes hold up to their
-first pilot block, so that the result stays near the first pass's lag-one
-estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - frequency
+     - median
+     - 90th percentile
+     - largest
+     - draws beyond 32
+   * - lag-one estimate, then the loop's frequency from held pilot blocks
+     - 35
+     - 88
+     - 249
+     - 30
+   * - measuring pass
+     - 0
+     - 1
+     - 43
+     - 3
+
+The three misses are failed choices of ``n``. The same check with
+``--ladder`` steps Es/N0 under the workload's channel, offset and rates
+(``make model-fresh-ladder``), and this gives the range of the engine. The
+90th percentile of the frequency error stays within 32 down to 13 dB for
+16APSK 2/3 (5 draws of 60 beyond) and down to 12 dB for 32APSK 3/4 (2
+beyond). One decibel lower it is 43 for both, with 6 draws beyond for
+16APSK and 7 for 32APSK, two of which end with ``bad_header``. Note that
+16APSK at 13 dB is one draw from the limit.
+
+Limits of the measurement
+"""""""""""""""""""""""""
+
+The figures below come from ``python3 -m model.fresh_draws --margins``,
+which runs the 60 fresh draws of the workload and of other cases at
+capture start 0.
+
+The turn choice is a known miss. A draw fails when its half-header step is
+more than 21.8 off, and the frequency then ends about 44 off. The rates
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - Es/N0 (dB)
+     - half-header error, rms
+     - wrong turn choices
+     - 90th percentile of the error
+   * - workload (16APSK 2/3)
+     - 14
+     - 10.6
+     - 3 of 60
+     - 1
+   * - ``fam_8psk`` (8PSK 3/4)
+     - 16
+     - 9.1
+     - 2 of 60
+     - 1
+   * - ``fam_qpsk`` (QPSK 9/10)
+     - 10
+     - 9.2
+     - 1 of 58
+     - 1
+   * - ``fam_qpsk``
+     - 9
+     - 10.4
+     - 4 of 54
+     - 1
+   * - ``fam_qpsk``
+     - 8
+     - 11.8
+     - 6 of 53
+     - 42
+   * - QPSK 1/2 under ``fam_qpsk``'s channel
+     - 9
+     - 15.0
+     - 6 of 54
+     - 43
+
+The remaining draws of the QPSK lines ended without an acquisition. Part
+of the half-header error is a fixed bias. Without noise, and started from
+the true frequency, the half-header step was off by +4.5 on average under
+the workload's channel (roll-off 0.20), +0.8 on the same channel with
+roll-off 0.35, -4.0 for ``fam_8psk`` (roll-off 0.25) and +0.1 for
+``fam_qpsk`` (roll-off 0.35), over 10 draws each. We have not found its
+cause. The pulse's roll-off, which changes the intersymbol interference
+on the header, is a likely one, but that is not proven.
+
+The half-header step's range is +-728. That is 12 times the lag-one
+estimate's error in the workload (61 rms, largest 144), but for QPSK at 8
+to 10 dB the lag-one error is 124 to 180 rms (largest 478 over 165
+draws), so the range is only about four times the rms at 8 dB. A
+residual beyond the range aliases by one turn over 45 symbols, and the
+measurement then ends about 1,456 off, which the later passes keep. The
+margin narrows well before that point, because at a residual of 500 each
+half of the header turns by a third of a turn and its sum shrinks. With the lag-one
+estimate replaced by the true frequency plus an offset on the ``fam_qpsk``
+draws at 8 dB, the turn choice failed in 4 of 26 draws at +500, 5 of 26
+at +650 (errors of about 44) and in all 26 at +800 (errors of 1,415 to
+1,507).
+
+Number of passes
+""""""""""""""""
+
+``CARRIER_PASSES`` sets the number of carrier passes. With 1 there is only
+the lag-one estimate and no measuring pass, and on the workload's draws
+the frequency error was 46/100/144 (p50/p90/max) with 39 of 60 beyond 32.
+With 2 the frequency is measured, but there is no closed-loop pass, so
+the final symbol store bank holds symbols that were turned back only at
+the lag-one frequency, with the loop open, and drift in phase along the
+frame. At least 3 passes are recommended. The reset value is 4, which
+is the workload case's setting, and with it the workload's frequency error
+was 0/1/43, with 3 of 60 draws beyond 32, all of them wrong turn choices.
 
 Loop budget
 """""""""""
@@ -701,9 +861,63 @@ operation. The two accumulators each close in one cycle by themselves.
 At one symbol a cycle, the error of a symbol therefore reaches the
 derotator ten cycles after the symbol took its phase, within the plan's
 limit of 12. The tap accumulators ``A_k`` also close in one cycle (a 24-bit
-subtraction and saturation). The pilot check lies outside the loop. It
-takes the block sums, the two margins and the choice in separate cycles,
-once per pilot block.
+subtraction and saturation). The frequency measurement lies outside the
+loop. The measuring pass opens the loop through the valid bit that already
+clears ``prop`` and ``int`` outside the frame, in stage 9.
+
+The measurement's arithmetic runs after the last angle, one register
+stage per cycle, and the same budget applies to each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - logic
+     - levels
+   * - 1
+     - ``h``, ``t``
+     - 16-bit subtraction
+     - about 6 FA
+   * - 2
+     - ``n``, coarse ``df``
+     - 16 by 12 and 16 by 11 constant products (5 terms each) with the
+       step and the rounding, 24-bit and 28-bit adders
+     - about 13 FA
+   * - 3
+     - ``t + 2^16 n``
+     - 8-bit addition on the top bits
+     - about 5 FA
+   * - 4
+     - the two parts of ``11162 (t + 2^16 n)``
+     - constant products by 87 and 26, 32-bit and 30-bit adders
+     - about 11 FA
+   * - 5
+     - ``df``
+     - 40-bit addition of the shifted parts, choice of the coarse ``df``
+     - about 10 FA
+   * - 6
+     - ``floor(89 df / 2)``
+     - 12 by 7 constant product (4 terms), 18-bit adder
+     - about 9 FA
+   * - 7
+     - ``car_freq_out``, ``car_phase_out``
+     - 16-bit three-operand subtraction, rounding and a 12-bit addition
+     - about 12 FA
+
+The product ``11162 (t + 2^16 n)`` is split as ``87 x 128 + 26`` over
+cycles 4 and 5, because a 24 by 14 constant product with its 40-bit
+addition in one cycle was the deepest stage here. The levels above are
+estimates from the operand widths. We also synthesized ``acq_carrier``
+alone against a 941 ps clock with 30 ps of uncertainty and read the slack
+before timing repair. Cycle 4 came to -11 ps, cycle 5 to +23 ps and cycle
+2 to -8 ps, against -13 ps for the single stage before the split and -20
+ps for cycle 2 in that run. Every other solve stage had more than 40 ps,
+while the worst stage of the equalizer had -64 ps. The slack of a stage
+that we had not changed moved by up to 20 ps from one synthesis to the
+next, so these figures show that no solve stage stands out, but not how
+much the split gains. Timing after placement has not been run on this
+change.
 
 Store writes
 """"""""""""
@@ -728,7 +942,7 @@ Outputs and latency
      - ``car_mode`` 1
    * - ``car_freq_out``
      - ``f``
-     - as chosen by the pilot check
+     - measured in the measuring pass, ``car_freq_in`` after it
    * - ``car_phase_out``
      - ``car_phase_in``
      - from the header phase
@@ -739,13 +953,13 @@ Outputs and latency
      - not written
      - header and pilots
 
-``I_end`` is the loop frequency after the flush, which includes the
-integral term of every symbol in the frame or the window. The tap updates
-from the last 12 outputs also land during the flush. All outputs are valid from ``car_done`` to the next
+The tap updates from the last 12 outputs land during the flush. All outputs are valid from ``car_done`` to the next
 ``pass_start``. ``car_done`` follows the cycle of ``sym_last`` by 36 cycles
 in ``car_mode`` 1 and by 25 in ``car_mode`` 0: one input register, the
 flushing steps, three cycles to choose and shift the sum, and the 14
-iterations of ``vec``.
+iterations of ``vec``. The measuring pass adds 19 cycles for each further
+angle and 7 for the arithmetic, 64 in all with a complete pilot block and
+45 without one.
 
 The sequencer starts every pass at once, so the unit also runs in the rate
 search and header passes, as ``car_mode`` 0 with ``car_first``. There it
@@ -756,7 +970,10 @@ the header pass. ``sym_pos`` is not used.
 Expected performance
 """"""""""""""""""""
 
-The test signal is a window of 6,144 symbols with one frame starting at
+The figures in this section were measured before the measuring pass
+existed, with the frequency taken from the loop, and have not been run
+again. For the frequency the fresh-draw figures under the frequency
+measurement replace them. The test signal is a window of 6,144 symbols with one frame starting at
 symbol 300: random data, pilots, scrambling, a carrier offset of 20% of
 either sign, a random phase, Gaussian noise, and a channel made of the
 root-raised-cosine pulse (roll-off 0.35) sampled at the symbol instants
