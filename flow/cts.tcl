@@ -240,7 +240,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
       incr delays
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$input getName]] \
         -location $location -buffer_name macro_delay_$delays -net_name macro_delay_$delays
-      dict set heads $group [$block findInst macro_delay_$delays]
+      dict set heads $group [[[$input getNet] getFirstOutput] getInst]
     } elseif {$miss > 5 && [set size [lsearch $hang_sizes [[$buffer getMaster] getName]]] >= 0 \
         && $size < [llength $hang_sizes] - 1} {
       $buffer swapMaster [[ord::get_db] findMaster [lindex $hang_sizes [expr {$size + 1}]]]
