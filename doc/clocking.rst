@@ -7,8 +7,9 @@ clocks the AXI4-Lite registers and is balanced to ``clk_core`` because the
 two are edge-aligned at the chip top, and ``clk_cap`` clocks the capture
 side of the two-clock FIFO. In scan shift the tester drives all three ports
 from one 200 MHz clock. The trees are built by ``flow/cts.tcl`` after
-detailed placement, and every figure below is from the routed run r4
-(commit e25e465) with extracted parasitics.
+detailed placement, and every figure below is from the routed run r8
+(RTL of commit ffb726d) with extracted parasitics, unless it names
+another run.
 
 .. list-table::
    :header-rows: 1
@@ -22,21 +23,21 @@ detailed placement, and every figure below is from the routed run r4
    * - ``clk_core``
      - 941.176
      - west edge, mid-height, M6
-     - 11,361
-     - 602
-     - 7
+     - 11,614
+     - 656
+     - 8
    * - ``clk_cfg``
      - 1882.353
      - north edge
      - 379
-     - 27, and 5 root buffers
+     - 24, and 5 root buffers
      - 3
    * - ``clk_cap``
      - 1388.889
      - west edge, southern third
      - 219
-     - 21
-     - 5
+     - 20
+     - 4
 
 Tree structure
 --------------
@@ -51,8 +52,8 @@ on M4 to M7, none of which comes near that figure.
 
 ``clk_core`` enters beside the frame-buffer array, which makes the array the
 nearest group of sinks. The nets of its tree that drive only buffers form
-the trunk, and the router keeps them on M6 and M7. The trunk has 56 nets in
-run r4.
+the trunk, and the router keeps them on M6 and M7. The trunk has 59 nets in
+run r8.
 
 The SRAM clock pins are taken off the clock nets before the tree is built,
 because the tree builder would put the macros on a tree of their own and
@@ -61,7 +62,11 @@ pin gets its own ``BUFx8`` beside it, which meets the rule that each 25 fF
 frame-buffer clock pin is driven by a ``BUFx4`` or larger. The capture
 FIFO, the context RAM and the two symbol RAMs are unscheduled sinks. Each
 hangs from the tree net whose arrival, plus its buffer, comes nearest the
-mean register arrival of its clock.
+mean register arrival of its clock. Where no net comes within 5 ps, an
+early macro gets a ``BUFx4`` ahead of its buffer and a late one a larger
+buffer, up to ``BUFx16f``, because the tree has only a few nets near the
+macros. Without this the context RAM arrived 41 ps late and the first
+symbol RAM 25 ps early in run r5, for 84.7 ps of skew at SS.
 
 ``clk_cfg`` has far fewer registers than ``clk_core``, so its own tree is
 about 120 ps shorter. Five ``BUFx4`` at its root delay it until its mean
@@ -74,7 +79,7 @@ The frame-buffer macros are the one scheduled group. An early clock at the
 macros gives their read data more time and takes the macros' 50 ps input
 hold off the hold buffers, but it comes off the address, data and enable
 paths into the macros. The lead is therefore taken from the placed timing
-of run r4, with ideal clocks at SS:
+of run r8, with ideal clocks at SS:
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +87,9 @@ of run r4, with ideal clocks at SS:
    * - path
      - worst setup slack (ps)
    * - into the frame-buffer macros
-     - 582.6
+     - 523.9
    * - out of the frame-buffer macros
-     - 449.3
+     - 463.6
 
 The lead is the slack into the banks, less 40 ps for the tree and the
 wires, capped at the plan's 60 ps, so it is 60 ps. The twelve macro buffers
@@ -96,17 +101,18 @@ aim 10 ps inside the lead. The placement estimate reads the group's long
 net faster than extraction does, so the group led by 62.4 ps and 64.1 ps
 after routing in runs r2 and r3. Global routing therefore trims the group
 again on its own estimates, which came within 2.5 ps of extraction in r3
-and erred early, until it leads by at most 60 ps and by no less than
-45 ps. In run r4 the clock tree stage left one chain buffer and a ``BUFx8``
-group buffer (a lead of 66.5 ps on global routes), and the trim made it a
-``BUFx6f`` (57.3 ps).
+and erred early, until it leads by 45 to 65 ps. Each size is tried once,
+and where the sizes step over that window the group keeps the size that
+misses it by less. In run r8 the clock tree stage left one chain buffer
+and a ``BUFx8`` group buffer (a lead of 81.2 ps on global routes), the
+trim read 72.3 ps with ``BUFx6f`` and 28.9 ps with ``BUFx4``, and kept
+``BUFx6f``. Extraction put the lead at 67.4 ps at SS, 7.4 ps past the
+intent and well within the limit.
 
-No late group is built. At sign-off of run r4 the worst setup path, in the
-resampler's interpolator, meets at SS with 38.8 ps to spare. In run r2 the
-worst endpoint of the phase loop had 39.7 ps and the equalizer's 30.1 ps,
-so the reports show no need for one. No port register is scheduled, and
-the clock report checks that no scheduled sink is joined to a port by a
-timed path.
+No late group is built. At sign-off of run r8 the worst setup path meets at
+SS with 37.2 ps to spare, and the loops in the table under Loop slack below
+have 36.9 ps or more. No port register is scheduled, and the clock report
+checks that no scheduled sink is joined to a port by a timed path.
 
 The offsets are the mean late arrival at a group's clock pins less the
 mean late arrival at the unscheduled sinks of its clock. They rest on
@@ -125,12 +131,13 @@ are estimates.
    * - frame buffer
      - 12 ``fakeram_256x64`` clock pins
      - -60
-     - -58.4 (estimate)
-     - -46.3 (estimate)
-     - 9.9
+     - -67.4 (estimate)
+     - -49.7 (estimate)
+     - 9.2
 
-The lead is smaller at FF, where the whole tree is faster (a mean arrival
-of 148.4 ps, against 249.3 ps at SS).
+The figures are from ``make clock-report`` on run r8. The lead is smaller
+at FF, where the whole tree is faster (a mean arrival of 151.7 ps, against
+257.9 ps at SS).
 
 Insertion delay and skew
 ------------------------
@@ -149,27 +156,26 @@ unscheduled macros.
      - skew at SS (ps)
      - skew at FF (ps)
    * - ``clk_core``
-     - 270.7
-     - 161.7
-     - 57.8
-     - 36.7
+     - 274.3
+     - 162.5
+     - 44.2
+     - 26.3
    * - ``clk_cfg``
-     - 243.2
-     - 142.5
-     - 4.8
-     - 4.1
+     - 249.8
+     - 146.7
+     - 5.6
+     - 4.5
    * - ``clk_cap``
-     - 189.5
-     - 116.7
-     - 7.2
-     - 5.9
+     - 157.2
+     - 102.7
+     - 4.0
+     - 3.8
 
-The limits are 350 ps of insertion delay and 80 ps of skew. The skew of
-``clk_core`` is set by two unscheduled macros: the second symbol RAM is its
-earliest sink (212.9 ps at SS) and the context RAM its latest (270.7 ps),
-against a mean of 249.3 ps. Each hangs from the tree net nearest the mean
-arrival, and the tree has only a few nets near them. These two figures
-rest on the macros' typical-only views and are estimates.
+The limits are 350 ps of insertion delay and 80 ps of skew, and the
+figures are from run r8. The earliest unscheduled ``clk_core`` sink is the
+capture FIFO's read clock (230.1 ps at SS), so that figure rests on the
+macro's typical-only view and is an estimate. The latest is a register of
+the frame-buffer read queue (274.3 ps), against a mean of 257.9 ps.
 
 ``make clock-report`` measures these figures on the routed layout at each
 corner and fails on a miss.
@@ -210,6 +216,80 @@ shift mode times.
      - into and out of the ``fakeram7_128x64``
    * - symbol RAMs
      - into and out of the two ``fakeram7_256x32``
+
+On the routed layout of run r8 (RTL of commit ffb726d), the worst slack of
+each group was as follows. Every group meets with room, the phase loop and
+the tap update return being the tightest at SS, so no late sink group was
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+   * - phase accumulator
+     - 126.2
+     - 67.3
+     - 489.9
+     - 29.1
+   * - phase loop
+     - 36.9
+     - 49.4
+     - 424.1
+     - 18.6
+   * - tap accumulators
+     - 98.3
+     - 77.5
+     - 454.7
+     - 33.9
+   * - tap update return
+     - 39.1
+     - 42.8
+     - 418.7
+     - 14.6
+   * - into the frame buffer (estimate)
+     - 397.0
+     - 63.4
+     - 604.7
+     - 16.7
+   * - out of the frame buffer (estimate)
+     - 504.8
+     - 131.4
+     - 576.6
+     - 146.5
+   * - into the capture FIFO (estimate)
+     - 489.4
+     - 80.1
+     - 661.8
+     - 16.9
+   * - out of the capture FIFO (estimate)
+     - 616.7
+     - 144.2
+     - 627.1
+     - 164.6
+   * - into the context RAM (estimate)
+     - 630.5
+     - 75.1
+     - 742.5
+     - 13.5
+   * - out of the context RAM (estimate)
+     - 432.2
+     - 185.1
+     - 527.0
+     - 188.4
+   * - into the symbol RAMs (estimate)
+     - 614.2
+     - 68.7
+     - 731.7
+     - 12.4
+   * - out of the symbol RAMs (estimate)
+     - 149.4
+     - 209.2
+     - 368.6
+     - 202.7
 
 The report fails when a register pattern or SRAM matches nothing, when a
 group has no timed setup or hold path, when a slack is negative, and when

@@ -1,15 +1,16 @@
 Design review
 =============
 
-Each finding below came from working concrete cases through the
-requirements and the plan before the design work. Each row gives the
+The findings of the first review came from working concrete cases through
+the requirements and the plan before the design work, and the later
+reviews read the design as it then stood. Each row gives the
 failing case, its severity, the fix taken into the specification, and the
 bench run or flow run that covers it. Bench runs are named by their
 plusargs (``+test=NAME``). The last column says what that run has shown so
 far, with the run and commit, and ``open`` means that it has not been run
-yet. Run mut1 is the sign-off command's bench check, and runs p3 and p4
-are placed layouts and r4 the routed layout that signed off (see the
-runs table).
+yet. Run mut1 is the sign-off command's bench check, runs p3 and p4 are
+placed layouts, and r4 and r8 are the routed layouts that signed off (see
+the runs table).
 
 First review
 ------------
@@ -182,7 +183,7 @@ specification.
        symbols later exceeds 90 degrees in about 12% of acquisitions.
      - medium
      - The decoder tries five frequencies around the coarse one and keeps
-       the one with the largest Hadamard magnitude.
+       the one with the largest Hadamard magnitude (seven since DR-21).
      - ``families``
      - passed in run mut1 at 3994633
    * - DR-18
@@ -207,9 +208,9 @@ Third review
 ------------
 
 The changes made after the second review were read the same way, against
-the requirements, the plan and the specification as it now stands, with
-cases worked on the model. Five faults were found. They are not fixed yet,
-so each stands as an open item with the fix that the case suggests.
+the requirements, the plan and the specification as it then stood, with
+cases worked on the model. Five faults were found, and each was fixed
+after the RTL freeze with its row as the reason.
 
 .. list-table::
    :header-rows: 1
@@ -229,40 +230,47 @@ so each stands as an open item with the fix that the case suggests.
        159 off (tolerance 32). Of 27 draws in 60 that miss, 17 end on a
        handed-on frequency.
      - medium
-     - Require two consecutive held blocks that agree within 22 units
-       before the first hand-on, or take the frequency from the angle step
-       between held pilot blocks. Add that draw as a case.
-     - model trace of workload draws 0 to 19
-     - open
+     - The first loop pass keeps the loop open and measures the frequency
+       from the angle steps across the header and on to the first pilot
+       block (DR-25), so no hand-on rests on the loop holding. The pilot
+       check is gone. Workload draw 6 is the case ``workload_d6``.
+     - ``workload``, ``make model-fresh``
+     - fixed: ``workload_d6`` ends 0 off at every capture start; passed in
+       run r8 at 7137544
    * - DR-21
      - The five decoder trials reach +-0.0195 cycles a symbol. A coarse
        error of 0.0198 at 9 dB decodes MODCOD 19 as 17 in 32 of 200 noise
        draws, and the wrong codeword passes ``PLS_THRESH`` (ratio 0.96
        against 0.875), so a wrong MODCOD is reported with ``ok``.
      - medium
-     - Seven trials, reaching about +-0.027, and a case with a coarse error
-       of 0.0198.
-     - model decoder sweep
-     - open
+     - Seven trials, reaching +-0.0273. The coarse error at 9 dB reaches
+       0.0201 over 1,886 model draws. Case ``coarse_edge`` (MODCOD 19 at
+       9 dB, coarse error 0.0211 to 0.0215) decoded 17 with ``ok`` before
+       the fix.
+     - ``families``
+     - fixed; passed in run r8 at 7137544. Headers in the first 150
+       symbols of the window can still reach 0.0326 (README)
    * - DR-22
      - ``CTX_CLEAR`` is held for two core cycles. A context save in the
        first of them is cleared again in the second, so an acquisition can
        end ``ok`` with its valid bit 0, against the interface rule.
      - low
-     - Turn the clear into a one-cycle pulse in the core, and add a bench
-       case in which a clear meets a save.
-     - reading of ``acq_seq`` and ``acq_ctx_store``
-     - open
+     - The clear acts at one core edge, and the valid bit is set with the
+       record, so a clear while busy never removes an ``ok``
+       acquisition's bit. The interface states the order.
+     - ``warm_start``
+     - fixed; passed in run r8 at 7137544
    * - DR-23
      - A ``rst_cap_n`` pulse after the capture has ended (during the rate
        search) restarts the time base, yet the acquisition still ends
        ``ok`` with a frame start in the old time base.
      - medium
-     - End the acquisition with ``capture_reset`` on any capture-domain
-       reset between the capture's start and the record, and add a bench
-       run with ``rst_cap_n`` during a pass.
-     - reading of ``acq_seq``
-     - open
+     - The sequencer ends with ``capture_reset`` on a capture reset from
+       the arm to the end of the last pass. A reset less than about 8
+       core cycles before an ``ok`` record still leaves it, as the
+       interface states.
+     - ``reset_cap``
+     - fixed; passed in run r8 at 7137544
    * - DR-24
      - The rows between the two symbol RAMs are 13.12 um long, against the
        14 um that the floorplan rule asks for, and the floorplan check
@@ -270,7 +278,133 @@ so each stands as an open item with the fix that the case suggests.
        tap cells anyway, so the layout is sound, but the rule and its check
        do not match it.
      - low
-     - Widen the gap to at least 14.87 um, or state the rule and its check
-       by the tap placement itself.
-     - run r4 layout
-     - open
+     - The symbol RAMs stand 15 um apart, which leaves rows of 14.09 um.
+       The floorplan check measures row pieces as the tap placement cut
+       them, and it failed on the old layout with three misses.
+     - ``make check``
+     - fixed; rows of 14.09 um in run r8
+
+Fourth review
+-------------
+
+The carrier loop's slips on the workload and the changes that fixed the
+third review's faults were read once more. The measuring pass had a review
+of its own that started from the specification and the change alone, with
+cases and fresh draws worked on the model. Rows DR-25 to DR-27 and DR-32 gave the reasons for
+RTL changes after the freeze. Rows DR-28 to DR-30 are limits of the
+measurement that stay, with their figures, and DR-33 is a finding of the
+mutants check that stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-25
+     - The decision-directed loop holds 16APSK only from about 18 dB. Over
+       60 fresh draws of the workload case (16APSK, 14 dB) the frequency
+       error was 35/88/249 (median, 90th percentile, largest) against a
+       tolerance of 32, with 30 draws beyond it. Each loop pass started
+       from the lag-one estimate (73 rms off), the 90 known header symbols
+       pulled the loop past the true frequency, and it slipped before the
+       first pilot block. A slipped pass handed on what it was given, so
+       later passes slipped the same way.
+     - high
+     - The first loop pass keeps the loop open. The angle step between the
+       header halves (range +-728) picks the whole turns of the step from
+       the header to the first complete pilot block, which gives the
+       frequency to about one unit. Later passes close the loop for the
+       phase and the symbol store.
+     - ``make model-fresh``, ``workload``
+     - fixed: 0/1/43, 3 of 60 beyond 32 (DR-28), ``make model-fresh``
+   * - DR-26
+     - After the measuring pass, a window without a complete pilot block
+       handed on the closed loop's own frequency. The workload without
+       pilots went from 6/18/27 after the measuring pass to 41/121/181 (32
+       of 60 beyond) after four passes.
+     - high
+     - Every closed-loop pass hands on the frequency it was given: 7/18/27
+       with no draw beyond. 8PSK without pilots at 16 dB gets a slightly
+       worse phase (90th percentile 64 against 47).
+     - case ``no_block``, ``window``
+     - fixed; passed in run r8 at 7137544
+   * - DR-27
+     - The new 24 x 14 multiply-add of the measurement was the carrier's
+       tightest path at placement (29.3 ps, against 79.4 ps before).
+     - medium
+     - The multiply-add is split over two register stages, and the doc
+       gives the depth of each solve stage.
+     - sign-off timing, ``make loop-slack``
+     - fixed; phase loop +36.9 ps, tap update return +39.1 ps at SS in
+       run r8
+   * - DR-28
+     - The turn choice fails when the half-header step is off by more than
+       21.8 units, and the result is then about 43.6 off. Fresh draws:
+       workload 3 of 60, 8PSK 2 of 60, QPSK at 10 dB 1 of 58, at 9 dB 4 of
+       54 and at 8 dB 6 of 53. Part of the half-header error is a fixed
+       bias of up to about 4.5 units without noise, whose cause is not
+       proven.
+     - medium
+     - None yet. A second pilot block cannot settle the choice, because the
+       candidates differ by only 0.98 of a turn over 1,476 symbols.
+     - ``python3 -m model.fresh_draws --margins``
+     - open, in the README's known limits
+   * - DR-29
+     - With ``CARRIER_PASSES`` at 1 there is no measuring pass (workload
+       46/100/144, 39 beyond). At 2 there is no closed-loop pass, so the
+       last symbol-store bank holds symbols turned back at the rough
+       frequency.
+     - low
+     - The interface and the carrier section state both, and recommend at
+       least 3 passes. The reset value is 4.
+     - ``python3 -m model.fresh_draws --margins``
+     - documented
+   * - DR-30
+     - The half-header step covers +-728 units, ten times the lag-one
+       error on the workload but only about four times it for QPSK at 8 to
+       10 dB (124 to 180 rms). At a forced offset of +800 every draw
+       fails, about 1,456 off.
+     - low
+     - The carrier section states the margin per family and the outcome
+       beyond it.
+     - ``python3 -m model.fresh_draws --margins``
+     - documented
+   * - DR-31
+     - A mutant of the half-header sum (bit 8 of its imaginary part stuck
+       at 0) survived the bench, because that sum only chooses the turn
+       count when a pilot block exists.
+     - low
+     - Case ``no_block``, a pilot frame whose window holds no complete
+       block, is compared word for word. The mutant changes 58 of its
+       words.
+     - ``window``, mutants check
+     - fixed: ``window`` fails on a copy with the mutant made by hand, and
+       the draw of run r8 left no survivor in the carrier
+   * - DR-32
+     - Three RTL reads could index past their arrays in synthesis's view
+       (the frame-buffer queue, the SOF bits in ``acq_pls_dec`` and the
+       header bits in ``acq_pl_header``), so the equivalence check needed
+       unknowns taken as any value. Without that it ended undecided after
+       57 minutes.
+     - medium
+     - Each read goes through an array that spans its index range, with no
+       change of behaviour.
+     - ``make equivalence``
+     - fixed: EQUIVALENT in 30 s on the placed netlist of run r8
+   * - DR-33
+     - Mutant 111 (the ``pls_done`` load of the sequencer's ``freq_q``
+       stuck at 0) survives. By a reading of the RTL and the model, the
+       decoder's refined frequency is loaded there, but the first carrier
+       pass estimates the frequency afresh without reading it, so the load
+       reaches no port.
+     - low
+     - None in this release. Either the first carrier pass starts from the
+       refined frequency, or the load goes. The design is not changed to
+       remove a mutant.
+     - mutants check
+     - open, in the README's known limits

@@ -192,8 +192,8 @@ Global placement is driven by timing and routing, with a target density
 of 0.62. The logic packs into the east part of the core, and the rows
 north of the frame-buffer array (46.1 um deep) and south of it (40 um)
 stay nearly empty. ``make check`` prints the cell density of four regions
-that tile the core around the array, and on the placed layout it gives
-the figures below. Density counts standard cells and taps over the core
+that tile the core around the array, and on the placed layout of run r8
+it gives the figures below. Density counts standard cells and taps over the core
 that the macros leave free.
 
 .. list-table::
@@ -204,16 +204,16 @@ that the macros leave free.
      - cell density (%)
    * - north of the array, west of x = 66.2 um
      - 3,004
-     - 0.3
+     - 1.0
    * - south of the array, west of x = 66.2 um
      - 2,370
      - 4.6
    * - within the array (the channel)
      - 2,626
-     - 23.4
+     - 16.1
    * - east of the array
      - 23,146
-     - 45.9
+     - 46.3
 
 The placer spreads cells only until no bin is denser than the target. The
 11,356 um2 of cells and taps need about 18,300 um2 at 62%, and the core
@@ -225,8 +225,9 @@ block are placed east of the array, and the pin placement leaves only 9 of
 the 106 ``cfg_*`` pins west of x = 66 um. South of the array there are
 only the ingress registers between the capture pins and the FIFO.
 
-A trial of ``make eco`` with a target density of 0.50 spread cells into
-both regions (27.2% north and 19.7% south of the array). The routed wires
+A trial of the flow through the ECO stage with a target density of 0.50,
+on the RTL of run r5 and kept out of the runs table, spread cells into both
+regions (27.2% north and 19.7% south of the array). The routed wires
 grew by 11% (477,276 um against 430,667 um), and the worst setup slack at
 SS fell from 30.4 ps to 22.7 ps. The outline is fixed by the utilization
 target, so the empty rows hold no area that could be saved, and we keep

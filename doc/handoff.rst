@@ -11,7 +11,8 @@ The abstract and the three timing views are also committed in
 ``handoff/`` (``acq.lef``, ``acq_SS.lib``, ``acq_TT.lib``,
 ``acq_FF.lib``), so the top can take them from the release commit alone.
 ``make handoff-views`` copies them there from ``build/handoff/``. The
-committed copies were written from the routed database of run r4. The
+committed copies were written from the routed database of run r8 (RTL of
+commit ffb726d). The
 sign-off command's rebuilt check compares them with the views of the last
 ``make handoff``, the abstract byte for byte and the timing views within
 1% or 0.5 ps, so a layout that moves them fails sign-off until they are
@@ -110,6 +111,6 @@ Caveats
   analysis assumed is in the integration notes.
 - The fakerams have no layout in the kit, so their cells in ``acq.gds`` are
   empty. The block's sign-off took them as their LEF pins.
-- The flow's extraction read setup about 12 ps worse than sign-off's in run
-  r4 (``runs/signoff_r4.rst``), so the late arcs of the views may be a
-  little slow.
+- The flow's extraction read setup about 10 ps worse than sign-off's in run
+  r8 (+27.4 ps against +37.2 ps, ``runs/signoff_r8.rst``), so the late arcs
+  of the views may be a little slow.

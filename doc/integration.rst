@@ -6,7 +6,7 @@ list what the top must provide and what it can rely on. Port behaviour,
 registers and reset effects are specified in the interface document
 (*Blusher-ACQ interface*), and the views that the top reads are described
 in *Hand-off views*. The figures below come from the routed layout of run
-r4 unless a row says otherwise.
+r8 (RTL of commit ffb726d) unless a row says otherwise.
 
 Clocks
 ------
@@ -39,7 +39,7 @@ included, arrives within that at SS. Every port budget counts from the mean
 arrival of its clock at the block's registers, so the top should balance
 to that mean, not to the latest sink.
 
-.. list-table:: Clock latency from the pin, ``make clock-report`` on run r4
+.. list-table:: Clock latency from the pin, ``make clock-report`` on run r8
    :header-rows: 1
 
    * - clock
@@ -48,25 +48,25 @@ to that mean, not to the latest sink.
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 249.3
-     - 270.7
-     - 148.4
-     - 161.7
+     - 257.9
+     - 274.3
+     - 151.7
+     - 162.5
    * - ``clk_cfg``
-     - 241.3
-     - 243.2
-     - 140.6
-     - 142.5
+     - 248.2
+     - 249.8
+     - 145.1
+     - 146.7
    * - ``clk_cap``
-     - 187.4
-     - 189.5
-     - 114.6
-     - 116.7
+     - 155.0
+     - 157.2
+     - 100.3
+     - 102.7
 
 The figures are late arrivals with the 5% derate, and the means are taken
-over the unscheduled sinks. The latest ``clk_core`` sink is the context
-RAM's clock pin, so the latest ``clk_core`` figures rest on the macro's
-typical-only view and are estimates.
+over the unscheduled sinks. The latest sink of each clock is a register.
+The earliest ``clk_core`` sink is the capture FIFO's read clock, whose
+figure rests on the macro's typical-only view and is an estimate.
 
 The timing views carry the latency from the pin as the clock tree paths of
 their clock pins. These leave out the input driver of ``func.sdc`` and the
@@ -231,7 +231,7 @@ after the first global placement, so their lengths and their order change
 with each layout. The stitch report (``scan_chains.txt`` of the flow's
 reports) lists them.
 
-.. list-table:: Chains of run r4
+.. list-table:: Chains of run r8
    :header-rows: 1
 
    * - chain
@@ -248,8 +248,8 @@ reports) lists them.
      - inverted
    * - 2 to 15
      - ``clk_core``
-     - 809 or 810 each
-     - inverted on chains 2, 4, 7, 10 and 13, true on the others
+     - 827 or 828 each
+     - inverted on chains 2, 5, 9 and 12, true on the others
 
 The scan flops have only an inverted output, so a chain of odd length
 inverts and one of even length does not. The shift simulation
@@ -261,7 +261,7 @@ other input has 2 ns of the 5 ns cycle at the top, and every output 2 ns,
 counted from the mean arrival of the port's clock as in function.
 ``scan_en`` opens every clock gate. ``scan_mode`` must stay 1
 throughout test and 0 in function, where it holds ``scan_out`` at 0.
-Loading every chain takes 810 shift cycles, about 4.1 us. Capture cycles,
+Loading every chain takes 828 shift cycles, about 4.1 us. Capture cycles,
 with ``scan_en`` at 0 and ``scan_mode`` at 1, are not timed as a mode of
 their own.
 
@@ -280,7 +280,7 @@ because their drops add. The block's own drop, from the sign-off's static
 analysis at the workload's power, leaves the rest to the top's grid down to
 the block's M9 pins.
 
-.. list-table:: Static IR drop, sign-off of run r4
+.. list-table:: Static IR drop, sign-off of run r8
    :header-rows: 1
 
    * - rail
@@ -289,15 +289,15 @@ the block's M9 pins.
      - left for the top
    * - VDD
      - 3%
-     - 2.14% (14.9 mV)
+     - 2.14% (15.0 mV)
      - 0.86%
    * - VSS
      - 3%
-     - 1.91%
+     - 1.91% (13.4 mV)
      - 1.09%
 
-The workload drew 121.8 mW at the signed-off period in the sign-off's
-power check of run r4. The SRAM macros have no power model, so the IR
+The workload drew 122.2 mW at the signed-off period in the sign-off's
+power check of run r8. The SRAM macros have no power model, so the IR
 analysis took the figures below, 40 mW for the 16 macros. The top should
 use the same figures, or better ones once the macros have real views.
 

@@ -281,12 +281,16 @@ registers see the reset too. A reset lasts at least 8 cycles of its clock.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c932179, the last commit that changed
-``rtl/``. The routed runs r1 to r4 and the sign-off pass of run r4 use that
-RTL, and across the twelve bench runs it reaches 96.3% of its lines and
-96.2% of its branches (run r4). From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was first frozen at commit c932179, for the sign-off of run r4.
+After it, the rows DR-20 to DR-27 and DR-32 of the design review gave the
+reasons for RTL changes, each named in its commit, and the RTL is frozen
+again at commit e107f19, the last commit that changed ``rtl/``. The
+sign-off of run r8 uses that RTL, and across the twelve bench runs it
+reaches 96.5% of its lines and 96.5% of its branches. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 The outline is sized from the frozen design. The die is 162.00 x 257.85 um
 (41,772 um2) and the core 159.84 x 255.69 um, a 1.6:1 rectangle with its
-long edges west and east, and the routed utilization of run r4 is 51.7%.
+long edges west and east. The routed utilization was 51.7% in run r4 and
+is 52.3% in run r8 on the same outline.

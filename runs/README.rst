@@ -15,6 +15,11 @@ when the run was made. The runs p1, p2 and p4 took parts of the RTL from
 the working tree before they were committed (p4 a newer
 ``acq_carrier.sv``), and all runs used the flow files of the working tree.
 The runs r1 to r4 took the RTL of commit e25e465 with no local changes.
+Runs r5 and r6 took RTL from the working tree while the fixes of the
+third review were being made, and the runs r7 and r8 the RTL of commit
+ffb726d with no local changes. From run r5 on, the flow has an ECO stage
+on the routed database. It found nothing failing in any of these runs, so
+it changed none of them.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +115,46 @@ The runs r1 to r4 took the RTL of commit e25e465 with no local changes.
      - 21,139 (51.7%)
      - e25e465
      - 2026-12-20
+   * - r5, the changed RTL
+     - routed, ECO stage
+     - +30.4 (flow)
+     - 0.0
+     - +8.1 (flow)
+     - 0
+     - 0 router, deck not run
+     - 21,442 (52%)
+     - working tree after 451687f
+     - 2026-12-20
+   * - r6, macro hangs evened out
+     - routed, ECO stage
+     - +25.4 (flow)
+     - 0.0
+     - +4.8 (flow)
+     - 0
+     - 0 router, deck not run
+     - not kept
+     - working tree after ebf96f0
+     - 2026-12-20
+   * - r7, fixed RTL
+     - GDS, whole sign-off
+     - +37.2
+     - 0.0
+     - +7.6
+     - 0
+     - 0 router, 0 deck
+     - 21,214 (52.3%)
+     - ffb726d, bench in progress
+     - 2026-12-20
+   * - r8, fixed RTL and bench
+     - GDS, whole sign-off
+     - +37.2
+     - 0.0
+     - +7.6
+     - 0
+     - 0 router, 0 deck
+     - 21,214 (52.3%)
+     - 7137544
+     - 2026-12-20
 
 Records
 -------
@@ -126,21 +171,27 @@ Records
   first whole sign-off.
 - ``r4_lead_trim.rst``: the frame-buffer lead is trimmed on global routes.
 - ``signoff_r4.rst``: the sign-off report and timing of run r4.
-- ``handoff.rst``: the hand-off views of run r4 and their sanity figures.
+- ``handoff.rst``: the hand-off views and their sanity figures.
+- ``eco_stage.rst``: the ECO stage, tried on a routed layout with hold
+  made to fail.
+- ``r5_macro_hangs.rst``: the macro clock hangs and the frame-buffer trim,
+  after ``clk_core`` skew reached 84.7 ps in run r5.
+- ``signoff_r8.rst``: the sign-off report, timing and rule deck draws of
+  run r8, and the violations by class from run r5 on.
 
-Release check
--------------
+Release checks
+--------------
 
 ``make signoff`` from a clean clone of commit 821f6a0, with an empty build
 folder, rebuilt every stage from synthesis to GDS and ran the whole
 sign-off and the project's measurements in 34 min 44 s. It ended in
 ``SIGNOFF PASS acq: 29 passed`` (frozen, antenna, rebuilt, levels and
 faults not applicable), and its record check matched ``runs/signoff.csv``
-on all 16 figures, so the committed flow reproduces run r4. Utilization
-read 51.7%, and the hold-buffer, SLVT and clock reports were within their
-targets.
+on all 16 figures, so the committed flow reproduced run r4.
 
-``placed.png`` shows the placed layout of run p4 and ``routed.png`` the
-routed layout of run r4, both with the supply straps hidden.
-``signoff.csv`` holds the main figures of run r4, against which the
-sign-off's record check compares later runs.
+The release check of release 1.0 is in ``signoff_r8.rst``.
+
+``placed.png`` shows the placed layout and ``routed.png`` the routed
+layout of run r8, both with the supply straps hidden. ``signoff.csv``
+holds the main figures of run r8, against which the sign-off's record
+check compares later runs.
