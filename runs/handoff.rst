@@ -132,3 +132,30 @@ files and passed the other two.
 ``make handoff-views``, which copies the built views into ``handoff/``,
 was not run, because the target is not in the Makefile yet. The committed
 files are plain copies of the built ones.
+
+Run r8
+------
+
+The committed views in ``handoff/`` were copied by ``make handoff-views``
+from the views that ``make handoff`` wrote on the routed layout of run r8
+(RTL of commit ffb726d), and the sign-off of run r8 found them equal to
+the views it had just built (rebuilt check, 4 of 4). The sanity check of
+the timing views gave:
+
+::
+
+   clock-to-output of res_valid at 20 ps clock slew and 10 fF (ps)
+   corner  early rise  early fall  late rise  late fall
+   SS           378.2       374.1      444.1      457.1
+   TT           272.6       272.5      321.4      331.4
+   FF           211.8       213.2      250.3      258.9
+   minimum period (ps)
+   SS      clk_cap 703.6  clk_cfg 821.5  clk_core 913.8
+   TT      clk_cap 503.1  clk_cfg 583.3  clk_core 662.1
+   FF      clk_cap 394.1  clk_cfg 448.5  clk_core 572.6
+   arcs and periods: 683 in SS, 683 in FF, 683 in both, 683 faster in FF
+   FF over SS: 0.54 to 0.63, median 0.57
+
+The SS view's minimum period for ``clk_core`` (913.8 ps) leaves 27.4 ps of
+the 941.2 ps period, the flow's own setup slack of run r8 before its ECO
+stage.

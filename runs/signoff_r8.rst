@@ -156,3 +156,27 @@ was run twice more, each draw in its own folder:
 The command does not print which windows it drew, so the overlap of the
 three draws is not known. The release layout has been checked on at least
 89 and at most 267 of its 442 windows.
+
+Release check
+-------------
+
+The release check of release 1.0 ran from a clean clone of commit d9f70e3
+in its own folder, with an empty build folder and the lock copy beside
+it. ``make signoff`` rebuilt every stage from synthesis to GDS. Its
+``final.def`` had the same SHA-256 as that of run r8, the hand-off views
+were byte for byte the committed ones, and it ended in 29 min 6 s:
+
+::
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  faults       7 of 7 items passed, 39 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+   floorplan check: 0 misses
+   loop slack: every group timed and met
+   scan-sim: simulation 1371 ms, exit 0
+
+The project's measurements gave the same figures as run r8.
+``signoff run signoff/acq.toml --release`` on the same build then ran the
+release bars in 22 min 41 s and ended in ``SIGNOFF PASS acq: 31 passed;
+not applicable: frozen, antenna, levels``, with no pending item.

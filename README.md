@@ -49,10 +49,10 @@ review findings with the run that covers each in `doc/design_review.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Chip integration takes
-the block from it alone: the RTL, the constraints, the flow that rebuilds
-the layout with `make signoff`, and the committed abstract and timing
-views in `handoff/`. The RTL was frozen at commit c932179 and, after the
+Release 1.0 is commit d9f70e3, which added this section. Chip
+integration takes the block from it alone: the RTL, the constraints, the
+flow that rebuilds the layout with `make signoff`, and the committed
+abstract and timing views in `handoff/`. The RTL was frozen at commit c932179 and, after the
 third and fourth reviews, is frozen again at commit e107f19 (the RTL of
 runs r7 and r8), with each change named by its review row.
 
@@ -61,6 +61,22 @@ review (DR-20 to DR-24), the carrier loop's slips on the workload (DR-25
 to DR-27, with the measuring pass), strict equivalence (DR-32), an ECO
 stage on the routed database, the hand-off views under the sign-off's
 rebuilt check, and the project's own checks planted as faults.
+
+The release check ran from a clean clone of d9f70e3 with an empty build
+folder. `make signoff` rebuilt every stage from synthesis to GDS, gave a
+`final.def` identical to that of run r8 and hand-off views equal to the
+committed ones, and ended in 29 min 6 s with
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+
+its record check matching `runs/signoff.csv` on all 16 figures and every
+own measurement and check within target. `signoff run signoff/acq.toml
+--release` on the same build then ended in 22 min 41 s with
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+
+with nothing pending (`runs/signoff_r8.rst`). Nothing differed from what
+this README states.
 
 ## Known limits
 
