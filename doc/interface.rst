@@ -164,7 +164,10 @@ Result port
 
 A record is transferred in each ``clk_core`` cycle with ``res_valid`` and
 ``res_ready`` both high. ``res_valid`` and ``res_data`` stay unchanged until
-that cycle. The output buffer holds two records. An acquisition that ends
+that cycle, with one exception from release 1.1 on: a waiting record that
+the core finds to be older than a capture reset turns into a
+``capture_reset`` record in place (see Resets). The output buffer holds two
+records. An acquisition that ends
 while both are full waits, busy, until one leaves, so no record is lost or
 reordered.
 
@@ -239,7 +242,8 @@ When the status is not ``ok``, every field holds 0 except ``status``,
    * - 3
      - ``capture_reset``
      - the capture domain was in reset after the capture was armed and
-       before the last carrier pass ended (see Resets)
+       before the last carrier pass ended, or, from release 1.1, before
+       the record left (see Resets)
    * - 4
      - ``bad_config``
      - no candidate rate enabled, or a rate outside 1.5 to 4.0
@@ -281,7 +285,8 @@ unmapped address, or a read of an unmapped address, completes with SLVERR
      - ``STATUS``
      - RO
      - 0
-     - bit 0 busy, bits 3:1 status of the last acquisition, bits 6:4
+     - bit 0 busy, bits 3:1 status of the last record (from release 1.1,
+       ``capture_reset`` once a capture reset has turned it), bits 6:4
        retries used, bit 7 the core is in reset, bits 31:16 per-channel
        context valid
    * - 0x00C
@@ -362,7 +367,9 @@ unmapped address, or a read of an unmapped address, completes with SLVERR
      - ``RESULT0`` .. ``RESULT3``
      - RO
      - 0
-     - the last record, bits 32n+31 to 32n
+     - the last record, bits 32n+31 to 32n, as it leaves or would leave
+       on the result port (from release 1.1, after a capture reset that
+       turned it into ``capture_reset``)
    * - 0x400 .. 0x7FC
      - ``CTX``
      - RO
@@ -452,11 +459,48 @@ running pass or header decode finishes, and no context is saved. The
 record's ``retries`` field gives the recaptures used before the reset.
 
 The core sees the capture domain's reset 2 or 3 ``clk_core`` edges after
-the domain enters reset. It stops looking at the end of the last carrier
-pass, 6 ``clk_core`` cycles before an ``ok`` record is written when the
-result buffer has room. Measured against that record edge, a capture
-domain that enters reset more than 9 ``clk_core`` cycles before it gives
-``capture_reset``, and one that enters reset less than 8 cycles before it
-leaves the ``ok`` record. Between the two the synchronizer decides. Such a
-late record holds a frame start in the old time base, as does a record
-that waits for room or sits in the buffer when the reset comes.
+the domain enters reset; the synchronizer decides which, and only when the
+domain enters reset close to a ``clk_core`` edge. The domain enters reset
+at the second ``clk_cap`` rising edge after ``rst_cap_n`` falls. The
+sequencer stops looking at the end of the last carrier pass, 6 ``clk_core``
+cycles before an ``ok`` record is written when the result buffer has room.
+
+Release 1.1 closes the rest of that window at the result port. A record,
+``ok`` or not, that has not completed its handshake when the core sees the
+capture domain in reset leaves with status ``capture_reset``:
+
+- Seen means that the core's synchronized copy of the capture domain's
+  reset is high in a ``clk_core`` cycle S. The record is turned if S lies
+  after the arm of its last capture (for ``bad_config``, after its start)
+  and before the cycle of its handshake. A record whose handshake takes
+  place in cycle S leaves unchanged, and so does every record that left
+  before.
+- Measured against the ``clk_core`` edge that completes the handshake, a
+  capture domain that enters reset more than 4 ``clk_core`` cycles before
+  that edge gives ``capture_reset``, and one that enters reset less than 3
+  cycles before it leaves the record unchanged. Between the two the
+  synchronizer decides.
+- This holds wherever the record is: written in or after cycle S, waiting
+  in the sequencer for room in the buffer, in the second buffer entry or in
+  the output register with ``res_ready`` low. Every record in the buffer at
+  S is turned, so a burst of waiting records all leave as
+  ``capture_reset``.
+- A turned record reads like any other ``capture_reset`` record:
+  ``channel`` and ``retries`` keep their values, ``status`` is 3 and every
+  other field is 0. In particular its frame start reads 0, never a value
+  in the old time base. ``res_data`` changes to that form in the cycle
+  after S while ``res_valid`` stays high.
+- ``RESULT0`` to ``RESULT3`` read the last record in the form in which it
+  leaves, and the status field of ``STATUS`` reads ``capture_reset`` once
+  the last record is turned. The retries field is unchanged.
+- A reset seen before the end of the last carrier pass ends the
+  acquisition without a save, as before. A reset seen later changes only
+  the record: the acquisition's context, written in the cycles before the
+  record, stays saved and its valid bit is set, since the taps, frequency
+  and phase do not depend on the capture time base.
+
+Release 1.0 (the RTL frozen for run r8) did otherwise: a capture domain
+that entered reset less than about 8 ``clk_core`` cycles before an ``ok``
+record was written, or while the record waited for room or sat in the
+buffer, left that record ``ok`` with a frame start in the old time base.
+The STATUS and RESULT registers showed the same ``ok`` record.
