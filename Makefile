@@ -175,6 +175,7 @@ clean:
 
 include tools/sim.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # hand-off views for chip integration, from the routed layout
 # Each timing view is written in a session that holds only its corner, from
