@@ -159,7 +159,7 @@ puts $log [timing_summary "after the edits, extracted"]
 # repair only where something fails
 if {[failing]} {
   set cells_before [llength [get_cells *]]
-  repair_on_routes -setup_margin 2 -hold_margin 2
+  repair_on_routes -setup_margin 25 -hold_margin 2
   extracted_timing
   puts $log [timing_summary [format "after the repair (%d cells added)" \
     [expr {[llength [get_cells *]] - $cells_before}]]]
