@@ -85,21 +85,21 @@ from = ["u_capture.u_ingress.ctime_first_q"]
 gated_by = ["u_capture.u_fifo.u_status_sync.sync_stage2_q"]
 reason = "first transfer time, held in clk_cap while its flag crosses the status synchronizer"
 
-# hand-off views, copied from build/handoff by make handoff-views
+# release 1.0's hand-off views, copied from build/handoff by make handoff-views
 [[rebuilt]]
-committed = "handoff/acq.lef"
+committed = "handoff/release_1.0/acq.lef"
 built = "build/handoff/acq.lef"
 
 [[rebuilt]]
-committed = "handoff/acq_SS.lib"
+committed = "handoff/release_1.0/acq_SS.lib"
 built = "build/handoff/acq_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/acq_TT.lib"
+committed = "handoff/release_1.0/acq_TT.lib"
 built = "build/handoff/acq_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/acq_FF.lib"
+committed = "handoff/release_1.0/acq_FF.lib"
 built = "build/handoff/acq_FF.lib"
 
 # faults in the project's own checks
