@@ -109,7 +109,7 @@ check-bad: global
 bench:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan
+ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan
 
 # The chains are checked on the netlist of global placement, where CI stops.
 ci-scan: global
@@ -163,12 +163,26 @@ metrics-bad: eco loop-slack-bad
 # RECORD=1 renews runs/signoff.csv, which is committed with the change
 # that moved the figures. The hand-off views come first, because sign-off
 # compares them with their committed copies.
+# Release 1.0's routed layout must come out as in run r8 before the ECO
+# of release 1.1 goes onto it; that ECO is signed off in the same call.
 signoff: handoff
 	status=0; \
+	$(MAKE) release-identity || status=1; \
 	signoff run signoff/acq.toml --out build/signoff/acq $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k metrics check xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# runs/release_1.0.sha256 holds the SHA-256 of run r8's final.def
+.PHONY: release-identity release-identity-bad
+release-identity: eco
+	sha256sum -c runs/release_1.0.sha256
+
+release-identity-bad: eco
+	mkdir -p $(BUILD)/identity/build/flow/results
+	sed '1s/^/# changed\n/' $(RESULTS)/final.def > $(BUILD)/identity/build/flow/results/final.def
+	! (cd $(BUILD)/identity && sha256sum -c $(CURDIR)/runs/release_1.0.sha256)
 
 clean:
 	rm -rf $(BUILD)
@@ -201,8 +215,9 @@ handoff: gds
 	$(PYTHON_EXE) flow/handoff_check.py $(HANDOFF) res_valid $(HANDOFF_CORNERS) > $(HANDOFF)/check.rpt; \
 	  status=$$?; cat $(HANDOFF)/check.rpt; exit $$status
 
-# The abstract and the timing views are committed in handoff/, and the
-# sign-off checks that they equal the ones just built.
+# Release 1.0's abstract and timing views are committed in
+# handoff/release_1.0/, and the sign-off checks that they equal the ones
+# just built. handoff/ itself holds release 1.1's (eco/eco.mk).
 .PHONY: handoff-views
 handoff-views: handoff
-	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) handoff/
+	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) handoff/release_1.0/

@@ -36,7 +36,8 @@ cycle, so later writes affect only the next acquisition.
    ``no_data``. A reset of the capture domain at any time from the capture
    to the end of the last pass ends the acquisition with
    ``capture_reset``, because it restarts the time base of the frame
-   start (DR-23).
+   start (DR-23). From release 1.1 on, a later reset still turns the
+   record, up to its handshake on the result port (step 10).
 4. **Rate search.** One full-buffer pass for each enabled candidate rate,
    in index order, with the timing loop closed. The candidate with the
    largest rate metric wins, the lower index on a tie.
@@ -75,7 +76,11 @@ cycle, so later writes affect only the next acquisition.
 10. **Result.** The record is written to the result buffer. Only ``ok``
     saves the taps, frequency and phase to the context RAM, and the
     channel's valid bit is set in the cycle in which the record is written
-    (DR-22).
+    (DR-22). From release 1.1 on, a record that has not left the result
+    port when the core sees the capture domain in reset leaves, and reads,
+    as ``capture_reset``, with its frame start 0; the interface
+    specification gives the window under Resets (DR-23). Its context stays
+    saved.
 
 The frame start in the record is the capture sample time of the on-time
 sample of the first SOF symbol: the window's first sample time plus the
@@ -289,6 +294,11 @@ sign-off of run r8 uses that RTL, and across the twelve bench runs it
 reaches 96.5% of its lines and 96.5% of its branches. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
+
+``rtl/`` stays as released in release 1.0. Release 1.1 changes the RTL by
+a functional ECO: the patch ``eco/acq_eco.patch`` (the DR-23 residue)
+goes onto a copy of ``rtl/`` and ``tb/``, and the ECO stage brings the
+changed cones into release 1.0's routed database.
 
 The outline is sized from the frozen design. The die is 162.00 x 257.85 um
 (41,772 um2) and the core 159.84 x 255.69 um, a 1.6:1 rectangle with its

@@ -17,7 +17,7 @@ ECO_STAGE = scripts/stamp.sh $(ECO_STAMPS)/$(1) $(ECO_LOGS)/$(1).log
 export ECO_HOOKS := $(CURDIR)/tools/eco_hooks.tcl
 
 .PHONY: eco-tree eco-synth eco-plan eco-except eco-layout eco-gds eco-equivalence eco-bench \
-  eco-metrics eco-scan-sim eco-xcheck eco-handoff eco-handoff-views eco-signoff eco-image
+  eco-metrics eco-scan-sim eco-xcheck eco-handoff eco-handoff-bad eco-handoff-views eco-signoff eco-image
 
 # the patched copy; the stages read its content, so a fresh copy reruns nothing
 eco-tree:
@@ -109,10 +109,20 @@ eco-handoff: eco-gds
 	  $(LAYOUT) flow/handoff_view.tcl && ) true
 	$(PYTHON_EXE) flow/handoff_check.py $(ECO_HANDOFF) res_valid $(HANDOFF_CORNERS) > $(ECO_HANDOFF)/check.rpt; \
 	  status=$$?; cat $(ECO_HANDOFF)/check.rpt; exit $$status
-	cmp $(ECO_HANDOFF)/acq.lef handoff/acq.lef
+	python3 scripts/lef_compare.py handoff/release_1.0/acq.lef $(ECO_HANDOFF)/acq.lef
 
+# The comparison must refuse an abstract with one pin shape moved.
+eco-handoff-bad: eco-handoff
+	sed '0,/^    PORT/{n;n;s/RECT  \([0-9.]*\) /RECT  1.0\1 /}' $(ECO_HANDOFF)/acq.lef > $(ECO_HANDOFF)/bad_pin.lef
+	! cmp -s $(ECO_HANDOFF)/acq.lef $(ECO_HANDOFF)/bad_pin.lef
+	! python3 scripts/lef_compare.py handoff/release_1.0/acq.lef $(ECO_HANDOFF)/bad_pin.lef
+
+# release 1.1's views, the ones that chip integration takes from handoff/
 eco-handoff-views: eco-handoff
-	cp $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/acq_%.lib) handoff/
+	cp $(ECO_HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/acq_%.lib) handoff/
+
+# make handoff builds release 1.1's views as well
+handoff: eco-handoff
 
 # sign-off of the ECO layout, then the project's own checks on it
 eco-signoff: eco-handoff

@@ -105,3 +105,42 @@ from = ["u_capture.u_ingress.ctime_first_q"]
 gated_by = ["u_capture.u_fifo.u_status_sync.sync_stage2_q"]
 reason = "first transfer time, held in clk_cap while its flag crosses the status synchronizer"
 
+
+# release 1.1's hand-off views, copied from build/eco/handoff by
+# make eco-handoff-views; release 1.0's stay in handoff/release_1.0/
+[[rebuilt]]
+committed = "handoff/acq.lef"
+built = "$eco/handoff/acq.lef"
+
+[[rebuilt]]
+committed = "handoff/acq_SS.lib"
+built = "$eco/handoff/acq_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/acq_TT.lib"
+built = "$eco/handoff/acq_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/acq_FF.lib"
+built = "$eco/handoff/acq_FF.lib"
+
+# faults in the project's own checks of the ECO
+[[fault]]
+name = "eco_chain_broken"
+build = "python3 scripts/scan_sim/break_chain.py build/eco/results/final.v build/eco/results/final.v"
+command = "make eco-scan-sim"
+says = "scan-sim: chain"
+needs = ["build/eco/results/final.v", "build/eco/reports/scan_chains.txt"]
+
+[[fault]]
+name = "eco_abstract_pin_moved"
+build = '''sed -i '0,/^    PORT/{n;n;s/RECT  \([0-9.]*\) /RECT  1.0\1 /}' build/eco/handoff/acq.lef'''
+command = "python3 scripts/lef_compare.py handoff/release_1.0/acq.lef build/eco/handoff/acq.lef"
+says = "lef_compare: FAIL"
+needs = ["build/eco/handoff/acq.lef"]
+
+[[fault]]
+name = "eco_exception_dropped"
+patch = "tests/faults/eco_except_dropped.patch"
+command = "make eco-plan"
+says = "differs from the plan"
