@@ -17,7 +17,7 @@ ECO_STAGE = scripts/stamp.sh $(ECO_STAMPS)/$(1) $(ECO_LOGS)/$(1).log
 export ECO_HOOKS := $(CURDIR)/tools/eco_hooks.tcl
 
 .PHONY: eco-tree eco-synth eco-plan eco-except eco-layout eco-gds eco-equivalence eco-bench \
-  eco-metrics eco-scan-sim eco-xcheck eco-handoff eco-handoff-bad eco-handoff-views eco-signoff eco-image
+  eco-metrics eco-metrics-bad eco-scan-sim eco-xcheck eco-handoff eco-handoff-bad eco-handoff-views eco-signoff eco-image
 
 # the patched copy; the stages read its content, so a fresh copy reruns nothing
 eco-tree:
@@ -84,6 +84,13 @@ eco-metrics: eco-layout
 	$(call ECO_TIMED,fast) $(LAYOUT) scripts/clock_report.tcl
 	CORNER=slow SPEF=$(ECO_RESULTS)/final.spef SDC=constraints/func.sdc $(ECO_ROUTED) $(LAYOUT) scripts/loop_slack.tcl
 	CORNER=fast SPEF=$(ECO_RESULTS)/final.spef SDC=constraints/func.sdc $(ECO_ROUTED) $(LAYOUT) scripts/loop_slack.tcl
+	$(call ECO_TIMED,slow) $(LAYOUT) scripts/cross_clock.tcl
+	$(call ECO_TIMED,fast) $(LAYOUT) scripts/cross_clock.tcl
+
+# The cross-clock report must refuse a layout without extracted parasitics.
+eco-metrics-bad: eco-layout
+	! $(ECO_ROUTED) CORNER=slow SPEF=$(ECO_RESULTS)/missing.spef SDC=constraints/func.sdc \
+	  $(LAYOUT) scripts/cross_clock.tcl
 
 eco-scan-sim: eco-layout
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt \
