@@ -111,7 +111,14 @@ The rest is modelled by function, not by cycle.
   ``(j + 1) mod 2``. Words that the acquisition leaves alone are not
   modelled.
 * AXI, the result buffer, resets and every cycle count are outside the
-  model.
+  model, with one exception: the record rule of release 1.1 at the result
+  port. ``turned`` gives the ``capture_reset`` form of a record,
+  ``record_turned`` and ``leaves_as`` decide from the cycle in which the
+  core sees a capture reset, the arm and the handshake whether a record
+  leaves turned, and ``seen_cycles`` gives the cycles in which the core
+  can see a reset that enters at a given time. ``python3 -m model.check``
+  works cases through them and checks that the interface's two statements
+  of the window agree.
 
 Signals
 -------

@@ -1,5 +1,7 @@
 """Reference model of the acq engine: capture, passes and sequencer."""
 
+import math
+
 import numpy as np
 
 from . import carrier, dvbs2, search
@@ -203,3 +205,38 @@ def acquire(words, config, offset=0, context=None, valid=None, capture_reset=Fal
     result.store = store
     result.context = context.ram_words(channel)
     return result
+
+
+# Capture reset at the result port, from release 1.1. Cycles are clk_core
+# cycles, each numbered by the edge that begins it, and the handshake of a
+# record in cycle h completes at edge h + 1.
+def turned(result):
+    """The capture_reset form of a record: channel and retries kept, every other field 0."""
+    return Result("capture_reset", channel=result.channel, retries=result.retries)
+
+
+def record_turned(seen, armed, handshake):
+    """Whether a record leaves as capture_reset.
+
+    seen is the cycle S in which the core sees the capture domain in reset,
+    or None, armed the cycle of the arm of the record's last capture (of its
+    start for bad_config), and handshake the cycle of its handshake. A
+    record whose handshake falls in S itself leaves unchanged.
+    """
+    return seen is not None and armed < seen < handshake
+
+
+def leaves_as(result, seen, armed, handshake):
+    """The record as it leaves on the result port and reads in RESULT0 to RESULT3."""
+    return turned(result) if record_turned(seen, armed, handshake) else result
+
+
+def seen_cycles(entry):
+    """The cycles S that a capture domain entering reset at time entry can give.
+
+    entry is in clk_core cycles, with edge n at time n. The core sees the
+    reset from the second or the third edge after entry, as its synchronizer
+    decides.
+    """
+    after = math.floor(entry) + 1
+    return (after + 1, after + 2)

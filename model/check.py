@@ -121,6 +121,66 @@ def exact_check(folder, names):
     return problems
 
 
+def record_rule():
+    """The release 1.1 record rule against the statements of the interface's Resets section."""
+    problems = []
+    record = acq_model.Result("ok", channel=9, retries=2, frame_start=0x0002AF4B, rate_index=3,
+                              loop_rate=0x20002, freq=637, phase=1331, modcod=7, frame_type=1, tap_set=3,
+                              sof_peak=2939, pls_metric=2259)
+    kept = ("frame_start", "rate_index", "loop_rate", "freq", "phase", "modcod", "frame_type", "tap_set",
+            "sof_peak", "pls_metric")
+
+    # Form of a turned record
+    form = acq_model.turned(record)
+    nonzero = [name for name in kept if getattr(form, name)]
+    if form.status != "capture_reset" or form.channel != 9 or form.retries != 2 or nonzero:
+        problems.append(f"turned form {form!r}")
+
+    # Worked cases: (seen, armed, handshake, turned), cycles from the arm
+    cases = {
+        "seen while the record waits": (500, 0, 520, True),
+        "seen in the cycle of the handshake": (520, 0, 520, False),
+        "seen after the handshake": (521, 0, 520, False),
+        "seen in the cycle after the arm": (1, 0, 520, True),
+        "seen before the arm of the last capture": (-40, 0, 520, False),
+        "seen in the cycle of the arm": (0, 0, 520, False),
+        "no reset": (None, 0, 520, False),
+        "bad_config, seen after its start": (3, 0, 9, True),
+    }
+    for name, (seen, armed, handshake, expected) in cases.items():
+        left = acq_model.leaves_as(record, seen, armed, handshake)
+        if (left.status == "capture_reset") != expected or (not expected and left is not record):
+            problems.append(f"{name}: leaves as {left.status}")
+
+    # Every record in the buffer at S, waiting or still in the sequencer
+    burst = [acq_model.leaves_as(record, 200, armed, handshake) for armed, handshake in
+             ((0, 210), (20, 211), (40, 230))]
+    if any(left.status != "capture_reset" for left in burst):
+        problems.append("a burst of waiting records did not all turn")
+
+    # Entry into reset against the edge that completes the handshake: more
+    # than 4 cycles before it turns, less than 3 keeps, between either
+    handshake_edge = 100
+    wrong = []
+    for step in range(1, 1000):
+        lead = step / 100
+        outcomes = {acq_model.record_turned(seen, -1000, handshake_edge - 1)
+                    for seen in acq_model.seen_cycles(handshake_edge - lead)}
+        if lead > 4:
+            wanted = {True}
+        elif lead > 3:
+            wanted = {True, False}
+        elif lead < 3:
+            wanted = {False}
+        else:
+            continue
+        if outcomes != wanted:
+            wrong.append(f"{lead:.2f} cycles before the handshake edge turns {sorted(outcomes)}")
+    if wrong:
+        problems.append(f"entry {wrong[0]}, and {len(wrong) - 1} more entry times")
+    return problems
+
+
 def describe(result, expect):
     if result.status != "ok":
         return result.status
@@ -152,6 +212,14 @@ def main(argv=None):
     passed += not misses
     if not misses:
         print("PASS framing: scrambling, signalling codes and ideal reception of generated frames")
+
+    problems = record_rule()
+    for problem in problems:
+        print(f"FAIL record rule: {problem}")
+    failed += bool(problems)
+    passed += not problems
+    if not problems:
+        print("PASS record rule: capture reset at the result port, from release 1.1")
 
     for name in names:
         folder = os.path.join(args.cases, name)
