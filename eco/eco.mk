@@ -32,6 +32,10 @@ eco-synth: eco-tree
 	@$(call ECO_STAGE,synth) $(ECO_RTL) constraints/func.sdc $(TOOL_FILES) -- \
 	  $(SYNTHESIS) $(ECO)/synth/files.f constraints/func.sdc $(ECO)/synth
 
+# Paths in the stages' commands are relative, because the stamps hash the
+# command, and a copy of the project in another folder must find its
+# stages up to date.
+
 # The plan must name the same removed cells as the committed exceptions of
 # the ECO's sign-off.
 eco-plan: eco-synth eco
@@ -50,8 +54,8 @@ eco-layout: eco-plan
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@$(call ECO_STAGE,layout) $(ECO_STAMPS)/plan $(SETUP) $(ECO_HOOKS) flow/eco_function.tcl \
 	  constraints/shift.sdc -- \
-	  env RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
-	  ECO_START_DIR=$(RESULTS_DIR) ECO_EDITS=$(CURDIR)/$(ECO)/plan/edits.tcl \
+	  env RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	  ECO_START_DIR=$(RESULTS) ECO_EDITS=$(ECO)/plan/edits.tcl \
 	  $(LAYOUT) flow/eco_function.tcl
 	cp $(ECO)/plan/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
 
@@ -109,10 +113,10 @@ eco-handoff: eco-gds
 	cp constraints/func.sdc constraints/shift.sdc $(ECO_HANDOFF)/
 	grep -v '^set_driving_cell' constraints/func.sdc > $(ECO_HANDOFF)/func_view.sdc
 	@$(call ECO_HANDOFF_STEP,abstract) $(ECO_STAMPS)/gds flow/handoff.tcl -- \
-	  env HANDOFF_DIR=$(CURDIR)/$(ECO_HANDOFF) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) $(LAYOUT) flow/handoff.tcl
+	  env HANDOFF_DIR=$(ECO_HANDOFF) RESULTS_DIR=$(ECO_RESULTS) $(LAYOUT) flow/handoff.tcl
 	@$(foreach corner,$(HANDOFF_CORNERS),cp $(ECO_RESULTS)/final.spef $(ECO_HANDOFF)/acq_$(corner).spef && \
 	  $(call ECO_HANDOFF_STEP,view_$(corner)) $(ECO_STAMPS)/gds $(ECO_HANDOFF)/func_view.sdc flow/handoff_view.tcl -- \
-	  env HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(CURDIR)/$(ECO_HANDOFF) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+	  env HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(ECO_HANDOFF) RESULTS_DIR=$(ECO_RESULTS) \
 	  $(LAYOUT) flow/handoff_view.tcl && ) true
 	$(PYTHON_EXE) flow/handoff_check.py $(ECO_HANDOFF) res_valid $(HANDOFF_CORNERS) > $(ECO_HANDOFF)/check.rpt; \
 	  status=$$?; cat $(ECO_HANDOFF)/check.rpt; exit $$status
