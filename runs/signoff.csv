@@ -13,3 +13,17 @@ acq,setup_slack_ns,0.037202
 acq,synth_cells,69127
 acq,timed_endpoints,51292
 acq,wire_length_um,440256
+acq_eco,bench_pass_cycles,6180
+acq_eco,cell_area_um2,11512.2
+acq_eco,core_area_um2,40869.5
+acq_eco,die_area_um2,41771.7
+acq_eco,excepted_endpoints,116
+acq_eco,exceptions,13
+acq_eco,hold_slack_ns,0.008234
+acq_eco,max_delays_ns,1.341
+acq_eco,period_ns,0.941176
+acq_eco,power_mw,122.18
+acq_eco,setup_slack_ns,0.0372
+acq_eco,synth_cells,69029
+acq_eco,timed_endpoints,51300
+acq_eco,wire_length_um,445099
