@@ -266,11 +266,18 @@ after the RTL freeze with its row as the reason.
        ``ok`` with a frame start in the old time base.
      - medium
      - The sequencer ends with ``capture_reset`` on a capture reset from
-       the arm to the end of the last pass. A reset less than about 8
-       core cycles before an ``ok`` record still leaves it, as the
-       interface states.
-     - ``reset_cap``
-     - fixed; passed in run r8 at 7137544
+       the arm to the end of the last pass. In release 1.0 a reset less
+       than about 8 core cycles before an ``ok`` record still left it, as
+       the interface states. Release 1.1 closes that window by the
+       functional ECO of ``eco/acq_eco.patch`` on release 1.0's routed
+       database: a record that has not left when the core sees the reset
+       leaves, and reads, as ``capture_reset``.
+     - ``reset_cap``; in release 1.1 also its cases of ``rst_cap_n`` in
+       each of the last 9 cycles before the write, with the buffer full,
+       in the output register, and after a handshake
+     - fixed for the passes in run r8 at 7137544; the residue fixed by
+       the ECO run e1 (release 1.1), where the first three of the new
+       cases fail on release 1.0 and all pass on the ECO netlist
    * - DR-24
      - The rows between the two symbol RAMs are 13.12 um long, against the
        14 um that the floorplan rule asks for, and the floorplan check

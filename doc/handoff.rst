@@ -2,24 +2,49 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the routed block that the chip top
-needs into ``build/handoff/``. It first brings the layout up to date as
-``make gds`` does, so a clean checkout builds everything from the committed
-files, and then reads only ``build/flow/results``. The target is not part
-of CI, which stops at global placement.
+needs: release 1.0's into ``build/handoff/`` and release 1.1's, from the
+ECO's database, into ``build/eco/handoff/``. It first brings the layouts
+up to date as ``make gds`` and ``make eco-gds`` do, so a clean checkout
+builds everything from the committed files. The target is not part of CI,
+which stops at global placement.
 
-The abstract and the three timing views are also committed in
+The abstract and the three timing views of release 1.1 are committed in
 ``handoff/`` (``acq.lef``, ``acq_SS.lib``, ``acq_TT.lib``,
 ``acq_FF.lib``), so the top can take them from the release commit alone.
-``make handoff-views`` copies them there from ``build/handoff/``. The
-committed copies were written from the routed database of run r8 (RTL of
-commit ffb726d). The
-sign-off command's rebuilt check compares them with the views of the last
-``make handoff``, the abstract byte for byte and the timing views within
-1% or 0.5 ps, so a layout that moves them fails sign-off until they are
-copied again. Each file begins with a comment naming the script that wrote
-it, and none holds a date, a path or a tool version. The GDS, the netlist
-and the SPEF are not committed, because they are large and rebuild from
-the committed files.
+``make eco-handoff-views`` copies them there from ``build/eco/handoff/``.
+They were written from the routed database of the ECO run e1. Release
+1.0's views, written from run r8 (RTL of commit ffb726d), stay in
+``handoff/release_1.0/``, and ``make handoff-views`` copies them there. The
+sign-off command's rebuilt check of each release's configuration compares
+its committed views with the ones just built, the abstract byte for byte
+and the timing views within 1% or 0.5 ps, so a layout that moves them
+fails sign-off until they are copied again. Each file begins with a
+comment naming the script that wrote it, and none holds a date, a path or
+a tool version. The GDS, the netlist and the SPEF are not committed,
+because they are large and rebuild from the committed files.
+
+Release 1.1
+-----------
+
+The ECO keeps the block's ports, pins, pin order and outline, which the
+ECO's sign-off checks against release 1.0's routed database. Its abstract
+equals release 1.0's in every line outside the obstructions: size, pins,
+pin shapes and their order, and the M1, M2, M8 and M9 obstructions.
+``make eco-handoff`` checks this with ``scripts/lef_compare.py``, which
+refuses an abstract with one pin shape moved (``make eco-handoff-bad``).
+
+The obstructions on M3 to M7 and on the threshold implants are drawn from
+the routed metal and the placed cells, which the ECO changes, so 4,563 of
+their lines differ in run e1. The specification of the ECO asked for an
+unchanged abstract, and this is a miss, listed in ``signoff/pending``. The
+top is asked to cross the block only on M8 and M9 (*Integration notes*,
+Power), where nothing changed, so no route of the top that keeps to that
+rule meets a changed obstruction. A top that used release 1.0's abstract
+should take release 1.1's before its next routing run.
+
+The timing views of release 1.1 differ from release 1.0's where the new
+cones reach a port (``res_data``) or change a path inside the block, and
+they were renewed.
 
 Views
 -----
