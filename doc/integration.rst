@@ -5,8 +5,9 @@ Integration notes
 list what the top must provide and what it can rely on. Port behaviour,
 registers and reset effects are specified in the interface document
 (*Blusher-ACQ interface*), and the views that the top reads are described
-in *Hand-off views*. The figures below come from the routed layout of run
-r8 (RTL of commit ffb726d) unless a row says otherwise.
+in *Hand-off views*. The figures below come from the routed layout of
+release 1.1, the ECO run e1 on release 1.0's routed database (RTL of
+commit ffb726d with ``eco/acq_eco.patch``), unless a row says otherwise.
 
 Clocks
 ------
@@ -39,7 +40,7 @@ included, arrives within that at SS. Every port budget counts from the mean
 arrival of its clock at the block's registers, so the top should balance
 to that mean, not to the latest sink.
 
-.. list-table:: Clock latency from the pin, ``make clock-report`` on run r8
+.. list-table:: Clock latency from the pin, ``make eco-metrics`` on run e1
    :header-rows: 1
 
    * - clock
@@ -48,20 +49,20 @@ to that mean, not to the latest sink.
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 257.9
+     - 258.0
      - 274.3
      - 151.7
      - 162.5
    * - ``clk_cfg``
      - 248.2
-     - 249.8
-     - 145.1
-     - 146.7
+     - 249.9
+     - 145.2
+     - 146.8
    * - ``clk_cap``
      - 155.0
      - 157.2
      - 100.3
-     - 102.7
+     - 102.8
 
 The figures are late arrivals with the 5% derate, and the means are taken
 over the unscheduled sinks. The latest sink of each clock is a register.
@@ -77,12 +78,17 @@ or less their latest figures read 13 to 35 ps lower at SS.
 edges coincide at the pins. Inside the block its tree is padded until its
 mean arrival is within 10 ps of that of ``clk_core``. Any offset between
 the two pins comes straight off the slack of the paths between the two
-clocks. On the routed layout of run r4, with the flow's extraction, the
-tightest of these was hold at FF, with 22.1 ps from ``clk_core`` to
-``clk_cfg`` and 24.9 ps the other way after the 8 ps of hold uncertainty,
-while setup had 234 ps or more. All of these paths run between registers.
-The top should therefore keep the two pins within about 20 ps of each
-other at every corner.
+clocks. On the routed layout of run e1, with the flow's extraction
+(``scripts/cross_clock.tcl``, in ``make eco-metrics``), the tightest of
+these was hold at FF, with 21.3 ps from ``clk_core`` to ``clk_cfg`` and
+25.2 ps the other way after the 8 ps of hold uncertainty. Setup had
+31.0 ps from ``clk_cfg`` to ``clk_core`` at SS, on the register read of
+``RESULT`` and ``STATUS`` that the ECO rebuilt (from the read address to
+the read data register), and 516.7 ps or more the other way. In release
+1.0 (run r4) these figures were 22.1 ps and 24.9 ps of hold and 234 ps
+or more of setup. All of these paths run between registers. The top
+should therefore keep the two pins within about 20 ps of each other at
+every corner.
 
 Resets
 ------
@@ -130,11 +136,15 @@ release them once every clock runs.
 
 A ``rst_cap_n`` pulse during the passes of an acquisition restarts the
 capture time base, so the acquisition ends with ``capture_reset`` rather
-than with a frame start counted in the old one (DR-23). A pulse that
-enters less than about 8 core cycles before an ``ok`` record is written,
-or while the record waits for room, still leaves that record's frame start
-in the old time base, as the interface document states. Software should
-therefore not reset the capture domain while an acquisition runs.
+than with a frame start counted in the old one (DR-23). From release 1.1
+on, a record that has not left the result port when the core sees the
+capture domain in reset also leaves, and reads, as ``capture_reset``, with
+its frame start 0, even while it waits with ``res_valid`` high; the
+interface document gives the window. A tracker should therefore take a
+record's fields in the cycle of its handshake. In release 1.0 a pulse that
+entered less than about 8 core cycles before an ``ok`` record was written,
+or while the record waited for room or in the buffer, left that record's
+frame start in the old time base.
 
 In shift the tester holds all three resets inactive.
 
@@ -231,7 +241,7 @@ after the first global placement, so their lengths and their order change
 with each layout. The stitch report (``scan_chains.txt`` of the flow's
 reports) lists them.
 
-.. list-table:: Chains of run r8
+.. list-table:: Chains of run e1
    :header-rows: 1
 
    * - chain
@@ -248,8 +258,9 @@ reports) lists them.
      - inverted
    * - 2 to 15
      - ``clk_core``
-     - 827 or 828 each
-     - inverted on chains 2, 5, 9 and 12, true on the others
+     - 827 to 829 each (829 on chains 13 and 15, which took the ECO's
+       two new flops)
+     - inverted on chains 2, 5, 9, 12, 13 and 15, true on the others
 
 The scan flops have only an inverted output, so a chain of odd length
 inverts and one of even length does not. The shift simulation
@@ -261,7 +272,7 @@ other input has 2 ns of the 5 ns cycle at the top, and every output 2 ns,
 counted from the mean arrival of the port's clock as in function.
 ``scan_en`` opens every clock gate. ``scan_mode`` must stay 1
 throughout test and 0 in function, where it holds ``scan_out`` at 0.
-Loading every chain takes 828 shift cycles, about 4.1 us. Capture cycles,
+Loading every chain takes 829 shift cycles, about 4.1 us. Capture cycles,
 with ``scan_en`` at 0 and ``scan_mode`` at 1, are not timed as a mode of
 their own.
 
@@ -280,7 +291,7 @@ because their drops add. The block's own drop, from the sign-off's static
 analysis at the workload's power, leaves the rest to the top's grid down to
 the block's M9 pins.
 
-.. list-table:: Static IR drop, sign-off of run r8
+.. list-table:: Static IR drop, sign-off of run e1
    :header-rows: 1
 
    * - rail
@@ -297,7 +308,7 @@ the block's M9 pins.
      - 1.09%
 
 The workload drew 122.2 mW at the signed-off period in the sign-off's
-power check of run r8. The SRAM macros have no power model, so the IR
+power check of run e1, as in run r8. The SRAM macros have no power model, so the IR
 analysis took the figures below, 40 mW for the 16 macros. The top should
 use the same figures, or better ones once the macros have real views.
 
