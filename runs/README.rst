@@ -19,7 +19,9 @@ Runs r5 and r6 took RTL from the working tree while the fixes of the
 third review were being made, and the runs r7 and r8 the RTL of commit
 ffb726d with no local changes. From run r5 on, the flow has an ECO stage
 on the routed database. It found nothing failing in any of these runs, so
-it changed none of them.
+it changed none of them. Run e1 is release 1.1's functional ECO on the
+routed database of run r8, with the RTL of commit ffb726d and
+``eco/acq_eco.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +157,16 @@ it changed none of them.
      - 21,214 (52.3%)
      - 7137544
      - 2026-12-20
+   * - e1, release 1.1: functional ECO on r8's routed database
+     - GDS, whole sign-off
+     - +37.2
+     - 0.0
+     - +8.2
+     - 0
+     - 0 router, 0 deck in ten draws
+     - 21,236 (52.3%)
+     - 1175108
+     - 2026-12-20
 
 Records
 -------
@@ -178,6 +190,10 @@ Records
   after ``clk_core`` skew reached 84.7 ps in run r5.
 - ``signoff_r8.rst``: the sign-off report, timing and rule deck draws of
   run r8, and the violations by class from run r5 on.
+- ``eco_e1.rst``: the functional ECO of release 1.1 on run r8's routed
+  database: the changed registers and their cones, the estimate against
+  the cells added, timing before and after, the rule deck draws and what
+  failed on the way.
 
 Release checks
 --------------

@@ -9,35 +9,41 @@ DVB-S2 signal, and delivers a 128-bit result record. The block `acq` is
 built flat in ASAP7 at 1.0625 GHz, with 16 SRAM macros and three clocks
 (`clk_core`, `clk_cfg`, `clk_cap`), in two modes (`func`, `shift`).
 
-![routed layout](runs/routed.png)
+![routed layout of release 1.1](runs/eco_routed.png)
 
 The table gives each target of the specification against what was
-measured on the routed layout of run r8 (RTL of commit ffb726d, sign-off
-at commit 7137544), where `make signoff` ended in `SIGNOFF PASS acq: 30
-passed` in both modes at SS, TT and FF, and every own measurement was
-within its target. Records of the runs are in `runs/`.
+measured on the routed layout of release 1.1: the ECO run e1, a functional
+ECO on release 1.0's routed database (RTL of commit ffb726d with
+`eco/acq_eco.patch`, flow and sign-off at commit 1175108). Its whole
+sign-off passed every check but the faults check, whose clean run failed
+on absolute paths in the ECO's stage commands; after that fix the faults
+check passed on its own (`runs/eco_e1.rst`), and the release check repeats
+the whole sign-off from a clean clone. Records of the runs are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0625 GHz (941.176 ps), 5% OCV | setup +37.2 ps worst (func, SS) | r8 sign-off |
-| hold | met at SS and FF | +7.6 ps worst (FF), removal +15.0 ps | r8 sign-off |
-| shift mode | 200 MHz | setup +2,610 ps, hold +7.6 ps | r8 sign-off |
-| pass length | at most 6,200 cycles | 6,180 cycles | bench `workload`, r8 sign-off |
-| bench | every run passes | 12 of 12 runs, 17 of 17 items | r8 sign-off |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | r8 sign-off |
-| coverage | 90% of lines and branches | 96.5% of lines, 96.5% of branches | r8 sign-off |
-| equivalence | placed netlist equal to the RTL | EQUIVALENT, no RTL unknowns taken as any value | r8, `make equivalence` |
+| clock | 1.0625 GHz (941.176 ps), 5% OCV | setup +37.2 ps worst (func, SS) | e1 sign-off, 1175108 |
+| hold | met at SS and FF | +8.2 ps worst (FF), removal +15.0 ps | e1 sign-off, 1175108 |
+| shift mode | 200 MHz | setup +2,603 ps, hold +8.2 ps | e1 sign-off, 1175108 |
+| pass length | at most 6,200 cycles | 6,180 cycles | bench `workload`, e1 sign-off, 1175108 |
+| bench | every run passes | 12 of 12 runs, 17 of 17 items, with the release 1.1 cases in `reset_cap` | e1 sign-off, 1175108 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | e1 sign-off, 1175108 |
+| coverage | 90% of lines and branches | 96.6% of lines, 96.5% of branches | e1 sign-off, 1175108 |
+| equivalence | layout netlist equal to the RTL | ECO netlist EQUIVALENT to the patched RTL, strict | e1, `make eco-equivalence`, 1175108 |
 | carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (3 draws beyond 32) | `make model-fresh` at ffb726d |
-| size | about 50,000 cells | 69,127 cells at `TAPS` = 3 | r8 sign-off |
-| utilization | 52% +- 1 on the frozen outline | 52.3% routed | r8, `make metrics` |
-| outline | die area at most 41,772 um2 | die 162.00 x 257.85 um (41,772 um2), core 159.84 x 255.69 um | r8 sign-off |
-| insertion delay | at most 350 ps per clock | 274.3 ps (`clk_core`, SS) | r8, `make clock-report` |
-| skew, unscheduled sinks | at most 80 ps per domain | 44.2 ps (`clk_core`, SS, estimate) | r8, `make clock-report` |
-| scheduled offsets | within +-100 ps, none at port registers | frame buffer -67.4 ps at SS, -49.7 ps at FF (estimates), intended -60 | r8, `make clock-report` |
-| hold buffers | under 10% of cell area | 1.89% (2,606 buffers) | r8, `make metrics` |
-| SLVT share | at most 28% of cells | 8.6% | r8, `make metrics` |
-| static IR drop | at most 3% per rail | 2.14% VDD, 1.91% VSS | r8 sign-off |
-| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults | r8 sign-off |
+| size | about 50,000 cells | 69,029 synthesized cells of the patched RTL at `TAPS` = 3 | e1 sign-off, 1175108 |
+| ECO cells added | at most twice the plan's estimate of 554 | 596 | e1 sign-off (frozen), 1175108 |
+| ECO start cells moved | none | 0 moved, 334 removed and named, 25 resized | e1 sign-off (frozen), 1175108 |
+| utilization | 52% +- 1 on the frozen outline | 52.3% routed | e1, `make eco-metrics`, 1175108 |
+| outline | die area at most 41,772 um2 | die 162.00 x 257.85 um (41,772 um2), core 159.84 x 255.69 um, unchanged | e1 sign-off, 1175108 |
+| insertion delay | at most 350 ps per clock | 274.3 ps (`clk_core`, SS) | e1, `make eco-metrics`, 1175108 |
+| skew, unscheduled sinks | at most 80 ps per domain | 44.2 ps (`clk_core`, SS, estimate) | e1, `make eco-metrics`, 1175108 |
+| scheduled offsets | within +-100 ps, none at port registers | frame buffer -67.6 ps at SS, -49.8 ps at FF (estimates), intended -60 | e1, `make eco-metrics`, 1175108 |
+| hold buffers | under 10% of cell area | 1.92% (2,648 buffers) | e1, `make eco-metrics`, 1175108 |
+| SLVT share | at most 28% of cells | 8.8% | e1, `make eco-metrics`, 1175108 |
+| static IR drop | at most 3% per rail | 2.14% VDD, 1.91% VSS | e1 sign-off, 1175108 |
+| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in ten draws | e1 sign-off and `--only drc --seed`, 1175108 |
+| hand-off abstract | unchanged by the ECO | equal outside the obstructions; 4,563 obstruction lines differ (miss, `signoff/pending`) | e1, `make eco-handoff`, 397f6c4 |
 
 Figures through the SRAMs rest on their typical-only Liberty views and are
 estimates. The block is about 38% larger than the planned 50,000 cells,
@@ -47,12 +53,51 @@ clock skew schedule are in `doc/clocking.rst`, the floorplan in
 `doc/integration.rst`, the hand-off views in `doc/handoff.rst`, and the
 review findings with the run that covers each in `doc/design_review.rst`.
 
+## Release 1.1
+
+Release 1.1 is the commit that added this section. It closes the
+rest of DR-23: in release 1.0 a capture reset that entered less than
+about 8 core cycles before an `ok` record was written, or while the
+record waited for room or sat in the result buffer, let that record leave
+with a frame start in the old time base, which a tracker cannot tell from
+a good one. In release 1.1 every record that has not completed its
+handshake when the core sees the capture domain in reset leaves, and reads
+in `RESULT0` to `RESULT3` and `STATUS`, as `capture_reset` with its frame
+start 0 (the interface specification, Resets).
+
+The change is a functional ECO, as after hand-off. `rtl/` and `tb/` stay
+as released, and `make signoff` still rebuilds release 1.0's routed
+database, whose `final.def` it checks against run r8's SHA-256. The patch
+`eco/acq_eco.patch` gives each result-buffer entry a lost flag (two new
+flops), has the sequencer mark a record written after the reset, and adds
+the bench's cases to `reset_cap`; three of the four case groups fail on
+release 1.0 and all pass on the ECO netlist in the sign-off's gate
+simulation. The ECO stage (`flow/eco_plan.py`, `flow/eco_function.tcl`)
+synthesizes the patched copy with the release's script, brings the cones
+of the 156 changed endpoints into the routed database, removes the 334
+gates that died, places the new cells in free sites with every start cell
+locked, routes the touched nets, repairs where timing failed, fills and
+writes the views. The ECO has its own sign-off configuration
+(`signoff/acq_eco.toml`) with the frozen table against release 1.0's
+database (`runs/eco_e1.rst`).
+
+One requirement of the ECO is missed: its abstract was to stay unchanged,
+and it differs from release 1.0's in the obstructions on M3 to M7 and the
+implants, while size, pins and their order are equal. The miss stands in
+`signoff/pending` and under Known limits.
+
+The release check runs from a clean clone of the release commit with an
+empty build folder: `make signoff` for both configurations, then
+`signoff run signoff/acq_eco.toml --release`. Its verdicts are recorded
+here once it has run.
+
 ## Release 1.0
 
 Release 1.0 is commit d9f70e3, which added this section. Chip
 integration takes the block from it alone: the RTL, the constraints, the
 flow that rebuilds the layout with `make signoff`, and the committed
-abstract and timing views in `handoff/`. The RTL was frozen at commit c932179 and, after the
+abstract and timing views in `handoff/` (since release 1.1 in
+`handoff/release_1.0/`). The RTL was frozen at commit c932179 and, after the
 third and fourth reviews, is frozen again at commit e107f19 (the RTL of
 runs r7 and r8), with each change named by its review row.
 
@@ -95,19 +140,43 @@ this README states.
   in the first 150 symbols of the window the coarse error can reach
   0.0326, and three such model draws of MODCOD 19 at 9 dB still decode a
   wrong MODCOD with `ok` (DR-21).
-- A capture reset that enters less than about 8 core cycles before an `ok`
-  record, or while the record waits for room, leaves that record's frame
-  start in the old time base (DR-23, stated in the interface).
+- Release 1.0 only: a capture reset that enters less than about 8 core
+  cycles before an `ok` record, or while the record waits for room or in
+  the buffer, leaves that record's frame start in the old time base
+  (DR-23). Release 1.1 turns such a record into `capture_reset`, and a
+  waiting record may then change in place while `res_valid` is high, as
+  the interface states.
+- Release 1.1's bench meets the rule of the capture reset at seven of the
+  nine cycles from 5 before to 3 after the record write in which the core
+  can first see the reset; the other two, the handshake in that very
+  cycle and the synchronizer's third-edge path, are worked only in the
+  model's check, since the simulator always takes the second edge. Case b
+  turns one `ok` and two `bad_config` records, and does not read `STATUS`
+  while the third waits.
+- Release 1.1's abstract differs from release 1.0's in 4,563 obstruction
+  lines on M3 to M7 and the threshold implants, which are drawn from the
+  routed metal that the ECO changed; every other line is equal. The top
+  crosses the block only on M8 and M9, where nothing changed (miss, in
+  `signoff/pending`; `doc/handoff.rst`).
+- The ECO's read cone of `RESULT` and `STATUS` leaves 31.0 ps of setup
+  from `clk_cfg` to `clk_core` at SS (flow extraction, run e1), against
+  234 ps or more in release 1.0, so the top's 20 ps allowance between the
+  two clock pins now has about 11 ps to spare on that path.
+- The ECO's plan finds the changed registers by 4,096 random words per
+  cone and by proofs where the cones read other leaves. A change that the
+  words miss and that keeps the same leaves would be found only by the
+  strict equivalence check of the ECO netlist, which passed.
 - Two mutants survive in control logic: the resampler's saturation at
   +2047, which 8-bit samples cannot reach (the largest interpolator output
   is 1,279), and the sequencer's load of the decoder's refined frequency,
   which reaches no port (DR-33).
 - The frame-buffer lead came out at 67.4 ps at SS against the intended
   60 ps, within the +-100 ps limit (`runs/r5_macro_hangs.rst`).
-- The rule deck runs on 89 of the die's 442 windows a run. The release
+- The rule deck runs on 89 of the die's 442 windows a run. Release 1.0's
   layout passed three draws (the sign-off's and `--seed` 2 and 3), so it
   has been checked on at least 89 and at most 267 windows, as the command
-  does not say which windows it drew. The SRAMs have no layout in the
+  does not say which windows it drew. Release 1.1's layout passed ten
+  draws (`runs/eco_e1.rst`). The SRAMs have no layout in the
   kit, so the deck and LVS take them by their LEF pins.
 
 ## Building
@@ -115,8 +184,10 @@ this README states.
     make ci              # the test command: what CI runs
     make signoff         # every stage to GDS with the ECO stage, the hand-off views,
                          # the whole sign-off, the own measurements and checks
-    make handoff         # the hand-off views for chip integration
-    make handoff-views   # copy the abstract and timing views into handoff/
+    make handoff         # the hand-off views of both releases
+    make handoff-views   # copy release 1.0's views into handoff/release_1.0/
+    make eco-handoff-views  # copy release 1.1's views into handoff/
+    make eco-signoff     # the ECO's stages, its sign-off and own checks alone
     make model-fresh     # the carrier's frequency error over 60 fresh model draws
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks,
@@ -125,9 +196,17 @@ early sign-off on the placed DEF, the equivalence check of the placed
 netlist against the RTL, the floorplan check, the four-state reset
 simulation and the scan shift simulation through all 16 chains, each with
 its own failing case. `.ci/run` installs what it needs and calls it.
+`make ci` also runs the lock, design and bench checks of the ECO's
+configuration, on the patched bench (`make eco-bench`).
 `make signoff` also runs the utilization, hold-buffer, SLVT, clock and
 loop-slack reports (`make metrics`), the floorplan check, the four-state
 reset simulation and the scan shift simulation of the routed netlist.
+Then it checks that release 1.0's `final.def` is run r8's
+(`make release-identity`) and runs the ECO: the patched copy in
+`build/eco/tree`, its synthesis, the plan, the ECO stage, GDS, the strict
+equivalence check, the hand-off views, the ECO's sign-off
+(`signoff/acq_eco.toml`) and the same own measurements and checks on the
+ECO layout, with the cross-clock slack (`eco/eco.mk`).
 `make model-fresh` takes a few minutes and runs outside CI; it failed on
 the carrier loop before the measuring pass (90th percentile 88 against 32).
 
@@ -151,5 +230,6 @@ with OpenROAD-flow-scripts' platform files, and Python 3 with NumPy.
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
 | `runs/` | the table of runs, run records and the layout pictures |
-| `handoff/` | the block's abstract and timing views at SS, TT and FF, written by `make handoff` |
+| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF, written by `make handoff`; release 1.0's in `handoff/release_1.0/` |
+| `eco/` | release 1.1's patch of the RTL and bench, its design file and its make rules |
 | `tests/faults/` | deliberate faults that the sign-off's faults check plants in the own checks |
