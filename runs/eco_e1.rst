@@ -173,7 +173,64 @@ What failed on the way
 Rule deck draws
 ---------------
 
-DRAWS
+Release 1.0's GDS was drawn three times. On the ECO's GDS the drc check
+ran ten times: once in the whole sign-off and nine times alone with
+``--seed`` 2 to 10, each with its own ``--out``. Every draw ran the deck
+on 89 of the die's 442 windows and passed with no violation. The stock
+markers lie in rules that stock blocks break too, which the command does
+not judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - verdict
+     - stock markers
+   * - the whole sign-off (default draw)
+     - 89 of 442
+     - pass, 0 violations
+     - 42,701 in 15 rules
+   * - ``--only drc --seed 2``
+     - 89 of 442
+     - pass, 0 violations
+     - 41,138 in 15 rules
+   * - ``--only drc --seed 3``
+     - 89 of 442
+     - pass, 0 violations
+     - 43,172 in 16 rules
+   * - ``--only drc --seed 4``
+     - 89 of 442
+     - pass, 0 violations
+     - 42,522 in 15 rules
+   * - ``--only drc --seed 5``
+     - 89 of 442
+     - pass, 0 violations
+     - 43,119 in 16 rules
+   * - ``--only drc --seed 6``
+     - 89 of 442
+     - pass, 0 violations
+     - 44,344 in 15 rules
+   * - ``--only drc --seed 7``
+     - 89 of 442
+     - pass, 0 violations
+     - 42,097 in 14 rules
+   * - ``--only drc --seed 8``
+     - 89 of 442
+     - pass, 0 violations
+     - 42,243 in 16 rules
+   * - ``--only drc --seed 9``
+     - 89 of 442
+     - pass, 0 violations
+     - 43,238 in 15 rules
+   * - ``--only drc --seed 10``
+     - 89 of 442
+     - pass, 0 violations
+     - 40,350 in 16 rules
+
+The command does not say which windows it drew, so the number of the
+ECO layout's distinct windows that the deck has seen lies between 89 and
+442 and is not known.
 
 Sign-off
 --------

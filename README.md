@@ -176,7 +176,8 @@ this README states.
   layout passed three draws (the sign-off's and `--seed` 2 and 3), so it
   has been checked on at least 89 and at most 267 windows, as the command
   does not say which windows it drew. Release 1.1's layout passed ten
-  draws (`runs/eco_e1.rst`). The SRAMs have no layout in the
+  draws (the sign-off's and `--seed` 2 to 10, `runs/eco_e1.rst`), so it
+  has been checked on at least 89 windows and on at most all 442. The SRAMs have no layout in the
   kit, so the deck and LVS take them by their LEF pins.
 
 ## Building
