@@ -151,4 +151,7 @@ name = "fast_view_from_slow_corner"
 build = "cp build/handoff/acq_SS.lib build/handoff/acq_FF.lib"
 command = "make handoff"
 says = "not faster:"
-needs = ["build/handoff/acq_SS.lib", "build/handoff/acq_FF.lib", "build/handoff/acq_TT.lib"]
+# make handoff builds release 1.1's views first, from the ECO's files
+needs = ["build/handoff/acq_SS.lib", "build/handoff/acq_FF.lib", "build/handoff/acq_TT.lib",
+  "build/eco/results/final.gds", "build/eco/results/final.spef", "build/eco/handoff/acq.lef",
+  "build/eco/handoff/acq_SS.lib", "build/eco/handoff/acq_TT.lib", "build/eco/handoff/acq_FF.lib"]
