@@ -55,7 +55,7 @@ review findings with the run that covers each in `doc/design_review.rst`.
 
 ## Release 1.1
 
-Release 1.1 is the commit that added this section. It closes the
+Release 1.1 is the commit named in its release check below. It closes the
 rest of DR-23: in release 1.0 a capture reset that entered less than
 about 8 core cycles before an `ok` record was written, or while the
 record waited for room or sat in the result buffer, let that record leave
