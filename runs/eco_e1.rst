@@ -165,6 +165,12 @@ What failed on the way
   check's copy, so the copy reran the layout without the release's
   database. The ECO's commands use relative paths now, and a rerun gave the
   same ``final.def``.
+- The first release check, from a clean clone of commit 54e21ee, failed
+  the release configuration's faults check: ``make handoff`` now builds
+  release 1.1's views first, and the copy in which the fault
+  ``fast_view_from_slow_corner`` ran lacked the ECO's GDS, SPEF and views.
+  Commit 5844cf7 lists them among the fault's needs, and the fault passed
+  (faults 7 of 7) before the release check was repeated.
 - Nine rule-deck draws started side by side ran the machine out of
   memory, and two of them were killed. The draws then ran three at a time.
 - The abstract changed in its obstructions (``doc/handoff.rst``); that
@@ -254,3 +260,25 @@ above). After the fix, ``signoff run signoff/acq_eco.toml --only faults``
 gave ``PASS faults 3 of 3 items passed``: a chain cut in the ECO netlist,
 a moved pin in the ECO's abstract and a removed gate missing from the
 frozen exceptions were each caught by the project's own check.
+
+Release check
+-------------
+
+The release check of release 1.1 ran from a clean clone of commit 252a9d3
+with an empty build folder. ``make signoff`` rebuilt release 1.0 (its
+``final.def`` matched run r8's SHA-256), ran the ECO's stages (its
+``final.def`` equal to that of this run), both sign-offs and the own
+measurements and checks on both layouts, and ended with exit 0 in
+47 min 45 s:
+
+::
+
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+
+``make eco-equivalence`` on that build gave EQUIVALENT in 37 s, and
+``signoff run signoff/acq_eco.toml --release`` ended in 21 min 30 s with
+
+::
+
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels

@@ -86,10 +86,31 @@ and it differs from release 1.0's in the obstructions on M3 to M7 and the
 implants, while size, pins and their order are equal. The miss stands in
 `signoff/pending` and under Known limits.
 
-The release check runs from a clean clone of the release commit with an
-empty build folder: `make signoff` for both configurations, then
-`signoff run signoff/acq_eco.toml --release`. Its verdicts are recorded
-here once it has run.
+Release 1.1 is commit 252a9d3. The release check ran from a clean clone
+of it with an empty build folder. `make signoff` rebuilt release 1.0 from
+synthesis to GDS, found its `final.def` equal to run r8's, ran the ECO's
+stages and both sign-offs with the own measurements and checks, and ended
+in 47 min 45 s with
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+
+each record check matching `runs/signoff.csv` (16 of 16 figures), the
+ECO's `final.def` equal to that of run e1, and every own measurement and
+check within target. `make eco-equivalence` on the same build gave
+EQUIVALENT in 37 s. `signoff run signoff/acq_eco.toml --release` on the
+same build then ended in 21 min 30 s with
+
+    SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+
+with no item of the command's own pending. The one miss of the ECO, the
+abstract's obstructions, is a row of the project's own in
+`signoff/pending`, which the command does not judge.
+
+An earlier release check, of commit 54e21ee, failed the release
+configuration's faults check: `make handoff` now builds release 1.1's views
+too, and the fault's copy lacked the ECO's files. Commit 5844cf7 gave the
+fault those files (`runs/eco_e1.rst`).
 
 ## Release 1.0
 
