@@ -1,6 +1,7 @@
-# gatesyn script for acq: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR
+# gatesyn script for acq: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR [EFFORT]
 
-lassign $argv file_list sdc_file out_dir
+# EFFORT is synthesize's -effort; without it, the default (medium) holds.
+lassign $argv file_list sdc_file out_dir effort
 set kit $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $kit/lib/NLDM
 set_thread_count 8
@@ -48,7 +49,7 @@ close $list
 read_rtl -top acq {*}$files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+synthesize {*}[expr {$effort eq "" ? {} : [list -effort $effort]}] -stages $out_dir/stages
 
 # results
 report_results > $out_dir/results.rpt
