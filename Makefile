@@ -2,7 +2,38 @@
 
 .DEFAULT_GOAL := all
 
+# The grade picks the clocks, RTL, constraints, layout settings and build
+# folder: 1062 for releases 1.0 and 1.1 at 1.0625 GHz, 1200 for the
+# 1.2 GHz grade (g1200/grade.mk, whose targets start with g1200-).
+GRADE ?= 1062
+ifeq ($(GRADE),1062)
 BUILD := build/flow
+DESIGN := design.json
+FUNC_SDC := constraints/func.sdc
+CONFIG := signoff/acq.toml
+CONFIG_FILES := signoff/acq.toml signoff/acq.limits.toml
+SIGNOFF_OUT := build/signoff
+SYNTH_EFFORT :=
+HANDOFF := build/handoff
+GRADE_PINS :=
+CHECK_ROOT := build/checks
+else ifeq ($(GRADE),1200)
+BUILD := build/g1200/flow
+DESIGN := g1200/design.json
+FUNC_SDC := constraints/func_1200.sdc
+CONFIG := signoff/acq_1200.toml
+CONFIG_FILES := signoff/acq_1200.toml signoff/acq_1200.limits.toml
+SIGNOFF_OUT := build/g1200/signoff
+SYNTH_EFFORT := high
+HANDOFF := build/g1200/handoff
+GRADE_PINS := handoff/acq.lef
+CHECK_ROOT := build/g1200/checks
+else
+$(error GRADE is 1062 or 1200)
+endif
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+export FLOW_GRADE := $(CURDIR)/$(GRADE_SETTINGS)
+
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -14,34 +45,35 @@ export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(RESULTS)
 export REPORTS_DIR := $(CURDIR)/$(REPORTS)
 export NETLIST := $(CURDIR)/$(BUILD)/synth/acq.v
-export SDC_FILE := $(CURDIR)/constraints/func.sdc
+export SDC_FILE := $(CURDIR)/$(FUNC_SDC)
 export SHIFT_SDC_FILE := $(CURDIR)/constraints/shift.sdc
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETUP := flow/setup.tcl constraints/func.sdc $(LAYOUT_HOOKS)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SETUP := flow/setup.tcl $(FUNC_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS)
 STAGE = scripts/stamp.sh $(STAMPS)/$(1) $(LOGS)/$(1).log
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: ci-scan all synth floorplan pdn scan global place cts route-global route eco gds early \
   equivalence check check-global check-bad metrics bench ci signoff image routed-image clean
 
-all: place early equivalence check image
+all: place early equivalence check image g1200-all
 
 # synthesis
-synth:
+synth: $(if $(filter 1200,$(GRADE)),eco-tree)
 	@mkdir -p $(BUILD)/synth
 	@printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
-	@$(call STAGE,synth) design.json $(RTL) constraints/func.sdc $(TOOL_FILES) -- \
-	  $(SYNTHESIS) $(BUILD)/synth/files.f constraints/func.sdc $(BUILD)/synth
+	@$(call STAGE,synth) $(DESIGN) $(RTL) $(FUNC_SDC) $(TOOL_FILES) -- \
+	  $(SYNTHESIS) $(BUILD)/synth/files.f $(FUNC_SDC) $(BUILD)/synth $(SYNTH_EFFORT)
 
 # layout stages
 floorplan: synth
 	@mkdir -p $(RESULTS) $(REPORTS)
-	@$(call STAGE,floorplan) $(STAMPS)/synth $(SETUP) flow/floorplan.tcl -- \
+	@$(call STAGE,floorplan) $(STAMPS)/synth $(SETUP) flow/floorplan.tcl flow/abstract_pins.tcl \
+	  $(GRADE_PINS) -- \
 	  $(LAYOUT) flow/floorplan.tcl
 
 pdn: floorplan
@@ -86,30 +118,38 @@ gds: eco
 
 # checks
 early: global
-	@$(call STAGE,early) $(STAMPS)/global signoff/acq.toml signoff/acq.limits.toml \
-	  constraints/func.sdc constraints/shift.sdc design.json -- \
-	  signoff run signoff/acq.toml --early $(RESULTS)/global.def --out build/signoff/early
+	@$(call STAGE,early) $(STAMPS)/global $(CONFIG_FILES) \
+	  $(FUNC_SDC) constraints/shift.sdc $(DESIGN) -- \
+	  signoff run $(CONFIG) --early $(RESULTS)/global.def --out $(SIGNOFF_OUT)/early
 
 equivalence: global
-	@$(call STAGE,equivalence) $(STAMPS)/global design.json $(RTL) $(TOOL_FILES) -- \
+	@$(call STAGE,equivalence) $(STAMPS)/global $(DESIGN) $(RTL) $(TOOL_FILES) -- \
 	  $(EQUIVALENCE) $(BUILD)/synth/files.f $(RESULTS)/global.v $(BUILD)/synth/stages $(BUILD)/equivalence
 
+# A grade that takes an earlier release's pins is compared with its abstract.
+FLOOR_CHECK = CHECK_DEF=$(1) $(if $(GRADE_PINS),PINS_FROM=$(GRADE_PINS)) $(OPENROAD) scripts/check_floorplan.tcl
+
 check: place
-	CHECK_DEF=$(RESULTS)/placed.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(call FLOOR_CHECK,$(RESULTS)/placed.def)
 
 check-global: global
-	CHECK_DEF=$(RESULTS)/global.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(call FLOOR_CHECK,$(RESULTS)/global.def)
 
 # The check must refuse a layout with a frame-buffer macro turned R90.
 check-bad: global
 	sed -E '0,/fakeram_256x64 \+ (FIXED|PLACED) \(([ 0-9]+)\) (N|FN)/s//fakeram_256x64 + FIXED (\2) W/' \
 	  $(RESULTS)/global.def > $(RESULTS)/bad_orient.def
-	! CHECK_DEF=$(RESULTS)/bad_orient.def $(OPENROAD) scripts/check_floorplan.tcl
+	! $(call FLOOR_CHECK,$(RESULTS)/bad_orient.def)
 
+ifeq ($(GRADE),1062)
 bench:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan
+ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan g1200-ci
+
+# the 1.2 GHz grade's targets (g1200/grade.mk and the stages above)
+g1200-%:
+	$(MAKE) GRADE=1200 $*
 
 # The chains are checked on the netlist of global placement, where CI stops.
 ci-scan: global
@@ -123,16 +163,17 @@ image: place
 routed-image: eco
 	DEF=$(RESULTS)/final.def PNG=$(BUILD)/routed.png $(OPENROAD) scripts/image.tcl > $(LOGS)/routed_image.log 2>&1
 	pngquant --force --posterize 2 --quality 0-40 16 --output runs/routed.png $(BUILD)/routed.png
+endif
 
 # the project's own measurements on the routed layout
 ROUTED := CHECK_DEF=$(RESULTS)/final.def
-TIMED = $(ROUTED) CORNER=$(1) SPEF=$(RESULTS)/final.spef SDC=constraints/func.sdc \
+TIMED = $(ROUTED) CORNER=$(1) SPEF=$(RESULTS)/final.spef SDC=$(FUNC_SDC) \
   SCHEDULE=$(REPORTS)/schedule_intent.rpt
 
 .PHONY: utilization hold-share slvt-share clock-report metrics-bad
 
 utilization: eco
-	$(ROUTED) $(OPENROAD) scripts/utilization.tcl
+	$(ROUTED) $(if $(filter 1200,$(GRADE)),UTILIZATION_TARGET=none) $(OPENROAD) scripts/utilization.tcl
 
 hold-share: eco
 	$(ROUTED) $(OPENROAD) scripts/hold_share.tcl
@@ -155,7 +196,7 @@ metrics-bad: eco loop-slack-bad
 	! CHECK_DEF=$(RESULTS)/bad_hold.def $(OPENROAD) scripts/hold_share.tcl
 	sed -E 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(RESULTS)/final.def > $(RESULTS)/bad_slvt.def
 	! CHECK_DEF=$(RESULTS)/bad_slvt.def $(OPENROAD) scripts/slvt_share.tcl
-	! CHECK_DEF=$(RESULTS)/placed.def CORNER=slow SDC=constraints/func.sdc \
+	! CHECK_DEF=$(RESULTS)/placed.def CORNER=slow SDC=$(FUNC_SDC) \
 	  SCHEDULE=$(REPORTS)/schedule_intent.rpt $(LAYOUT) scripts/clock_report.tcl
 
 # The whole sign-off of the routed block in both modes at SS and FF, then
@@ -163,6 +204,7 @@ metrics-bad: eco loop-slack-bad
 # RECORD=1 renews runs/signoff.csv, which is committed with the change
 # that moved the figures. The hand-off views come first, because sign-off
 # compares them with their committed copies.
+ifeq ($(GRADE),1062)
 # Release 1.0's routed layout must come out as in run r8 before the ECO
 # of release 1.1 goes onto it; that ECO is signed off in the same call.
 signoff: handoff
@@ -172,6 +214,7 @@ signoff: handoff
 	$(MAKE) -k metrics check xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) GRADE=1200 signoff || status=1; \
 	exit $$status
 
 # runs/release_1.0.sha256 holds the SHA-256 of run r8's final.def
@@ -183,20 +226,38 @@ release-identity-bad: eco
 	mkdir -p $(BUILD)/identity/build/flow/results
 	sed '1s/^/# changed\n/' $(RESULTS)/final.def > $(BUILD)/identity/build/flow/results/final.def
 	! (cd $(BUILD)/identity && sha256sum -c $(CURDIR)/runs/release_1.0.sha256)
+endif
 
 clean:
 	rm -rf $(BUILD)
 
 include tools/sim.mk
 include scripts/checks.mk
+
+# release 1.1's RTL and bench: the patch on a copy of rtl/ and tb/, which
+# the ECO and the 1.2 GHz grade read; the stages read its content, so a
+# fresh copy reruns nothing
+ECO_TREE := build/eco/tree
+ECO_PATCH := eco/acq_eco.patch
+
+.PHONY: eco-tree
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl tb $(ECO_TREE)/
+	patch -d $(ECO_TREE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+
+ifeq ($(GRADE),1062)
 include eco/eco.mk
+else
+include g1200/grade.mk
+endif
 
 # hand-off views for chip integration, from the routed layout
 # Each timing view is written in a session that holds only its corner, from
 # the functional SDC without set_driving_cell, since the top drives the
 # inputs with its own cells. ASAP7 has one set of extraction rules, so the
 # flow's own SPEF serves every corner.
-HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 export HANDOFF_DIR := $(CURDIR)/$(HANDOFF)
 HANDOFF_STEP = scripts/stamp.sh $(HANDOFF)/stamps/$(1) $(HANDOFF)/logs/$(1).log
@@ -205,9 +266,9 @@ HANDOFF_STEP = scripts/stamp.sh $(HANDOFF)/stamps/$(1) $(HANDOFF)/logs/$(1).log
 handoff: gds
 	@mkdir -p $(HANDOFF)
 	cp $(RESULTS)/final.gds $(HANDOFF)/acq.gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/func_view.sdc
-	@$(call HANDOFF_STEP,abstract) $(STAMPS)/gds flow/handoff.tcl -- \
+	cp $(FUNC_SDC) constraints/shift.sdc $(HANDOFF)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF)/func_view.sdc
+	@$(call HANDOFF_STEP,abstract) $(STAMPS)/gds flow/handoff.tcl flow/abstract_whole.py $(GRADE_SETTINGS) -- \
 	  $(LAYOUT) flow/handoff.tcl
 	@$(foreach corner,$(HANDOFF_CORNERS),cp $(RESULTS)/final.spef $(HANDOFF)/acq_$(corner).spef && \
 	  $(call HANDOFF_STEP,view_$(corner)) $(STAMPS)/gds $(HANDOFF)/func_view.sdc flow/handoff_view.tcl -- \
@@ -219,5 +280,7 @@ handoff: gds
 # handoff/release_1.0/, and the sign-off checks that they equal the ones
 # just built. handoff/ itself holds release 1.1's (eco/eco.mk).
 .PHONY: handoff-views
+ifeq ($(GRADE),1062)
 handoff-views: handoff
 	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) handoff/release_1.0/
+endif

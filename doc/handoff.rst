@@ -3,7 +3,8 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed block that the chip top
 needs: release 1.0's into ``build/handoff/`` and release 1.1's, from the
-ECO's database, into ``build/eco/handoff/``. It first brings the layouts
+ECO's database, into ``build/eco/handoff/``. The 1.2 GHz grade's come from
+``make g1200-handoff`` (Release 1.2, below). It first brings the layouts
 up to date as ``make gds`` and ``make eco-gds`` do, so a clean checkout
 builds everything from the committed files. The target is not part of CI,
 which stops at global placement.
@@ -46,8 +47,28 @@ The timing views of release 1.1 differ from release 1.0's where the new
 cones reach a port (``res_data``) or change a path inside the block, and
 they were renewed.
 
-Views
------
+Release 1.2
+-----------
+
+The 1.2 GHz grade has views of its own, written by ``make g1200-handoff``
+from its routed database into ``build/g1200/handoff/``. Its abstract and
+its timing views at SS, TT and FF are committed in ``handoff/release_1.2/``
+(``make g1200-handoff-views``), under the grade's own rebuilt check. The
+views of releases 1.0 and 1.1 stay as they were handed over, and the miss
+of release 1.1's abstract stays listed.
+
+The grade's abstract obstructs M1 to M7 and the four threshold implant
+layers (``LVTN``, ``LVTP``, ``SLVTN``, ``SLVTP``) over the whole block but
+the pins, each pin with a 0.05 um clearance, so a later edit inside the
+block leaves the abstract unchanged. The writer draws the obstructions from
+the routed metal and the cells, and ``flow/abstract_whole.py`` then
+replaces those of the named layers. M8 and M9 keep the obstructions that
+the supply straps draw, which equal release 1.1's line for line, since the
+top may cross the block there. Size, pins, pin shapes and pin order equal
+release 1.1's, which ``make g1200-abstract-compare`` checks with
+``scripts/lef_compare.py`` and which the check refuses with one pin shape
+moved (``make g1200-abstract-compare-bad``).
+
 
 .. list-table::
    :header-rows: 1

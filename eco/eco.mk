@@ -6,25 +6,16 @@
 # stages rebuild.
 
 ECO := build/eco
-ECO_TREE := $(ECO)/tree
 ECO_RESULTS := $(ECO)/results
 ECO_REPORTS := $(ECO)/reports
 ECO_STAMPS := $(ECO)/stamps
 ECO_LOGS := $(ECO)/logs
-ECO_PATCH := eco/acq_eco.patch
 ECO_RTL = $(RTL:%=$(ECO_TREE)/%)
 ECO_STAGE = scripts/stamp.sh $(ECO_STAMPS)/$(1) $(ECO_LOGS)/$(1).log
 export ECO_HOOKS := $(CURDIR)/tools/eco_hooks.tcl
 
-.PHONY: eco-tree eco-synth eco-plan eco-except eco-layout eco-gds eco-equivalence eco-bench \
+.PHONY: eco-synth eco-plan eco-except eco-layout eco-gds eco-equivalence eco-bench \
   eco-metrics eco-metrics-bad eco-scan-sim eco-xcheck eco-handoff eco-handoff-bad eco-handoff-views eco-signoff eco-image
-
-# the patched copy; the stages read its content, so a fresh copy reruns nothing
-eco-tree:
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl tb $(ECO_TREE)/
-	patch -d $(ECO_TREE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
 
 eco-synth: eco-tree
 	@mkdir -p $(ECO)/synth
@@ -135,9 +126,20 @@ eco-handoff-views: eco-handoff
 # make handoff builds release 1.1's views as well
 handoff: eco-handoff
 
+# runs/release_1.1.sha256 holds the SHA-256 of run e1's final.def
+.PHONY: eco-identity eco-identity-bad
+eco-identity: eco-layout
+	sha256sum -c runs/release_1.1.sha256
+
+eco-identity-bad: eco-layout
+	mkdir -p $(ECO)/identity/build/eco/results
+	sed '1s/^/# changed\n/' $(ECO_RESULTS)/final.def > $(ECO)/identity/build/eco/results/final.def
+	! (cd $(ECO)/identity && sha256sum -c $(CURDIR)/runs/release_1.1.sha256)
+
 # sign-off of the ECO layout, then the project's own checks on it
 eco-signoff: eco-handoff
 	status=0; \
+	$(MAKE) eco-identity || status=1; \
 	signoff run signoff/acq_eco.toml --out build/signoff/acq_eco $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k eco-metrics eco-xcheck eco-scan-sim || status=1; \
 	exit $$status

@@ -20,13 +20,15 @@ proc arrival {pin {scene func_slow}} {
   return ""
 }
 
-# mean arrival at a clock's registers, macros and clock gates left out
+# mean arrival at a clock's registers, macros, clock gates and late
+# groups left out
 proc mean_arrival {clock {scene func_slow}} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set cell [$pin instance]
     if {[get_property $cell is_macro]} continue
+    if {[dict exists $::late_cells [get_full_name $cell]]} continue
     set time [arrival $pin $scene]
     if {$time eq ""} continue
     set sum [expr {$sum + $time}]
@@ -47,7 +49,7 @@ detailed_placement
 # hold buffers, but every picosecond of it comes off the address, data and
 # enable paths into the macros. It is the setup slack into the banks at
 # placement, less 40 ps for the tree and the wires, in steps of 5 ps, and
-# at most 60 ps.
+# at most the grade's largest lead (60 ps at 1.0625 GHz).
 estimate_parasitics -placement
 set banks [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"]
 set into_banks [find_timing_paths -path_delay max -sort_by_slack \
@@ -55,10 +57,123 @@ set into_banks [find_timing_paths -path_delay max -sort_by_slack \
 set out_of_banks [find_timing_paths -path_delay max -sort_by_slack -from $banks]
 set slack_in [get_property [lindex $into_banks 0] slack]
 set slack_out [get_property [lindex $out_of_banks 0] slack]
-set lead [expr {max(0, min(60, 5 * int(($slack_in - 40) / 5)))}]
+set lead [expr {max(0, min($::grade(lead_max), 5 * int(($slack_in - 40) / 5)))}]
 set schedule [open $reports/schedule_intent.rpt w]
 puts $schedule [format "placed setup slack into the banks %.1f ps, out of them %.1f ps" $slack_in $slack_out]
 puts $schedule "frame_buffer lead $lead"
+
+# late sink groups
+# A register of the grade's late units whose placed setup slack in is under
+# late_need, while its paths out have more, is clocked later by half the
+# difference, in 5 ps steps and at most late_max. A register that captures
+# its own value within a cycle (an accumulator) gains nothing from skew, and
+# port registers and synchronizers must keep the mean, so these are left
+# out; a register's own feedback through its enable mux does not count.
+# The offsets are then tried on the placed timing as latencies at the
+# groups' clock pins: a group whose paths out fall under late_need is cut
+# back by 5 ps, until no group changes. Delay buffers on the built tree
+# then give the offsets that stand.
+proc register_of {name} {
+  regsub {(\[[0-9]+\])*\$_[A-Za-z0-9_]+$} $name {} name
+  return $name
+}
+set late_cells {}
+set late {}
+set late_registers {}
+foreach cell [all_registers -edge_triggered] {
+  if {[get_property $cell is_macro]} continue
+  dict lappend late_registers [register_of [get_full_name $cell]] $cell
+}
+proc worst_slack {paths} {
+  if {![llength $paths]} { return "" }
+  get_property [lindex $paths 0] slack
+}
+# data pins of registers: D only, since each scan input joins the chain
+proc data_pins {cells} {
+  get_pins -of_objects $cells -filter "name == D"
+}
+# worst setup slack into a register from other registers and ports, and
+# out of it
+proc group_slacks {cells register} {
+  set pins [data_pins $cells]
+  set slack_in ""
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 50 \
+      -unique_paths_to_endpoint -to $pins] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[string first / $start] >= 0 \
+        && [register_of [string range $start 0 [expr {[string last / $start] - 1}]]] eq $register} continue
+    set slack_in [get_property $path slack]
+    break
+  }
+  list $slack_in [worst_slack [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -from $cells]]
+}
+if {[llength $::grade(late_units)]} {
+  set seen {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::grade(late_need) -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $end] < 0} continue
+    set register [register_of [string range $end 0 [expr {[string last / $end] - 1}]]]
+    if {[dict exists $seen $register] || ![dict exists $late_registers $register]} continue
+    dict set seen $register 1
+    set in_unit 0
+    foreach unit $::grade(late_units) { if {[string match $unit.* $register]} { set in_unit 1 } }
+    if {!$in_unit || [regexp {sync_stage|rsync_stage} $register]} continue
+    set cells [dict get $late_registers $register]
+    set pins [data_pins $cells]
+    set worst_start [get_full_name [get_property $path startpoint]]
+    if {[string first / $worst_start] >= 0 && [register_of [string range $worst_start 0 \
+        [expr {[string last / $worst_start] - 1}]]] eq $register} {
+      puts $schedule "late $register: its worst path in starts at itself, no skew"
+      continue
+    }
+    if {[llength [find_timing_paths -path_delay max -from [all_inputs] -to $pins]]
+        || [llength [find_timing_paths -path_delay max -from $cells -to [all_outputs]]]} {
+      puts $schedule "late $register: port register, no skew"
+      continue
+    }
+    lassign [group_slacks $cells $register] slack_in slack_out
+    if {$slack_in eq "" || $slack_out eq ""} continue
+    set offset [expr {5 * int(min($::grade(late_max), ($slack_out - $slack_in) / 2.0) / 5)}]
+    if {$offset < 5} {
+      puts $schedule [format "late %s: in %.1f ps, out %.1f ps, no room" $register $slack_in $slack_out]
+      continue
+    }
+    dict set late $register [list $offset $slack_in $slack_out]
+  }
+  # the offsets on the placed timing
+  for {set round 0} {$round < 8} {incr round} {
+    dict for {register entry} $late {
+      set clock_pins [get_pins -of_objects [dict get $late_registers $register] -filter "name == CLK"]
+      set_clock_latency [lindex $entry 0] $clock_pins
+    }
+    set changed 0
+    dict for {register entry} $late {
+      lassign [group_slacks [dict get $late_registers $register] $register] now_in now_out
+      if {$now_out < $::grade(late_need) && [lindex $entry 0] >= 5} {
+        dict set late $register [lreplace $entry 0 0 [expr {[lindex $entry 0] - 5}]]
+        incr changed
+      }
+    }
+    if {!$changed} break
+  }
+  with_output_to_variable text { report_wns -digits 1; report_tns -digits 1 }
+  puts $schedule "placed with the schedule: [string map {\n {, }} [string trim $text]]"
+  dict for {register entry} $late {
+    lassign $entry offset slack_in slack_out
+    set cells [dict get $late_registers $register]
+    lassign [group_slacks $cells $register] now_in now_out
+    unset_clock_latency [get_pins -of_objects $cells -filter "name == CLK"]
+    if {$offset < 5} {
+      dict unset late $register
+      puts $schedule [format "late %s: in %.1f ps, out %.1f ps, cut back to nothing" $register $slack_in $slack_out]
+      continue
+    }
+    foreach cell $cells { dict set late_cells [get_full_name $cell] $register }
+    puts $schedule [format "late %s offset %d in %.1f out %.1f, with the schedule in %.1f out %.1f, %d registers" \
+      $register $offset $slack_in $slack_out $now_in $now_out [llength $cells]]
+  }
+}
 
 # macro clock pins off the tree
 # The tree builder would put the macros on a tree of their own. They are
@@ -112,6 +227,46 @@ set trunk [clock_trunk clk_core]
 keep_on_layers [get_nets $trunk] M6-M7
 puts "clk_core trunk: [llength $trunk] nets on M6-M7"
 
+# late groups on the built tree
+# Each group's clock pins, leaf net by leaf net, get a chain of BUFx4 cells
+# beside them while their mean arrival is over 8 ps (about half a buffer)
+# short of the mean register arrival plus the group's offset.
+proc pins_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [arrival [get_pins $pin]]}] }
+  expr {$sum / [llength $pins]}
+}
+set late_buffers 0
+if {[dict size $late]} {
+  estimate_parasitics -placement
+  set mean_core [mean_arrival clk_core]
+  dict for {register entry} $late {
+    set target [expr {$mean_core + [lindex $entry 0]}]
+    set by_net {}
+    foreach cell [dict get $late_registers $register] {
+      set iterm [$block findITerm [get_full_name [get_pins -of_objects $cell -filter "name == CLK"]]]
+      dict lappend by_net [[$iterm getNet] getName] [$iterm getName]
+    }
+    dict for {net pins} $by_net {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set box [[[$block findITerm $pin] getInst] getBBox]
+        set x [expr {$x + [$box xMin] / $units / [llength $pins]}]
+        set y [expr {$y + [$box yMin] / $units / [llength $pins]}]
+      }
+      for {set step 0} {$step < 8} {incr step} {
+        if {[pins_arrival $pins] >= $target - 8} break
+        incr late_buffers
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -location [list $x $y] \
+          -buffer_name late_delay_$late_buffers -net_name late_delay_$late_buffers
+        estimate_parasitics -placement
+      }
+    }
+  }
+  puts $schedule "late groups: $late_buffers delay buffers"
+}
+
 # macro groups
 # A group's target is the mean register arrival of its clock. The frame
 # buffer aims 10 ps inside its lead, because the placement estimate reads
@@ -130,7 +285,7 @@ proc candidates {clock} {
   set found {}
   foreach entry [tree_nets $clock] {
     set net [lindex $entry 0]
-    if {[regexp {^(hang_|frame_buffer_clock|group_delay_|macro_delay_)} [$net getName]]} continue
+    if {[regexp {^(hang_|frame_buffer_clock|group_delay_|macro_delay_|late_delay_)} [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set where [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
@@ -303,8 +458,18 @@ dict for {group entry} $groups {
   lassign $entry clock target pins buffer
   puts $schedule [format "%s target %.1f achieved %.1f" $group $target [group_arrival $pins]]
 }
+if {[dict size $late]} {
+  set mean_now [mean_arrival clk_core]
+  dict for {register entry} $late {
+    set pins [lmap pin [get_pins -of_objects [dict get $late_registers $register] -filter "name == CLK"] {
+      get_full_name $pin
+    }]
+    puts $schedule [format "%s offset target %d achieved %.1f" $register [lindex $entry 0] \
+      [expr {[group_arrival $pins] - $mean_now}]]
+  }
+}
 foreach inst [$block getInsts] {
-  if {[regexp {^(hang_|frame_buffer_clock|group_delay_|macro_delay_)} [$inst getName]]} {
+  if {[regexp {^(hang_|frame_buffer_clock|group_delay_|macro_delay_|late_delay_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
@@ -334,7 +499,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $::grade(cts_setup_margin)
 
 repair_timing -hold -hold_margin 8
 detailed_placement

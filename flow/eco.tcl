@@ -63,7 +63,7 @@ if {[failing $before]} {
   report_checks -scene func_fast -path_delay min -group_path_count 20 -sort_by_slack \
     -digits 1 > $reports/eco_before_min.rpt
   set cells_before [llength [get_cells *]]
-  repair_on_routes -setup_margin 2 -hold_margin 2
+  repair_on_routes -setup_margin $::grade(eco_setup_margin) -hold_margin 2
   set markers [finish_routing]
   extracted_timing
   set after [violations]

@@ -119,6 +119,33 @@ set_io_pin_constraint -region right:[expr {round($middle - 50)}]-[expr {round($m
   -pin_names [ports_like {res_*}]
 set_io_pin_constraint -region bottom:30-[expr {round($die_width - 36)}] \
   -pin_names [ports_like {rst_core_n scan_*}]
-place_pins -hor_layers M4 -ver_layers M5
+
+# A grade that takes an earlier release's pins copies each shape from that
+# release's abstract, so that either fits the same slot.
+if {$::grade(pins) eq ""} {
+  place_pins -hor_layers M4 -ver_layers M5
+} else {
+  source $::env(FLOW_DIR)/abstract_pins.tcl
+  set abstract [abstract_pins $::grade(pins)]
+  if {abs([lindex [dict get $abstract size] 0] - $die_width) > 0.001
+      || abs([lindex [dict get $abstract size] 1] - $die_height) > 0.001} {
+    error "die $die_width x $die_height differs from [dict get $abstract size] in $::grade(pins)"
+  }
+  # The shapes are written into the database as they stand: the pin
+  # placer moves a pin to the next free track where its neighbour's
+  # spacing rule would be close.
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin [dict get $abstract pins] {
+    lassign $pin name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of $::grade(pins) is no port of the design" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
+    $bpin setPlacementStatus FIRM
+  }
+}
 
 save_stage floorplan

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage scan
 
-global_placement -timing_driven -routability_driven -density 0.62
+global_placement -timing_driven -routability_driven -density $::grade(density)
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

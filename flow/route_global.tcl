@@ -120,7 +120,7 @@ close $schedule
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::grade(route_setup_margin)
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,6 @@
-# libraries and constraints for every stage
+# libraries, constraints and the grade's settings for every stage
+
+source $::env(FLOW_GRADE)
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM

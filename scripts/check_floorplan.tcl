@@ -355,5 +355,62 @@ dict for {domain list} $lengths {
   figure "chain balance in $domain" "lengths differ by $spread" [expr {$spread <= 1}]
 }
 
+# outline and pins of an earlier release
+# A grade that must fit an earlier release's slot has its die size and
+# every signal pin's layer, shape and place compared with that release's
+# abstract (PINS_FROM).
+if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
+  source [file dirname [info script]]/../flow/abstract_pins.tcl
+  set abstract [abstract_pins $::env(PINS_FROM)]
+  lassign [dict get $abstract size] width height
+  set die_left [um [$die xMin]]
+  set die_bottom [um [$die yMin]]
+  figure "die as the abstract's (um)" [format "%.3f x %.3f at %.3f %.3f" $die_width $die_height $die_left $die_bottom] \
+    [expr {abs($die_width - $width) < 0.0005 && abs($die_height - $height) < 0.0005
+      && $die_left == 0 && $die_bottom == 0}]
+  set differing 0
+  set seen {}
+  foreach pin [dict get $abstract pins] {
+    lassign $pin name layer x1 y1 x2 y2
+    dict set seen $name 1
+    set bterm [$block findBTerm $name]
+    set shapes {}
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] \
+            [um [$box xMax]] [um [$box yMax]]]
+        }
+      }
+    }
+    set equal [expr {[llength $shapes] == 1}]
+    if {$equal} {
+      lassign [lindex $shapes 0] got_layer gx1 gy1 gx2 gy2
+      foreach a [list $x1 $y1 $x2 $y2] b [list $gx1 $gy1 $gx2 $gy2] {
+        if {abs($a - $b) > 0.0005} { set equal 0 }
+      }
+      if {$got_layer ne $layer} { set equal 0 }
+    }
+    if {!$equal} {
+      incr differing
+      if {$differing <= 10} {
+        puts "pin $name differs from the abstract: [list $layer $x1 $y1 $x2 $y2] there, [list $shapes] here"
+      }
+    }
+  }
+  set extra 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $seen [$bterm getName]]} {
+      incr extra
+      puts "pin [$bterm getName] differs from the abstract: not in it"
+    }
+  }
+  figure "pins as the abstract's" [format "%d of %d equal, %d more here" \
+    [expr {[dict size $seen] - $differing}] [dict size $seen] $extra] [expr {!$differing && !$extra}]
+} else {
+  puts "pins: no earlier abstract named (PINS_FROM), so pins are not compared"
+}
+
 puts "floorplan check: $misses misses"
 exit [expr {$misses ? 1 : 0}]

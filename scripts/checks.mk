@@ -1,15 +1,15 @@
 # checks beyond sign-off: reset from an unknown state, scan shift
 
-CHECKS := build/checks
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS := $(CHECK_ROOT)
+CHECK_RTL = $(RTL)
 MACRO_MODELS = $(filter-out %/ICGx1_ASAP7_75t_L.sv,$(wildcard tb/models/*.sv))
 
 XCHECK_DIR = $(CHECKS)/xcheck
 XCHECK_TB = tests/reset_xcheck/acq_reset_xcheck_tb.sv
 
 # netlist and stitch report under test
-SCAN_NETLIST ?= build/flow/results/placed.v
-SCAN_REPORT ?= build/flow/reports/scan_chains.txt
+SCAN_NETLIST ?= $(RESULTS)/placed.v
+SCAN_REPORT ?= $(REPORTS)/scan_chains.txt
 SCAN_DIR = $(CHECKS)/scan
 
 .PHONY: xcheck xcheck-bad scan-sim scan-sim-bad
@@ -72,7 +72,7 @@ scan-sim-bad:
 
 # worst slack of the loops and the SRAM paths on the routed layout
 LOOP_DIR = $(CHECKS)/loop
-LOOP_SLACK = CORNER=$(2) SPEF=$(RESULTS)/final.spef SDC=constraints/func.sdc \
+LOOP_SLACK = CORNER=$(2) SPEF=$(RESULTS)/final.spef SDC=$(FUNC_SDC) \
   CHECK_DEF=$(1) $(LAYOUT) scripts/loop_slack.tcl
 
 .PHONY: loop-slack loop-slack-bad
@@ -88,7 +88,7 @@ loop-slack-bad: eco
 	sed 's/u_phase_loop\.phase\b/u_phase_loop.angle/g' $(RESULTS)/final.def > $(LOOP_DIR)/renamed.def
 	! $(call LOOP_SLACK,$(LOOP_DIR)/renamed.def,slow) > $(LOOP_DIR)/renamed.log 2>&1
 	grep -q '^phase accumulator .*matches no register' $(LOOP_DIR)/renamed.log
-	! CORNER=slow SDC=constraints/func.sdc CHECK_DEF=$(RESULTS)/placed.def \
+	! CORNER=slow SDC=$(FUNC_SDC) CHECK_DEF=$(RESULTS)/placed.def \
 	  $(LAYOUT) scripts/loop_slack.tcl > $(LOOP_DIR)/placed.log 2>&1
 	grep -q '^loop slack: no SPEF' $(LOOP_DIR)/placed.log
 

@@ -1,4 +1,5 @@
-# worst setup and hold slack between clk_core and clk_cfg at one corner
+# worst setup and hold slack between clk_core and clk_cfg at one corner;
+# setup must keep 20 ps for the chip top
 # CHECK_DEF=final.def CORNER=slow SPEF=final.spef SDC=func.sdc
 
 if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
@@ -20,14 +21,17 @@ foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
     }
     set path [lindex $paths 0]
     set slack [get_property $path slack]
-    puts [format "%-28s %-12.1f %s" "$from to $to $name (ps)" $slack [expr {$slack >= 0 ? "ok" : "MISS"}]]
+    # Setup keeps 20 ps for the chip top's allowance on the clock pins.
+    set least [expr {$name eq "setup" ? 20.0 : 0.0}]
+    puts [format "%-28s %-12.1f %s" "$from to $to $name (ps)" $slack \
+      [expr {$slack >= $least ? "ok" : "MISS, under $least"}]]
     puts "  from [get_full_name [get_property $path startpoint]]"
     puts "  to   [get_full_name [get_property $path endpoint]]"
-    if {$slack < 0} { incr misses }
+    if {$slack < $least} { incr misses }
   }
 }
 if {$misses} {
   puts "cross clock: $misses misses"
   exit 1
 }
-puts "cross clock: every path between the two clocks is timed and met"
+puts "cross clock: every path between the two clocks is timed and met, setup with 20 ps to spare"

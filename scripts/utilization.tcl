@@ -20,9 +20,16 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
 set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
-puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target 52 +- 1" \
-  $utilization $cells $macros $core_area]
-if {abs($utilization - 52.0) > 1.0} {
+# A grade on an outline sized for another (UTILIZATION_TARGET=none) has its
+# utilization reported, not held.
+set target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 52}]
+puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s" \
+  $utilization $cells $macros $core_area [expr {$target eq "none" ? "none, reported" : "$target +- 1"}]]
+if {$target eq "none"} {
+  puts "utilization: reported"
+  exit 0
+}
+if {abs($utilization - $target) > 1.0} {
   puts "utilization: MISS"
   exit 1
 }

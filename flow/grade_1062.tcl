@@ -1,0 +1,21 @@
+# layout settings of the 1.0625 GHz grade (releases 1.0 and 1.1)
+
+# pins placed by the pin placer; an abstract's path copies its pins instead
+set ::grade(pins) ""
+# target density of global placement
+set ::grade(density) 0.62
+# largest frame-buffer lead, ps
+set ::grade(lead_max) 60
+# units whose registers may form late sink groups (cts.tcl); none at
+# 1.0625 GHz, where placed timing needed none
+set ::grade(late_units) {}
+set ::grade(late_need) 25
+set ::grade(late_max) 50
+# setup margins of the repairs after the tree, on global routes and on the
+# routed database, ps
+set ::grade(cts_setup_margin) 10
+set ::grade(route_setup_margin) 5
+set ::grade(eco_setup_margin) 2
+# layers that the abstract obstructs over the whole block but the pins;
+# none: the obstructions follow the routed metal and the cells
+set ::grade(abstract_whole) {}
