@@ -147,9 +147,6 @@ bench:
 
 ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan g1200-ci
 
-# the 1.2 GHz grade's targets (g1200/grade.mk and the stages above)
-g1200-%:
-	$(MAKE) GRADE=1200 $*
 
 # The chains are checked on the netlist of global placement, where CI stops.
 ci-scan: global
@@ -231,21 +228,29 @@ endif
 clean:
 	rm -rf $(BUILD)
 
+# the 1.2 GHz grade's targets (g1200/grade.mk and the stages above), from
+# either grade, since the sign-off's faults call them from within a grade's
+# make
+g1200-%:
+	$(MAKE) GRADE=1200 $*
+
 include tools/sim.mk
 include scripts/checks.mk
 
 # release 1.1's RTL and bench: the patch on a copy of rtl/ and tb/, which
-# the ECO and the 1.2 GHz grade read; the stages read its content, so a
-# fresh copy reruns nothing
+# the ECO and the 1.2 GHz grade read. The copy is replaced only when it
+# differs, so that a run reading it is not disturbed by another target.
 ECO_TREE := build/eco/tree
 ECO_PATCH := eco/acq_eco.patch
 
 .PHONY: eco-tree
 eco-tree:
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl tb $(ECO_TREE)/
-	patch -d $(ECO_TREE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	rm -rf $(ECO_TREE).new
+	mkdir -p $(ECO_TREE).new
+	cp -r rtl tb $(ECO_TREE).new/
+	patch -d $(ECO_TREE).new -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	if diff -r -q $(ECO_TREE).new $(ECO_TREE) > /dev/null 2>&1; then rm -rf $(ECO_TREE).new; \
+	else rm -rf $(ECO_TREE) && mv $(ECO_TREE).new $(ECO_TREE); fi
 
 ifeq ($(GRADE),1062)
 include eco/eco.mk

@@ -173,6 +173,39 @@ The report's lengths add up to the scan flops found in each domain (211,
    * - ``SI`` of the 301st flop tied low
      - chain 4 known after 532 edges, 146 of 290 bits wrong, fail
 
+1.2 GHz grade
+-------------
+
+Every target above also runs on the 1.2 GHz grade as ``make g1200-NAME``,
+with work files in ``build/g1200/checks``. ``make g1200-xcheck`` simulates
+release 1.1's RTL, which the grade shares. Its testbench keeps the clock
+periods given above, which an RTL simulation without delays does not
+depend on. ``make g1200-scan-sim`` shifts through the chains of the
+grade's netlist, which has the same 16 chains.
+
+The grade adds three checks of its own, each with a target that must see
+it fail. ``make g1200-signoff`` runs the last two failing cases too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - failing case
+   * - ``make g1200-check``
+     - the floorplan check, and the die and every signal pin against
+       release 1.1's abstract
+     - ``make g1200-check-pin-bad``, one pin moved by 1 um
+   * - ``make g1200-abstract-compare``
+     - the grade's abstract against release 1.1's outside the obstructions
+     - ``make g1200-abstract-compare-bad``, one pin shape moved
+   * - ``make g1200-cross-clock``
+     - setup of at least 20 ps and hold of at least 0 between ``clk_cfg``
+       and ``clk_core``, at SS and FF
+     - ``make g1200-cross-clock-bad``, a layout without parasitics, and
+       release 1.1's routed layout at the grade's clocks, whose read of
+       ``RESULT`` and ``STATUS`` misses by 76.9 ps
+
 Limits
 ------
 

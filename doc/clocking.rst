@@ -298,3 +298,138 @@ layout. ``make loop-slack-bad`` runs it on a copy with the phase registers
 renamed and on the placement without parasitics, and expects both to fail.
 The SRAM figures rest on the macros' typical-only views, so they are
 estimates.
+
+1.2 GHz grade
+-------------
+
+The grade (release 1.2) runs ``clk_core`` at 833.333 ps and ``clk_cfg`` at
+1666.667 ps, still edge-aligned, and ``clk_cap`` at 1388.889 ps. The trees
+are built as for the 1.0625 GHz grade, with the same buffers, the same
+clock pin slew aim and the same macro hangs, and ``clk_cfg`` is again
+delayed at its root until it arrives within 10 ps of ``clk_core``. The
+figures in this section are from the routed run g4 with extracted
+parasitics (``runs/g1200.rst``).
+
+Our schedule is derived from the placed timing at SS with ideal clocks.
+The frame-buffer lead follows the same rule as before. The placed slack
+into the banks is 494.2 ps and out of them 348.5 ps, so the lead is again
+capped at 60 ps. A larger lead would lengthen the tree and buy read time
+that the paths out of the banks do not need.
+
+A late group is a register (all bits of one RTL register) clocked after
+the mean, so that a stage that misses can borrow from the stage after it.
+The clock tree stage looks at the registers of the phase loop, the
+equalizer, the resampler, the SOF correlator, the header decoder and the
+frequency estimator whose placed setup slack in is below zero. A register
+whose worst path in starts at itself, such as the phase accumulator and
+the tap accumulators, gains nothing from skew and is left out, and so is
+any register with a timed path to or from a port. The others get half the
+difference between the slack out and the slack in, in 5 ps steps and at
+most 50 ps, which keeps ``clk_core`` below the 350 ps insertion limit.
+The offsets are then tried on the placed timing as pin latencies, and a
+group whose paths out would fall below zero is cut back. On the built tree
+each group's clock pins get ``BUFx4`` delay buffers, leaf net by leaf net,
+while they arrive more than 8 ps early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - placed slack in / out (ps)
+     - intended offset (ps)
+     - reason
+   * - frame buffer
+     - 12 ``fakeram_256x64`` clock pins
+     - 494.2 / 348.5
+     - -60
+     - read time and the macros' input hold, as at 1.0625 GHz
+   * - ``u_resamp.g_farrow[3].s3_h``
+     - 18
+     - -13.7 / 53.3
+     - 30
+     - the third Farrow stage of branch 3 misses and the fourth has room
+   * - ``u_carrier.u_freq_est.current_re_q``
+     - 13
+     - -1.1 / 13.1
+     - 5
+     - the frequency estimator's input stage misses by a little
+
+One stage that misses at placement, ``u_resamp.metric_q`` (-3.5 ps in,
+-1.7 ps out), has no room after it and is closed by repair. The stages that
+the plan names as candidates but meet at placement get no group. A trial
+that also scheduled every register under 25 ps of placed slack formed 38
+groups, and setup after the tree fell from +18.3 ps to +8.2 ps, because
+hold repair put buffers on the fast paths into the late groups
+(``runs/g1200.rst``, run g2). The tap update return, with 14.6 ps of hold
+at FF, is such a case.
+
+A late group gives setup to the paths into it and takes hold from them,
+so the clock report gives the hold slack into each group at FF beside its
+offset. Every group keeps at least 26 ps of hold at FF after hold repair,
+which buffers the paths that need it. Hold buffers make up 1.61% of the
+standard-cell area (2,230 cells) after routing, against 1.92% in release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - intended (ps)
+     - achieved at SS (ps)
+     - achieved at FF (ps)
+     - hold slack into it at FF (ps)
+   * - frame buffer
+     - -60
+     - -62.3 (estimate)
+     - -45.2 (estimate)
+     - 26.7 (estimate)
+   * - ``u_resamp.g_farrow[3].s3_h``
+     - 30
+     - 30.0
+     - 16.1
+     - 34.0
+   * - ``u_carrier.u_freq_est.current_re_q``
+     - 5
+     - 0.5
+     - 1.3
+     - 44.3
+
+The second group comes out at 0.5 ps, because one ``BUFx4`` would have
+overshot its 5 ps by about 20 ps and the stage stops short of that. Its
+paths in meet at sign-off all the same. No port register is scheduled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+     - skew at SS (ps)
+     - skew at FF (ps)
+   * - ``clk_core``
+     - 264.3
+     - 154.5
+     - 42.6
+     - 24.2
+   * - ``clk_cfg``
+     - 229.9
+     - 135.3
+     - 5.2
+     - 3.2
+   * - ``clk_cap``
+     - 174.9
+     - 106.2
+     - 7.3
+     - 6.9
+
+Insertion includes the late groups, and skew is taken among the
+unscheduled sinks. The mean unscheduled arrival of ``clk_core`` is
+232.7 ps at SS and 137.4 ps at FF, and that of ``clk_cfg`` 228.0 ps and
+133.6 ps.
+
+The loops keep their margin at the new period. At SS the phase loop has
+30.0 ps, the tap update return 30.4 ps, the phase accumulator 50.3 ps and
+the tap accumulators 45.0 ps of setup, and at FF the least hold among them
+is the tap update return's 14.6 ps. ``make g1200-metrics`` gives these
+figures and fails on a miss.

@@ -415,3 +415,90 @@ mutants check that stays open.
        remove a mutant.
      - mutants check
      - open, in the README's known limits
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The grade's plan, its limits, the repository at release 1.1 and the
+grade's measured starting point were read against the requirements,
+hunting failures at limits, mode changes and budgets. Each row was worked
+through and the plan changed as stated. No requirement was eased. The
+grade's runs are g1 to g4 (``runs/g1200.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-34
+     - The integration notes gave the block 2.14% of the 3% IR limit and
+       the top 0.86%. At 1.2 GHz the block draws at least 13% more
+       current, so its drop is about 2.42%, and the top's grid, unchanged,
+       about 0.97%, 3.39% in all.
+     - high
+     - The limit stays the specification's 3% per rail. The integration
+       notes give the grade's drop and power, and the share left to the top
+       at the grade's current, so that a slot meant for either grade is
+       sized for the faster one.
+     - the grade's IR check, *Integration notes* (1.2 GHz grade)
+     - see the row's figures in *Integration notes*, run g4
+   * - DR-35
+     - Obstructing whole metal layers would not make the abstracts equal,
+       because the abstract also carries the threshold implant obstructions
+       of the placed cells (552 such lines changed from 1.0 to 1.1), and
+       rewriting the committed 1.0 and 1.1 abstracts breaks their rebuilt
+       checks and what was handed over.
+     - medium
+     - Released views stay as handed over and the 1.1 miss stays listed.
+       The grade's abstract obstructs M1 to M7 and the four implant layers
+       over the whole block but the pins, and its size, pins, pin shapes and
+       order equal release 1.1's.
+     - ``make g1200-abstract-compare`` and its bad case
+     - met in run g4: every line outside the obstructions equal to release
+       1.1's, M8 and M9 obstructions equal too; the compare refuses one
+       moved pin shape
+   * - DR-36
+     - A group clocked late by d gains setup on the paths into it, loses
+       setup on the paths out of it and loses d of hold on the paths into
+       it. The tap update return has 14.6 ps of hold at FF, and a 75 ps SS
+       offset is 45 to 55 ps at FF, so paths into such a group would miss
+       hold by 30 to 40 ps.
+     - medium
+     - Each group's FF offset is held to the FF hold slack of the paths into
+       it, or those paths are buffered, and hold buffers are counted after
+       each change.
+     - ``make g1200-clock-report`` (offset and hold into each group at SS
+       and FF), ``make g1200-hold-share``
+     - met in run g4: two late groups (16.1 and 1.3 ps at FF, 34.0 and
+       44.3 ps of hold into them), the tap update return not scheduled
+       (14.6 ps of hold at FF), hold buffers 1.61% of cell area
+   * - DR-37
+     - The draft limits did not pin the outline. A die of 150 x 278.4 um
+       (41,760 um2, 1.86:1) passed a maximum alone, and nothing checked the
+       pins.
+     - medium
+     - The die-area goal has a minimum too (41,771 to 41,772 um2), and the
+       grade's outline and pins are compared with release 1.1's by script
+       in CI and at sign-off.
+     - ``make g1200-check`` and ``make g1200-check-pin-bad`` in CI, the
+       sign-off's ``[frozen]`` table and goals
+     - met in run g4: die 162.00 x 257.85 um, all 309 signal pins equal to
+       release 1.1's; the check refuses a pin moved by 1 um
+   * - DR-38
+     - The starting point missed the register read of ``RESULT0`` to
+       ``RESULT3`` and ``STATUS`` from ``clk_cfg`` into ``clk_core``, which
+       the 1.1 ECO rebuilt. It has 31.0 ps of setup at 941 ps, so about
+       -77 ps at 833 ps, and a later capture clock would eat its 25.2 ps of
+       hold at FF, of which the top's pin allowance already takes 20 ps.
+     - medium
+     - The starting point is release 1.1's layout retimed, the paths
+       between ``clk_cfg`` and ``clk_core`` are listed apart, and they close
+       by logic with at least 20 ps of setup at SS.
+     - ``make g1200-cross-clock``, which fails under 20 ps of setup
+     - met in run g4: 124.5 ps of setup from ``clk_cfg`` to ``clk_core``
+       at SS after synthesis at 833 ps, hold 23.4 ps and 23.1 ps at FF

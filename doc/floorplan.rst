@@ -260,3 +260,35 @@ prints each figure and fails on a miss. The rules are the following.
 The check also prints the cell density of the four regions above, which
 it reports without judging. ``make check-bad`` turns one frame-buffer macro
 to R90 and expects the check to fail.
+
+1.2 GHz grade
+-------------
+
+The grade must fit the slot of release 1.1, so it keeps the die
+(162.00 x 257.85 um), the core, every macro's place and orientation, the
+power grid, the taps and the scan chain plan. No path or congestion figure
+gave a reason to move anything. The placed run g1 missed by 13.7 ps in the
+resampler and the frequency estimator, which sit east of the array like
+everything else, and global routing ended with no overflow.
+
+The pins are not placed again. Placed afresh for the grade's netlist, 268
+of the 309 signal pins came out on other tracks in a first try, because
+the pin placer follows the netlist. ``flow/floorplan.tcl`` therefore reads
+release 1.1's committed abstract (``handoff/acq.lef``) and writes each
+signal pin's layer and shape into the database as it stands there. The
+single-pin command was not used for this, since it snaps a pin to a track
+of its own choosing (it moved ``clk_core`` by 0.02 um).
+
+The grade's netlist comes out 1.2% smaller than release 1.1's (68,409
+synthesized cells against 69,029), so utilization barely moves. It is
+52.4% on the routed run g4, which ``make g1200-utilization`` reports
+without holding it to 52%.
+
+``make g1200-check`` runs the floorplan check of this document on the
+grade, and in addition compares the die and every signal pin's layer and
+shape with release 1.1's abstract. It fails on any pin that differs or is
+missing on either side. CI runs it after global placement, and also on a
+copy with one pin moved by 1 um (``make g1200-check-pin-bad``), which it
+must refuse. The sign-off configuration of the grade also compares ports,
+pins, pin order and outline with release 1.1's routed layout (its
+``[frozen]`` table).

@@ -340,3 +340,106 @@ every figure through them is an estimate until characterised views exist.
 This covers the arcs of the timing views wherever their paths pass a
 macro, the frame-buffer clock lead, the latest ``clk_core`` arrival and its
 skew, and the slack of every path into or out of a macro.
+
+1.2 GHz grade
+-------------
+
+Release 1.2 is the same block at a faster clock. It has release 1.1's
+function, ports, SRAMs, die and pins, so it drops into the same slot, and
+its own views are in ``handoff/release_1.2/``. The figures here are from
+its routed run g4, with its sign-off for power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.0625 GHz grade
+     - 1.2 GHz grade
+   * - ``clk_core``
+     - 1.0625 GHz (941.176 ps)
+     - 1.2 GHz (833.333 ps)
+   * - ``clk_cfg``
+     - 531.25 MHz
+     - 600 MHz, still ``clk_core`` divided by two with rising edges aligned
+   * - ``clk_cap``
+     - 720 MHz
+     - 720 MHz
+   * - scan shift
+     - 200 MHz
+     - 200 MHz
+
+The port budgets stay the same in picoseconds (650 ps on the capture bus,
+380 ps on the result port and 900 ps on AXI4-Lite), because the top's share
+of those paths does not get faster. The pins, the supply straps and the
+rule that the top crosses the block only on M8 and M9 are as above.
+
+.. list-table:: Clock latency from the pin, ``make g1200-clock-report`` on run g4
+   :header-rows: 1
+
+   * - clock
+     - mean at SS (ps)
+     - latest at SS (ps)
+     - mean at FF (ps)
+     - latest at FF (ps)
+   * - ``clk_core``
+     - 232.7
+     - 264.3
+     - 137.4
+     - 154.5
+   * - ``clk_cfg``
+     - 228.0
+     - 229.9
+     - 133.6
+     - 135.3
+   * - ``clk_cap``
+     - 172.6
+     - 174.9
+     - 104.4
+     - 106.2
+
+The latest ``clk_core`` sink at SS is now a late group, the third Farrow
+stage of branch 3 of the resampler, scheduled 30 ps after the mean
+(*Clocking*, 1.2 GHz grade). A top that balances to the mean, as the port
+budgets ask, needs no change for it.
+
+Between ``clk_cfg`` and ``clk_core`` the grade keeps 124.5 ps of setup
+from ``clk_cfg`` to ``clk_core`` and 424.4 ps the other way at SS, and
+23.4 ps and 23.1 ps of hold at FF (``make g1200-cross-clock``). The read of
+``RESULT`` and ``STATUS``, which had 31.0 ps of setup in release 1.1, was
+mapped afresh for the faster clock and is no longer the tightest path.
+The 20 ps allowance between the two clock pins therefore holds for both
+grades, with about 3 ps to spare on hold at FF.
+
+The clock-to-output of ``res_valid`` at 20 ps of clock slew and 10 fF is
+389.6 ps at SS and 194.5 ps at FF (early rise), against 457.1 ps and
+211.8 ps in release 1.1. The grade's timing views give every arc.
+
+The workload draws 138.1 mW at the grade's periods, in the sign-off's
+power check of run g4 at TT, against 122.2 mW for release 1.1. The SRAM
+power of the IR analysis scales with the clock, to 3.4 mW for each
+frame-buffer macro and 1.13 mW for each other macro. The block's static
+drop rises with its current, and the 3% limit covers block and top
+together, so a slot meant for either grade must be sized for this one.
+
+.. list-table:: Static IR drop, sign-off of run g4
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - used by the block
+     - left for the top
+     - release 1.1's block
+   * - VDD
+     - 3%
+     - 2.32% (16.2 mV)
+     - 0.68%
+     - 2.14%
+   * - VSS
+     - 3%
+     - 2.07% (14.5 mV)
+     - 0.93%
+     - 1.91%
+
+The top's own drop also scales with the block's current, so the top's grid
+should be sized for the share above at the current of this grade, not of
+the 1.0625 GHz grade.

@@ -131,9 +131,8 @@ if {$::grade(pins) eq ""} {
       || abs([lindex [dict get $abstract size] 1] - $die_height) > 0.001} {
     error "die $die_width x $die_height differs from [dict get $abstract size] in $::grade(pins)"
   }
-  # The shapes are written into the database as they stand: the pin
-  # placer moves a pin to the next free track where its neighbour's
-  # spacing rule would be close.
+  # The shapes go into the database as they stand, because the pin
+  # commands snap a pin to a track of their own choosing.
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]

@@ -37,9 +37,15 @@ cross-clock: eco
 	$(call TIMED,slow) $(LAYOUT) scripts/cross_clock.tcl
 	$(call TIMED,fast) $(LAYOUT) scripts/cross_clock.tcl
 
-# The report must refuse a layout without extracted parasitics.
+# The report must refuse a layout without extracted parasitics, and release
+# 1.1's routed layout at the grade's clocks, whose read of RESULT and STATUS
+# misses.
 cross-clock-bad: eco
 	! $(ROUTED) CORNER=slow SPEF=$(RESULTS)/missing.spef SDC=$(FUNC_SDC) $(LAYOUT) scripts/cross_clock.tcl
+	$(MAKE) GRADE=1062 eco-layout
+	! CHECK_DEF=build/eco/results/final.def CORNER=slow SPEF=build/eco/results/final.spef SDC=$(FUNC_SDC) \
+	  $(LAYOUT) scripts/cross_clock.tcl > $(LOGS)/cross_clock_bad.log 2>&1
+	grep -q '^clk_cfg to clk_core setup .*MISS, under 20' $(LOGS)/cross_clock_bad.log
 
 # The grade's abstract must have release 1.1's size, pins, pin shapes and
 # order, and the comparison must refuse one with a pin shape moved.
@@ -60,6 +66,7 @@ handoff-views: handoff
 signoff: handoff
 	status=0; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/acq_1200 $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k metrics cross-clock check xcheck final-equivalence abstract-compare || status=1; \
+	$(MAKE) -k metrics cross-clock check xcheck final-equivalence abstract-compare \
+	  cross-clock-bad abstract-compare-bad || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	exit $$status

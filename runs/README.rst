@@ -168,6 +168,74 @@ routed database of run r8, with the RTL of commit ffb726d and
      - 1175108
      - 2026-12-20
 
+1.2 GHz grade
+-------------
+
+The runs g1 to g4 are the 1.2 GHz grade (release 1.1's RTL, commit
+cd4e783 with ``eco/acq_eco.patch``) at 833.333 ps. Their WNS and TNS are at
+SS in ``func``, after placement with ideal clocks where the run stopped
+there, and routed with the flow's extraction otherwise, and the sign-off's
+where it ran. Runs g1 to g3 used the flow files of the working tree while
+the grade's flow was written, and run g4 those of commit 1e7d846.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, cells and macros (um2)
+   * - g1, placed
+     - detailed placement
+     - -13.7
+     - -47.5
+     - -8.0 (ideal clocks)
+     - 0
+     - not run
+     - 20,974 (51%)
+   * - g1, the release's flow at 833 ps
+     - routed
+     - +23.6 (flow)
+     - 0.0
+     - +7.2 (flow)
+     - 0
+     - 0 router
+     - 21,412 (52%)
+   * - g2, 38 late groups
+     - clock trees
+     - +8.2
+     - 0.0
+     - +8.0 (flow)
+     - not run
+     - not run
+     - not recorded
+   * - g3, 2 late groups
+     - GDS, whole sign-off
+     - +33.9
+     - 0.0
+     - +8.5
+     - 0
+     - 0 router, 0 deck
+     - 21,422 (52%)
+   * - g4, g3 with ``clk_cfg`` aligned before the late groups
+     - GDS, whole sign-off
+     - +33.9
+     - 0.0
+     - +8.3
+     - 0
+     - 0 router, 0 deck
+     - 21,401 (52%)
+
+Runs g2 to g4 differ from g1 only in the late groups. Run g3 aligned
+``clk_cfg`` to a mean arrival of ``clk_core`` taken after the frame-buffer
+group was built, where the release takes it before, so its ``clk_cfg``
+tree got a fifth root buffer. Run g4 takes the mean as the release does
+(``runs/g1200.rst``).
+
 Records
 -------
 
@@ -194,6 +262,10 @@ Records
   database: the changed registers and their cones, the estimate against
   the cells added, timing before and after, the rule deck draws and what
   failed on the way.
+- ``g1200.rst``: the 1.2 GHz grade's runs g1 to g4, synthesis at the new
+  clock, the late groups tried and kept.
+- ``g1200_g4.rst``: the sign-off report and timing of run g4, and its own
+  measurements.
 
 Release checks
 --------------

@@ -13,6 +13,20 @@ acq,setup_slack_ns,0.037202
 acq,synth_cells,69127
 acq,timed_endpoints,51292
 acq,wire_length_um,440256
+acq_1200,bench_pass_cycles,6180
+acq_1200,cell_area_um2,11518.6
+acq_1200,core_area_um2,40869.5
+acq_1200,die_area_um2,41771.7
+acq_1200,excepted_endpoints,116
+acq_1200,exceptions,13
+acq_1200,hold_slack_ns,0.008313
+acq_1200,max_delays_ns,1.233
+acq_1200,period_ns,0.833333
+acq_1200,power_mw,138.054
+acq_1200,setup_slack_ns,0.033874
+acq_1200,synth_cells,68393
+acq_1200,timed_endpoints,51300
+acq_1200,wire_length_um,438269
 acq_eco,bench_pass_cycles,6180
 acq_eco,cell_area_um2,11512.2
 acq_eco,core_area_um2,40869.5

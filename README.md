@@ -7,7 +7,9 @@ buffer, replays them in passes of one symbol per cycle to find the symbol
 rate, frame start, carrier offset and phase, equalizer taps and MODCOD of a
 DVB-S2 signal, and delivers a 128-bit result record. The block `acq` is
 built flat in ASAP7 at 1.0625 GHz, with 16 SRAM macros and three clocks
-(`clk_core`, `clk_cfg`, `clk_cap`), in two modes (`func`, `shift`).
+(`clk_core`, `clk_cfg`, `clk_cap`), in two modes (`func`, `shift`), and
+release 1.2 adds a 1.2 GHz grade of the same block on the same outline and
+pins (below).
 
 ![routed layout of release 1.1](runs/eco_routed.png)
 
@@ -52,6 +54,65 @@ clock skew schedule are in `doc/clocking.rst`, the floorplan in
 `doc/floorplan.rst`, what chip integration must provide in
 `doc/integration.rst`, the hand-off views in `doc/handoff.rst`, and the
 review findings with the run that covers each in `doc/design_review.rst`.
+
+## Release 1.2: the 1.2 GHz grade
+
+![routed layout of the 1.2 GHz grade](runs/g1200_routed.png)
+
+Release 1.2 is a faster grade of release 1.1: the same function (the RTL
+with `eco/acq_eco.patch`), SRAMs, ports, die and pins, with `clk_core` at
+1.2 GHz (833.333 ps), `clk_cfg` at 600 MHz and `clk_cap` at 720 MHz. No
+RTL or test changed. Timing is closed by synthesis at the new clock,
+placement, a clock schedule derived from the placed slack, sizing and Vt.
+The grade has its own design file (`g1200/design.json`), constraints
+(`constraints/func_1200.sdc`, with the shift constraints shared), layout
+settings (`flow/grade_1200.tcl`), make rules (`g1200/grade.mk`, targets
+`make g1200-NAME`), build folder (`build/g1200`) and sign-off configuration
+(`signoff/acq_1200.toml`), which includes the specification's limits of
+the grade. The 1.0625 GHz releases build as before, and `make signoff`
+checks that they still come out as runs r8 and e1.
+
+The table gives each target against the routed run g4 (`runs/g1200.rst`),
+whose flow files are those of commit 1e7d846.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock | 1.2 GHz (833.333 ps), 5% OCV, 30/8 ps uncertainty | setup +33.9 ps worst (func, SS) | g4 sign-off, 1e7d846 |
+| hold | met at SS and FF, both modes | +8.3 ps worst (FF), removal +12.7 ps | g4 sign-off, 1e7d846 |
+| shift mode | 200 MHz | setup +2,673 ps, hold +8.3 ps | g4 sign-off, 1e7d846 |
+| pass length | at most 6,200 cycles | 6,180 cycles, bench at 833.333 ps | bench `workload`, g4 sign-off, 1e7d846 |
+| bench | every run passes | 12 of 12 runs, 17 of 17 items | g4 sign-off, 1e7d846 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | g4 sign-off, 1e7d846 |
+| coverage | 90% of lines and branches | 96.4% of lines, 96.4% of branches | g4 sign-off, 1e7d846 |
+| equivalence | layout netlist equal to the RTL | routed netlist EQUIVALENT to the RTL, strict; placed netlist in CI | g4, `make g1200-final-equivalence`, 1e7d846 |
+| size | about 72,000 cells expected, at most 150,000 | 68,393 synthesized cells | g4 sign-off, 1e7d846 |
+| outline and pins | die 41,771 to 41,772 um2, release 1.1's outline and pins | die 162.00 x 257.85 um (41,772 um2), ports, pins, pin order and outline unchanged from release 1.1; 309 of 309 pins equal to its abstract | g4 sign-off, 1e7d846 (frozen, goals), `make g1200-check` |
+| utilization | reported | 52.4% routed | g4, `make g1200-metrics`, 1e7d846 |
+| insertion delay | at most 350 ps per clock, scheduled sinks included | 264.3 ps (`clk_core`, SS) | g4, `make g1200-metrics`, 1e7d846 |
+| skew, unscheduled sinks | at most 80 ps per domain | 42.6 ps (`clk_core`, SS, estimate) | g4, `make g1200-metrics`, 1e7d846 |
+| scheduled offsets | within +-100 ps, none at port registers | frame buffer -62.3 ps SS, -45.2 ps FF (estimates, intended -60); Farrow stage 30.0 / 16.1 ps (intended 30); frequency estimator input 0.5 / 1.3 ps (intended 5) | g4, `make g1200-metrics`, 1e7d846 |
+| hold into late groups | FF offset within the FF hold of the paths in, or those buffered | 34.0 and 44.3 ps of hold into the two late groups at FF | g4, `make g1200-metrics`, 1e7d846 |
+| hold buffers | under 10% of cell area | 1.61% (2,230 buffers) | g4, `make g1200-metrics`, 1e7d846 |
+| SLVT share | at most 28% of cells | 15.1% | g4, `make g1200-metrics`, 1e7d846 |
+| loops | met at SS and FF | phase loop +30.0 ps setup (SS), tap update return +14.6 ps hold (FF) | g4, `make g1200-metrics`, 1e7d846 |
+| cross-clock | at least 20 ps of setup at SS between `clk_cfg` and `clk_core` | 124.5 ps `clk_cfg` to `clk_core`, 424.4 ps back; hold 23.4 and 23.1 ps at FF | g4, `make g1200-cross-clock`, 1e7d846 |
+| static IR drop | at most 3% per rail, with the grade's SRAM power | 2.32% VDD, 2.07% VSS (estimates: SRAM power from the limits) | g4 sign-off, 1e7d846 |
+| power | reported | 138.1 mW on the workload at TT | g4 sign-off, 1e7d846 |
+| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in one draw | g4 sign-off, 1e7d846 |
+| scan and reset | every chain shifts, no unknown output after reset | 16 chains, 12,176 flops shift; four-state reset simulation passes | g4, `make g1200-signoff`, 1e7d846 |
+| hand-off abstract | M1 to M7 and implants obstructed over the block; size, pins and order as release 1.1's | equal to release 1.1's outside the obstructions, M8 and M9 equal too | g4, `make g1200-abstract-compare`, 1e7d846 |
+
+Figures through the SRAMs rest on their typical-only Liberty views and are
+estimates. The grade's schedule is in `doc/clocking.rst`, its floorplan in
+`doc/floorplan.rst`, what the top must know in `doc/integration.rst`, its
+views in `doc/handoff.rst`, and the findings of its review (DR-34 to
+DR-38) in `doc/design_review.rst`.
+
+The sign-off of run g4 passed every check but its faults check, whose
+clean runs of two make targets failed on a rule that only the release's
+grade had. After that fix the faults check passed on its own
+(`runs/g1200_g4.rst`). The release check of release 1.2, from a clean
+clone, has not run at this commit.
 
 ## Release 1.1
 
@@ -201,6 +262,14 @@ this README states.
   has been checked on at least 89 windows and on at most all 442. The SRAMs have no layout in the
   kit, so the deck and LVS take them by their LEF pins.
 
+- The 1.2 GHz grade's rule deck ran one draw of 89 of the die's 442
+  windows (run g4's sign-off). Its Farrow late group lands on its 30 ps
+  at SS, but the frequency estimator's input group, intended at 5 ps,
+  came out at 0.5 ps, because one delay buffer would overshoot it by about
+  20 ps; its paths meet at sign-off without it. The grade's four-state
+  reset simulation runs the testbench's 1.0625 GHz clock periods, which an
+  RTL simulation without delays does not depend on.
+
 ## Building
 
     make ci              # the test command: what CI runs
@@ -210,6 +279,8 @@ this README states.
     make handoff-views   # copy release 1.0's views into handoff/release_1.0/
     make eco-handoff-views  # copy release 1.1's views into handoff/
     make eco-signoff     # the ECO's stages, its sign-off and own checks alone
+    make g1200-signoff   # the 1.2 GHz grade's stages, views, sign-off and own checks alone
+    make g1200-handoff-views  # copy the grade's views into handoff/release_1.2/
     make model-fresh     # the carrier's frequency error over 60 fresh model draws
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks,
@@ -229,6 +300,15 @@ Then it checks that release 1.0's `final.def` is run r8's
 equivalence check, the hand-off views, the ECO's sign-off
 (`signoff/acq_eco.toml`) and the same own measurements and checks on the
 ECO layout, with the cross-clock slack (`eco/eco.mk`).
+Last, `make signoff` builds and signs off the 1.2 GHz grade
+(`make g1200-signoff`): its stages from synthesis to GDS, its views, its
+sign-off (`signoff/acq_1200.toml`) and the same own measurements and
+checks, with the cross-clock slack, the strict equivalence of the routed
+netlist and the comparison of its abstract with release 1.1's. `make ci`
+runs the grade's lock, design and bench checks, its layout through global
+placement, the early sign-off, the equivalence check of the placed netlist
+and the floorplan check with release 1.1's pins and its failing cases
+(`make g1200-ci`).
 `make model-fresh` takes a few minutes and runs outside CI; it failed on
 the carrier loop before the measuring pass (90th percentile 88 against 32).
 
@@ -252,6 +332,7 @@ with OpenROAD-flow-scripts' platform files, and Python 3 with NumPy.
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
 | `runs/` | the table of runs, run records and the layout pictures |
-| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF, written by `make handoff`; release 1.0's in `handoff/release_1.0/` |
+| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF, written by `make handoff`; release 1.0's in `handoff/release_1.0/`, the 1.2 GHz grade's in `handoff/release_1.2/` |
+| `g1200/` | the 1.2 GHz grade's design file and make rules |
 | `eco/` | release 1.1's patch of the RTL and bench, its design file and its make rules |
 | `tests/faults/` | deliberate faults that the sign-off's faults check plants in the own checks |
