@@ -446,7 +446,9 @@ grade's runs are g1 to g4 (``runs/g1200.rst``).
        at the grade's current, so that a slot meant for either grade is
        sized for the faster one.
      - the grade's IR check, *Integration notes* (1.2 GHz grade)
-     - see the row's figures in *Integration notes*, run g4
+     - measured on run g4: the block drops 2.32% on VDD and 2.07% on
+       VSS at 138.1 mW, leaving 0.68% and 0.93% to the top at the
+       grade's current
    * - DR-35
      - Obstructing whole metal layers would not make the abstracts equal,
        because the abstract also carries the threshold implant obstructions

@@ -227,7 +227,7 @@ the grade's flow was written, and run g4 those of commit 1e7d846.
      - 0.0
      - +8.3
      - 0
-     - 0 router, 0 deck
+     - 0 router, 0 deck in three draws
      - 21,401 (52%)
 
 Runs g2 to g4 differ from g1 only in the late groups. Run g3 aligned
@@ -266,6 +266,8 @@ Records
   clock, the late groups tried and kept.
 - ``g1200_g4.rst``: the sign-off report and timing of run g4, and its own
   measurements.
+- ``g1200_release.rst``: the release check of release 1.2, and the rule
+  deck draws of the grade.
 
 Release checks
 --------------

@@ -98,7 +98,7 @@ whose flow files are those of commit 1e7d846.
 | cross-clock | at least 20 ps of setup at SS between `clk_cfg` and `clk_core` | 124.5 ps `clk_cfg` to `clk_core`, 424.4 ps back; hold 23.4 and 23.1 ps at FF | g4, `make g1200-cross-clock`, 1e7d846 |
 | static IR drop | at most 3% per rail, with the grade's SRAM power | 2.32% VDD, 2.07% VSS (estimates: SRAM power from the limits) | g4 sign-off, 1e7d846 |
 | power | reported | 138.1 mW on the workload at TT | g4 sign-off, 1e7d846 |
-| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in one draw | g4 sign-off, 1e7d846 |
+| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in three draws | g4 sign-off and `--only drc --seed`, 1e7d846 |
 | scan and reset | every chain shifts, no unknown output after reset | 16 chains, 12,176 flops shift; four-state reset simulation passes | g4, `make g1200-signoff`, 1e7d846 |
 | hand-off abstract | M1 to M7 and implants obstructed over the block; size, pins and order as release 1.1's | equal to release 1.1's outside the obstructions, M8 and M9 equal too | g4, `make g1200-abstract-compare`, 1e7d846 |
 
@@ -111,8 +111,30 @@ DR-38) in `doc/design_review.rst`.
 The sign-off of run g4 passed every check but its faults check, whose
 clean runs of two make targets failed on a rule that only the release's
 grade had. After that fix the faults check passed on its own
-(`runs/g1200_g4.rst`). The release check of release 1.2, from a clean
-clone, has not run at this commit.
+(`runs/g1200_g4.rst`).
+
+Release 1.2 is commit 8ffe25e. The release check ran from a clean clone
+of it with an empty build folder. `make signoff` rebuilt release 1.0 and
+found its `final.def` equal to run r8's, ran release 1.1's ECO and found
+its `final.def` equal to run e1's, built the grade from synthesis to GDS
+with a `final.def` equal to run g4's, and ended in 74 min 7 s with
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS acq_1200: 32 passed; not applicable: antenna, levels
+
+each record check matching `runs/signoff.csv` (16 of 16 figures), and
+every own measurement and check of the three within target, the grade's
+strict equivalence of the routed netlist (EQUIVALENT in 23 s) and its
+failing cases included. `signoff run signoff/acq_1200.toml --release` on
+the same build then ended in 18 min 8 s with
+
+    SIGNOFF PASS acq_1200: 32 passed; not applicable: antenna, levels
+
+with no item of the command's own pending. Two more draws of the rule deck on run g4's GDS (`--seed 2`
+and `--seed 3`) passed with no judged violation (44,474 and 44,167
+stock-rule markers), so the grade's layout has been checked on at least
+89 and at most 267 of the die's 442 windows (`runs/g1200_release.rst`).
 
 ## Release 1.1
 
@@ -262,8 +284,8 @@ this README states.
   has been checked on at least 89 windows and on at most all 442. The SRAMs have no layout in the
   kit, so the deck and LVS take them by their LEF pins.
 
-- The 1.2 GHz grade's rule deck ran one draw of 89 of the die's 442
-  windows (run g4's sign-off). Its Farrow late group lands on its 30 ps
+- The 1.2 GHz grade's rule deck ran three draws of 89 of the die's 442
+  windows (the sign-off's and `--seed` 2 and 3). Its Farrow late group lands on its 30 ps
   at SS, but the frequency estimator's input group, intended at 5 ps,
   came out at 0.5 ps, because one delay buffer would overshoot it by about
   20 ps; its paths meet at sign-off without it. The grade's four-state
