@@ -85,8 +85,8 @@ From the same call, on the routed layout:
    scan-sim: PASS, 16 chains, 12176 scan flops, 1116 shift cycles
 
 The strict equivalence check of the routed netlist against the RTL
-(``make g1200-final-equivalence``) ended EQUIVALENT, with the fill, tap
-and decap instances of the netlist left out of the comparison. The flow's own layout of g4 was rebuilt once more in the
+(``make g1200-final-equivalence``) ended EQUIVALENT, with the fill and tap
+instances of the netlist left out of the comparison. The flow's own layout of g4 was rebuilt once more in the
 same call, because a comment of ``flow/floorplan.tcl`` had changed, and
 its ``final.def`` came out byte for byte as before.
 
