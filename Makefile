@@ -4,7 +4,9 @@
 
 # The grade picks the clocks, RTL, constraints, layout settings and build
 # folder: 1062 for releases 1.0 and 1.1 at 1.0625 GHz, 1200 for the
-# 1.2 GHz grade (g1200/grade.mk, whose targets start with g1200-).
+# 1.2 GHz grade (g1200/grade.mk, whose targets start with g1200-) and
+# compact for the compact derivative at 1.0625 GHz (compact/grade.mk,
+# targets compact-NAME).
 GRADE ?= 1062
 ifeq ($(GRADE),1062)
 BUILD := build/flow
@@ -17,6 +19,7 @@ SYNTH_EFFORT :=
 HANDOFF := build/handoff
 GRADE_PINS :=
 CHECK_ROOT := build/checks
+UTILIZATION_HELD :=
 else ifeq ($(GRADE),1200)
 BUILD := build/g1200/flow
 DESIGN := g1200/design.json
@@ -28,8 +31,21 @@ SYNTH_EFFORT := high
 HANDOFF := build/g1200/handoff
 GRADE_PINS := handoff/acq.lef
 CHECK_ROOT := build/g1200/checks
+UTILIZATION_HELD := UTILIZATION_TARGET=none
+else ifeq ($(GRADE),compact)
+BUILD := build/compact/flow
+DESIGN := compact/design.json
+FUNC_SDC := constraints/func.sdc
+CONFIG := signoff/acq_compact.toml
+CONFIG_FILES := signoff/acq_compact.toml signoff/acq_compact.limits.toml
+SIGNOFF_OUT := build/compact/signoff
+SYNTH_EFFORT :=
+HANDOFF := build/compact/handoff
+GRADE_PINS := handoff/acq.lef
+CHECK_ROOT := build/compact/checks
+UTILIZATION_HELD := UTILIZATION_TARGET=60
 else
-$(error GRADE is 1062 or 1200)
+$(error GRADE is 1062, 1200 or compact)
 endif
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 export FLOW_GRADE := $(CURDIR)/$(GRADE_SETTINGS)
@@ -60,10 +76,10 @@ OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 .PHONY: ci-scan all synth floorplan pdn scan global place cts route-global route eco gds early \
   equivalence check check-global check-bad metrics bench ci signoff image routed-image clean
 
-all: place early equivalence check image g1200-all
+all: place early equivalence check image g1200-all compact-all
 
 # synthesis
-synth: $(if $(filter 1200,$(GRADE)),eco-tree)
+synth: $(if $(filter 1200 compact,$(GRADE)),eco-tree)
 	@mkdir -p $(BUILD)/synth
 	@printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
 	@$(call STAGE,synth) $(DESIGN) $(RTL) $(FUNC_SDC) $(TOOL_FILES) -- \
@@ -126,8 +142,11 @@ equivalence: global
 	@$(call STAGE,equivalence) $(STAMPS)/global $(DESIGN) $(RTL) $(TOOL_FILES) -- \
 	  $(EQUIVALENCE) $(BUILD)/synth/files.f $(RESULTS)/global.v $(BUILD)/synth/stages $(BUILD)/equivalence
 
-# A grade that takes an earlier release's pins is compared with its abstract.
-FLOOR_CHECK = CHECK_DEF=$(1) $(if $(GRADE_PINS),PINS_FROM=$(GRADE_PINS)) $(OPENROAD) scripts/check_floorplan.tcl
+# A grade that takes an earlier release's pins is compared with its
+# abstract: the 1.2 GHz grade pin by pin, the compact derivative by side
+# and order.
+FLOOR_CHECK = CHECK_DEF=$(1) $(if $(GRADE_PINS),$(if $(filter compact,$(GRADE)),PIN_ORDER,PINS)_FROM=$(GRADE_PINS)) \
+  $(OPENROAD) scripts/check_floorplan.tcl
 
 check: place
 	$(call FLOOR_CHECK,$(RESULTS)/placed.def)
@@ -145,7 +164,7 @@ ifeq ($(GRADE),1062)
 bench:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan g1200-ci
+ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan g1200-ci compact-ci
 
 
 # The chains are checked on the netlist of global placement, where CI stops.
@@ -167,10 +186,10 @@ ROUTED := CHECK_DEF=$(RESULTS)/final.def
 TIMED = $(ROUTED) CORNER=$(1) SPEF=$(RESULTS)/final.spef SDC=$(FUNC_SDC) \
   SCHEDULE=$(REPORTS)/schedule_intent.rpt
 
-.PHONY: utilization hold-share slvt-share clock-report metrics-bad
+.PHONY: utilization hold-share slvt-share clock-report metrics-bad final-equivalence cross-clock
 
 utilization: eco
-	$(ROUTED) $(if $(filter 1200,$(GRADE)),UTILIZATION_TARGET=none) $(OPENROAD) scripts/utilization.tcl
+	$(ROUTED) $(UTILIZATION_HELD) $(OPENROAD) scripts/utilization.tcl
 
 hold-share: eco
 	$(ROUTED) $(OPENROAD) scripts/hold_share.tcl
@@ -183,6 +202,16 @@ clock-report: eco
 	$(call TIMED,fast) $(LAYOUT) scripts/clock_report.tcl
 
 metrics: utilization hold-share slvt-share clock-report loop-slack
+
+# strict equivalence of the routed netlist with the RTL
+final-equivalence: eco
+	@$(call STAGE,final_equivalence) $(STAMPS)/eco $(DESIGN) $(RTL) $(TOOL_FILES) -- \
+	  $(EQUIVALENCE) $(BUILD)/synth/files.f $(RESULTS)/final.v $(BUILD)/synth/stages $(BUILD)/final_equivalence
+
+# paths between clk_cfg and clk_core, setup with the top's 20 ps to spare
+cross-clock: eco
+	$(call TIMED,slow) $(LAYOUT) scripts/cross_clock.tcl
+	$(call TIMED,fast) $(LAYOUT) scripts/cross_clock.tcl
 
 # Each measurement must refuse a bad layout: the floorplan without its
 # cells, every gate renamed as a hold buffer, every cell made SLVT, and the
@@ -212,6 +241,7 @@ signoff: handoff
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) GRADE=1200 signoff || status=1; \
+	$(MAKE) GRADE=compact signoff || status=1; \
 	exit $$status
 
 # runs/release_1.0.sha256 holds the SHA-256 of run r8's final.def
@@ -229,33 +259,37 @@ clean:
 	rm -rf $(BUILD)
 
 # the 1.2 GHz grade's targets (g1200/grade.mk and the stages above), from
-# either grade, since the sign-off's faults call them from within a grade's
-# make
+# any grade, since the sign-off's faults call them from within a grade's
+# make; the same for the compact derivative
 g1200-%:
 	$(MAKE) GRADE=1200 $*
+
+compact-%:
+	$(MAKE) GRADE=compact $*
 
 include tools/sim.mk
 include scripts/checks.mk
 
 # release 1.1's RTL and bench: the patch on a copy of rtl/ and tb/, which
-# the ECO and the 1.2 GHz grade read. The copy is replaced only when it
-# differs, so that a run reading it is not disturbed by another target.
+# the ECO, the 1.2 GHz grade and the compact derivative read. The copy is
+# replaced only when it differs, so that a run reading it is not disturbed
+# by another target, and under a lock, since grades may build side by side.
 ECO_TREE := build/eco/tree
 ECO_PATCH := eco/acq_eco.patch
 
 .PHONY: eco-tree
 eco-tree:
-	rm -rf $(ECO_TREE).new
-	mkdir -p $(ECO_TREE).new
-	cp -r rtl tb $(ECO_TREE).new/
-	patch -d $(ECO_TREE).new -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-	if diff -r -q $(ECO_TREE).new $(ECO_TREE) > /dev/null 2>&1; then rm -rf $(ECO_TREE).new; \
-	else rm -rf $(ECO_TREE) && mv $(ECO_TREE).new $(ECO_TREE); fi
+	mkdir -p $(dir $(ECO_TREE))
+	flock $(ECO_TREE).lock sh -c '\
+	  rm -rf $(ECO_TREE).new && mkdir -p $(ECO_TREE).new && cp -r rtl tb $(ECO_TREE).new/ && \
+	  patch -d $(ECO_TREE).new -p1 -s --no-backup-if-mismatch < $(ECO_PATCH) && \
+	  if diff -r -q $(ECO_TREE).new $(ECO_TREE) > /dev/null 2>&1; then rm -rf $(ECO_TREE).new; \
+	  else rm -rf $(ECO_TREE) && mv $(ECO_TREE).new $(ECO_TREE); fi'
 
 ifeq ($(GRADE),1062)
 include eco/eco.mk
 else
-include g1200/grade.mk
+include $(if $(filter 1200,$(GRADE)),g1200,compact)/grade.mk
 endif
 
 # hand-off views for chip integration, from the routed layout

@@ -4,11 +4,12 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage netlist
 
 # outline
-# The core is 2960 sites by 947 rows (159.84 x 255.69 um), long edges west
+# The build's settings give the core in sites and rows, long edges west
 # and east, with a margin of 1.08 um to the die edge for the pins.
 set margin 1.08
-set core_width [expr {2960 * 0.054}]
-set core_height [expr {947 * 0.27}]
+lassign $::grade(core) core_sites core_rows
+set core_width [expr {$core_sites * 0.054}]
+set core_height [expr {$core_rows * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -37,31 +38,42 @@ proc bank_of {inst} {
 }
 
 # frame-buffer array
-# Banks 0-3 form column A, 4-7 column B and 8-11 column C, south to north.
-# A is mirrored so its pins face east into the 15 um channel, B faces west
-# into the same channel, and C stands back to back with B facing east.
+# The settings give the columns, the banks in each and the row of the
+# array's south edge, or "top" for as high as the rows allow. Banks are
+# numbered south to north, column by column from the west. Even columns
+# are mirrored so their pins face east, and odd ones face west into a
+# 15 um channel shared with the column before, so three columns stand as
+# A, channel, B and C back to back.
 set bank_width 16.72
 set bank_height 42.0
 set channel 15.0
-set array_bottom [expr {$core_bottom + 148 * 0.27}]
-set column_x [list $core_left \
-  [expr {$core_left + $bank_width + $channel}] \
-  [expr {$core_left + 2 * $bank_width + $channel}]]
-set column_orient {MY R0 MY}
 
 # A bank's lowest pin (rd_out[0]) lies 0.048 um above its edge, and a wire
 # to it breaks M4 spacing to an abutting bank below. Banks stand two rows
 # apart, which the tap halo keeps free of rows.
 set bank_gap 0.54
+set per_column [dict get $::grade(array) per_column]
+set array_height [expr {$per_column * $bank_height + ($per_column - 1) * $bank_gap}]
+set array_row [dict get $::grade(array) row]
+if {$array_row eq "top"} {
+  set array_row [expr {int(($core_height - $array_height) / 0.27)}]
+}
+set array_bottom [expr {$core_bottom + $array_row * 0.27}]
+
 set banks [instances_of fakeram_256x64]
-if {[llength $banks] != 12} { error "expected 12 frame-buffer macros, found [llength $banks]" }
+set columns [dict get $::grade(array) columns]
+if {[llength $banks] != $columns * $per_column} {
+  error "expected [expr {$columns * $per_column}] frame-buffer macros, found [llength $banks]"
+}
 foreach inst $banks {
   set bank [bank_of $inst]
-  set column [expr {$bank / 4}]
-  set y [expr {$array_bottom + ($bank % 4) * ($bank_height + $bank_gap)}]
-  place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \
-    -orientation [lindex $column_orient $column]
+  set column [expr {$bank / $per_column}]
+  set x [expr {$core_left + $column * $bank_width + (($column + 1) / 2) * $channel}]
+  set y [expr {$array_bottom + ($bank % $per_column) * ($bank_height + $bank_gap)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
+    -orientation [expr {$column % 2 ? "R0" : "MY"}]
 }
+set array_right [expr {$core_left + $columns * $bank_width + ($columns / 2) * $channel}]
 
 # capture FIFO
 # South-west corner, pins facing west to the ingress registers and the
@@ -105,26 +117,79 @@ proc ports_like {patterns} {
   return $names
 }
 
+# the edge nearest to a point of a die
+proc pin_edge {x y width height} {
+  set gaps [list [list west $x] [list east [expr {$width - $x}]] \
+    [list south $y] [list north [expr {$height - $y}]]]
+  return [lindex [lsort -real -index 1 $gaps] 0 0]
+}
+
 # clk_core enters on M6 at mid-height of the west edge, beside the array.
 place_pin -pin_name clk_core -layer M6 -location [list 0 [expr {$die_height / 2}]] \
   -force_to_die_boundary
 
 # Capture pins stay below the array, and south pins clear of the FIFO and
-# the symbol RAMs.
+# the symbol RAMs. North pins start 20 um in, or 5 um east of an array that
+# reaches the core's north edge.
 set middle [expr {$die_height / 2}]
+set north_start [expr {$::grade(north_start) eq "array" ? round($array_right + 5) : $::grade(north_start)}]
 set_io_pin_constraint -region left:2-39 -pin_names [ports_like {cap_* clk_cap rst_cap_n}]
-set_io_pin_constraint -region top:20-[expr {round($die_width - 20)}] \
+set_io_pin_constraint -region top:$north_start-[expr {round($die_width - 20)}] \
   -pin_names [ports_like {cfg_* clk_cfg rst_cfg_n}]
 set_io_pin_constraint -region right:[expr {round($middle - 50)}]-[expr {round($middle + 50)}] \
   -pin_names [ports_like {res_*}]
 set_io_pin_constraint -region bottom:30-[expr {round($die_width - 36)}] \
   -pin_names [ports_like {rst_core_n scan_*}]
 
-# A grade that takes an earlier release's pins copies each shape from that
-# release's abstract, so that either fits the same slot.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 if {$::grade(pins) eq ""} {
   place_pins -hor_layers M4 -ver_layers M5
-} else {
+}
+
+# An outline of its own keeps an earlier release's pin order: the pin
+# placer picks the places on each edge, and the pins are dealt out to
+# them in the order that the release's abstract gives along that edge.
+if {$::grade(pin_order) ne ""} {
+  source $::env(FLOW_DIR)/abstract_pins.tcl
+  set abstract [abstract_pins $::grade(pin_order)]
+  lassign [dict get $abstract size] old_width old_height
+  set order {}
+  foreach pin [dict get $abstract pins] {
+    lassign $pin name layer x1 y1 x2 y2
+    set edge [pin_edge [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $old_width $old_height]
+    dict lappend order $edge [list [expr {$edge in {west east} ? $y1 : $x1}] $name]
+  }
+  dict for {edge pins} $order {
+    set names [lmap pin [lsort -real -index 0 $pins] {lindex $pin 1}]
+    set places {}
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} { error "pin $name of $::grade(pin_order) is no port of the design" }
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set here [pin_edge [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $die_width $die_height]
+      if {$here ne $edge} { error "pin $name is placed $here, but stands $edge in $::grade(pin_order)" }
+      lappend places [list [expr {$edge in {west east} ? [$box yMin] : [$box xMin]}] \
+        [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach name $names place [lsort -integer -index 0 $places] {
+      lassign $place along layer x1 y1 x2 y2
+      set bterm [$block findBTerm $name]
+      set bpin [lindex [$bterm getBPins] 0]
+      set box [lindex [$bpin getBoxes] 0]
+      if {[[$box getTechLayer] getName] ne $layer} { error "pin $name is on another layer than the place it takes" }
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+# A grade that takes an earlier release's pins copies each shape from that
+# release's abstract, so that either fits the same slot.
+if {$::grade(pins) ne ""} {
   source $::env(FLOW_DIR)/abstract_pins.tcl
   set abstract [abstract_pins $::grade(pins)]
   if {abs([lindex [dict get $abstract size] 0] - $die_width) > 0.001
@@ -133,9 +198,7 @@ if {$::grade(pins) eq ""} {
   }
   # The shapes go into the database as they stand, because the pin
   # commands snap a pin to a track of their own choosing.
-  set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set dbu [$block getDbUnitsPerMicron]
   foreach pin [dict get $abstract pins] {
     lassign $pin name layer x1 y1 x2 y2
     set bterm [$block findBTerm $name]

@@ -1,5 +1,17 @@
 # layout settings of the 1.0625 GHz grade (releases 1.0 and 1.1)
 
+# core in sites and rows (159.84 x 255.69 um)
+set ::grade(core) {2960 947}
+# frame-buffer array: three columns of four banks, 148 rows above the
+# core's south edge
+set ::grade(array) {columns 3 per_column 4 row 148}
+# start of the north pin region, um from the die's west edge
+set ::grade(north_start) 20
+# pin order of an earlier release kept on an outline of its own; none
+set ::grade(pin_order) ""
+# M7 to M9 strap offsets from the core's south-west corner, um, as the
+# releases were built
+set ::grade(strap_offsets) {2.0 2.0}
 # pins placed by the pin placer; an abstract's path copies its pins instead
 set ::grade(pins) ""
 # target density of global placement

@@ -1,5 +1,11 @@
 # layout settings of the 1.2 GHz grade (release 1.2)
 
+# release 1.1's core in sites and rows (159.84 x 255.69 um) and array
+set ::grade(core) {2960 947}
+set ::grade(array) {columns 3 per_column 4 row 148}
+set ::grade(north_start) 20
+set ::grade(pin_order) ""
+set ::grade(strap_offsets) {2.0 2.0}
 # release 1.1's pins, copied from its abstract, so that either grade fits
 # the same slot
 set ::grade(pins) handoff/acq.lef

@@ -18,9 +18,26 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 21.6 -offset 2.528
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+
+# A build on an outline of its own centres its upper straps on the core, so
+# that the last pair stands as close to the east and north edges as the
+# first to the west and south. The releases keep the offsets they were
+# built with. M7 sits under the middle of M9.
+set core [[ord::get_db_block] getCoreArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+proc centred_offset {length} {
+  set pairs [expr {int(($length - 4.2) / 21.6) + 1}]
+  return [expr {round(($length - ($pairs - 1) * 21.6 - 4.2) / 2 * 100) / 100.0}]
+}
+if {$::grade(strap_offsets) eq "centred"} {
+  set offset_x [centred_offset [expr {[$core dx] / double($units)}]]
+  set offset_y [centred_offset [expr {[$core dy] / double($units)}]]
+} else {
+  lassign $::grade(strap_offsets) offset_x offset_y
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 21.6 -offset [expr {$offset_x + 0.528}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset $offset_y
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset $offset_x
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -3,8 +3,8 @@
 # release 1.1's outline and pins. The Makefile includes this with
 # GRADE=1200, and the release's make runs each target below as g1200-NAME.
 
-.PHONY: bench ci ci-scan check-pin-bad image routed-image signoff final-equivalence \
-  cross-clock cross-clock-bad abstract-compare abstract-compare-bad handoff-views
+.PHONY: bench ci ci-scan check-pin-bad image routed-image signoff cross-clock-bad abstract-compare \
+  abstract-compare-bad handoff-views identity identity-bad
 
 bench: eco-tree
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -26,16 +26,6 @@ image: place
 routed-image: eco
 	DEF=$(RESULTS)/final.def PNG=$(BUILD)/routed.png $(OPENROAD) scripts/image.tcl > $(LOGS)/routed_image.log 2>&1
 	pngquant --force --posterize 2 --quality 0-40 16 --output runs/g1200_routed.png $(BUILD)/routed.png
-
-# strict equivalence of the routed netlist with the RTL
-final-equivalence: eco
-	@$(call STAGE,final_equivalence) $(STAMPS)/eco $(DESIGN) $(RTL) $(TOOL_FILES) -- \
-	  $(EQUIVALENCE) $(BUILD)/synth/files.f $(RESULTS)/final.v $(BUILD)/synth/stages $(BUILD)/final_equivalence
-
-# paths between clk_cfg and clk_core, setup with the top's 20 ps to spare
-cross-clock: eco
-	$(call TIMED,slow) $(LAYOUT) scripts/cross_clock.tcl
-	$(call TIMED,fast) $(LAYOUT) scripts/cross_clock.tcl
 
 # The report must refuse a layout without extracted parasitics, and release
 # 1.1's routed layout at the grade's clocks, whose read of RESULT and STATUS
@@ -61,10 +51,20 @@ abstract-compare-bad: handoff
 handoff-views: handoff
 	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) handoff/release_1.2/
 
+# runs/release_1.2.sha256 holds the SHA-256 of run g4's final.def
+identity: eco
+	sha256sum -c runs/release_1.2.sha256
+
+identity-bad: eco
+	mkdir -p $(BUILD)/identity/build/g1200/flow/results
+	sed '1s/^/# changed\n/' $(RESULTS)/final.def > $(BUILD)/identity/build/g1200/flow/results/final.def
+	! (cd $(BUILD)/identity && sha256sum -c $(CURDIR)/runs/release_1.2.sha256)
+
 # sign-off of the routed grade, then the project's own measurements and
 # checks on it
 signoff: handoff
 	status=0; \
+	$(MAKE) identity identity-bad || status=1; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/acq_1200 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k metrics cross-clock check xcheck final-equivalence abstract-compare \
 	  cross-clock-bad abstract-compare-bad || status=1; \

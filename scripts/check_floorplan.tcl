@@ -51,8 +51,17 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 figure "placed instances" "$unplaced unplaced" [expr {$unplaced == 0}]
-figure "core (um)" [format "%.2f x %.2f" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]] \
-  [expr {abs(($core_top - $core_bottom) / ($core_right - $core_left) - 1.6) < 0.02}]
+# The core's size and shape are the build's settings (FLOW_GRADE): sites
+# of 0.054 um and rows of 0.27 um, long edges west and east.
+source $::env(FLOW_GRADE)
+lassign $::grade(core) sites rows
+set ratio [expr {$rows * 0.27 / ($sites * 0.054)}]
+figure "core (um)" [format "%.3f x %.3f, %.4f:1, settings %d sites by %d rows, %.4f:1" \
+  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] \
+  [expr {($core_top - $core_bottom) / ($core_right - $core_left)}] $sites $rows $ratio] \
+  [expr {abs($core_right - $core_left - $sites * 0.054) < 0.0005
+    && abs($core_top - $core_bottom - $rows * 0.27) < 0.0005
+    && abs(($core_top - $core_bottom) / ($core_right - $core_left) - $ratio) < 0.001 && $ratio > 1}]
 figure "macro area (um2)" [format %.0f $macro_area] [expr {abs($macro_area - 9724) < 5}]
 figure "utilization (%)" [format "%.1f, at most 62" $utilization] [expr {$utilization <= 62.0}]
 
@@ -408,8 +417,64 @@ if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
   }
   figure "pins as the abstract's" [format "%d of %d equal, %d more here" \
     [expr {[dict size $seen] - $differing}] [dict size $seen] $extra] [expr {!$differing && !$extra}]
-} else {
-  puts "pins: no earlier abstract named (PINS_FROM), so pins are not compared"
+}
+
+# pin sides and order of an earlier release
+# An outline of its own keeps the sides and, along each edge, the order of
+# the signal pins in that release's abstract (PIN_ORDER_FROM).
+proc edge_orders {pins width height} {
+  set order {}
+  foreach pin $pins {
+    lassign $pin name x y
+    set edge [pin_edge_of $x $y $width $height]
+    dict lappend order $edge [list [expr {$edge in {west east} ? $y : $x}] $name]
+  }
+  set names {}
+  foreach edge {west north east south} {
+    dict set names $edge [expr {[dict exists $order $edge]
+      ? [lmap pin [lsort -real -index 0 [dict get $order $edge]] {lindex $pin 1}] : {}}]
+  }
+  return $names
+}
+
+proc pin_edge_of {x y width height} {
+  set gaps [list [list west $x] [list east [expr {$width - $x}]] \
+    [list south $y] [list north [expr {$height - $y}]]]
+  return [lindex [lsort -real -index 1 $gaps] 0 0]
+}
+
+if {[info exists ::env(PIN_ORDER_FROM)] && $::env(PIN_ORDER_FROM) ne ""} {
+  source [file dirname [info script]]/../flow/abstract_pins.tcl
+  set abstract [abstract_pins $::env(PIN_ORDER_FROM)]
+  lassign [dict get $abstract size] width height
+  set old_pins [lmap pin [dict get $abstract pins] {
+    lassign $pin name layer x1 y1 x2 y2
+    list $name [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+  }]
+  set new_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set place [pin_place $bterm]
+    if {$place ne ""} { lappend new_pins [list [$bterm getName] {*}[lrange $place 0 1]] }
+  }
+  set old_order [edge_orders $old_pins $width $height]
+  set new_order [edge_orders $new_pins $die_width $die_height]
+  foreach edge {west north east south} {
+    set old [dict get $old_order $edge]
+    set new [dict get $new_order $edge]
+    set first ""
+    foreach a $old b $new {
+      if {$a ne $b} { set first "first difference: $a there, $b here"; break }
+    }
+    if {$first ne ""} { puts "pins on the $edge edge differ from the abstract's order, $first" }
+    figure "$edge pins in the abstract's order" [format "%d here, %d there" [llength $new] [llength $old]] \
+      [expr {$first eq "" && [llength $old] > 0}]
+  }
+}
+
+if {!([info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne "")
+    && !([info exists ::env(PIN_ORDER_FROM)] && $::env(PIN_ORDER_FROM) ne "")} {
+  puts "pins: no earlier abstract named (PINS_FROM, PIN_ORDER_FROM), so pins are not compared"
 }
 
 puts "floorplan check: $misses misses"
