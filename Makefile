@@ -217,7 +217,7 @@ cross-clock: eco
 # cells, every gate renamed as a hold buffer, every cell made SLVT, and the
 # placement before its clock trees.
 metrics-bad: eco loop-slack-bad
-	! CHECK_DEF=$(RESULTS)/floorplan.def $(OPENROAD) scripts/utilization.tcl
+	! CHECK_DEF=$(RESULTS)/floorplan.def $(UTILIZATION_HELD) $(OPENROAD) scripts/utilization.tcl
 	sed -E 's/\b_([0-9]+)_\b/hold\1/g' $(RESULTS)/final.def > $(RESULTS)/bad_hold.def
 	! CHECK_DEF=$(RESULTS)/bad_hold.def $(OPENROAD) scripts/hold_share.tcl
 	sed -E 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(RESULTS)/final.def > $(RESULTS)/bad_slvt.def

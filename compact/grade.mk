@@ -3,8 +3,8 @@
 # order. The Makefile includes this with GRADE=compact, and the release's
 # make runs each target below as compact-NAME.
 
-.PHONY: lock-design ci check-order-bad check-final image routed-image cross-clock-bad \
-  handoff-views signoff
+.PHONY: lock-design ci check-order-bad image routed-image cross-clock-bad \
+  handoff-views identity identity-bad signoff
 
 # Its bench is release 1.1's, which make eco-bench runs.
 lock-design: eco-tree
@@ -17,9 +17,6 @@ check-order-bad: global
 	python3 scripts/swap_pins.py $(RESULTS)/global.def $(RESULTS)/bad_order.def 'res_data[68]' 'res_data[66]'
 	! $(call FLOOR_CHECK,$(RESULTS)/bad_order.def) > $(LOGS)/check_order_bad.log 2>&1
 	grep -q "^pins on the east edge differ from the abstract's order" $(LOGS)/check_order_bad.log
-
-check-final: eco
-	$(call FLOOR_CHECK,$(RESULTS)/final.def)
 
 # pictures, cut to 16 colours as the release's
 image: place
@@ -38,13 +35,23 @@ cross-clock-bad: eco
 handoff-views: handoff
 	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) handoff/release_1.3/
 
+# runs/release_1.3.sha256 holds the SHA-256 of run c1's final.def
+identity: eco
+	sha256sum -c runs/release_1.3.sha256
+
+identity-bad: eco
+	mkdir -p $(BUILD)/identity/build/compact/flow/results
+	sed '1s/^/# changed\n/' $(RESULTS)/final.def > $(BUILD)/identity/build/compact/flow/results/final.def
+	! (cd $(BUILD)/identity && sha256sum -c $(CURDIR)/runs/release_1.3.sha256)
+
 # sign-off of the routed derivative, then the project's own measurements
 # and checks on it; the frozen table reads release 1.1's routed layout
 signoff: handoff
 	status=0; \
+	$(MAKE) identity identity-bad || status=1; \
 	$(MAKE) GRADE=1062 eco-layout || status=1; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/acq_compact $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k metrics metrics-bad cross-clock cross-clock-bad check check-final xcheck \
+	$(MAKE) -k metrics metrics-bad cross-clock cross-clock-bad check xcheck xcheck-bad \
 	  final-equivalence || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	exit $$status

@@ -11,8 +11,8 @@ set ::grade(north_start) array
 # release 1.1's pin sides and order, on places that the pin placer picks
 set ::grade(pins) ""
 set ::grade(pin_order) handoff/acq.lef
-# upper straps centred on the core
-set ::grade(strap_offsets) centred
+# upper strap offsets derived from the core's size (pdn.tcl)
+set ::grade(strap_offsets) derived
 # target density of global placement
 set ::grade(density) 0.62
 # largest frame-buffer lead, ps

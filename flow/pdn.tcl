@@ -19,19 +19,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# A build on an outline of its own centres its upper straps on the core, so
-# that the last pair stands as close to the east and north edges as the
-# first to the west and south. The releases keep the offsets they were
-# built with. M7 sits under the middle of M9.
+# A build on an outline of its own derives its upper strap offsets from
+# the core's size, as half of what the strap pairs leave of each side, so
+# that the straps reach both edges. The offset places the first strap's
+# centre, which puts the mesh 0.8 um west and south of the middle. The
+# releases keep the offsets they were built with. M7 sits under the middle
+# of M9.
 set core [[ord::get_db_block] getCoreArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
-proc centred_offset {length} {
+proc strap_offset {length} {
   set pairs [expr {int(($length - 4.2) / 21.6) + 1}]
   return [expr {round(($length - ($pairs - 1) * 21.6 - 4.2) / 2 * 100) / 100.0}]
 }
-if {$::grade(strap_offsets) eq "centred"} {
-  set offset_x [centred_offset [expr {[$core dx] / double($units)}]]
-  set offset_y [centred_offset [expr {[$core dy] / double($units)}]]
+if {$::grade(strap_offsets) eq "derived"} {
+  set offset_x [strap_offset [expr {[$core dx] / double($units)}]]
+  set offset_y [strap_offset [expr {[$core dy] / double($units)}]]
 } else {
   lassign $::grade(strap_offsets) offset_x offset_y
 }

@@ -27,16 +27,20 @@ xcheck:
 	@$(call xcheck_run,$(XCHECK_DIR),$(CHECK_RTL))
 
 # The check must fail on an RTL copy whose res_valid register has no reset,
-# and on one whose tap clock gate is not forced open in reset.
+# and on one whose tap clock gate is not forced open in reset. The copies
+# are taken from the build's own RTL, which is the patched tree in the
+# grades after release 1.1.
+RESULT_RTL = $(filter %/acq_result.sv,$(CHECK_RTL))
+EQ_RTL = $(filter %/acq_eq.sv,$(CHECK_RTL))
 xcheck-bad:
 	@mkdir -p $(XCHECK_DIR)/bad_result $(XCHECK_DIR)/bad_gate
-	sed "/out_valid_q    <= 1'b0;/d" rtl/acq_result.sv > $(XCHECK_DIR)/bad_result/acq_result.sv
-	! cmp -s rtl/acq_result.sv $(XCHECK_DIR)/bad_result/acq_result.sv
-	@! { $(call xcheck_run,$(XCHECK_DIR)/bad_result,$(patsubst rtl/acq_result.sv,$(XCHECK_DIR)/bad_result/acq_result.sv,$(CHECK_RTL))); }
+	sed "/out_valid_q    <= 1'b0;/d" $(RESULT_RTL) > $(XCHECK_DIR)/bad_result/acq_result.sv
+	! cmp -s $(RESULT_RTL) $(XCHECK_DIR)/bad_result/acq_result.sv
+	@! { $(call xcheck_run,$(XCHECK_DIR)/bad_result,$(patsubst $(RESULT_RTL),$(XCHECK_DIR)/bad_result/acq_result.sv,$(CHECK_RTL))); }
 	grep -q '^xcheck: res_valid *[1-9]' $(XCHECK_DIR)/bad_result/sim.log
-	sed 's/ || !rst_n;/;/' rtl/acq_eq.sv > $(XCHECK_DIR)/bad_gate/acq_eq.sv
-	! cmp -s rtl/acq_eq.sv $(XCHECK_DIR)/bad_gate/acq_eq.sv
-	@! { $(call xcheck_run,$(XCHECK_DIR)/bad_gate,$(patsubst rtl/acq_eq.sv,$(XCHECK_DIR)/bad_gate/acq_eq.sv,$(CHECK_RTL))); }
+	sed 's/ || !rst_n;/;/' $(EQ_RTL) > $(XCHECK_DIR)/bad_gate/acq_eq.sv
+	! cmp -s $(EQ_RTL) $(XCHECK_DIR)/bad_gate/acq_eq.sv
+	@! { $(call xcheck_run,$(XCHECK_DIR)/bad_gate,$(patsubst $(EQ_RTL),$(XCHECK_DIR)/bad_gate/acq_eq.sv,$(CHECK_RTL))); }
 	grep -q '^xcheck: clock gates not open in reset: [1-9]' $(XCHECK_DIR)/bad_gate/sim.log
 
 # $(1) work folder, $(2) netlist, $(3) stitch report
