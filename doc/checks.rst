@@ -183,8 +183,9 @@ periods given above, which an RTL simulation without delays does not
 depend on. ``make g1200-scan-sim`` shifts through the chains of the
 grade's netlist, which has the same 16 chains.
 
-The grade adds three checks of its own, each with a target that must see
-it fail. ``make g1200-signoff`` runs the last two failing cases too.
+The grade adds four checks of its own, each with a target that must see
+it fail. ``make g1200-signoff`` runs the failing cases of the last three
+too.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +206,155 @@ it fail. ``make g1200-signoff`` runs the last two failing cases too.
      - ``make g1200-cross-clock-bad``, a layout without parasitics, and
        release 1.1's routed layout at the grade's clocks, whose read of
        ``RESULT`` and ``STATUS`` misses by 76.9 ps
+   * - ``make g1200-identity``
+     - the grade's rebuilt ``final.def`` against run g4's SHA-256 in
+       ``runs/release_1.2.sha256``
+     - ``make g1200-identity-bad``, a copy with one line added
+
+``make g1200-signoff`` runs the identity check and its failing case before
+the sign-off, so ``make signoff``, which calls it, fails if the grade's
+layout no longer rebuilds to run g4's. Releases 1.0 and 1.1 are held to
+``runs/release_1.0.sha256`` and ``runs/release_1.1.sha256`` by
+``make release-identity`` and ``make eco-identity``, whose failing cases
+``make signoff`` does not run.
+
+Compact derivative
+------------------
+
+The two checks above also run on the compact derivative as
+``make compact-xcheck`` and ``make compact-scan-sim``, with work files in
+``build/compact/checks``. The first simulates release 1.1's RTL, which the
+derivative shares, at the clock periods given above, which are the
+derivative's too. The second shifts through the derivative's 16 chains.
+Their failing cases, ``make compact-xcheck-bad`` and
+``make compact-scan-sim-bad``, have not been run on the derivative, and
+neither is part of its CI or sign-off.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+Two items of the floorplan check (``scripts/check_floorplan.tcl``,
+*Floorplan*, Checks) changed for the derivative, and both serve every
+build.
+
+The core's size and ratio come from the build's settings file, which the
+Makefile passes in ``FLOW_GRADE`` (design review, DR-39). The placed core
+must measure the settings' sites of 0.054 um and rows of 0.27 um within
+0.5 nm, and its height over width must equal theirs within 0.001 and
+exceed 1, so the long edges stay west and east. The check thus holds the
+derivative to 3,126 sites by 782 rows (1.2508:1), and releases 1.0 to 1.2
+to 2,960 by 947 (1.5997:1). Until the derivative, it held every core to
+1.6:1 within 0.02, which the derivative's core fails. A die of the right
+area but another shape, such as the 1.63:1 die of DR-39 or the right die
+on its side, fails the new item.
+
+The pins' sides and order are compared with an earlier release's abstract
+when ``PIN_ORDER_FROM`` names one (DR-40). The Makefile names release 1.1's
+``handoff/acq.lef`` for the derivative. The check gives every signal pin
+the edge nearest to its centre, on the layout's die and on the abstract's,
+sorts each edge's pins along it and requires the same names in the same
+order on the west, north, east and south edges. At the first difference
+on an edge it prints the pin there (in the abstract) and the pin here (in
+the layout). A pin on the wrong side shows as a difference on two edges.
+The 1.2 GHz grade keeps its comparison of every pin's shape
+(``PINS_FROM``), while the derivative's pins have new places, so only
+their sides and order are compared.
+
+On run c1's placed layout the check reported no miss, with 36, 108, 130
+and 35 pins in release 1.1's order on the west, north, east and south
+edges. ``make compact-check-order-bad`` swaps the places of
+``res_data[68]`` and ``res_data[66]``, the first two pins of the east
+edge, in a copy of the DEF of global placement (``scripts/swap_pins.py``
+exchanges their ``PLACED`` lines). The check must fail with a line about
+the east edge, and on run c1 it printed the following.
+
+.. code-block:: text
+
+   pins on the east edge differ from the abstract's order, first difference: res_data[68] there, res_data[66] here
+
+CI
+~~
+
+``make ci`` runs ``make compact-ci``, which stops at global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``make compact-lock-design``
+     - the sign-off's lock and design checks of
+       ``signoff/acq_compact.toml``. The derivative's bench is release
+       1.1's, which ``make eco-bench`` runs.
+   * - ``make compact-global``
+     - the layout flow through global placement
+   * - ``make compact-early``
+     - the sign-off with ``--early`` on the DEF of global placement
+   * - ``make compact-equivalence``
+     - strict equivalence of the netlist of global placement with the RTL
+   * - ``make compact-check-global``
+     - the floorplan check on the DEF of global placement
+   * - ``make compact-check-bad``
+     - the same on a copy with a frame-buffer macro turned R90, which must
+       fail
+   * - ``make compact-check-order-bad``
+     - the same on a copy with two result pins swapped, which must fail
+
+Sign-off
+~~~~~~~~
+
+``make compact-signoff`` first builds the derivative's hand-off views,
+because the sign-off compares them with their committed copies, and
+rebuilds release 1.1's routed layout (``make eco-layout``), which the
+sign-off's ``[frozen]`` table reads. It then runs the following, and
+fails if any of them fails. ``make signoff`` calls it after the other
+builds.
+
+- the sign-off of ``signoff/acq_compact.toml``, whose faults swap the two
+  result pins in the placed DEF for ``make compact-check`` and break a
+  chain in the routed netlist for ``make compact-scan-sim``, each of which
+  must fail
+- the project's own measurements (``make compact-metrics``), with
+  utilization held to 60% within a point, and their failing cases
+  (``make compact-metrics-bad``)
+- the cross-clock report at SS and FF and its failing case, a layout
+  without parasitics (``make compact-cross-clock-bad``)
+- the floorplan check on the placed layout (``make compact-check``)
+- the four-state reset simulation (``make compact-xcheck``)
+- strict equivalence of the routed netlist with the RTL
+  (``make compact-final-equivalence``)
+- the scan shift simulation of the routed netlist, ``final.v``
+
+The first run on c1 ended as follows. The sign-off passed 31 items and
+failed its record item, since ``runs/signoff.csv`` had no row for
+``acq_compact`` yet. A run with ``--record`` writes that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, run c1
+     - result
+   * - sign-off
+     - 31 items passed, record failed (no row yet), setup +34.4 ps,
+       hold +6.4 ps, faults 2 of 2
+   * - utilization, hold buffers, SLVT
+     - 59.7% for 60 within a point, 1.49%, 8.9%
+   * - cross-clock, worst hold
+     - 15.7 ps at FF from ``clk_cfg`` to ``clk_core``
+   * - floorplan check, placed layout
+     - no miss
+   * - four-state reset simulation
+     - pass, 0 unknown output samples, 0 gate cycles not open
+   * - strict equivalence, routed netlist
+     - equivalent, 29 s
+   * - scan shift simulation, routed netlist
+     - pass, 16 chains, 12,176 scan flops, 1,116 shift cycles
+
+That run also ran the floorplan check on the routed layout, a step since
+taken out of the target. The pin order held there on every edge, but the
+chain trace, which the check makes for the placed layout, found only 6,746
+of the 12,176 scan flops on chains and the check reported 18 misses. The
+scan shift simulation passed every chain of the same routed netlist.
 
 Limits
 ------
@@ -221,3 +371,7 @@ stitch script builds them. Renaming L and SL cells to R assumes that the
 flavours share their functions. A comparison of the Liberty functions of the
 netlist's L and SL cells with those of their R twins found them equal, but
 it was run once by hand and is not part of the check.
+
+The order comparison of the floorplan check looks at the names along each
+edge, not at the distances between pins, so pins bunched or spread
+differently from release 1.1's still pass it.

@@ -433,3 +433,190 @@ The loops keep their margin at the new period. At SS the phase loop has
 the tap accumulators 45.0 ps of setup, and at FF the least hold among them
 is the tap update return's 14.6 ps. ``make g1200-metrics`` gives these
 figures and fails on a miss.
+
+Compact derivative
+------------------
+
+The compact derivative (release 1.3) is release 1.1 on a smaller outline,
+so it keeps the clocks and periods of the 1.0625 GHz grade and builds its
+trees by the same rules, with the same buffers, clock pin slew aim, macro
+hangs and frame-buffer group. ``clk_core`` still enters on M6 at the
+middle of the west edge, now at 106.64 um, beside column A of the
+frame-buffer array, which stands against the north edge of the core. The
+figures in this section are from the routed run c1 with extracted
+parasitics. Those of the clock tree stage are placement estimates from its
+schedule report (``schedule_intent.rpt`` in the flow's reports).
+
+The schedule is derived from the placed timing at SS with ideal clocks, as
+before. The placed slack into the banks is 597.0 ps and out of them
+451.6 ps, so the lead is again capped at 60 ps. The cap applies to the
+intended lead only (DR-42). The tree cannot place the group's arrival to
+the picosecond, so the lead achieved after routing is held to the ±100 ps
+offset limit instead, and the clock report gives both figures.
+
+No late group is built. Like release 1.1, the derivative names no register
+as a candidate, and its placed timing did not call for one. The worst path
+at placement missed by 1.3 ps, in the equalizer (``u_carrier.u_eq``), and
+the sign-off of run c1 finds 34.4 ps of setup at SS.
+
+The clock tree stage aims each single macro at the mean register arrival
+of its clock, 218.4 ps for ``clk_core`` and 185.1 ps for ``clk_cap`` by the
+placement estimate, and the frame-buffer group 10 ps inside the lead.
+
+.. list-table:: Macro clock aims at the clock tree stage, run c1 (placement estimate)
+   :header-rows: 1
+
+   * - sink
+     - clock
+     - aim (ps)
+     - reached (ps)
+     - hang
+   * - frame buffer, mean of the 12 clock pins
+     - ``clk_core``
+     - 168.4
+     - 173.2
+     - ``BUFx8`` group buffer, no chain buffer
+   * - capture FIFO read clock (``rclk``)
+     - ``clk_core``
+     - 218.4
+     - 213.6
+     - ``BUFx12f``
+   * - capture FIFO write clock (``wclk``)
+     - ``clk_cap``
+     - 185.1
+     - 176.8
+     - ``BUFx8``
+   * - context RAM
+     - ``clk_core``
+     - 218.4
+     - 254.7
+     - ``BUFx16f``
+   * - symbol RAM 0
+     - ``clk_core``
+     - 218.4
+     - 221.9
+     - ``BUFx4`` and ``BUFx8``
+   * - symbol RAM 1
+     - ``clk_core``
+     - 218.4
+     - 222.8
+     - ``BUFx4`` and ``BUFx8``
+
+Two hangs stay outside their 5 ps. The capture FIFO's write clock is
+8.3 ps early, which is short of the 10 ps at which a ``BUFx4`` is added.
+The context RAM stands in the north-east corner, where no tree net arrives
+early enough, and is 36.3 ps late even with the largest hang buffer. Both
+are within the skew limit after routing, as the tables below show.
+
+On global routes the group led by 68.9 ps with its ``BUFx8``, just outside
+the 45 to 65 ps window, and the trim stepped it down to a ``BUFx6f``, which
+read 63.3 ps. Extraction puts the lead at 66.8 ps at SS and 51.0 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - intended (ps)
+     - achieved at SS (ps)
+     - achieved at FF (ps)
+     - spread in group, SS (ps)
+   * - frame buffer
+     - 12 ``fakeram_256x64`` clock pins
+     - -60
+     - -66.8 (estimate)
+     - -51.0 (estimate)
+     - 8.8
+
+The figures are from ``make compact-clock-report`` on run c1. The spread
+at FF is 9.1 ps. No port register is scheduled.
+
+.. list-table:: Insertion delay and skew, run c1
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+     - skew at SS (ps)
+     - skew at FF (ps)
+   * - ``clk_core``
+     - 250.6
+     - 151.9 (estimate)
+     - 43.0 (estimate)
+     - 26.5 (estimate)
+   * - ``clk_cfg``
+     - 227.6
+     - 138.1
+     - 7.2
+     - 4.6
+   * - ``clk_cap``
+     - 178.4
+     - 109.4
+     - 7.6
+     - 5.4
+
+The earliest unscheduled ``clk_core`` sink is again the capture FIFO's read
+clock, at 207.6 ps at SS and 125.4 ps at FF, and the latest at FF is the
+context RAM's clock pin, so these figures rest on the macros' typical-only
+views and are estimates. The latest at SS is a register of the SOF
+correlator (``u_sof_corr.mean_corr_q``). The mean unscheduled arrival of
+``clk_core`` is 240.4 ps at SS and 143.2 ps at FF, that of ``clk_cfg``
+225.2 ps and 136.0 ps, and that of ``clk_cap`` 175.6 ps and 108.1 ps.
+
+Three ``BUFx4`` at the root of ``clk_cfg``, against five in run r8, bring
+its mean arrival to 223.5 ps at the clock tree stage, 5.1 ps after that of
+``clk_core`` by the placement estimate. By the means above, which the
+clock report takes after routing with the input driver and the late
+derate, ``clk_cfg`` arrives 15.2 ps ahead of ``clk_core`` at SS and 7.2 ps
+ahead at FF, against 9.8 ps and 6.5 ps in run e1. The tightest path
+between the two clocks runs from ``u_cfg.ctx_clear_q`` to
+``u_ctx_store.valid_clear_q`` and keeps 15.7 ps of hold at FF, against
+25.2 ps in that direction in run e1, so the chip top has less room
+to misalign the two clock pins than for release 1.1
+(*Integration notes*, Compact derivative).
+
+Every loop meets on the new outline. ``make compact-loop-slack`` gives
+these figures on run c1.
+
+.. list-table:: Loop slack, run c1
+   :header-rows: 1
+
+   * - group
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+   * - phase accumulator
+     - 109.4
+     - 66.5
+     - 472.6
+     - 28.7
+   * - phase loop
+     - 37.2
+     - 47.1
+     - 422.7
+     - 19.5
+   * - tap accumulators
+     - 89.0
+     - 78.5
+     - 472.0
+     - 34.5
+   * - tap update return
+     - 29.1
+     - 38.3
+     - 425.3
+     - 14.1
+   * - into the frame buffer (estimate)
+     - 494.4
+     - 67.9
+     - 616.6
+     - 27.7
+   * - out of the symbol RAMs (estimate)
+     - 98.4
+     - 187.6
+     - 356.1
+     - 190.4
+
+The tap update return is the tightest loop at SS, with 10 ps less than in
+run r8. Every other SRAM group has more than 360 ps of setup at SS and
+14 ps of hold at FF (estimates).

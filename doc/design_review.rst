@@ -504,3 +504,114 @@ grade's runs are g1 to g4 (``runs/g1200.rst``).
      - ``make g1200-cross-clock``, which fails under 20 ps of setup
      - met in run g4: 124.5 ps of setup from ``clk_cfg`` to ``clk_core``
        at SS after synthesis at 833 ps, hold 23.4 ps and 23.1 ps at FF
+
+Review of the compact derivative
+--------------------------------
+
+The derivative's plan, its draft limits and the repository at release 1.2
+were read against the requirements, hunting failures at limits, budgets
+and the boundaries between parts. Each row was worked through and the plan
+changed as stated. No requirement was eased. The derivative's run is c1
+(``runs/compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-39
+     - The limits did not fix the outline's shape. Within the die-area goal
+       of 36,466 to 36,467 um2 a 1.63:1 die of 150.066 x 243.000 um passed,
+       and so did the right die on its side. The floorplan check held every
+       core to 1.6:1 within 0.02, and the derivative's core is 1.2508:1.
+     - medium
+     - The goals also lock die width (170.963 to 170.965 um) and height
+       (213.299 to 213.301 um). The floorplan check takes each build's core
+       size and ratio from its settings.
+     - ``make compact-check-global`` in CI, the sign-off's goals
+     - met in run c1: core 168.804 x 211.140 um (3,126 sites by 782 rows,
+       1.2508:1) as its settings, die 170.964 x 213.300 um; releases 1.0
+       to 1.2 still checked at 1.6:1
+   * - DR-40
+     - Release 1.1's pin order would have been neither placed nor checked.
+       The abstract-copy path stops on another die, the pin placer orders
+       pins by the new placement, and no check compared order across
+       outlines, so two swapped result bits would pass.
+     - medium
+     - The floorplan script reads each edge's order from release 1.1's
+       abstract and deals those pins in order onto the places the pin
+       placer picks in that edge's region. The sign-off's frozen table
+       keeps ports and pin order against release 1.1's routed layout, and
+       the floorplan check compares sides and order with its abstract.
+     - ``make compact-check-global`` and ``make compact-check-order-bad``
+       in CI, the sign-off's ``[frozen]`` table
+     - met in run c1: 36, 108, 130 and 35 pins on the west, north, east
+       and south edges in release 1.1's order; the check refuses
+       ``res_data[68]`` and ``res_data[66]`` swapped; frozen ports and pin
+       order unchanged
+   * - DR-41
+     - With release 1.1's M7 to M9 offsets the last VDD strap on the
+       168.8 um core ends 12.2 um from the east core edge (VSS 14.8 um),
+       where the context RAM and a symbol RAM stand.
+     - low
+     - An outline of its own derives its upper strap offsets from the
+       core's size, splitting what the strap pairs leave between the two
+       sides. The releases keep theirs, so that they rebuild unchanged.
+     - the derivative's IR check, *Integration notes* (Compact derivative)
+     - met in run c1: the M9 and M7 straps reach 5.90 um from the west
+       and 7.50 um from the east core edge, M8 5.47 um from the south and
+       7.07 um from the north; IR drop 2.48% on VDD and 2.20% on VSS
+   * - DR-42
+     - "Lead at most 60 ps" cannot hold for the achieved lead. Release
+       1.1's intended 60 ps came out at 67.6 ps at SS, the 1.2 GHz grade's
+       at 62.3 ps.
+     - low
+     - 60 ps caps the intended lead. The achieved lead is held to the
+       ±100 ps offset limit, and the clock report gives both.
+     - ``make compact-clock-report`` at SS and FF
+     - met in run c1: intended -60 ps, achieved -66.8 ps at SS and
+       -51.0 ps at FF (estimates through the SRAMs' typical views)
+
+Finding from the sign-off figures of release 1.2
+------------------------------------------------
+
+The sign-off's power figures of releases 1.0 to 1.2 were read against the
+integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-43
+     - The block's power was quoted with the SRAMs counted twice, and the
+       integration notes said that the SRAMs have no power model. Run r8
+       reports 122.2 mW at TT, of which 89.8 mW is the SRAM macros. The
+       kit's placeholder views carry 1.345 pJ on each clock edge of
+       ``fakeram_256x64`` and 128.9 uW of leakage a macro, 49.8 mW for
+       the 16 macros, and the power check adds the specification's
+       per-macro figures (40 mW) on top. The logic draws 32.3 mW. A top
+       that budgets 122.2 mW books about 50 mW that no SRAM model
+       supports.
+     - medium
+     - The integration notes of every build give the sign-off's power by
+       class, the SRAM share split into the placeholder views' own power
+       and the specification's figures, and the current of the static IR
+       drop, which takes both and is therefore conservative. The README's
+       power row names what it contains.
+     - the power and IR checks of each build's sign-off, *Integration
+       notes* (Power, 1.2 GHz grade)
+     - documented from runs r8, e1 and g4: SRAM views 49.8, 49.8 and
+       55.8 mW, the specification's figures 40.0, 40.0 and 45.3 mW, each
+       macro's IR current the sum of both; the compact derivative's run
+       c1 in its own integration notes

@@ -6,7 +6,11 @@ frame-buffer array fills the west side, the symbol path runs from there to
 the result port on the east edge, and the other four memories sit in the
 corners next to the logic that uses them. Every macro is placed by
 ``flow/floorplan.tcl``, which finds the macros by their masters and reads a
-bank's number from its instance name.
+bank's number from its instance name. The same script serves every outline.
+It reads the core size, the array's arrangement and row, the start of the
+north pin region and the source of the pins or their order from the
+build's settings file (``flow/grade_1062.tcl`` for releases 1.0 and 1.1),
+and ``flow/pdn.tcl`` takes the upper strap offsets from the same file.
 
 Outline
 -------
@@ -239,7 +243,9 @@ Checks
 ``make check`` reads the placed layout and holds it to this floorplan. It
 prints each figure and fails on a miss. The rules are the following.
 
-- The core is 1.6:1 within 0.02, and the macros add up to 9,724 um2.
+- The core has exactly the sites and rows of the build's settings (2,960
+  by 947 here), so its ratio is theirs (1.5997:1) with the long edges west
+  and east, and the macros add up to 9,724 um2.
 - Utilization after placement is at most 62%, a ceiling for routing. The
   52% that sizes the outline is measured on the routed database.
 - Every macro is R0 or MY, lies inside the core and overlaps no other
@@ -292,3 +298,250 @@ copy with one pin moved by 1 um (``make g1200-check-pin-bad``), which it
 must refuse. The sign-off configuration of the grade also compares ports,
 pins, pin order and outline with release 1.1's routed layout (its
 ``[frozen]`` table).
+
+Compact derivative
+------------------
+
+Release 1.3 is release 1.1's function, SRAMs and clocks on a smaller
+outline, for a chip with less room (the architecture document, section
+Compact derivative). The macros' orientations, the channel, the taps, the
+scan chains, the target density and the floorplan check's rules are
+release 1.1's. The outline, the array's row, the pin places and the upper
+strap offsets differ, as below. Its settings are in
+``flow/grade_compact.tcl``, and ``make compact-eco`` builds its layout in
+``build/compact/flow``. Its first routed run, c1, used the flow files of
+commit 49188c0.
+
+Outline
+~~~~~~~
+
+The derivative is sized for 60% utilization at release 1.1's routed cell
+and macro area (21,374 um2 in run e1), as a 1.25:1 rectangle with its long
+edges west and east.
+
+.. math::
+
+   A_{core} = \frac{21\,374}{0.60} = 35\,623~\mathrm{um^2}, \qquad
+   w = \sqrt{A_{core} / 1.25} = 168.8~\mathrm{um}, \qquad h = 1.25\,w = 211.0~\mathrm{um}
+
+Rounded to sites and rows, the core is 3,126 sites by 782 rows, 168.804 x
+211.140 um (35,641 um2, 1.2508:1). With the same margin of 1.08 um the die
+is 170.964 x 213.300 um (36,466.6 um2), 12.7% less than release 1.1's
+41,772 um2. The routed run c1 measures 59.7% (11,569 um2 of cells and
+taps), and ``make compact-utilization`` holds it to 60% within a point.
+
+The frame-buffer array sets the least height of the core. Its 12 banks in
+three columns of four stand 169.62 um tall, and no shorter core holds them
+in that arrangement. A 1.6:1 outline of the same area, about 149 x 239 um,
+would leave the datapath a strip of about 84 um east of the 65.16 um array,
+with long wires running north and south from the bank select to the east
+port. At 1.25:1 the core is 41.5 um taller than the array, and the logic
+east of the array gets 103.6 um of width.
+
+Arrangement
+~~~~~~~~~~~
+
+The array keeps release 1.1's three columns of four (A, channel, B and C),
+but it stands against the north edge of the core. The settings give its
+row as ``top``, and the script places it as high as whole rows allow,
+int((211.14 - 169.62) / 0.27) = 153 rows above the core's south edge. In
+run c1 its south edge is at y = 42.43 um and its top at 212.02 um, 0.2 um
+under the core's top edge (die coordinates). All the spare height then lies
+below the array, which leaves 41 um of rows there for the capture FIFO, the
+ingress registers and the capture pins, and no strip of rows north of it.
+Because the array reaches the north edge, the AXI pins start east of it.
+
+The other macros keep their corners, placed from the core corners as in
+release 1.1. The FIFO is in the south-west corner, 15.12 um from the west
+core edge, the context RAM in the north-east corner, and the symbol RAMs on
+the south edge in the east corner, 15 um apart. The data flow is release
+1.1's. The capture pins on the west feed the ingress and the FIFO, the
+frame buffer runs along the west side, the bank select and the resampler
+sit east of it, and the SOF correlator, the carrier loop and equalizer,
+the header decoder and the result follow toward the east port, with the
+AXI registers under the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place, lower left corner (um, die, run c1)
+     - orientation
+   * - frame buffer, banks 0-3 (column A)
+     - x 1.08, y 42.43, 84.96, 127.49 and 170.02
+     - MY
+   * - frame buffer, banks 4-7 (column B)
+     - x 32.80, the same rows
+     - R0
+   * - frame buffer, banks 8-11 (column C)
+     - x 49.52, the same rows
+     - MY
+   * - capture FIFO
+     - 16.20, 1.10
+     - R0
+   * - context RAM
+     - 153.16, 190.66
+     - R0
+   * - symbol RAMs
+     - 138.16, 1.10 and 161.52, 1.10
+     - R0
+
+Every macro side is flush with a core edge or another macro or has rows of
+at least 14 um beside it, and the shortest row piece is 14.09 um, as in
+release 1.1.
+
+We tried this one arrangement only. Run c1 placed it at -1.3 ps of setup,
+worst in ``u_carrier.u_eq``, where release 1.0's placement had -16.1 ps in
+``u_carrier.u_derot``, and at 58.9% utilization. The first global routes
+overflowed by 35,761 tracks on 3,138 gcell edges (release 1.0: 36,619 on
+2,993), and global routing ended with no overflow. The tightest area,
+(29.6, 130.0) to (31.9, 132.2) um, lies in the frame-buffer channel at 113%
+of what detailed routing can fill, and 0.8% of the die is above 100%.
+Detailed routing left no DRC markers. Neither timing nor congestion gave a
+reason to build a second arrangement.
+
+The cell density that ``make compact-check`` reports on run c1's placed
+layout is given below. With 41 um of rows under the array, the region south
+of it holds more logic than in run r8 (20.9% against 4.6%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free core (um2)
+     - cell density (%)
+   * - north of the array, west of x = 66.2 um
+     - 13
+     - 0.4
+   * - south of the array, west of x = 66.2 um
+     - 2,460
+     - 20.9
+   * - within the array (the channel)
+     - 2,623
+     - 18.6
+   * - east of the array
+     - 20,821
+     - 49.3
+
+Pins
+~~~~
+
+The pins keep release 1.1's sides and, along each edge, its order, so the
+chip top's bus plan carries over. That order is release 1.1's pin placer's
+own (on the east edge ``res_data`` runs 68, 66, 67, 69, 70, 54, 111 and so
+on), and the pin placer would not repeat it on another outline. Copying
+each pin from the abstract, as the 1.2 GHz grade does, needs the same die.
+So ``flow/floorplan.tcl`` lets the pin placer choose the places in each
+edge's region, and then deals the pins out onto those places in release
+1.1's order. It reads the order from release 1.1's abstract
+(``handoff/acq.lef``, the settings' ``pin_order``), sorting each edge's
+pins along the edge. It stops if a pin was placed on another edge than in
+the abstract, or if a pin would take a place on another layer.
+``clk_core`` still enters on M6 at mid-height of the west edge
+(y = 106.64 um), and it is the northernmost west pin on both dies.
+
+The regions follow release 1.1's rules on the new die. The capture pins
+stay in y 2 to 39 um, below the array. The north region starts 5 um east
+of the array, because the array reaches the north edge, and ends 20 um
+before the east edge. The result pins are held to 50 um either side of the
+east edge's middle, and the south pins run from 30 um to 36 um short of the
+die's width. The pin placer fills only part of some regions, so the table
+gives the measured spread of pin centres next to each region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - region (um, die)
+     - pin centres, run c1 (um)
+     - pin centres, release 1.1 (um)
+   * - west
+     - ``cap_*``, ``clk_cap``, ``rst_cap_n``
+     - 35
+     - y 2 to 39
+     - y 9.32 to 38.99
+     - y 9.23 to 38.99
+   * - west
+     - ``clk_core``
+     - 1
+     - mid-height, on M6
+     - y 106.64
+     - y 128.91
+   * - north
+     - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
+     - 108
+     - x 71 to 151
+     - x 71.05 to 150.92
+     - x 20.08 to 142.00
+   * - east
+     - ``res_*``
+     - 130
+     - y 57 to 157
+     - y 118.38 to 132.88
+     - y 145.36 to 162.64
+   * - south
+     - ``rst_core_n``, ``scan_*``
+     - 35
+     - x 30 to 135
+     - x 30.06 to 134.99
+     - x 30.06 to 125.96
+
+The release 1.1 figures are measured on its abstract (die 162.00 x
+257.85 um). The layers are release 1.1's, M4 on the west and east edges and
+M5 on the north and south edges. The sign-off's ``[frozen]`` table keeps
+the ports and the pin order against release 1.1's routed layout, and it
+passed on run c1. The floorplan check compares the sides and the order
+along each edge with release 1.1's abstract (*Checks beyond sign-off*,
+Compact derivative).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.1's layers, widths and pitches, and only the
+offsets of the M7, M8 and M9 straps change. Release 1.1's offsets (2.0 um
+from the core's south-west corner) on the narrower core would end the last
+VDD strap 12.2 um from the east core edge and the last VSS strap 14.8 um
+from it, against 3.2 um in release 1.1 (design review, DR-41). The context
+RAM and a symbol RAM stand in that band and would be fed sideways through
+M6 only. An outline of its own therefore derives its upper strap offsets
+from the core's size (``strap_offsets`` set to ``derived``), splitting
+what the pairs leave of the core between the two sides. A VDD and VSS pair is
+4.2 um wide (1.6, 1.0 and 1.6 um), and along a core edge of length L
+``flow/pdn.tcl`` fits n pairs at the 21.6 um pitch.
+
+.. math::
+
+   n = \left\lfloor \frac{L - 4.2}{21.6} \right\rfloor + 1, \qquad
+   \mathrm{offset} = \frac{L - 21.6\,(n - 1) - 4.2}{2}
+
+.. list-table::
+   :header-rows: 1
+
+   * - straps
+     - core edge L (um)
+     - pairs
+     - offset (um)
+     - outer strap edges from the core edges, run c1 (um)
+   * - M9 with M7 beneath, vertical
+     - 168.804
+     - 8
+     - 6.70
+     - west 5.90, east 7.50
+   * - M8, horizontal
+     - 211.140
+     - 10
+     - 6.27
+     - south 5.47, north 7.07
+
+The grid generator puts the offset at the centre of the first strap, which
+is VSS, not at its edge. The mesh therefore lies half a strap (0.8 um)
+west and south of the core's centre. On the east edge the last VDD strap
+now ends 7.50 um from the core edge and the last VSS strap 10.10 um, where
+release 1.1's offsets would have left 12.2 and 14.8 um. M7 keeps its place
+under each M9 strap, 0.528 um east of the M9 offset. Releases 1.0 to 1.2
+keep their offsets of 2.0 um, so they rebuild unchanged. After the set-up
+commit, ``make eco-layout`` and ``make g1200-eco`` reproduced the SHA-256
+of the final.def of runs r8, e1 and g4. The derivative's IR drop is given
+in the integration notes.

@@ -4,7 +4,8 @@ Hand-off views
 ``make handoff`` writes the views of the routed block that the chip top
 needs: release 1.0's into ``build/handoff/`` and release 1.1's, from the
 ECO's database, into ``build/eco/handoff/``. The 1.2 GHz grade's come from
-``make g1200-handoff`` (Release 1.2, below). It first brings the layouts
+``make g1200-handoff`` (Release 1.2, below) and the compact derivative's
+from ``make compact-handoff`` (Release 1.3). It first brings the layouts
 up to date as ``make gds`` and ``make eco-gds`` do, so a clean checkout
 builds everything from the committed files. The target is not part of CI,
 which stops at global placement.
@@ -120,6 +121,61 @@ minimum period of each clock at each corner, and fails the target unless
 every delay arc and minimum period of the FF view is below that of the SS
 view.
 
+Release 1.3
+-----------
+
+The compact derivative has views of its own, which ``make compact-handoff``
+writes from its routed database into ``build/compact/handoff/``, each as in
+the table above. Its abstract and its timing views at SS, TT and FF are
+committed in ``handoff/release_1.3/`` (``make compact-handoff-views``),
+under the derivative's own rebuilt check, which passed 4 of 4 in the first
+sign-off of run c1. The GDS, the netlist, the SPEF and both SDC files stay
+in ``build/compact/handoff/`` and are not committed. The views of releases
+1.0, 1.1 and 1.2 (``handoff/release_1.0/``, ``handoff/`` and
+``handoff/release_1.2/``) stay as they were handed over, and the miss of
+release 1.1's abstract stays listed.
+
+The abstract is of release 1.2's kind. M1 to M7 and the four threshold
+implant layers are obstructed over the whole block but the pins, and M8
+and M9 keep the obstructions of the supply straps. The block is 170.964 x
+213.300 um. The signal pins keep release 1.1's layers, and its sides and
+order along each edge, but not its places, so the abstract is not compared
+with release 1.1's by ``scripts/lef_compare.py``. The floorplan check and
+the sign-off's ``[frozen]`` table hold the order instead (*Floorplan*,
+Compact derivative). VDD and VSS are the eight M9 straps of each net, as
+in the other releases, but at offsets derived for the smaller core. The
+westernmost (VSS) covers x 6.98 to 8.58 um and the easternmost (VDD)
+x 160.78 to 162.38 um in block coordinates, so a top that lines up its own
+M9 straps over the block must take them from this abstract.
+
+The clock-to-output of ``res_valid`` in the views from run c1 is given
+below, at 20 ps of clock slew and 10 fF, with release 1.1's early rise as
+the integration notes quote it (1.2 GHz grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - early rise (ps)
+     - late rise (ps)
+     - release 1.1, early rise (ps)
+   * - SS
+     - 393.5
+     - 482.2
+     - 457.1
+   * - TT
+     - 285.6
+     - 352.0
+     -
+   * - FF
+     - 224.3
+     - 278.2
+     - 211.8
+
+The minimum periods of the views at SS are 913.0 ps for ``clk_core``,
+800.1 ps for ``clk_cfg`` and 738.6 ps for ``clk_cap``. ``check.rpt`` finds
+all 683 arcs and periods faster at FF than at SS.
+
 Reading the views at the top
 ----------------------------
 
@@ -158,5 +214,6 @@ Caveats
 - The fakerams have no layout in the kit, so their cells in ``acq.gds`` are
   empty. The block's sign-off took them as their LEF pins.
 - The flow's extraction read setup about 10 ps worse than sign-off's in run
-  r8 (+27.4 ps against +37.2 ps, ``runs/signoff_r8.rst``), so the late arcs
-  of the views may be a little slow.
+  r8 (+27.4 ps against +37.2 ps, ``runs/signoff_r8.rst``), and 6 ps worse
+  in run c1 (+28.2 ps against +34.4 ps), so the late arcs of the views may
+  be a little slow.

@@ -307,29 +307,90 @@ the block's M9 pins.
      - 1.91% (13.4 mV)
      - 1.09%
 
-The workload drew 122.2 mW at the signed-off period in the sign-off's
-power check of run e1, as in run r8. The SRAM macros have no power model, so the IR
-analysis took the figures below, 40 mW for the 16 macros. The top should
-use the same figures, or better ones once the macros have real views.
+The sign-off's power check runs the workload on the routed netlist at the
+signed-off period, with extracted parasitics, at TT. Its total counts the
+SRAM macros twice. The kit's placeholder SRAM views carry 1.345 pJ of
+internal energy on each clock edge and 128.9 uW of leakage, and the
+workload clocks every macro on every cycle. A frame-buffer macro therefore
+draws 2.99 mW through its view (2 x 1.345 pJ at 1.0625 GHz, plus leakage).
+The check then adds the specification's figure for each macro, 3 mW for a
+frame-buffer macro and 1 mW for any other, to every instance. The views are
+typical-only and not characterised, so both SRAM rows are estimates.
 
-.. list-table::
+.. list-table:: Power on the workload at TT, sign-off of runs r8 and e1 (mW)
+   :header-rows: 1
+
+   * - class
+     - release 1.0 (run r8)
+     - release 1.1 (run e1)
+   * - clock
+     - 6.8
+     - 6.8
+   * - sequential
+     - 17.1
+     - 17.1
+   * - combinational
+     - 8.4
+     - 8.5
+   * - SRAM, placeholder views (estimate)
+     - 49.8
+     - 49.8
+   * - SRAM, specification's figures
+     - 40.0
+     - 40.0
+   * - total reported, and taken by the IR analysis
+     - 122.2
+     - 122.2
+   * - logic with the specification's SRAM figures
+     - 72.3
+     - 72.4
+   * - leakage, included above
+     - 2.2
+     - 2.2
+
+Of the leakage, 2.1 mW is the SRAM views' own. A power budget at the top
+should take the logic with one of the two SRAM rows, not both. With the
+specification's figures that is the row above, and with the placeholder
+views it is 82.2 mW for either release.
+
+The static IR drop above rests on the whole reported power. In the IR
+analysis every macro draws its view's power plus the specification's
+figure, as below, so the drop is conservative against either SRAM figure
+alone. The worst point of both rails is at the capture FIFO's macro, whose
+view has two clock pins (``rclk`` on ``clk_core`` and ``wclk`` on
+``clk_cap``). The top should keep these currents for its grid until the
+macros have characterised views.
+
+.. list-table:: SRAM power each at TT, sign-off of run e1 (mW)
    :header-rows: 1
 
    * - macro
      - count
-     - power each (mW)
+     - placeholder view (estimate)
+     - specification
+     - in the IR analysis
    * - ``fakeram_256x64`` (frame buffer)
      - 12
-     - 3
+     - 2.99
+     - 3.00
+     - 5.99
    * - ``fakeregfile_64x64`` (capture FIFO)
      - 1
-     - 1
+     - 4.94
+     - 1.00
+     - 5.94
    * - ``fakeram7_128x64`` (context RAM)
      - 1
-     - 1
+     - 2.99
+     - 1.00
+     - 3.99
    * - ``fakeram7_256x32`` (symbol RAMs)
      - 2
-     - 1
+     - 2.99
+     - 1.00
+     - 3.99
+
+Run r8 gives the same SRAM figures to within 0.01 mW.
 
 SRAM timing
 -----------
@@ -414,12 +475,80 @@ The clock-to-output of ``res_valid`` at 20 ps of clock slew and 10 fF is
 389.6 ps at SS and 194.5 ps at FF (early rise), against 457.1 ps and
 211.8 ps in release 1.1. The grade's timing views give every arc.
 
-The workload draws 138.1 mW at the grade's periods, in the sign-off's
-power check of run g4 at TT, against 122.2 mW for release 1.1. The SRAM
-power of the IR analysis scales with the clock, to 3.4 mW for each
-frame-buffer macro and 1.13 mW for each other macro. The block's static
-drop rises with its current, and the 3% limit covers block and top
-together, so a slot meant for either grade must be sized for this one.
+The workload draws 138.1 mW at the grade's periods in the sign-off's power
+check of run g4 at TT, against 122.2 mW for release 1.1, and the total
+again counts the SRAMs twice. The placeholder views' clock-pin power rises
+with ``clk_core``, while the capture FIFO's write clock stays at 720 MHz.
+For the grade the specification scales its per-macro figures to 3.4 mW for
+each frame-buffer macro and 1.13 mW for each other macro. As in release
+1.1, both SRAM rows are estimates, and a budget at the top should take the
+logic with one of them. With the placeholder views that is 92.7 mW.
+
+.. list-table:: Power on the workload at TT, sign-off of runs e1 and g4 (mW)
+   :header-rows: 1
+
+   * - class
+     - release 1.1 (run e1)
+     - 1.2 GHz grade (run g4)
+   * - clock
+     - 6.8
+     - 7.8
+   * - sequential
+     - 17.1
+     - 19.5
+   * - combinational
+     - 8.5
+     - 9.7
+   * - SRAM, placeholder views (estimate)
+     - 49.8
+     - 55.8
+   * - SRAM, specification's figures
+     - 40.0
+     - 45.3
+   * - total reported, and taken by the IR analysis
+     - 122.2
+     - 138.1
+   * - logic with the specification's SRAM figures
+     - 72.4
+     - 82.3
+   * - leakage, included above
+     - 2.2
+     - 2.2
+
+.. list-table:: SRAM power each at TT, sign-off of run g4 (mW)
+   :header-rows: 1
+
+   * - macro
+     - count
+     - placeholder view (estimate)
+     - specification
+     - in the IR analysis
+   * - ``fakeram_256x64`` (frame buffer)
+     - 12
+     - 3.36
+     - 3.40
+     - 6.76
+   * - ``fakeregfile_64x64`` (capture FIFO)
+     - 1
+     - 5.31
+     - 1.13
+     - 6.44
+   * - ``fakeram7_128x64`` (context RAM)
+     - 1
+     - 3.36
+     - 1.13
+     - 4.49
+   * - ``fakeram7_256x32`` (symbol RAMs)
+     - 2
+     - 3.36
+     - 1.13
+     - 4.49
+
+The IR analysis of run g4 again takes each macro's view power plus its
+scaled figure, the whole 138.1 mW, so its drop is conservative against
+either SRAM figure alone. The block's static drop rises with its current,
+and the 3% limit covers block and top together, so a slot meant for either
+grade must be sized for this one.
 
 .. list-table:: Static IR drop, sign-off of run g4
    :header-rows: 1
@@ -443,3 +572,235 @@ together, so a slot meant for either grade must be sized for this one.
 The top's own drop also scales with the block's current, so the top's grid
 should be sized for the share above at the current of this grade, not of
 the 1.0625 GHz grade.
+
+Compact derivative
+------------------
+
+Release 1.3 is release 1.1 on a smaller outline, for a chip top with less
+room. The die is 170.964 x 213.300 um (36,466.6 um2), 12.7% less than
+release 1.1's 162.00 x 257.85 um, with the long edges still west and east.
+Function, ports, clocks, resets, modes and port budgets are those of
+release 1.1, and so are the edge of every pin and the order of the pins
+along each edge, so the top's bus plan carries over. Only the places of
+the pins and the supply straps move with the outline. The figures here
+are from the derivative's routed run c1, with its sign-off for power and
+IR drop, and its views are in ``handoff/release_1.3/``.
+
+The pin placer picks the places within a region of each edge, and the
+flow then deals release 1.1's pins out over them in release 1.1's order.
+The regions follow release 1.1's rules on the new die, with the west
+capture pins between 2 and 39 um, the result pins within 50 um of the
+middle of the east edge and the south pins from 30 um to 36 um short of
+the east end. The frame-buffer array reaches the north edge, so the north
+pins start 5 um east of it, at 72 um, and end 20 um before the east edge.
+The spans below run from the first pin's centre to the last one's,
+measured from the south or west end of the edge, and the abstract gives
+every place.
+
+.. list-table:: Pin spans, run c1 and release 1.1
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span on the new die (um)
+     - span in release 1.1 (um)
+   * - west
+     - 35 (``cap_data``, ``cap_valid``, ``clk_cap``, ``rst_cap_n``)
+     - M4
+     - 9.32 to 38.99
+     - 9.23 to 38.99
+   * - west
+     - 1 (``clk_core``)
+     - M6
+     - 106.64
+     - 128.91
+   * - north
+     - 108 (AXI4-Lite, ``clk_cfg``, ``rst_cfg_n``)
+     - M5
+     - 71.05 to 150.92
+     - 20.08 to 142.00
+   * - east
+     - 130 (``res_data``, ``res_valid``, ``res_ready``)
+     - M4
+     - 118.38 to 132.88
+     - 145.36 to 162.64
+   * - south
+     - 35 (``rst_core_n``, scan)
+     - M5
+     - 30.06 to 134.99
+     - 30.06 to 125.96
+
+``clk_core`` stays at the middle of the west edge. The sign-off compares
+the port list and the order along each edge with release 1.1's routed
+layout, and the floorplan check compares edges and order with release
+1.1's abstract.
+
+.. list-table:: Clock latency from the pin, ``make compact-clock-report`` on run c1
+   :header-rows: 1
+
+   * - clock
+     - mean at SS (ps)
+     - latest at SS (ps)
+     - mean at FF (ps)
+     - latest at FF (ps)
+   * - ``clk_core``
+     - 240.4
+     - 250.6
+     - 143.2
+     - 151.9 (estimate)
+   * - ``clk_cfg``
+     - 225.2
+     - 227.6
+     - 136.0
+     - 138.1
+   * - ``clk_cap``
+     - 175.6
+     - 178.4
+     - 108.1
+     - 109.4
+
+The latest ``clk_core`` sink at FF is the context RAM's clock pin, so that
+figure is an estimate. The top should balance to the means, as for
+release 1.1.
+
+The port budgets are unchanged (650 ps on the capture bus, 380 ps on the
+result port and 900 ps on AXI4-Lite). The clock-to-output of ``res_valid``
+at 20 ps of clock slew and 10 fF is 393.5 ps at SS and 224.3 ps at FF
+(early rise), against 457.1 ps and 211.8 ps in release 1.1. The timing
+views give every arc.
+
+Between ``clk_cfg`` and ``clk_core`` run c1 keeps 136.4 ps of setup from
+``clk_cfg`` to ``clk_core`` and 576.2 ps the other way at SS
+(``make compact-cross-clock``). Hold at FF is 30.7 ps from ``clk_core`` to
+``clk_cfg`` and 15.7 ps from ``clk_cfg`` to ``clk_core``, after the 8 ps of
+hold uncertainty. The second, on the path from ``u_cfg.ctx_clear_q`` to
+``u_ctx_store.valid_clear_q``, is under the 20 ps by which release 1.1
+allows the two clock pins to differ. For this build the top must
+therefore keep the ``clk_cfg`` and ``clk_core`` pins within 15 ps of each
+other at every corner, not 20 ps. The limit binds where ``clk_core``
+arrives after ``clk_cfg``.
+
+The scan chains are stitched anew. Chain 0 has 211 flops and chain 1 has
+375 as before, chains 2 and 9 have 827 and the other ``clk_core`` chains
+828, so loading takes 828 shift cycles. Chains 0, 1, 2 and 9 invert and
+the others do not, as the shift simulation of the routed netlist
+prints in the sign-off of run c1.
+
+The block's supply pins are again on M9 only, eight straps of each net,
+1.6 um wide at a pitch of 21.6 um, running from 1.07 to 212.23 um up the
+block. Their offsets are derived from the core size, so that the last
+straps reach the east edge of the core, where the context RAM and a
+symbol RAM stand. Release 1.1's offsets on this core would have left the
+east 12.2 um without a VDD strap.
+
+.. list-table:: Upper straps of run c1, die coordinates (um)
+   :header-rows: 1
+
+   * - layer
+     - net
+     - straps
+     - first
+     - last
+     - extent
+   * - M9
+     - VSS
+     - 8
+     - x 6.98 to 8.58
+     - x 158.18 to 159.78
+     - y 1.07 to 212.23
+   * - M9
+     - VDD
+     - 8
+     - x 9.58 to 11.18
+     - x 160.78 to 162.38
+     - y 1.07 to 212.23
+   * - M8
+     - VSS
+     - 10
+     - y 6.55 to 8.15
+     - y 200.95 to 202.55
+     - x 6.98 to 159.78
+   * - M8
+     - VDD
+     - 10
+     - y 9.15 to 10.75
+     - y 203.55 to 205.15
+     - x 8.98 to 162.38
+
+The core spans x 1.08 to 169.88 um and y 1.08 to 212.22 um. The first M9
+strap begins 5.90 um inside its west edge and the last ends 7.50 um inside
+its east edge, and the M8 straps lie 5.47 um inside the south edge and
+7.07 um inside the north edge. The top's M9 straps over the block should
+lie on the block's, and the top should cross the block only on M8 and M9,
+between the straps, as for release 1.1.
+
+The IR drop and power figures below are from the sign-off of run c1. The
+workload draws 122.3 mW in its power check at TT, against 122.2 mW for
+release 1.1, and the total again counts the SRAMs twice. Both SRAM rows
+are estimates. A budget at the top should take the logic with one of
+them, which gives 72.5 mW with the specification's figures and 82.3 mW
+with the placeholder views. Each row is rounded on its own, so a sum can
+differ by 0.1 mW.
+
+.. list-table:: Power on the workload at TT, sign-off of runs e1 and c1 (mW)
+   :header-rows: 1
+
+   * - class
+     - release 1.1 (run e1)
+     - compact derivative (run c1)
+   * - clock
+     - 6.8
+     - 6.9
+   * - sequential
+     - 17.1
+     - 17.1
+   * - combinational
+     - 8.5
+     - 8.4
+   * - SRAM, placeholder views (estimate)
+     - 49.8
+     - 49.8
+   * - SRAM, specification's figures
+     - 40.0
+     - 40.0
+   * - total reported, and taken by the IR analysis
+     - 122.2
+     - 122.3
+   * - logic with the specification's SRAM figures
+     - 72.4
+     - 72.5
+   * - leakage, included above
+     - 2.2
+     - 2.2
+
+Each macro draws the same as in run e1, to 0.01 mW, in its placeholder
+view, by the specification and in the IR analysis (the table of run e1
+under Power). The IR analysis again takes the whole reported power, so
+its drop is conservative against either SRAM figure alone, but it rests
+on the placeholder views too and is an estimate. The block draws release
+1.1's current in a smaller area, and its drop is larger. The worst point
+of both rails is again at the capture FIFO's macro.
+
+.. list-table:: Static IR drop, sign-off of run c1
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - used by the block (estimate)
+     - left for the top
+     - release 1.1's block
+   * - VDD
+     - 3%
+     - 2.48% (17.4 mV)
+     - 0.52%
+     - 2.14%
+   * - VSS
+     - 3%
+     - 2.20% (15.4 mV)
+     - 0.80%
+     - 1.91%
+
+The share left to the top is smaller than for release 1.1 or the 1.2 GHz
+grade, and the top's grid down to the block's M9 pins must be sized for it
+at this build's current.

@@ -236,6 +236,43 @@ group was built, where the release takes it before, so its ``clk_cfg``
 tree got a fifth root buffer. Run g4 takes the mean as the release does
 (``runs/g1200.rst``).
 
+Compact derivative
+------------------
+
+Run c1 is the compact derivative: release 1.1's RTL (``rtl/`` with
+``eco/acq_eco.patch``) at 1.0625 GHz on the 170.964 x 213.300 um die, with
+the flow files of commit 49188c0. Its WNS and TNS are at SS in ``func``,
+after placement with ideal clocks in the first row, and by the sign-off in
+the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, cells and macros (um2)
+   * - c1, placed
+     - detailed placement
+     - -1.3
+     - -1.3
+     - -7.7 (ideal clocks)
+     - 0
+     - not run
+     - 20,989 (59%)
+   * - c1
+     - GDS, whole sign-off
+     - +34.4
+     - 0.0
+     - +6.4
+     - 0
+     - 0 router, 0 deck
+     - 21,293 (59.7%)
+
 Records
 -------
 
@@ -268,6 +305,8 @@ Records
   measurements.
 - ``g1200_release.rst``: the release check of release 1.2, and the rule
   deck draws of the grade.
+- ``compact.rst``: the compact derivative's run c1, its floorplan,
+  sign-off and own measurements.
 
 Release checks
 --------------

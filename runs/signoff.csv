@@ -27,6 +27,20 @@ acq_1200,setup_slack_ns,0.033874
 acq_1200,synth_cells,68393
 acq_1200,timed_endpoints,51300
 acq_1200,wire_length_um,438269
+acq_compact,bench_pass_cycles,6180
+acq_compact,cell_area_um2,11425.9
+acq_compact,core_area_um2,35641.3
+acq_compact,die_area_um2,36466.6
+acq_compact,excepted_endpoints,116
+acq_compact,exceptions,13
+acq_compact,hold_slack_ns,0.006402
+acq_compact,max_delays_ns,1.341
+acq_compact,period_ns,0.941176
+acq_compact,power_mw,122.3
+acq_compact,setup_slack_ns,0.03441
+acq_compact,synth_cells,69029
+acq_compact,timed_endpoints,51300
+acq_compact,wire_length_um,431138
 acq_eco,bench_pass_cycles,6180
 acq_eco,cell_area_um2,11512.2
 acq_eco,core_area_um2,40869.5

@@ -1,0 +1,187 @@
+Releases
+========
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+Release 1.3 is release 1.1's function (the RTL with ``eco/acq_eco.patch``),
+SRAMs, clocks, modes and port budgets on a die 12.7% smaller,
+170.964 x 213.300 um, sized for 60% utilization at release 1.1's cell and
+macro area with the long edges west and east (1.25:1). No RTL or test
+changed. The pins keep release 1.1's sides and, along each edge, its
+order, so the chip top's bus plan carries over. The derivative has its own
+design file (``compact/design.json``), layout settings
+(``flow/grade_compact.tcl``), make rules (``compact/grade.mk``, targets
+``make compact-NAME``), build folder (``build/compact``) and sign-off
+configuration (``signoff/acq_compact.toml``), and shares release 1.1's
+constraints. Every outline now comes from one floorplan script, which
+reads the core size, the frame-buffer arrangement, the north pin region,
+the source of the pin order and the upper strap offsets from each build's
+settings. Releases 1.0 to 1.2 rebuild unchanged with it.
+
+The frame-buffer array stands against the north edge, which leaves 41 um
+below it for the capture FIFO and the capture pins, and the other macros
+keep their corners (*Floorplan*, Compact derivative). The first and only
+arrangement placed at -1.3 ps with scan, clock gates, OCV and uncertainty
+in, and routed without overflow. Its run c1 signed off with
+``SIGNOFF PASS acq_compact: 31 passed`` (antenna and levels not
+applicable): +34.4 ps of setup at SS, +6.4 ps of hold at FF, IR drop 2.48%
+on VDD and 2.20% on VSS, 59.7% utilization, every own measurement in target
+(``runs/compact.rst``). Its views are in ``handoff/release_1.3/``.
+
+Release 1.2: the 1.2 GHz grade
+------------------------------
+
+Release 1.2 is a faster grade of release 1.1: the same function (the RTL
+with ``eco/acq_eco.patch``), SRAMs, ports, die and pins, with ``clk_core``
+at 1.2 GHz (833.333 ps), ``clk_cfg`` at 600 MHz and ``clk_cap`` at
+720 MHz. No RTL or test changed. Timing is closed by synthesis at the new
+clock, placement, a clock schedule derived from the placed slack, sizing
+and Vt. The grade has its own design file (``g1200/design.json``),
+constraints (``constraints/func_1200.sdc``, with the shift constraints
+shared), layout settings (``flow/grade_1200.tcl``), make rules
+(``g1200/grade.mk``, targets ``make g1200-NAME``), build folder
+(``build/g1200``) and sign-off configuration (``signoff/acq_1200.toml``),
+which includes the specification's limits of the grade. The 1.0625 GHz
+releases build as before, and ``make signoff`` checks that they still come
+out as runs r8 and e1. The routed layout is pictured in
+``runs/g1200_routed.png``.
+
+The README's table gives each target against the routed run g4
+(``runs/g1200.rst``), whose flow files are those of commit 1e7d846.
+Figures through the SRAMs rest on their typical-only Liberty views and are
+estimates. The grade's schedule is in ``doc/clocking.rst``, its floorplan
+in ``doc/floorplan.rst``, what the top must know in
+``doc/integration.rst``, its views in ``doc/handoff.rst``, and the findings
+of its review (DR-34 to DR-38) in ``doc/design_review.rst``.
+
+The sign-off of run g4 passed every check but its faults check, whose
+clean runs of two make targets failed on a rule that only the release's
+grade had. After that fix the faults check passed on its own
+(``runs/g1200_g4.rst``).
+
+Release 1.2 is commit 8ffe25e. The release check ran from a clean clone
+of it with an empty build folder. ``make signoff`` rebuilt release 1.0 and
+found its ``final.def`` equal to run r8's, ran release 1.1's ECO and found
+its ``final.def`` equal to run e1's, built the grade from synthesis to GDS
+with a ``final.def`` equal to run g4's, and ended in 74 min 7 s with ::
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS acq_1200: 32 passed; not applicable: antenna, levels
+
+each record check matching ``runs/signoff.csv`` (16 of 16 figures), and
+every own measurement and check of the three within target, the grade's
+strict equivalence check of the routed netlist (equivalent, in 23 s) and
+its failing cases included. ``signoff run signoff/acq_1200.toml
+--release`` on the same build then ended in 18 min 8 s with ::
+
+    SIGNOFF PASS acq_1200: 32 passed; not applicable: antenna, levels
+
+with no item of the command's own pending. Two more draws of the rule
+deck on run g4's GDS (``--seed 2`` and ``--seed 3``) passed with no judged
+violation (44,474 and 44,167 stock-rule markers), so the grade's layout
+has been checked on at least 89 and at most 267 of the die's 442 windows
+(``runs/g1200_release.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit named in its release check below. It closes the
+rest of DR-23. In release 1.0 a capture reset that entered less than
+about 8 core cycles before an ``ok`` record was written, or while the
+record waited for room or sat in the result buffer, let that record leave
+with a frame start in the old time base, which a tracker cannot tell from
+a good one. In release 1.1 every record that has not completed its
+handshake when the core sees the capture domain in reset leaves, and reads
+in ``RESULT0`` to ``RESULT3`` and ``STATUS``, as ``capture_reset`` with its
+frame start 0 (the interface specification, Resets).
+
+The change is a functional ECO, as after hand-off. ``rtl/`` and ``tb/``
+stay as released, and ``make signoff`` still rebuilds release 1.0's routed
+database, whose ``final.def`` it checks against run r8's SHA-256. The
+patch ``eco/acq_eco.patch`` gives each result-buffer entry a lost flag
+(two new flops), has the sequencer mark a record written after the reset,
+and adds the bench's cases to ``reset_cap``. Three of the four case groups
+fail on release 1.0 and all pass on the ECO netlist in the sign-off's gate
+simulation. The ECO stage (``flow/eco_plan.py``, ``flow/eco_function.tcl``)
+synthesizes the patched copy with the release's script, brings the cones
+of the 156 changed endpoints into the routed database, removes the 334
+gates that died, places the new cells in free sites with every start cell
+locked, routes the touched nets, repairs where timing failed, fills and
+writes the views. The ECO has its own sign-off configuration
+(``signoff/acq_eco.toml``) with the frozen table against release 1.0's
+database (``runs/eco_e1.rst``).
+
+The README's table gives each target against the ECO run e1, a functional
+ECO on release 1.0's routed database (RTL of commit ffb726d with
+``eco/acq_eco.patch``, flow and sign-off at commit 1175108). Its whole
+sign-off passed every check but the faults check, whose clean run failed
+on absolute paths in the ECO's stage commands. After that fix the faults
+check passed on its own (``runs/eco_e1.rst``), and the release check
+repeats the whole sign-off from a clean clone. Records of the runs are in
+``runs/``.
+
+One requirement of the ECO is missed. Its abstract was to stay unchanged,
+and it differs from release 1.0's in the obstructions on M3 to M7 and the
+implants, while size, pins and their order are equal. The miss stands in
+``signoff/pending`` and under the README's Known limits.
+
+Release 1.1 is commit 252a9d3. The release check ran from a clean clone
+of it with an empty build folder. ``make signoff`` rebuilt release 1.0 from
+synthesis to GDS, found its ``final.def`` equal to run r8's, ran the ECO's
+stages and both sign-offs with the own measurements and checks, and ended
+in 47 min 45 s with ::
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+
+each record check matching ``runs/signoff.csv`` (16 of 16 figures), the
+ECO's ``final.def`` equal to that of run e1, and every own measurement and
+check within target. ``make eco-equivalence`` on the same build found the
+ECO netlist equivalent in 37 s. ``signoff run signoff/acq_eco.toml
+--release`` on the same build then ended in 21 min 30 s with ::
+
+    SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+
+with no item of the command's own pending. The one miss of the ECO, the
+abstract's obstructions, is a row of the project's own in
+``signoff/pending``, which the command does not judge.
+
+An earlier release check, of commit 54e21ee, failed the release
+configuration's faults check. ``make handoff`` now builds release 1.1's
+views too, and the fault's copy lacked the ECO's files. Commit 5844cf7 gave
+the fault those files (``runs/eco_e1.rst``).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d9f70e3, which added this section to the README.
+Chip integration takes the block from it alone: the RTL, the constraints,
+the flow that rebuilds the layout with ``make signoff``, and the committed
+abstract and timing views in ``handoff/`` (since release 1.1 in
+``handoff/release_1.0/``). The RTL was frozen at commit c932179 and, after
+the third and fourth reviews, is frozen again at commit e107f19 (the RTL of
+runs r7 and r8), with each change named by its review row.
+
+Closed since the first sign-off (run r4): the five faults of the third
+review (DR-20 to DR-24), the carrier loop's slips on the workload (DR-25
+to DR-27, with the measuring pass), strict equivalence (DR-32), an ECO
+stage on the routed database, the hand-off views under the sign-off's
+rebuilt check, and the project's own checks planted as faults.
+
+The release check ran from a clean clone of d9f70e3 with an empty build
+folder. ``make signoff`` rebuilt every stage from synthesis to GDS, gave a
+``final.def`` identical to that of run r8 and hand-off views equal to the
+committed ones, and ended in 29 min 6 s with ::
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+
+its record check matching ``runs/signoff.csv`` on all 16 figures and every
+own measurement and check within target. ``signoff run signoff/acq.toml
+--release`` on the same build then ended in 22 min 41 s with ::
+
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+
+with nothing pending (``runs/signoff_r8.rst``). Nothing differed from what
+the README of that commit states.
