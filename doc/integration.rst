@@ -592,7 +592,7 @@ The regions follow release 1.1's rules on the new die, with the west
 capture pins between 2 and 39 um, the result pins within 50 um of the
 middle of the east edge and the south pins from 30 um to 36 um short of
 the east end. The frame-buffer array reaches the north edge, so the north
-pins start 5 um east of it, at 72 um, and end 20 um before the east edge.
+pins start 5 um east of it, at 71 um, and end 20 um before the east edge.
 The spans below run from the first pin's centre to the last one's,
 measured from the south or west end of the edge, and the abstract gives
 every place.

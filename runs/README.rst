@@ -270,7 +270,7 @@ the second.
      - 0.0
      - +6.4
      - 0
-     - 0 router, 0 deck
+     - 0 router, 0 deck in three draws
      - 21,293 (59.7%)
 
 Records

@@ -136,8 +136,11 @@ The floorplan check was also tried on the routed layout in the first
 sign-off run. Its chain trace follows buffers only and found 6,746 of
 12,176 flops behind the repair cells, while the scan shift simulation of
 the routed netlist passed every chain, so the routed check was dropped
-and the trace stays a check of the placed layout. Only the sign-off's own
-draw of the rule deck ran on c1 (80 of 396 windows). No second
+and the trace stays a check of the placed layout. Besides the sign-off's
+own draw of the rule deck (80 of 396 windows, 38,940 stock markers),
+``--only drc --seed 2`` and ``--seed 3`` passed on c1's GDS with no judged
+violation (36,086 and 40,359 stock markers), so 80 to 240 of the windows
+were checked. No second
 arrangement of the macros was tried, since the first met every target.
 
 ``compact_placed.png`` and ``compact_routed.png`` show the placed and the

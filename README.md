@@ -54,7 +54,7 @@ on size explains.
 | static IR drop, VDD | at most 3% per rail, with each build's SRAM power | 2.14% | 2.32% (estimate, SRAM power from the limits) | 2.48% (estimate, SRAM power from the views and the limits) | sign-off |
 | static IR drop, VSS | at most 3% per rail, with each build's SRAM power | 1.91% | 2.07% (estimate, SRAM power from the limits) | 2.20% (estimate, SRAM power from the views and the limits) | sign-off |
 | power | reported, on the workload at TT; holds the kit's placeholder SRAM views' own power (clock-pin energy, leakage) plus the specification's figure added to each macro instance (40 mW for the 16 macros, scaled with the clock in 1.2), split in `doc/integration.rst` | 122.2 mW | 138.1 mW | 122.3 mW | sign-off |
-| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in ten draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults | sign-off and `--only drc --seed` |
+| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in ten draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults in three draws | sign-off and `--only drc --seed` |
 | scan and reset | every chain shifts, no unknown control output after reset | 16 chains shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | `make eco-signoff`, `make g1200-signoff`, `make compact-signoff` |
 | hand-off abstract | unchanged by the ECO (1.1); M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's (1.2) | equal outside the obstructions; 4,563 obstruction lines differ (miss, `signoff/pending`) | equal to release 1.1's outside the obstructions, M8 and M9 equal too | M1 to M7 and implants obstructed over the block, pins in release 1.1's sides and order | `make eco-handoff` at 397f6c4, `make g1200-abstract-compare`, `make compact-handoff` |
 
@@ -126,7 +126,8 @@ What each release changed, and its release check, are in
 - The rule deck checks 89 of the die's 442 windows a run and does not say
   which. Release 1.0 and the grade passed three draws (the sign-off's and
   `--seed` 2 and 3), so 89 to 267 windows were checked. Release 1.1 passed
-  ten (`--seed` 2 to 10, `runs/eco_e1.rst`), so 89 to all 442.
+  ten (`--seed` 2 to 10, `runs/eco_e1.rst`), so 89 to all 442. The compact
+  derivative passed three draws of 80 of its 396 windows (`runs/compact.rst`).
 - The SRAMs have no layout in the kit, so the rule deck and LVS take them
   by their LEF pins.
 - In the grade the frequency estimator's input group came out at 0.5 ps
@@ -156,6 +157,8 @@ What each release changed, and its release check, are in
     make eco-signoff          # release 1.1's ECO stages, sign-off and own checks alone
     make g1200-signoff        # the 1.2 GHz grade's stages, views, sign-off and own checks alone
     make g1200-handoff-views  # copy the grade's views into handoff/release_1.2/
+    make compact-signoff      # the compact derivative's stages, views, sign-off and own checks alone
+    make compact-handoff-views  # copy the derivative's views into handoff/release_1.3/
     make model-fresh          # the carrier's frequency error over 60 fresh model draws
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and
@@ -167,8 +170,11 @@ own check with its failing case. It also runs the ECO's lock, design and
 bench checks on the patched bench (`make eco-bench`), and the grade's lock,
 design and bench checks, layout through global placement, early sign-off,
 placed-netlist equivalence and floorplan check against release 1.1's pins
-with its failing cases (`make g1200-ci`). `.ci/run` installs what CI needs
-and calls it.
+with its failing cases (`make g1200-ci`), and the compact derivative's
+lock and design checks, layout through global placement, early sign-off,
+placed-netlist equivalence and floorplan check against release 1.1's pin
+sides and order with its failing cases (`make compact-ci`). `.ci/run`
+installs what CI needs and runs the three builds side by side.
 
 `make signoff` builds release 1.0 and runs its sign-off, the utilization,
 hold-buffer, SLVT, clock and loop-slack reports (`make metrics`), the
@@ -181,7 +187,10 @@ same own checks with the cross-clock slack. Last it builds the grade from
 synthesis to GDS (`make g1200-signoff`) with its views, its sign-off
 `signoff/acq_1200.toml`, the same own checks, the cross-clock slack, the
 strict equivalence of the routed netlist and the comparison of its abstract
-with release 1.1's.
+with release 1.1's, after checking that its `final.def` is run g4's. Then
+the compact derivative follows in the same way (`make compact-signoff`),
+checked against run c1's `final.def`, with its sign-off
+`signoff/acq_compact.toml` and the same own checks.
 
 The grade's targets are `make g1200-NAME` with the build folder
 `build/g1200`. The compact derivative's targets are `make compact-NAME`,
@@ -209,7 +218,7 @@ in `tools/README.rst`, which also says which tool runs each step.
 | `signoff/` | the sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, clocking and loop slack, floorplan, integration notes, hand-off views, design review, releases |
 | `runs/` | the table of runs, run records and layout pictures |
-| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF (`make handoff`), release 1.0's in `release_1.0/`, the grade's in `release_1.2/` |
+| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF (`make handoff`), release 1.0's in `release_1.0/`, the grade's in `release_1.2/`, the compact derivative's in `release_1.3/` |
 | `eco/`, `g1200/`, `compact/` | the design files and make rules of release 1.1's ECO (with its patch of the RTL and bench), the 1.2 GHz grade and the compact derivative |
 
 In `doc/`, `clocking.rst` holds the clock skew schedule and the loops'
