@@ -15,8 +15,11 @@ shift
 
 # The hash covers the command too, so a changed option reruns the step.
 # Only the inputs' content counts, not their paths, so that a copy of the
-# project in another folder finds its steps up to date.
-hash=$( { printf '%s\n' "$*"; for input in "${inputs[@]}"; do sha256sum < "$input"; done; } \
+# project in another folder finds its steps up to date. The program's
+# folder does not count either, because the sign-off command sets its own
+# Python as PYTHON_EXE when it runs make in its copies of the project.
+program=$(basename "$1")
+hash=$( { printf '%s\n' "$program ${*:2}"; for input in "${inputs[@]}"; do sha256sum < "$input"; done; } \
   | sha256sum | cut -d' ' -f1)
 name=$(basename "$stamp")
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
