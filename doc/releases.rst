@@ -29,6 +29,30 @@ applicable): +34.4 ps of setup at SS, +6.4 ps of hold at FF, IR drop 2.48%
 on VDD and 2.20% on VSS, 59.7% utilization, every own measurement in target
 (``runs/compact.rst``). Its views are in ``handoff/release_1.3/``.
 
+Release 1.3 is commit 26015e7. From a clean clone with an empty build
+folder, ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 to the
+``final.def`` of runs r8, e1 and g4 and the derivative to run c1's, and ran
+in 135 min 27 s (exit 0), with every own check in target:
+
+::
+
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_1200: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_compact: 32 passed; not applicable: antenna, levels
+
+``signoff run signoff/acq_compact.toml --release`` on that build ended in
+23 min 42 s with
+
+::
+
+   SIGNOFF PASS acq_compact: 32 passed; not applicable: antenna, levels
+
+The first release check, of commit 72c7798, failed the faults check of
+``acq``, because the stage stamps counted the path of the Python that ran
+the GDS step, which the sign-off sets differently in its copies. Commit
+26015e7 fixed the stamps (``runs/compact_release.rst``).
+
 Release 1.2: the 1.2 GHz grade
 ------------------------------
 

@@ -307,6 +307,7 @@ Records
   deck draws of the grade.
 - ``compact.rst``: the compact derivative's run c1, its floorplan,
   sign-off and own measurements.
+- ``compact_release.rst``: the release check of release 1.3.
 
 Release checks
 --------------

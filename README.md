@@ -24,7 +24,7 @@ on size explains.
 
 | target | specification | release 1.1, 1.0625 GHz | release 1.2, 1.2 GHz grade | release 1.3, compact derivative | measured by |
 |---|---|---|---|---|---|
-| run and commits | | ECO run e1 on release 1.0's routed database: RTL of ffb726d with `eco/acq_eco.patch`, flow and sign-off at 1175108, release commit 252a9d3 | run g4 (`runs/g1200.rst`): flow files of 1e7d846, release commit 8ffe25e | run c1 (`runs/compact.rst`): flow files of 49188c0, release commit named under Releases | |
+| run and commits | | ECO run e1 on release 1.0's routed database: RTL of ffb726d with `eco/acq_eco.patch`, flow and sign-off at 1175108, release commit 252a9d3 | run g4 (`runs/g1200.rst`): flow files of 1e7d846, release commit 8ffe25e | run c1 (`runs/compact.rst`): flow files of 49188c0, release commit 26015e7 | |
 | setup, func, SS | 1.0625 GHz (941.176 ps) in 1.1 and 1.3, 1.2 GHz (833.333 ps) in 1.2, 5% OCV, 30/8 ps uncertainty | +37.2 ps | +33.9 ps | +34.4 ps | sign-off |
 | hold | met at SS and FF, both modes | +8.2 ps worst (FF) | +8.3 ps worst (FF) | +6.4 ps worst (FF) | sign-off |
 | removal | met at SS and FF | +15.0 ps worst | +12.7 ps worst | +15.8 ps worst | sign-off |
@@ -69,8 +69,9 @@ on size explains.
 - 1.2: commit 8ffe25e, the 1.2 GHz grade (run g4). Signed off with SIGNOFF
   PASS for `acq`, `acq_eco` and `acq_1200`, and for `acq_1200` with
   `--release`.
-- 1.3: the compact derivative (run c1), signed off with SIGNOFF PASS for
-  `acq_compact`; its release check is in `doc/releases.rst`.
+- 1.3: commit 26015e7, the compact derivative (run c1). Signed off with
+  SIGNOFF PASS for `acq`, `acq_eco`, `acq_1200` and `acq_compact` from a
+  clean clone, and for `acq_compact` with `--release`.
 
 What each release changed, and its release check, are in
 `doc/releases.rst`.
