@@ -16,3 +16,7 @@ SIMULATE_GATES = timeout 1800 poppy sim --top $(1) --timescale 1ns/1ps -nospecif
   $(CELL_MODELS) -f $(2) > $(3) 2>&1
 
 SIM_FILES = tools/sim.mk
+
+# Port trace runs. The compare script fills in {top} and {files} and adds
+# the plusargs. One thread each, since the script runs two side by side.
+SIMULATE_TRACE = poppy sim --top {top} --timescale 1ns/1ps --threads 1 --build-threads 1 -f {files}
