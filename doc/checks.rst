@@ -362,7 +362,11 @@ Limits
 The reset check runs one reset order and one sequence, with no capture
 traffic, so it says nothing about a register that only a capture or a full
 acquisition reaches. The gate probe judges every gate in the core domain's
-reset window, which holds while all gates of ``acq`` are on ``clk_core``.
+reset window. Up to release 1.3 every gate of ``acq`` is on ``clk_core``.
+Release 1.4 has a gate on ``clk_cfg`` and one on ``clk_cap``, which open in
+their own domain's reset and which a core reset does not reach, so the
+probe judges only the gates whose clock edges come one ``clk_core`` period
+apart.
 
 The scan check takes its expected lengths from the flow's own report, so a
 report and a netlist from different runs of the flow fail it wherever their

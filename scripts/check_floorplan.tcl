@@ -1,4 +1,4 @@
-# floorplan and scan check of a placed layout, CHECK_DEF=placed.def openroad -exit check_floorplan.tcl
+# floorplan and scan check of a placed or routed layout, CHECK_DEF=placed.def openroad -exit check_floorplan.tcl
 
 set def_file $::env(CHECK_DEF)
 set platform $::env(PLATFORM_DIR)
@@ -305,22 +305,59 @@ proc clock_port {inst} {
   return ""
 }
 
-# the scan input of the next flop, through buffers the repair may have added
-proc next_scan_flop {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+# Buffers, inverters and delay cells that the repairs put into a chain are
+# looked through, whatever their polarity.
+proc repair_cell {inst} {
+  regexp {^(BUFx|INVx|HB[1-4]xp67)} [[$inst getMaster] getName]
+}
+
+# scan inputs, scan-out gates and ports that a net reaches through repair cells
+proc scan_loads {net} {
+  set loads {}
+  set nets [expr {$net eq "NULL" ? {} : [list $net]}]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set next {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
-      if {[string match AND2* $master] && [string match scan_out_gate* [$inst getName]]} { return [list end $inst] }
-      if {[regexp {^(BUF|HB)} $master]} { lappend next [[$inst findITerm Y] getNet] }
+    foreach net $nets {
+      foreach bterm [$net getBTerms] { lappend loads [list port [$bterm getName]] }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend loads [list flop $inst]
+        } elseif {[string match AND2* $master] && [string match scan_out_gate* [$inst getName]]} {
+          lappend loads [list end $inst]
+        } elseif {[repair_cell $inst]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} { lappend next $out }
+        }
+      }
     }
-    if {[llength $next] != 1} { return {} }
-    set net [lindex $next 0]
+    set nets $next
   }
-  return {}
+  return $loads
+}
+
+proc load_names {loads} {
+  if {![llength $loads]} { return nothing }
+  join [lmap load $loads {
+    lassign $load kind object
+    expr {$kind eq "port" ? $object : [$object getName]}
+  }] ", "
+}
+
+# the port that drives a net through repair cells
+proc driving_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![repair_cell $driver]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 set total_flops 0
@@ -334,23 +371,31 @@ set lengths {}
 set on_chains 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set last "scan_in\[$chain\]"
   set domains {}
   set length 0
   set ended 0
   while {$net ne "NULL" && $length <= $total_flops} {
-    set step [next_scan_flop $net]
-    if {![llength $step]} break
-    lassign $step kind inst
+    set steps [lmap load [scan_loads $net] {
+      expr {[lindex $load 0] in {flop end} ? $load : [continue]}
+    }]
+    if {[llength $steps] != 1} {
+      puts "chain $chain breaks after $last, which reaches [load_names $steps]"
+      break
+    }
+    lassign [lindex $steps 0] kind inst
     if {$kind eq "end"} {
-      set out [[$inst findITerm Y] getNet]
-      set ended [expr {[llength [$out getBTerms]] && [[lindex [$out getBTerms] 0] getName] eq "scan_out\[$chain\]"}]
-      set mode_net [[$inst findITerm B] getNet]
-      set ended [expr {$ended && $mode_net ne "NULL" && [llength [$mode_net getBTerms]]
-        && [[lindex [$mode_net getBTerms] 0] getName] eq "scan_mode"}]
+      set outputs [scan_loads [[$inst findITerm Y] getNet]]
+      set mode [driving_port [[$inst findITerm B] getNet]]
+      set ended [expr {$outputs eq [list [list port "scan_out\[$chain\]"]] && $mode eq "scan_mode"}]
+      if {!$ended} {
+        puts "chain $chain ends on [$inst getName], which reaches [load_names $outputs] with mode from '$mode'"
+      }
       break
     }
     dict set domains [clock_port $inst] 1
     incr length
+    set last [$inst getName]
     set net [[$inst findITerm QN] getNet]
   }
   incr on_chains $length
@@ -359,9 +404,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
   figure "chain $chain" "$length flops, $domain" [expr {$ended && [llength $domain] == 1}]
 }
 figure "scan flops on chains" "$on_chains of $total_flops" [expr {$on_chains == $total_flops && $total_flops > 0}]
+# Release 1.1's ECO added a flop to each of two chains, so its routed
+# layout is checked with CHAIN_SPREAD=2 (eco/eco.mk).
+set spread_allowed [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
 dict for {domain list} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
-  figure "chain balance in $domain" "lengths differ by $spread" [expr {$spread <= 1}]
+  figure "chain balance in $domain" "lengths differ by $spread" [expr {$spread <= $spread_allowed}]
 }
 
 # outline and pins of an earlier release

@@ -1,6 +1,6 @@
 # worst setup and hold slack between clk_core and clk_cfg at one corner;
-# setup must keep 20 ps for the chip top
-# CHECK_DEF=final.def CORNER=slow SPEF=final.spef SDC=func.sdc
+# setup must keep 20 ps for the chip top, and hold CROSS_HOLD ps (0 unless
+# set) CHECK_DEF=final.def CORNER=slow SPEF=final.spef SDC=func.sdc
 
 if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
   puts "cross clock: no SPEF, and the paths are measured on extracted parasitics only"
@@ -8,6 +8,7 @@ if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
 }
 source [file dirname [info script]]/corner.tcl
 
+set hold_least [expr {[info exists ::env(CROSS_HOLD)] ? double($::env(CROSS_HOLD)) : 0.0}]
 puts "cross clock at $::env(CORNER), layout $::env(CHECK_DEF)"
 set misses 0
 foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
@@ -21,8 +22,9 @@ foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
     }
     set path [lindex $paths 0]
     set slack [get_property $path slack]
-    # Setup keeps 20 ps for the chip top's allowance on the clock pins.
-    set least [expr {$name eq "setup" ? 20.0 : 0.0}]
+    # Setup keeps 20 ps for the chip top's allowance on the clock pins, and
+    # hold what the build asks for the same allowance.
+    set least [expr {$name eq "setup" ? 20.0 : $hold_least}]
     puts [format "%-28s %-12.1f %s" "$from to $to $name (ps)" $slack \
       [expr {$slack >= $least ? "ok" : "MISS, under $least"}]]
     puts "  from [get_full_name [get_property $path startpoint]]"
@@ -34,4 +36,5 @@ if {$misses} {
   puts "cross clock: $misses misses"
   exit 1
 }
-puts "cross clock: every path between the two clocks is timed and met, setup with 20 ps to spare"
+puts "cross clock: every path between the two clocks is timed and met, setup with 20 ps and hold with\
+  [format %.0f $hold_least] ps to spare"

@@ -8,16 +8,26 @@ package acq_reset_xcheck_pkg;
   int gate_closed;
 endpackage
 
-// Gate probe, bound into every acq_icg. All gates of acq are on clk_core.
+// Gate probe, bound into every acq_icg. The window is a reset of the core
+// alone, so only the gates on clk_core are judged, known by the time
+// between two edges of their clock. Gates on clk_cfg and clk_cap open in
+// their own domain's reset, which the core reset does not reach.
 module acq_reset_xcheck_gate (
   input logic clk,
   input logic gclk
 );
 
+  localparam real CORE_PERIOD_NS = 0.941176;
+
+  realtime last_edge = -1.0;
+  bit      on_core = 1'b0;
+
   initial acq_reset_xcheck_pkg::gates++;
 
   always @(posedge clk) begin
-    if (acq_reset_xcheck_pkg::core_in_reset) begin
+    if (last_edge >= 0.0) on_core = ($realtime - last_edge - CORE_PERIOD_NS) ** 2 < 0.0025;
+    last_edge = $realtime;
+    if (acq_reset_xcheck_pkg::core_in_reset && on_core) begin
       #(0.1);
       acq_reset_xcheck_pkg::gate_cycles++;
       if (gclk !== 1'b1) acq_reset_xcheck_pkg::gate_closed++;
