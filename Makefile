@@ -6,7 +6,8 @@
 # folder: 1062 for releases 1.0 and 1.1 at 1.0625 GHz, 1200 for the
 # 1.2 GHz grade (g1200/grade.mk, whose targets start with g1200-) and
 # compact for the compact derivative at 1.0625 GHz (compact/grade.mk,
-# targets compact-NAME).
+# targets compact-NAME) and lp for the low-power revision of release 1.1
+# (lowpower/grade.mk, targets lp-NAME).
 GRADE ?= 1062
 ifeq ($(GRADE),1062)
 BUILD := build/flow
@@ -44,8 +45,21 @@ HANDOFF := build/compact/handoff
 GRADE_PINS := handoff/acq.lef
 CHECK_ROOT := build/compact/checks
 UTILIZATION_HELD := UTILIZATION_TARGET=60
+else ifeq ($(GRADE),lp)
+BUILD := build/lowpower/flow
+DESIGN := lowpower/design.json
+FUNC_SDC := constraints/func.sdc
+CONFIG := signoff/acq_lp.toml
+CONFIG_FILES := signoff/acq_lp.toml signoff/acq_lp.limits.toml
+SIGNOFF_OUT := build/lowpower/signoff
+SYNTH_EFFORT :=
+HANDOFF := build/lowpower/handoff
+GRADE_PINS := handoff/acq.lef
+CHECK_ROOT := build/lowpower/checks
+UTILIZATION_HELD := UTILIZATION_TARGET=none
+CROSS_HOLD := 20
 else
-$(error GRADE is 1062, 1200 or compact)
+$(error GRADE is 1062, 1200, compact or lp)
 endif
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 export FLOW_GRADE := $(CURDIR)/$(GRADE_SETTINGS)
@@ -73,13 +87,13 @@ SETUP := flow/setup.tcl $(FUNC_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS)
 STAGE = scripts/stamp.sh $(STAMPS)/$(1) $(LOGS)/$(1).log
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: ci-scan all synth floorplan pdn scan global place cts route-global route eco gds early \
+.PHONY: ci-scan all synth floorplan pdn scan spares global place cts route-global route eco gds early \
   equivalence check check-global check-bad metrics bench ci signoff image routed-image clean
 
-all: place early equivalence check image g1200-all compact-all
+all: place early equivalence check image g1200-all compact-all lp-all
 
 # synthesis
-synth: $(if $(filter 1200 compact,$(GRADE)),eco-tree)
+synth: $(if $(filter 1200 compact,$(GRADE)),eco-tree)$(if $(filter lp,$(GRADE)),tree)
 	@mkdir -p $(BUILD)/synth
 	@printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
 	@$(call STAGE,synth) $(DESIGN) $(RTL) $(FUNC_SDC) $(TOOL_FILES) -- \
@@ -100,8 +114,20 @@ scan: pdn
 	@$(call STAGE,scan) $(STAMPS)/pdn $(SETUP) flow/scan_swap.tcl -- \
 	  $(LAYOUT) flow/scan_swap.tcl
 
-global: scan
-	@$(call STAGE,global) $(STAMPS)/scan $(SETUP) flow/place_global.tcl flow/scan_stitch.tcl -- \
+# A build with spare cells fixes them after scan insertion, ahead of
+# global placement.
+ifeq ($(GRADE),lp)
+GLOBAL_FROM := spares
+else
+GLOBAL_FROM := scan
+endif
+
+spares: scan
+	@$(call STAGE,spares) $(STAMPS)/scan $(SETUP) flow/spares.tcl -- \
+	  $(LAYOUT) flow/spares.tcl
+
+global: $(GLOBAL_FROM)
+	@$(call STAGE,global) $(STAMPS)/$(GLOBAL_FROM) $(SETUP) flow/place_global.tcl flow/scan_stitch.tcl -- \
 	  $(LAYOUT) flow/place_global.tcl
 
 place: global
@@ -154,6 +180,18 @@ check: place
 check-global: global
 	$(call FLOOR_CHECK,$(RESULTS)/global.def)
 
+# The same check on the routed layout, whose scan chains run through the
+# buffers and inverters that repair put in; it must refuse a layout with
+# one chain cut behind such a buffer.
+.PHONY: check-routed check-chain-bad
+check-routed: eco
+	$(call FLOOR_CHECK,$(RESULTS)/final.def)
+
+check-chain-bad: eco
+	python3 scripts/break_def_chain.py $(RESULTS)/final.def $(RESULTS)/bad_chain.def
+	! $(call FLOOR_CHECK,$(RESULTS)/bad_chain.def) > $(LOGS)/check_chain_bad.log 2>&1
+	grep -q '^chain [0-9]* breaks after' $(LOGS)/check_chain_bad.log
+
 # The check must refuse a layout with a frame-buffer macro turned R90.
 check-bad: global
 	sed -E '0,/fakeram_256x64 \+ (FIXED|PLACED) \(([ 0-9]+)\) (N|FN)/s//fakeram_256x64 + FIXED (\2) W/' \
@@ -164,7 +202,8 @@ ifeq ($(GRADE),1062)
 bench:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan g1200-ci compact-ci
+ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan g1200-ci compact-ci \
+  lp-ci
 
 
 # The chains are checked on the netlist of global placement, where CI stops.
@@ -208,10 +247,11 @@ final-equivalence: eco
 	@$(call STAGE,final_equivalence) $(STAMPS)/eco $(DESIGN) $(RTL) $(TOOL_FILES) -- \
 	  $(EQUIVALENCE) $(BUILD)/synth/files.f $(RESULTS)/final.v $(BUILD)/synth/stages $(BUILD)/final_equivalence
 
-# paths between clk_cfg and clk_core, setup with the top's 20 ps to spare
+# paths between clk_cfg and clk_core, setup with the top's 20 ps to spare,
+# and hold too where the build keeps that allowance (CROSS_HOLD)
 cross-clock: eco
-	$(call TIMED,slow) $(LAYOUT) scripts/cross_clock.tcl
-	$(call TIMED,fast) $(LAYOUT) scripts/cross_clock.tcl
+	$(call TIMED,slow) $(if $(CROSS_HOLD),CROSS_HOLD=$(CROSS_HOLD)) $(LAYOUT) scripts/cross_clock.tcl
+	$(call TIMED,fast) $(if $(CROSS_HOLD),CROSS_HOLD=$(CROSS_HOLD)) $(LAYOUT) scripts/cross_clock.tcl
 
 # Each measurement must refuse a bad layout: the floorplan without its
 # cells, every gate renamed as a hold buffer, every cell made SLVT, and the
@@ -237,11 +277,12 @@ signoff: handoff
 	status=0; \
 	$(MAKE) release-identity || status=1; \
 	signoff run signoff/acq.toml --out build/signoff/acq $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k metrics check xcheck || status=1; \
+	$(MAKE) -k metrics check check-routed check-chain-bad xcheck || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) GRADE=1200 signoff || status=1; \
 	$(MAKE) GRADE=compact signoff || status=1; \
+	$(MAKE) GRADE=lp signoff || status=1; \
 	exit $$status
 
 # runs/release_1.0.sha256 holds the SHA-256 of run r8's final.def
@@ -267,6 +308,9 @@ g1200-%:
 compact-%:
 	$(MAKE) GRADE=compact $*
 
+lp-%:
+	$(MAKE) GRADE=lp $*
+
 include tools/sim.mk
 include scripts/checks.mk
 
@@ -289,7 +333,7 @@ eco-tree:
 ifeq ($(GRADE),1062)
 include eco/eco.mk
 else
-include $(if $(filter 1200,$(GRADE)),g1200,compact)/grade.mk
+include $(if $(filter 1200,$(GRADE)),g1200,$(if $(filter lp,$(GRADE)),lowpower,compact))/grade.mk
 endif
 
 # hand-off views for chip integration, from the routed layout

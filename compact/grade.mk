@@ -51,7 +51,7 @@ signoff: handoff
 	$(MAKE) identity identity-bad || status=1; \
 	$(MAKE) GRADE=1062 eco-layout || status=1; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/acq_compact $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k metrics metrics-bad cross-clock cross-clock-bad check xcheck xcheck-bad \
+	$(MAKE) -k metrics metrics-bad cross-clock cross-clock-bad check check-routed check-chain-bad xcheck xcheck-bad \
 	  final-equivalence || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	exit $$status

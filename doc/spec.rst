@@ -283,6 +283,208 @@ one side alone breaks the Gray-code crossing.
 Every clock gate is forced open while its domain is in reset, so gated
 registers see the reset too. A reset lasts at least 8 cycles of its clock.
 
+Clock gating
+------------
+
+The low-power revision (release 1.4) is release 1.1's RTL with clock gates
+added. Its patch ``lowpower/acq_lp.patch`` goes on top of
+``eco/acq_eco.patch``, and every output port keeps release 1.1's value in
+every cycle. Release 1.1 has three gates, all in the carrier. The revision
+adds 24 more: 17 on the clock pins of the 16 macros (the FIFO has one for
+each side) and 7 on register groups of the datapath and control.
+
+A gate follows the requests of the unit behind it. These are the unit's
+advance, load, start, flush and done strobes, and for the correlator's
+search datapath its search request ``sof_en``. No gate is opened by the
+pass kind alone. The sequencer ends a pass only when the resampler, the
+correlator and the carrier have all reported done, so their control,
+counters and done logic stay clocked whenever a pass runs, and only
+datapath registers that nothing reads in that cycle are shut (DR-45).
+
+Each macro's gate is opened by that macro's registered request, one cycle
+ahead of the edge that uses it. Any access opens it, whatever its source,
+so the AXI bridge's reads of the context and symbol RAMs are clocked in the
+same way as the sequencer's accesses (DR-47).
+
+In ``clk_cap`` only the write side of the FIFO is gated. The ingress keeps
+its handshake (``ack_q``), its half and started flags and its reset group
+(the write pointers, their Gray copy and the acknowledge) on the ungated
+clock, because they must see the edges after the capture enable falls and
+the edges of a reset in either domain (DR-46). The ingress data registers
+could be gated as well, but this revision leaves them on the ungated clock.
+
+The capture input register, the result output register that drives
+``res_data`` and all synchronizer and reset-synchronizer stages stay on
+ungated clocks. Every gate is an ``acq_icg``, the kit's integrated clock
+gate, with its test enable on ``scan_en`` so that it is open in shift, and
+its enable is forced high while its domain is in reset. Each gate takes the
+ungated clock of its domain, so no gate stands above another. The three
+gates of release 1.1 (the carrier's step and loop gates and the
+equalizer's tap gate) are kept as they were.
+
+The gates are listed below. Instances are given from ``acq``. The last
+column is the share of cycles in which the gate is open in the RTL
+simulation of the workload run, counted by a probe bound into each gate.
+The run takes 145,879 ``clk_core`` cycles, and the FIFO write gate is
+counted over its 98,854 ``clk_cap`` cycles and the register-file gate over
+its 72,940 ``clk_cfg`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - clock
+     - behind the gate
+     - enable, from
+     - open
+     - shut
+     - open share
+   * - ``u_capture.gen_bank[0..11].u_ram.u_gate``
+     - ``clk_core``
+     - one frame-buffer macro (256x64)
+     - the bank's registered chip enable (``col_a_ce_q``, ``col_b_ce_q``,
+       ``col_c_ce_q`` in ``acq_fb``)
+     - capture writes and pass reads that address the bank
+     - idle, between passes and while other banks are addressed
+     - 0.0352 each
+   * - ``u_capture.u_fifo_ram.u_write_gate``
+     - ``clk_cap``
+     - write side of the FIFO macro (64x64 register file)
+     - ``fifo_wen_q`` in ``acq_cap_ingress``
+     - each FIFO write of a capture
+     - outside captures and between writes
+     - 0.0623
+   * - ``u_capture.u_fifo_ram.u_read_gate``
+     - ``clk_core``
+     - read side of the FIFO macro
+     - the FIFO read, high while ``wptr_q`` and ``rptr_q`` in
+       ``acq_cap_fifo`` differ
+     - while words wait in the FIFO
+     - FIFO empty
+     - 0.0422
+   * - ``u_ctx_store.u_ram.u_gate``
+     - ``clk_core``
+     - context RAM macro (128x64)
+     - ``ram_enable_q`` in ``acq_ctx_store``, from the sequencer while busy
+       and from the bridge while idle
+     - warm-start reads, the context save and AXI reads of ``CTX``
+     - all other cycles
+     - 0.0003
+   * - ``u_sym_store.g_bank[0..1].u_ram.u_gate``
+     - ``clk_core``
+     - one symbol-store macro (256x32)
+     - ``ram_enable_q`` of the bank in ``acq_sym_store``
+     - header writes, decoder reads, carrier-pass writes and AXI reads of
+       ``SYM`` that address the bank
+     - all other cycles
+     - bank 0 0.0335, bank 1 0.0055
+   * - ``u_resamp.u_unit_gate``
+     - ``clk_core``
+     - all registers of ``acq_resamp``
+     - ``pass_start`` from the sequencer, ``running_q``, ``reading_q``,
+       ``sym_valid`` and ``rs_done`` of the resampler
+     - from ``pass_start`` until ``rs_done`` has cleared, in every pass
+     - idle, capture wait, header decode and between passes
+     - 0.7511
+   * - ``u_sof_corr.u_unit_gate``
+     - ``clk_core``
+     - pass control, counters, valid bits, sums, header write control, the
+       end-of-pass division and threshold and the results of
+       ``acq_sof_corr``, but not the arctangent or ``sof_freq``
+     - ``pass_start`` from the sequencer, ``advance`` (a symbol from the
+       resampler or a flush cycle), ``dividing_q``, ``sof_done`` and
+       ``hdr_we``
+     - at ``pass_start``, on each symbol and flush cycle and through the
+       division until ``sof_done`` has cleared, in every pass
+     - idle, capture wait, header decode, between passes and in pass
+       cycles without a symbol
+     - 0.7528
+   * - ``u_sof_corr.u_search_gate``
+     - ``clk_core``
+     - delay line, differential products, correlator taps, correlation
+       magnitude, peak registers, header address and data
+     - ``advance`` with ``sof_en`` from the sequencer
+     - symbol and flush cycles of the header pass
+     - rate and carrier passes and outside passes
+     - 0.0847
+   * - ``u_pls_dec.u_unit_gate``
+     - ``clk_core``
+     - all registers of ``acq_pls_dec``, its CORDIC included
+     - ``pls_start`` from the sequencer, ``state_q`` not idle and
+       ``pls_done`` of the decoder
+     - from ``pls_start`` until ``pls_done`` has cleared
+     - idle, capture wait and all passes
+     - 0.0415
+   * - ``u_seq.u_config_gate``
+     - ``clk_core``
+     - the configuration copies taken at start
+     - sequencer idle (``state_q``)
+     - while the sequencer is idle, the only state in which a start is
+       taken
+     - from the start to the end of an acquisition
+     - 0.0730
+   * - ``u_cfg.u_file_gate``
+     - ``clk_cfg``
+     - the register file (``CHANNEL`` to ``GAINS``, ``RATE0`` to
+       ``RATE7``)
+     - ``register_write`` from the transaction registers of
+       ``acq_cfg_axi``
+     - in the cycle of an AXI register write
+     - all other cycles
+     - 0.0007
+   * - ``u_result.u_hold_gate``
+     - ``clk_core``
+     - the record register of the hold entry (``hold_data_q``)
+     - ``record_write`` from the sequencer
+     - in the cycle in which a record is written
+     - all other cycles
+     - 0.0001
+   * - ``u_carrier.u_step_gate`` (release 1.1)
+     - ``clk_core``
+     - symbol tags and the frequency estimator's pipeline
+     - ``advance`` of the carrier or ``pass_start``
+     - carrier symbol and flush cycles, in every pass
+     - idle, capture wait, header decode and between passes
+     - 0.7502
+   * - ``u_carrier.u_loop_gate`` (release 1.1)
+     - ``clk_core``
+     - equalizer pipeline, derotator and phase loop pipeline
+     - ``advance`` of the carrier with ``mode_q`` (a carrier pass) or
+       ``booting_q`` (the flush after reset)
+     - symbol and flush cycles of carrier passes
+     - rate and header passes and outside passes
+     - 0.2534
+   * - ``u_carrier.u_eq.u_tap_gate`` (release 1.1)
+     - ``clk_core``
+     - equalizer tap accumulators
+     - warm load at the first carrier pass, ``cold_load_q`` and tap
+       updates (``step`` with ``update``)
+     - tap loads and updates
+     - all other cycles
+     - 0.2220
+
+The gate rules are assertions in the revision's RTL, beside each gate, and
+are left out of synthesis. Out of reset and shift, they check in each cycle
+that the gate is open whenever one of the strobes that load the registers
+or the macro behind it is high, and shut in the cycles that the table gives
+as shut. A rule whose terms are still unknown, before the first reset of a
+four-state simulation, is not judged. Every simulation of the RTL runs
+them, each run of the locked testbench included. The testbench cannot look
+inside the block, so the ports are compared with release 1.1 instead.
+``scripts/trace_compare.py`` runs release 1.1's RTL and the revision's on
+the same locked runs and compares every output port of ``acq`` in every
+``clk_core`` cycle. ``make lp-trace-compare`` compares all twelve runs and
+``make lp-trace-compare-ci`` six of them in CI. The locked testbench, with
+the assertions, and the trace compare were seen to pass on the revision
+(see the run record).
+
+Each check has a failing case. ``make lp-gate-check-bad`` drops
+``pls_done`` from the decoder's gate enable in a copy of the RTL, and the
+workload run fails with ``gate check: acq_tb.dut.u_pls_dec shut while the
+decoder runs``. ``make lp-trace-compare-bad`` shows ``res_valid`` one cycle
+late in the revision's trace, and the compare fails and names ``res_valid``
+at the first difference.
+
 RTL freeze
 ----------
 

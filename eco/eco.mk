@@ -94,6 +94,17 @@ eco-scan-sim: eco-layout
 eco-xcheck: eco-tree
 	@$(call xcheck_run,$(CHECKS)/eco_xcheck,$(ECO_RTL))
 
+# the floorplan and scan check on the ECO's routed layout, where chains 13
+# and 15 carry the ECO's two new flops, and its failing case
+.PHONY: eco-check-routed eco-check-chain-bad
+eco-check-routed: eco-layout
+	CHAIN_SPREAD=2 $(call FLOOR_CHECK,$(ECO_RESULTS)/final.def)
+
+eco-check-chain-bad: eco-layout
+	python3 scripts/break_def_chain.py $(ECO_RESULTS)/final.def $(ECO_RESULTS)/bad_chain.def
+	! CHAIN_SPREAD=2 $(call FLOOR_CHECK,$(ECO_RESULTS)/bad_chain.def) > $(ECO_LOGS)/check_chain_bad.log 2>&1
+	grep -q '^chain [0-9]* breaks after' $(ECO_LOGS)/check_chain_bad.log
+
 # hand-off views from the ECO's database; the abstract must equal release 1.0's
 ECO_HANDOFF := $(ECO)/handoff
 ECO_HANDOFF_STEP = scripts/stamp.sh $(ECO_HANDOFF)/stamps/$(1) $(ECO_HANDOFF)/logs/$(1).log
@@ -141,5 +152,5 @@ eco-signoff: eco-handoff
 	status=0; \
 	$(MAKE) eco-identity || status=1; \
 	signoff run signoff/acq_eco.toml --out build/signoff/acq_eco $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k eco-metrics eco-xcheck eco-scan-sim || status=1; \
+	$(MAKE) -k eco-metrics eco-xcheck eco-scan-sim eco-check-routed eco-check-chain-bad || status=1; \
 	exit $$status

@@ -177,15 +177,37 @@ if {[llength $::grade(late_units)]} {
 
 # macro clock pins off the tree
 # The tree builder would put the macros on a tree of their own. They are
-# hung from the register tree after it is built instead.
+# hung from the register tree after it is built instead. A macro behind a
+# clock gate of its own is hung by the gate's clock pin, and the gate is
+# moved beside the macro's clock pin first; its arrival still counts at the
+# macro.
 set macro_pins {}
+set moved_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-    lappend macro_pins [list $inst [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      # The gate drives the macro's 25 fF clock pin, which is beyond the
+      # kit's smallest gate.
+      $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+      set box [$iterm getBBox]
+      $gate setLocation [expr {int([$box xMin] - 2 * $units)}] [expr {int([$box yMin] - $units / 2)}]
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_pins [list $gate CLK [[$gate_clock getNet] getName] [$iterm getName] [[$inst getMaster] getName]]
+      $gate_clock disconnect
+      incr moved_gates
+      continue
+    }
+    lappend macro_pins [list $inst [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$iterm getName] \
+      [[$inst getMaster] getName]]
     $iterm disconnect
   }
+}
+if {$moved_gates} {
+  detailed_placement
 }
 
 # trees
@@ -304,12 +326,15 @@ proc candidates {clock} {
 
 # tree net whose arrival, plus the wire to x y, comes nearest the wanted
 # arrival at the buffer's input; nets over 60 um away pay for the distance
-proc best_net {nets x y wanted} {
+proc best_net {nets x y wanted {near 0}} {
   set best ""
   set best_cost 1e9
   foreach entry $nets {
     lassign $entry net nx ny time
     set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    # A gated macro takes only a tree net within 60 um, never the port's
+    # own net, whose load every sink of the clock would pay for.
+    if {$near && ($distance > 60 || [llength [$net getBTerms]])} continue
     set cost [expr {abs($time + 0.3 * $distance - $wanted) + ($distance > 60 ? $distance - 60 : 0)}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -330,31 +355,35 @@ proc hang {pins name location} {
 
 set groups {}
 set bank_pins {}
+set bank_macro_pins {}
 set bank_x 0.0
 set bank_y 0.0
 foreach entry $macro_pins {
-  lassign $entry inst pin clock
+  lassign $entry inst pin clock macro_pin macro
   set iterm [$inst findITerm $pin]
   $iterm connect [$block findNet $clock]
   lassign [pin_location $inst $pin] x y
   set name hang_[string map {. _ \\ {} [ _ ] _} [$inst getName]]_$pin
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {$macro eq "fakeram_256x64"} {
     lappend bank_pins [$iterm getName]
+    lappend bank_macro_pins $macro_pin
     set bank_x [expr {$bank_x + $x / 12.0}]
     set bank_y [expr {$bank_y + $y / 12.0}]
     continue
   }
   set target [expr {$clock eq "clk_cap" ? $mean_cap : $mean_core}]
-  dict set groups [$inst getName]/$pin [list $clock $target [list [$iterm getName]] \
-    [hang [$iterm getName] $name [list [expr {$x + 1.0}] $y]]]
+  # A macro's own clock gate is its hang, so it gets no buffer.
+  set hung [expr {$pin eq "CLK" ? $inst : [hang [$iterm getName] $name [list [expr {$x + 1.0}] $y]]}]
+  dict set groups [$inst getName]/$pin [list $clock $target [list $macro_pin] $hung]
 }
 set group_buffer [hang $bank_pins frame_buffer_clock [list $bank_x $bank_y]]
 foreach pin $bank_pins {
   set iterm [$block findITerm $pin]
+  if {[[$iterm getMTerm] getName] eq "CLK"} continue
   lassign [pin_location [$iterm getInst] [[$iterm getMTerm] getName]] x y
   hang $pin hang_[string map {. _ \\ {} [ _ ] _ / _} $pin] [list [expr {$x + 1.0}] $y]
 }
-dict set groups frame_buffer [list clk_core [expr {$mean_core - $lead + 10}] $bank_pins $group_buffer]
+dict set groups frame_buffer [list clk_core [expr {$mean_core - $lead + 10}] $bank_macro_pins $group_buffer]
 
 # mean arrival at a group's macro pins
 proc group_arrival {pins} {
@@ -383,11 +412,13 @@ for {set pass 0} {$pass < 10} {incr pass} {
     set miss [expr {[group_arrival $pins] - $target}]
     if {abs($miss) <= 5} continue
     set head [dict get $heads $group]
-    set input [$head findITerm A]
+    set gated [string match ICG* [[$head getMaster] getName]]
+    set input [$head findITerm [expr {$gated ? "CLK" : "A"}]]
     set box [$head getBBox]
     set location [list [expr {[$box xMin] / $::units}] [expr {[$box yMin] / $::units}]]
     set net [best_net [dict get $candidates_of $clock] {*}$location \
-      [expr {[arrival [get_pins [$input getName]]] - $miss}]]
+      [expr {[arrival [get_pins [$input getName]]] - $miss}] [expr {$gated || [string match ICG* [[$buffer getMaster] getName]]}]]
+    if {$net eq ""} { set net [$input getNet] }
     if {$net ne [$input getNet]} {
       $input disconnect
       $input connect $net

@@ -1,7 +1,8 @@
 # global placement and scan stitching
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage scan
+# a build with spare cells starts from the stage that fixed them
+load_stage [expr {[info exists ::grade(spares_stage)] ? "spares" : "scan"}]
 
 global_placement -timing_driven -routability_driven -density $::grade(density)
 

@@ -77,6 +77,7 @@ proc read_checked {args} {
 proc read_constraints {} {
   if {![info exists ::timing_modes]} {
     read_checked $::env(SDC_FILE)
+    cross_clock_margin
     return
   }
   foreach mode {func shift} file [list $::env(SDC_FILE) $::env(SHIFT_SDC_FILE)] {
@@ -84,6 +85,20 @@ proc read_constraints {} {
     read_checked $file
   }
   set_mode func
+  cross_clock_margin
+}
+
+# A grade that keeps the top's 20 ps allowance between the clk_cfg and
+# clk_core pins in both directions repairs the paths between the two with
+# that much more uncertainty than the constraints give (DR-44). It acts on
+# the repairs alone, and the sign-off constraints stay as they are.
+proc cross_clock_margin {} {
+  if {![info exists ::grade(cross_uncertainty)]} return
+  lassign $::grade(cross_uncertainty) setup hold
+  foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+    set_clock_uncertainty -setup $setup -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold $hold -from [get_clocks $from] -to [get_clocks $to]
+  }
 }
 
 # The nets of a clock's buffer tree that drive only buffers form its trunk.

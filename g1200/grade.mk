@@ -66,7 +66,7 @@ signoff: handoff
 	status=0; \
 	$(MAKE) identity identity-bad || status=1; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/acq_1200 $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k metrics cross-clock check xcheck final-equivalence abstract-compare \
+	$(MAKE) -k metrics cross-clock check check-routed check-chain-bad xcheck final-equivalence abstract-compare \
 	  cross-clock-bad abstract-compare-bad || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	exit $$status

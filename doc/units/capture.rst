@@ -43,7 +43,8 @@ Every strobe lasts one ``clk_core`` cycle.
      - in
      - 1
      -
-     - not used, because the group has no clock gates
+     - not used up to release 1.3, which has no clock gates in the group;
+       in release 1.4 the test enable of the frame-buffer and FIFO gates
    * - ``cap_arm``
      - in
      - 1

@@ -7,8 +7,10 @@ pass sequencer on ``clk_core``. It samples the configuration at start,
 issues every pass, takes the units' results, saves the channel context and
 builds the record. ``acq_result`` is the two-entry buffer in front of the
 east port, ``acq_sym_store`` holds the two symbol banks and
-``acq_ctx_store`` the context RAM with the 16 valid bits. The group has no
-clock gates.
+``acq_ctx_store`` the context RAM with the 16 valid bits. Up to release
+1.3 the group has no clock gates. Release 1.4 gates the sampled
+configuration, the register file, the result's hold entry and each RAM
+macro, as the block specification's section Clock gating lists.
 
 Sequencer
 """""""""

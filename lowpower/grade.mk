@@ -1,0 +1,151 @@
+# The low-power revision: release 1.1's RTL with lowpower/acq_lp.patch on
+# top of eco/acq_eco.patch, at release 1.1's clocks, on its outline and
+# pins. The Makefile includes this with GRADE=lp, and the release's make
+# runs each target below as lp-NAME.
+
+.PHONY: tree bench ci
+
+# the revision's RTL and bench, a copy of release 1.1's with the patch
+# applied, replaced only when it differs
+LP_TREE := build/lowpower/tree
+LP_PATCH := lowpower/acq_lp.patch
+
+tree: eco-tree
+	mkdir -p $(dir $(LP_TREE))
+	flock $(LP_TREE).lock sh -c '\
+	  rm -rf $(LP_TREE).new && cp -r $(ECO_TREE) $(LP_TREE).new && \
+	  patch -d $(LP_TREE).new -p1 -s --no-backup-if-mismatch < $(LP_PATCH) && \
+	  if diff -r -q $(LP_TREE).new $(LP_TREE) > /dev/null 2>&1; then rm -rf $(LP_TREE).new; \
+	  else rm -rf $(LP_TREE) && mv $(LP_TREE).new $(LP_TREE); fi'
+
+bench: tree
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+ci: bench trace-compare-ci trace-compare-bad gate-check-bad global early equivalence check-global check-bad \
+  check-pin-bad spares-check spares-check-bad
+
+# port traces of release 1.1 and the revision on the locked runs: a subset
+# in CI, all twelve at sign-off
+TRACE_WORK := build/lowpower/trace
+TRACE_CI_RUNS := workload,backpressure,reset_cap,reset_core,warm_start,axi_order
+TRACE_COMPARE = python3 scripts/trace_compare.py --simulator '$(SIMULATE_TRACE)' \
+  --reference $(ECO_TREE) --revision $(LP_TREE)
+
+.PHONY: trace-compare trace-compare-ci trace-compare-bad gate-check-bad
+
+trace-compare-ci: tree
+	$(TRACE_COMPARE) --runs $(TRACE_CI_RUNS) --work $(TRACE_WORK)/ci
+
+trace-compare: tree
+	$(TRACE_COMPARE) --work $(TRACE_WORK)/all
+
+# The revision's trace shows res_valid one cycle late, so the compare must
+# end with exit 1 and name that port at the first difference.
+trace-compare-bad: tree
+	@mkdir -p $(TRACE_WORK)
+	@$(TRACE_COMPARE) --runs workload --work $(TRACE_WORK)/bad \
+	  --revision-plusarg +port_trace_delay=res_valid > $(TRACE_WORK)/bad.log; \
+	  status=$$?; cat $(TRACE_WORK)/bad.log; test $$status -eq 1
+	grep -q '^workload: differs: first at cycle [0-9]* ([0-9.]* ns), res_valid: reference ., revision .;' \
+	  $(TRACE_WORK)/bad.log
+	grep -q '^TRACE COMPARE FAIL: 0 of 1 runs same' $(TRACE_WORK)/bad.log
+
+# The gate rules in the RTL must stop the workload run when the decoder's
+# gate loses its pls_done term.
+GATE_BAD := build/lowpower/gate_bad
+gate-check-bad: tree
+	rm -rf $(GATE_BAD) && mkdir -p $(GATE_BAD) && cp -r $(LP_TREE)/rtl $(LP_TREE)/tb $(GATE_BAD)/
+	sed -i 's/^  assign unit_open = pls_start || state_q != IDLE || pls_done;/  assign unit_open = pls_start || state_q != IDLE;/' \
+	  $(GATE_BAD)/rtl/acq_pls_dec.sv
+	! cmp -s $(GATE_BAD)/rtl/acq_pls_dec.sv $(LP_TREE)/rtl/acq_pls_dec.sv
+	ls $(GATE_BAD)/tb/models/*.sv $(GATE_BAD)/rtl/*.sv > $(GATE_BAD)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("tb/bench.json"))["files"]))' \
+	  | sed 's|^|$(GATE_BAD)/|' >> $(GATE_BAD)/files.f
+	! $(call SIMULATE_RTL,acq_tb,$(GATE_BAD)/files.f,$(GATE_BAD)/sim.log) +period_ns=0.941176 +test=workload
+	grep -q 'gate check: .*u_pls_dec shut while the decoder runs' $(GATE_BAD)/sim.log
+
+# The floorplan check must refuse a layout with one pin off its place in
+# release 1.1's abstract.
+.PHONY: check-pin-bad
+check-pin-bad: global
+	python3 scripts/move_pin.py $(RESULTS)/global.def $(RESULTS)/bad_pin.def
+	! $(call FLOOR_CHECK,$(RESULTS)/bad_pin.def) > $(LOGS)/check_pin_bad.log 2>&1
+	grep -q '^pin .* differs from the abstract' $(LOGS)/check_pin_bad.log
+
+# spare cells: count, reach, ties and open outputs; the check must refuse a
+# layout with one cluster renamed away
+.PHONY: spares-check spares-check-bad
+spares-check: global
+	CHECK_DEF=$(RESULTS)/global.def $(OPENROAD) scripts/check_spares.tcl
+
+spares-check-bad: global
+	sed 's/\<spare_c04_r05_/keep_c04_r05_/g' $(RESULTS)/global.def > $(RESULTS)/bad_spares.def
+	! cmp -s $(RESULTS)/global.def $(RESULTS)/bad_spares.def
+	! CHECK_DEF=$(RESULTS)/bad_spares.def $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/spares_bad.log 2>&1
+	grep -q '^farthest from a cluster .*MISS' $(LOGS)/spares_bad.log
+
+# pictures, cut to 16 colours as the release's
+.PHONY: image routed-image
+image: place
+	DEF=$(RESULTS)/placed.def PNG=$(BUILD)/placed.png $(OPENROAD) scripts/image.tcl > $(LOGS)/image.log 2>&1
+	pngquant --force --posterize 2 --quality 10-40 16 --output runs/lowpower_placed.png $(BUILD)/placed.png
+
+routed-image: eco
+	DEF=$(RESULTS)/final.def PNG=$(BUILD)/routed.png $(OPENROAD) scripts/image.tcl > $(LOGS)/routed_image.log 2>&1
+	pngquant --force --posterize 2 --quality 0-40 16 --output runs/lowpower_routed.png $(BUILD)/routed.png
+
+# The cross-clock report must refuse a layout without extracted parasitics,
+# and the compact derivative's routed layout, whose hold from clk_cfg to
+# clk_core keeps under 20 ps at FF.
+.PHONY: cross-clock-bad
+cross-clock-bad: eco
+	! $(ROUTED) CORNER=slow SPEF=$(RESULTS)/missing.spef SDC=$(FUNC_SDC) $(LAYOUT) scripts/cross_clock.tcl
+	$(MAKE) GRADE=compact eco
+	! CHECK_DEF=build/compact/flow/results/final.def CORNER=fast SPEF=build/compact/flow/results/final.spef \
+	  SDC=$(FUNC_SDC) CROSS_HOLD=$(CROSS_HOLD) $(LAYOUT) scripts/cross_clock.tcl > $(LOGS)/cross_clock_bad.log 2>&1
+	grep -q '^clk_cfg to clk_core hold .*MISS, under 20' $(LOGS)/cross_clock_bad.log
+
+# The revision's abstract must have release 1.1's size, pins, pin shapes
+# and order, and the comparison must refuse one with a pin shape moved.
+.PHONY: abstract-compare abstract-compare-bad handoff-views
+abstract-compare: handoff
+	python3 scripts/lef_compare.py handoff/acq.lef $(HANDOFF)/acq.lef
+
+abstract-compare-bad: handoff
+	sed '0,/^    PORT/{n;n;s/RECT  \([0-9.]*\) /RECT  1.0\1 /}' $(HANDOFF)/acq.lef > $(HANDOFF)/bad_pin.lef
+	! cmp -s $(HANDOFF)/acq.lef $(HANDOFF)/bad_pin.lef
+	! python3 scripts/lef_compare.py handoff/acq.lef $(HANDOFF)/bad_pin.lef
+
+# the revision's views and spare list, committed in handoff/release_1.4/
+handoff-views: handoff spares-routed
+	mkdir -p handoff/release_1.4
+	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) $(HANDOFF)/spares.csv handoff/release_1.4/
+
+# spares on the routed layout, and their list for the hand-off notes
+.PHONY: spares-routed
+spares-routed: eco
+	@mkdir -p $(HANDOFF)
+	SPARES_LIST=$(HANDOFF)/spares.csv CHECK_DEF=$(RESULTS)/final.def $(OPENROAD) scripts/check_spares.tcl
+
+# runs/release_1.4.sha256 holds the SHA-256 of the revision's final.def
+.PHONY: identity identity-bad
+identity: eco
+	sha256sum -c runs/release_1.4.sha256
+
+identity-bad: eco
+	mkdir -p $(BUILD)/identity/build/lowpower/flow/results
+	sed '1s/^/# changed\n/' $(RESULTS)/final.def > $(BUILD)/identity/build/lowpower/flow/results/final.def
+	! (cd $(BUILD)/identity && sha256sum -c $(CURDIR)/runs/release_1.4.sha256)
+
+# sign-off of the routed revision, then the project's own measurements and
+# checks on it; the frozen table reads release 1.1's routed layout
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	$(MAKE) identity identity-bad || status=1; \
+	$(MAKE) GRADE=1062 eco-layout || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/acq_lp $(if $(RECORD),--record) || status=1; \
+	$(MAKE) -k metrics metrics-bad cross-clock cross-clock-bad check check-routed check-chain-bad xcheck xcheck-bad \
+	  final-equivalence abstract-compare abstract-compare-bad spares-routed trace-compare || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
+	exit $$status
