@@ -50,19 +50,30 @@ trace-compare-bad: tree
 	  $(TRACE_WORK)/bad.log
 	grep -q '^TRACE COMPARE FAIL: 0 of 1 runs same' $(TRACE_WORK)/bad.log
 
-# The gate rules in the RTL must stop the workload run when the decoder's
-# gate loses its pls_done term.
+# The gate rules in the RTL must stop the workload run on a changed
+# enable: the decoder's gate without its pls_done term, and two that the
+# sign-off's mutants change without a port seeing it (mutants 19 and 32 of
+# run l3, whose runs leave the rules out): the FIFO's read gate held open,
+# and the carrier's step gate open outside reset.
 GATE_BAD := build/lowpower/gate_bad
+
+# $(1) case, $(2) file, $(3) line as it stands, $(4) the changed line,
+# $(5) what the rule must say
+define gate_bad_case
+rm -rf $(GATE_BAD)/$(1) && mkdir -p $(GATE_BAD)/$(1) && cp -r $(LP_TREE)/rtl $(LP_TREE)/tb $(GATE_BAD)/$(1)/
+sed -i 's/^  $(3)$$/  $(4)/' $(GATE_BAD)/$(1)/rtl/$(2)
+! cmp -s $(GATE_BAD)/$(1)/rtl/$(2) $(LP_TREE)/rtl/$(2)
+ls $(GATE_BAD)/$(1)/tb/models/*.sv $(GATE_BAD)/$(1)/rtl/*.sv > $(GATE_BAD)/$(1)/files.f
+python3 -c 'import json; print("\n".join(json.load(open("tb/bench.json"))["files"]))' \
+  | sed 's|^|$(GATE_BAD)/$(1)/|' >> $(GATE_BAD)/$(1)/files.f
+! $(call SIMULATE_RTL,acq_tb,$(GATE_BAD)/$(1)/files.f,$(GATE_BAD)/$(1)/sim.log) +period_ns=0.941176 +test=workload
+grep -q 'gate check: .*$(5)' $(GATE_BAD)/$(1)/sim.log
+endef
+
 gate-check-bad: tree
-	rm -rf $(GATE_BAD) && mkdir -p $(GATE_BAD) && cp -r $(LP_TREE)/rtl $(LP_TREE)/tb $(GATE_BAD)/
-	sed -i 's/^  assign unit_open = pls_start || state_q != IDLE || pls_done;/  assign unit_open = pls_start || state_q != IDLE;/' \
-	  $(GATE_BAD)/rtl/acq_pls_dec.sv
-	! cmp -s $(GATE_BAD)/rtl/acq_pls_dec.sv $(LP_TREE)/rtl/acq_pls_dec.sv
-	ls $(GATE_BAD)/tb/models/*.sv $(GATE_BAD)/rtl/*.sv > $(GATE_BAD)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("tb/bench.json"))["files"]))' \
-	  | sed 's|^|$(GATE_BAD)/|' >> $(GATE_BAD)/files.f
-	! $(call SIMULATE_RTL,acq_tb,$(GATE_BAD)/files.f,$(GATE_BAD)/sim.log) +period_ns=0.941176 +test=workload
-	grep -q 'gate check: .*u_pls_dec shut while the decoder runs' $(GATE_BAD)/sim.log
+	$(call gate_bad_case,decoder,acq_pls_dec.sv,assign unit_open = pls_start || state_q != IDLE || pls_done;,assign unit_open = pls_start || state_q != IDLE;,u_pls_dec shut while the decoder runs)
+	$(call gate_bad_case,fifo_read,acq_ram_fifo.sv,assign read_open  = ren || !rrst_n;,assign read_open  = ren || 1;,u_fifo_ram read side open without a read)
+	$(call gate_bad_case,step,acq_carrier.sv,assign step_open = advance || pass_start || !rst_n;,assign step_open = advance || pass_start || rst_n;,u_carrier step clock open without an advance)
 
 # The floorplan check must refuse a layout with one pin off its place in
 # release 1.1's abstract.
