@@ -56,7 +56,7 @@ SYNTH_EFFORT :=
 HANDOFF := build/lowpower/handoff
 GRADE_PINS := handoff/acq.lef
 CHECK_ROOT := build/lowpower/checks
-UTILIZATION_HELD := UTILIZATION_TARGET=none
+UTILIZATION_HELD :=
 CROSS_HOLD := 20
 else
 $(error GRADE is 1062, 1200, compact or lp)

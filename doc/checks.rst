@@ -350,11 +350,123 @@ failed its record item, since ``runs/signoff.csv`` had no row for
    * - scan shift simulation, routed netlist
      - pass, 16 chains, 12,176 scan flops, 1,116 shift cycles
 
-That run also ran the floorplan check on the routed layout, a step since
-taken out of the target. The pin order held there on every edge, but the
-chain trace, which the check makes for the placed layout, found only 6,746
-of the 12,176 scan flops on chains and the check reported 18 misses. The
-scan shift simulation passed every chain of the same routed netlist.
+That run also ran the floorplan check on the routed layout. The pin order
+held there on every edge, but the chain trace, which then followed buffers
+only, found 6,746 of the 12,176 scan flops on chains and the check
+reported 18 misses. The scan shift simulation passed every chain of the
+same routed netlist. The trace now follows every repair cell, and the
+routed check is back in every build's sign-off target (Low-power
+revision, below).
+
+Low-power revision
+------------------
+
+The two checks at the top also run on the low-power revision as
+``make lp-xcheck`` and ``make lp-scan-sim``, with work files in
+``build/lowpower/checks``. The reset check simulates the revision's RTL.
+It passed with no unknown output sample, found 27 gates and judged 175
+gate cycles, in none of which a gate was shut. The revision adds the five
+checks below. Each prints its figures, exits non-zero on a miss and has a
+failing case that must fail.
+
+Port-trace compare
+~~~~~~~~~~~~~~~~~~
+
+``scripts/trace_compare.py`` simulates release 1.1's RTL and the
+revision's on the same runs of the locked testbench, two simulations side
+by side, and compares every output port of ``acq`` in every ``clk_core``
+cycle. A run passes only if the two traces are the same. ``make
+lp-trace-compare`` compares all twelve runs in about 12 s and is part of
+``make lp-signoff``. ``make lp-trace-compare-ci`` compares six of them in
+CI (``workload``, ``backpressure``, ``reset_cap``, ``reset_core``,
+``warm_start`` and ``axi_order``). On the revision all twelve runs were the
+same.
+
+``make lp-trace-compare-bad`` runs ``workload`` with the revision's
+``res_valid`` shown one cycle late in its trace. The compare must fail and
+name ``res_valid`` at the first difference.
+
+Gate assertions
+~~~~~~~~~~~~~~~
+
+The gate rules are assertions in the revision's RTL, beside each gate
+(*Blusher-ACQ specification*, Clock gating). Every simulation of the RTL
+runs them, so ``make lp-bench``, the sign-off's bench check on the
+revision, runs them in each of its twelve runs. It passed 17 of 17 items.
+
+``make lp-gate-check-bad`` drops ``pls_done`` from the enable of the
+header decoder's gate in a copy of the RTL and runs ``workload``, which
+must fail with ``gate check: acq_tb.dut.u_pls_dec shut while the decoder
+runs``.
+
+Spare check
+~~~~~~~~~~~
+
+``scripts/check_spares.tcl`` reads a placed or routed layout and checks
+the spare cells. Every cluster must hold one cell of each master, all of
+the L flavour, the spares must make up 0.5 to 2% of the standard cells,
+and every point of a 1 um grid over the core outside the macros must lie
+within 20 um of a cluster's middle. Every input must come from a tie cell
+and every flop clock from ``clk_core``, no output may drive a load, and a
+tie may drive spares only. Each spare must be fixed, on a row and its site
+grid, clear of the macros and of every other cell. ``make
+lp-spares-check`` runs it on the layout of global placement in CI, and
+``make lp-spares-routed`` on the routed layout at sign-off, where it also
+writes ``spares.csv`` for the hand-off. On run l3 it found 810 spares,
+1.05% of 76,887 cells, and 18.92 um as the largest distance.
+
+``make lp-spares-check-bad`` renames cluster ``c04_r05`` away in a copy
+of the layout, and the check fails on the farthest point, now 23.56 um
+from a cluster.
+
+Floorplan check on routed layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain trace of the floorplan check (``scripts/check_floorplan.tcl``)
+now follows the scan chains through every buffer, inverter and delay cell,
+so the check runs on routed layouts too. Until then the trace lost the
+flops behind repair cells, and it found only 3,698, 3,698, 4,414 and 6,746
+of about 12,176 flops on chains in the routed layouts of releases 1.0 to
+1.3. With the change it traces 16 of 16 chains with every flop on all
+four. Release 1.1's routed layout has two chains of 829 flops and the
+others of 827, because the ECO added a flop to chains 13 and 15, so its
+routed check takes ``CHAIN_SPREAD=2`` (``make eco-check-routed``).
+
+Every build's sign-off target runs the check on its ``final.def``
+(``make check-routed``, ``make lp-check-routed`` and the like). The
+failing case, ``make check-chain-bad`` and its twins, cuts one chain behind
+a repair cell in a copy (``scripts/break_def_chain.py``), and the check
+must fail with a line ``chain N breaks after`` that names the last flop
+reached on that chain.
+
+Cross-clock hold floor
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cross_clock.tcl`` takes a hold floor, ``CROSS_HOLD``, which is 0
+unless set. The revision's ``make lp-cross-clock`` sets it to 20 ps and
+reports setup and hold in both directions between ``clk_cfg`` and
+``clk_core`` at SS and at FF, so a path under 20 ps of setup or hold fails
+(design review, DR-48). On run l3 the least figure was 38.6 ps of hold at
+FF.
+
+``make lp-cross-clock-bad`` runs the report on a layout without
+parasitics, which must fail, and at FF with the floor of 20 ps on the
+compact derivative's routed layout, whose 15.7 ps of hold from
+``clk_cfg`` to ``clk_core`` must fail with ``clk_cfg to clk_core hold ...
+MISS, under 20``.
+
+Gating slack
+~~~~~~~~~~~~
+
+``scripts/gating_slack.tcl`` reports the worst setup and hold slack at the
+enable pins of all clock gates, at one corner in one mode, on the routed
+layout with its parasitics. ``make lp-gating-slack`` runs it at SS and FF
+in ``func`` and ``shift`` and fails on a negative slack or on no gate
+found. On run l3 it found 27 gates, with 213.5 ps of setup at SS in
+``func`` (``u_resamp.sym_valid`` to the correlator's search gate) and
+74.5 ps of hold at FF (the capture reset synchronizer to the FIFO's write
+gate). ``make lp-gating-slack-bad`` runs it against a ``clk_core`` of
+200 ps, and it must fail with a setup miss.
 
 Limits
 ------

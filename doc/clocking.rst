@@ -620,3 +620,170 @@ these figures on run c1.
 The tap update return is the tightest loop at SS, with 10 ps less than in
 run r8. Every other SRAM group has more than 360 ps of setup at SS and
 14 ps of hold at FF (estimates).
+
+Low-power revision
+------------------
+
+The low-power revision (release 1.4) keeps release 1.1's clocks, periods,
+buffers, clock pin slew aim and frame-buffer group, and adds 24 clock
+gates to the three of release 1.1 (*Blusher-ACQ specification*, Clock
+gating). The figures in this section are from the routed run l3 with
+extracted parasitics, and those of the clock tree stage are placement
+estimates from its schedule report.
+
+The gates on units and register banks are sinks of the tree builder. It
+builds a subtree behind each of them and balances the tree through the
+gates, so the registers behind a gate arrive with the ungated ones. The
+mean arrivals at SS below show that every group lands within 6 ps of the
+ungated registers.
+
+.. list-table:: Mean arrival at SS behind each gate of ``clk_core``, run l3
+   :header-rows: 1
+
+   * - sinks
+     - mean arrival (ps)
+   * - ungated (2,964 sinks)
+     - 244.0
+   * - carrier step gate
+     - 240.8
+   * - carrier loop gate
+     - 244.8
+   * - equalizer tap gate
+     - 239.9
+   * - header decoder
+     - 243.4
+   * - resampler
+     - 245.5
+   * - result hold entry
+     - 244.7
+   * - sequencer configuration copies
+     - 244.0
+   * - SOF correlator unit
+     - 238.9
+   * - SOF correlator search
+     - 244.1
+   * - macro clock pins
+     - 189.9 to 284.9
+
+A macro behind its own gate is hung by that gate. Before the tree is built,
+each macro gate (an ``ICGx1`` in the RTL) is resized to
+``ICGx4_ASAP7_75t_L``, because it drives the macro's 25 fF clock pin, and
+moved 2 um west of that pin. Its clock pin is taken off the clock net with
+the other macro pins and hung after the tree. A single macro's gate is
+itself the hang, with no buffer ahead of it, and it may move only to a
+tree net within 60 um and never onto the net of the ``clk_core`` port.
+The twelve frame-buffer gates hang directly on the frame-buffer group
+buffer, which hangs from the port through a chain as in release 1.1.
+
+Run l2 shows why. It still put a ``BUFx8`` ahead of each macro gate, and
+the hang buffers of the two symbol-RAM gates and a macro delay buffer were
+moved onto the port's own net. That net then ran 240 um to the south-east
+corner and carried 46.6 fF with a slew of 159 ps, which made every sink of
+``clk_core`` about 60 ps late, while the macros had been balanced to the
+placement estimate. Skew reached 116.1 ps at SS against the limit of 80 ps
+(``runs/lowpower.rst``).
+
+The frame-buffer lead is kept at the macros' clock pins, as in release 1.1,
+with the intended lead capped at 60 ps. Each bank's gate stands ahead of
+its pin, so the gate's own clock pin sees an earlier edge still, and the
+bank's enable is timed against that earlier edge.
+
+.. list-table:: Macro clock aims at the clock tree stage, run l3 (placement estimate)
+   :header-rows: 1
+
+   * - sink
+     - clock
+     - aim (ps)
+     - reached (ps)
+   * - frame buffer, mean of the 12 clock pins
+     - ``clk_core``
+     - 188.3
+     - 196.8
+   * - capture FIFO write gate
+     - ``clk_cap``
+     - 154.1
+     - 186.7
+   * - capture FIFO read gate
+     - ``clk_core``
+     - 238.3
+     - 280.9
+   * - context RAM gate
+     - ``clk_core``
+     - 238.3
+     - 278.3
+   * - symbol RAM 0 gate
+     - ``clk_core``
+     - 238.3
+     - 248.7
+   * - symbol RAM 1 gate
+     - ``clk_core``
+     - 238.3
+     - 250.1
+
+With near nets only and no buffer to size, the FIFO's two sides and the
+context RAM stay 30 to 45 ps late by the placement estimate. After routing
+the latest ``clk_core`` sink is the FIFO's read clock, and skew stays
+within the limit, as the table below shows. On global routes the
+frame-buffer group led by 53.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - intended (ps)
+     - achieved at SS (ps)
+     - achieved at FF (ps)
+     - hold slack into it, SS / FF (ps)
+   * - frame buffer
+     - 12 ``fakeram_256x64`` clock pins
+     - -60
+     - -48.4 (estimate)
+     - -33.5 (estimate)
+     - 55.8 / 13.6
+
+No late group is built, and no port register is scheduled.
+
+.. list-table:: Insertion delay and skew, run l3
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+     - skew at SS (ps)
+     - skew at FF (ps)
+   * - ``clk_core``
+     - 284.9 (estimate)
+     - 165.8 (estimate)
+     - 53.7 (estimate)
+     - 31.4 (estimate)
+   * - ``clk_cfg``
+     - 255.1
+     - 151.2
+     - 7.0
+     - 10.2
+   * - ``clk_cap``
+     - 146.9
+     - 91.5
+     - 7.3
+     - 9.2
+
+The ``clk_core`` figures end at the FIFO's read clock and rest on the
+macro's typical-only view. Insertion grew from 274.3 ps in release 1.1 by
+10.6 ps, and skew from 44.2 ps by 9.5 ps. The mean unscheduled arrival is
+244.0 ps at SS and 143.5 ps at FF for ``clk_core`` and 252.9 ps and
+147.7 ps for ``clk_cfg``, which therefore arrives 8.9 ps after
+``clk_core`` at SS.
+
+The repairs keep 20 ps for the chip top on every path between ``clk_cfg``
+and ``clk_core`` (design review, DR-44). ``flow/setup.tcl`` gives these
+paths 50 ps of setup and 28 ps of hold uncertainty, the constraints' 30 and
+8 ps plus the top's 20 ps, whenever the build's settings name
+``cross_uncertainty``, and only the revision does. The sign-off
+constraints are unchanged, and the cross-clock report of run l3 finds at
+least 38.6 ps of hold at FF (*Integration notes*, Low-power revision).
+Hold buffers take 2.60% of the cell area (3,648), against 1.92% (2,648) in
+release 1.1.
+
+The loops keep their margin. The phase loop has 39.7 ps of setup at SS and
+22.0 ps of hold at FF, and the tap update return 39.4 ps and 12.4 ps.

@@ -615,3 +615,139 @@ integration notes.
        55.8 mW, the specification's figures 40.0, 40.0 and 45.3 mW, each
        macro's IR current the sum of both; the compact derivative's run
        c1 in its own integration notes
+
+Finding from the sign-off figures of release 1.3
+------------------------------------------------
+
+The cross-clock figures of run c1 were compared with the allowance that
+the integration notes give the chip top between the two clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-44
+     - Run c1 keeps 15.7 ps of hold at FF from ``clk_cfg`` to
+       ``clk_core`` after the 8 ps of uncertainty
+       (``u_cfg.ctx_clear_q`` to ``u_ctx_store.valid_clear_q``), where
+       releases 1.1 and 1.2 keep 21.3 to 25.2 ps, so the derivative's
+       integration notes narrow the top's allowance between the two clock
+       pins from 20 ps to 15 ps. Hold repair met only the constraints'
+       8 ps, which know nothing of that allowance, so a new base for the
+       same top could narrow it again.
+     - medium
+     - A new base repairs every path between ``clk_cfg`` and ``clk_core``
+       with 20 ps more uncertainty than the constraints give, 50 ps for
+       setup and 28 ps for hold, in the repairs alone. The sign-off
+       constraints stay as they are, and the compact derivative keeps its
+       documented 15 ps until its next revision.
+     - ``make lp-cross-clock`` at SS and FF, with a hold floor of 20 ps
+     - met in run l3: 46.3 ps of hold at FF from ``clk_cfg`` to
+       ``clk_core`` and 38.6 ps the other way
+
+Review of the low-power revision
+--------------------------------
+
+These findings concern the low-power revision's plan, its draft limits and
+the repository at release 1.3, including the RTL of the sequencer, frame
+buffer, capture, symbol store and result. Each fix was taken into the
+plan, and no requirement was eased. The revision's runs are l1 to l3
+(``runs/lowpower.rst``). ``make lp-bench`` is the sign-off command's
+bench check on the revision's RTL, and ``make lp-trace-compare`` the
+port-trace compare with release 1.1 (*Checks beyond sign-off*, Low-power
+revision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-45
+     - Gating units by pass kind stops every acquisition. The sequencer
+       ends a pass only when the resampler, the SOF correlator and the
+       carrier have reported done. The correlator makes ``sof_done`` from
+       its own flush counter and the carrier's done waits on the frequency
+       estimator, in rate and header passes too. With those units shut
+       outside their own passes, the first rate-search pass never ends and
+       no record comes, and an equalizer shut in the first carrier pass
+       misses its tap load.
+     - high
+     - Each gate follows the advance, load, start, flush and done strobes
+       of its own unit. Control, counters and done logic stay clocked
+       whenever a pass runs, and only datapath registers that nothing reads
+       in that cycle are shut.
+     - ``workload`` and ``families``, the gate assertions in the RTL
+     - passed in ``make lp-bench``: 17 of 17 items, 12 of 12 runs, with
+       the assertions in every run
+   * - DR-46
+     - A ``clk_cap`` gate opened by the synchronized capture enable
+       withholds the edge after the enable falls (after word 3,071), at
+       which ``ack_q`` should fall and the half, started and first flags
+       clear. ``ack_q`` stays 1, the frame buffer never leaves its drain
+       state and the workload ends as ``no_data`` at the capture time-out.
+       A stuck half flag shifts the next capture's pairing by one
+       transfer, and a core reset alone must still clock the reset
+       group's pointers.
+     - high
+     - In ``clk_cap`` only the FIFO's write side is gated. The handshake,
+       the flags and the reset group stay on the ungated clock, and every
+       gate is forced open while its domain is in reset.
+     - ``workload``, ``reset_cap`` and ``reset_core``,
+       ``make lp-trace-compare``
+     - passed in ``make lp-bench`` (17 of 17 items), and all twelve runs
+       with release 1.1's port trace in ``make lp-trace-compare``
+   * - DR-47
+     - Macro gates opened by a list of uses shut the context and symbol
+       RAMs during AXI reads. The workload run reads every context word
+       and the symbol store over AXI while the engine is idle, through the
+       bridge into the store's RAM enable. A gate open only at warm starts
+       and saves gives the macro no edge, and the read returns stale data.
+     - medium
+     - Each macro's gate is opened by that macro's own registered request
+       (``ram_enable_q``, the column chip enables, the FIFO's write and
+       read), so every access opens it, whatever its source.
+     - the ``CTX`` and ``SYM`` reads of ``workload``
+     - passed in ``make lp-bench`` (17 of 17 items), and ``workload`` with
+       release 1.1's port trace in ``make lp-trace-compare``
+   * - DR-48
+     - The cross-clock guard covered hold at FF only. An offset of 20 ps
+       between the two clock pins takes 20 ps of setup in one direction
+       and 20 ps of hold in the other, and a base that is synthesized and
+       placed anew can move the tightest hold, as run c1 moved it from
+       25.2 to 15.7 ps.
+     - medium
+     - Every path between ``clk_cfg`` and ``clk_core``, in both
+       directions, keeps at least 20 ps of setup at SS and 20 ps of hold
+       at SS and FF after the uncertainty. The cross-clock report takes a
+       hold floor, which the revision sets to 20 ps, and fails below it.
+     - ``make lp-cross-clock`` at SS and FF, which
+       ``make lp-cross-clock-bad`` shows failing on run c1's layout
+     - met in run l3: setup 175.0 ps from ``clk_cfg`` to ``clk_core`` and
+       516.0 ps the other way at SS, hold 92.5 and 78.5 ps at SS and 46.3
+       and 38.6 ps at FF
+   * - DR-49
+     - Nothing could check the plan's two verification claims. A bench may
+       not look inside the block, so it cannot see a gate's enable, and
+       the locked bench holds record timing only to a budget, so nothing
+       compared port cycles with release 1.1.
+     - medium
+     - The gate rules are assertions in the revision's RTL, which every
+       run of the locked bench executes. ``scripts/trace_compare.py`` runs
+       release 1.1's and the revision's RTL on the same runs and compares
+       every output port in every cycle.
+     - ``make lp-trace-compare``, ``make lp-trace-compare-bad`` and
+       ``make lp-gate-check-bad``
+     - passed: 12 of 12 runs the same in about 12 s; the compare fails on
+       ``res_valid`` one cycle late, and the assertions on the decoder's
+       gate without ``pls_done``

@@ -545,3 +545,42 @@ keep their offsets of 2.0 um, so they rebuild unchanged. After the set-up
 commit, ``make eco-layout`` and ``make g1200-eco`` reproduced the SHA-256
 of the final.def of runs r8, e1 and g4. The derivative's IR drop is given
 in the integration notes.
+
+Low-power revision
+------------------
+
+Release 1.4 takes release 1.1's slot, so it keeps release 1.1's floorplan
+whole: the die and core, every macro's place and orientation, the channel,
+the taps, the power grid with its strap offsets and the scan chain plan.
+The pins are copied from release 1.1's abstract, as for the 1.2 GHz grade.
+Its settings are in ``flow/grade_lp.tcl``, with a target density of 0.62
+for global placement. Synthesis gives 68,859 cells against 69,045 for
+release 1.1, and the routed run l3 measures 52.8% (cells 11,837 um2,
+macros 9,724 um2, core 40,869 um2) against 52.3%. ``make lp-metrics``
+holds it to release 1.1's 52% ± 1.
+
+The one addition is the spare cells (*Integration notes*, Low-power
+revision). ``flow/spares.tcl`` places them after scan insertion and before
+global placement, so that placement works around them. Every point of the
+standard-cell area must have a cluster within 20 um. A square grid of
+pitch p leaves no point farther than p divided by the square root of 2
+from its nearest grid point, so a pitch of 24 um leaves 17.0 um, and the
+remaining 3 um is room for clusters moved off the macros.
+
+.. math::
+
+   \mathrm{columns} = \lceil 159.84 / 24 \rceil = 7, \qquad
+   \mathrm{rows} = \lceil 255.69 / 24 \rceil = 11
+
+The 77 grid points are spread evenly about the middle of the core. Each
+cluster takes 3.4 um of one row, at the free place nearest its grid point,
+so a point on a macro or its halo of taps moves to the rows beside it. The
+frame buffer is the exception. No cluster fits in the narrow gaps between
+its banks, and points there can lie more than 20 um from every moved
+cluster. The stage therefore samples the core outside the macros every
+micron and gives the farthest point a cluster of its own, at the nearest
+free place, until every sample lies within 19 um. In run l3 this added
+four clusters beside gaps between the banks, 81 in all. The farthest
+point from a cluster is then 18.92 um, at (49.6, 168.6) um in a bank gap,
+by the spare check of the routed layout (*Checks beyond sign-off*,
+Low-power revision).

@@ -4,8 +4,9 @@ Hand-off views
 ``make handoff`` writes the views of the routed block that the chip top
 needs: release 1.0's into ``build/handoff/`` and release 1.1's, from the
 ECO's database, into ``build/eco/handoff/``. The 1.2 GHz grade's come from
-``make g1200-handoff`` (Release 1.2, below) and the compact derivative's
-from ``make compact-handoff`` (Release 1.3). It first brings the layouts
+``make g1200-handoff`` (Release 1.2, below), the compact derivative's
+from ``make compact-handoff`` (Release 1.3) and the low-power revision's
+from ``make lp-handoff`` (Release 1.4). It first brings the layouts
 up to date as ``make gds`` and ``make eco-gds`` do, so a clean checkout
 builds everything from the committed files. The target is not part of CI,
 which stops at global placement.
@@ -175,6 +176,38 @@ the integration notes quote it (1.2 GHz grade).
 The minimum periods of the views at SS are 913.0 ps for ``clk_core``,
 800.1 ps for ``clk_cfg`` and 738.6 ps for ``clk_cap``. ``check.rpt`` finds
 all 683 arcs and periods faster at FF than at SS.
+
+Release 1.4
+-----------
+
+The low-power revision has views of its own, the same set as releases 1.2
+and 1.3 in the table above. ``make lp-handoff`` writes them from its
+routed database into ``build/lowpower/handoff/``: the GDS, the abstract,
+the netlist, the timing views at SS, TT and FF, each from a session of its
+own, the SPEF and both SDC files. The abstract and the three timing views
+are committed in ``handoff/release_1.4/`` (``make lp-handoff-views``),
+under the revision's own rebuilt check. The other views stay in the build
+folder and are not committed. The views of releases 1.0 to 1.3 stay as
+they were handed over.
+
+The abstract is of release 1.2's kind, with M1 to M7 and the four
+threshold implant layers obstructed over the whole block but the pins. The
+revision keeps release 1.1's die and pins, so ``make lp-abstract-compare``
+compares its abstract with release 1.1's by ``scripts/lef_compare.py``,
+size, pins, pin shapes and their order. ``make lp-abstract-compare-bad``
+moves one pin shape in a copy, which the compare must refuse. Both run in
+``make lp-signoff``. A metal-only change on the spare cells stays under the
+M1 to M7 obstruction and leaves the abstract as it is.
+
+``handoff/release_1.4/`` also holds ``spares.csv``, the list of the spare
+clusters. After two comment lines it has one line for each cluster with
+its name, the lower-left and upper-right corners in um (die coordinates)
+and its masters from west to east. ``make lp-spares-routed`` writes it
+from the routed layout while it checks the spares, and
+``make lp-handoff-views`` copies it with the other views. It is not among
+the files of the rebuilt check. The cells of a cluster and the layers that
+a metal-only change may use are given in the integration notes
+(Low-power revision).
 
 Reading the views at the top
 ----------------------------

@@ -804,3 +804,229 @@ of both rails is again at the capture FIFO's macro.
 The share left to the top is smaller than for release 1.1 or the 1.2 GHz
 grade, and the top's grid down to the block's M9 pins must be sized for it
 at this build's current.
+
+Low-power revision
+------------------
+
+Release 1.4 is release 1.1 with clock gating and spare cells, for a chip
+top that wants a low-power part in the same slot. Function, ports, clocks,
+resets, modes and port budgets are release 1.1's, and so are the outline
+(162.00 x 257.85 um), every pin with its layer, shape and place, and the
+supply straps, so the block drops into release 1.1's slot unchanged. Its
+views are in ``handoff/release_1.4/``. The figures here are from its
+routed run l3, with its sign-off for power and IR drop
+(``runs/lowpower.rst``).
+
+The RTL adds 24 clock gates to the three of release 1.1, one on the
+clock of each macro (two on the capture FIFO, one for each side) and
+seven on register groups of the datapath and control. Every gate follows
+the requests of the logic behind it, so no record, field or cycle at a
+port changes. The gates and their rules are described in the block
+specification (*Blusher-ACQ specification*, Clock gating).
+
+.. list-table:: Clock latency from the pin, ``make lp-metrics`` on run l3
+   :header-rows: 1
+
+   * - clock
+     - mean at SS (ps)
+     - latest at SS (ps)
+     - mean at FF (ps)
+     - latest at FF (ps)
+   * - ``clk_core``
+     - 244.0
+     - 284.9 (estimate)
+     - 143.5
+     - 165.8 (estimate)
+   * - ``clk_cfg``
+     - 252.9
+     - 255.1
+     - 147.7
+     - 151.2
+   * - ``clk_cap``
+     - 144.9
+     - 146.9
+     - 89.4
+     - 91.5
+
+The latest ``clk_core`` sink at both corners is the capture FIFO's read
+clock, behind its own gate, so those figures rest on the macro's
+typical-only view and are estimates. The top should balance to the means,
+as for release 1.1. The port budgets are unchanged (650 ps on the capture
+bus, 380 ps on the result port and 900 ps on AXI4-Lite).
+
+The revision keeps release 1.1's allowance of 20 ps between the
+``clk_cfg`` and ``clk_core`` pins, in both directions (design review,
+DR-44 and DR-48). Its repairs time the paths between the two clocks with
+50 ps of setup and 28 ps of hold uncertainty, the constraints' 30 and
+8 ps plus the 20 ps of the top, while the sign-off constraints stay as
+they are. ``make lp-cross-clock`` measures these paths on the routed
+layout with the constraints' uncertainty and fails under 20 ps of setup or
+hold at either corner.
+
+.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run l3
+   :header-rows: 1
+
+   * - direction
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``clk_cfg`` to ``clk_core``
+     - 175.0
+     - 92.5
+     - 46.3
+   * - ``clk_core`` to ``clk_cfg``
+     - 516.0
+     - 78.5
+     - 38.6
+
+Release 1.1 kept 21.3 and 25.2 ps of hold at FF and 31.0 ps of setup from
+``clk_cfg`` to ``clk_core``. A top built for release 1.1 or 1.4 can
+therefore keep the two clock pins within 20 ps of each other at every
+corner. The 15 ps of the compact derivative hold for that build only.
+
+The sign-off's power check runs the workload at TT, as for release 1.1,
+and its total again counts the SRAMs twice. The gates remove most of the
+clock edges at the macros, and the placeholder views charge 1.345 pJ for
+each edge, so their row falls. The specification's figures are a fixed
+3 mW or 1 mW for each macro, whatever its activity, so that row stays at
+40.0 mW. A compiled SRAM gates its own clock on its enable, and would not
+have drawn the power that the views charge for its idle cycles. The SRAM
+saving below is therefore an estimate, and the logic saving is the one
+that holds whatever the SRAM model. The revision's goals are at most
+80 mW in all and at most 25.9 mW of logic (clock, sequential and
+combinational), 20% below release 1.1.
+
+.. list-table:: Power on the workload at TT, sign-off of runs e1 and l3 (mW)
+   :header-rows: 1
+
+   * - class
+     - release 1.1 (run e1)
+     - low-power revision (run l3)
+   * - clock
+     - 6.8
+     - 4.1
+   * - sequential
+     - 17.1
+     - 9.9
+   * - combinational
+     - 8.5
+     - 6.9
+   * - logic, the three rows above
+     - 32.4
+     - 20.9
+   * - SRAM, placeholder views (estimate)
+     - 49.8
+     - 3.7
+   * - SRAM, specification's figures
+     - 40.0
+     - 40.0
+   * - SRAM, both rows (the sign-off's macro class)
+     - 89.8
+     - 43.7
+   * - total reported, and taken by the IR analysis
+     - 122.2
+     - 64.6
+
+A budget at the top should again take the logic with one of the two SRAM
+rows, not both.
+
+The share of cycles in which each gate is open on the workload, counted in
+the RTL simulation of that run, is given in the block specification's
+table of gates. For the macros it is small. A frame-buffer bank is clocked
+in 0.0352 of the ``clk_core`` cycles, the FIFO's write side in 0.0623 of
+the ``clk_cap`` cycles and its read side in 0.0422 of the ``clk_core``
+cycles, the context RAM in 0.0003 and the two symbol RAMs in 0.0335 and
+0.0055.
+
+The IR analysis takes the whole reported power, each macro drawing its
+view's power and its specification figure, so its drop is conservative
+against either SRAM figure alone. It rests on the placeholder views and is
+an estimate.
+
+.. list-table:: Static IR drop, sign-off of run l3
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - used by the block (estimate)
+     - left for the top
+   * - VDD
+     - 3%
+     - 1.51%
+     - 1.49%
+   * - VSS
+     - 3%
+     - 1.51%
+     - 1.49%
+
+Release 1.1's drop is given under Power above.
+
+The block has 16 scan chains, as release 1.1, each inside one clock
+domain and stitched anew by location, so the stitch report of the run
+gives their lengths and polarity. The gates add no register (12,214 in
+synthesis, as in release 1.1), and their test enable on ``scan_en`` opens
+every gate in shift. The spare flops are not scan flops and are on no
+chain.
+
+The block carries spare cells for later metal-only changes, 810 cells in
+81 clusters, 1.05% of the 76,887 standard cells of run l3 (taps, fill and
+decap not counted). Each cluster stands in one row, 3.4 um long, and
+holds one cell of each master below, all of the L flavour. The clusters
+stand on a grid of 7 columns by 11 rows at a pitch of 24 um, centred on
+the core, with four more beside the gaps between frame-buffer banks. In
+run l3 no point of the standard-cell area is more than 18.92 um from a
+cluster, against a limit of 20 um. ``handoff/release_1.4/spares.csv``
+lists every cluster with its lower-left and upper-right corners in die
+coordinates (um) and its cells from west to east.
+
+.. list-table:: Cells of a spare cluster, west to east
+   :header-rows: 1
+
+   * - role
+     - master
+     - inputs
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - tied low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - tied low
+   * - ``nand2``
+     - ``NAND2xp5_ASAP7_75t_L``
+     - tied low
+   * - ``nor2``
+     - ``NOR2xp33_ASAP7_75t_L``
+     - tied high
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - none, drives the cluster's high inputs
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - none, drives the cluster's low inputs
+   * - ``aoi22``
+     - ``AOI22xp5_ASAP7_75t_L``
+     - tied low
+   * - ``oai22``
+     - ``OAI22xp5_ASAP7_75t_L``
+     - tied low
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_L``
+     - tied low
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - D tied low, clock on ``clk_core``'s tree
+
+A spare is named ``spare_cCC_rRR_ROLE`` by its grid column and row, or
+``spare_eNN_ROLE`` in an extra cluster. The NOR2 inputs are tied high and
+all others low, which turns every gate's off network into a series stack
+and leaks least. Outputs are open, every cell is fixed, and the gates,
+ties and tie nets are marked don't-touch. The flop's clock pin is a sink
+of ``clk_core``'s tree and timed on its clock side. Its D input comes
+from a tie cell, which has no timing arc, so no data path into the flop is
+timed until a change connects it.
+
+A metal-only change may use M1 to M7 for its signals. M8 and M9 carry the
+supply straps and must not change. The five masters of the xp sizes are on
+the flow's don't-use list for repair, so repair never adds them and an ECO
+must name them itself. The abstract obstructs M1 to M7 over the whole
+block, so such a change leaves it as handed over.

@@ -1,6 +1,44 @@
 Releases
 ========
 
+Release 1.4: the low-power revision
+-----------------------------------
+
+Release 1.4 is release 1.1 with clock gating, for the same slot at the
+chip top: its function, SRAMs, clocks, modes, port budgets, outline and
+pins, and every target of the 1.0625 GHz grade. The RTL change is
+``lowpower/acq_lp.patch`` on top of the 1.1 patch, and ``rtl/``, ``tb/``
+and the 1.1 patch are unchanged. Every macro is clocked through a gate of
+its own that opens on the macro's registered request. The resampler, the
+SOF correlator and the header decoder are clocked from their start strobe
+until their done strobe has cleared, and the correlator's search datapath
+only on the advances of the header pass. The sampled configuration, the
+register file and the result's hold entry are clocked when they can load.
+The block specification's section Clock gating lists all 27 gates, and
+the gate rules are assertions beside each gate, which every run of the
+locked testbench executes. The locked testbench passes unchanged, and the
+output ports of release 1.1's RTL and the revision's are equal in every
+cycle of all twelve locked runs (``make lp-trace-compare``).
+
+The layout keeps release 1.1's floorplan, macro places, pins and grid and
+adds 81 clusters of spare cells (810 cells, every point of the
+standard-cell area within 18.92 um of one), fixed before global placement.
+Each macro's gate stands beside its macro and hangs the macro on the tree
+after it is built, and the paths between ``clk_cfg`` and ``clk_core`` are
+repaired with 20 ps more uncertainty than the constraints give, so that the
+top keeps its 20 ps allowance between the two clock pins (DR-44). Run l3
+signed off with ``SIGNOFF PASS acq_lp: 31 passed`` (antenna and levels not
+applicable, the record check writing the revision's first row): 39.1 ps of
+setup at SS, 8.0 ps of hold at FF, 64.6 mW on the workload at TT against
+the goal of 80 mW, of which 20.9 mW is logic against 25.9 mW (release 1.1:
+122.2 and 32.4 mW), and 1.51% of IR drop on each rail
+(``runs/lowpower.rst``). Its views and spare list are in
+``handoff/release_1.4/``.
+
+The release check of release 1.4, ``make signoff`` from a clean clone and
+``signoff run signoff/acq_lp.toml --release``, had not run when this
+section was written. Its result is added here once it has run.
+
 Release 1.3: the compact derivative
 -----------------------------------
 

@@ -132,6 +132,25 @@ handoff-views: handoff spares-routed
 	mkdir -p handoff/release_1.4
 	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) $(HANDOFF)/spares.csv handoff/release_1.4/
 
+# setup and hold of every clock gate's enable, at SS and FF in both modes;
+# the check must refuse the layout against a clk_core of 200 ps, where the
+# enables come too late
+.PHONY: gating-slack gating-slack-bad
+GATING = $(ROUTED) CORNER=$(1) SPEF=$(RESULTS)/final.spef SDC=$(2) $(LAYOUT) scripts/gating_slack.tcl
+
+gating-slack: eco
+	$(call GATING,slow,$(FUNC_SDC))
+	$(call GATING,fast,$(FUNC_SDC))
+	$(call GATING,slow,constraints/shift.sdc)
+	$(call GATING,fast,constraints/shift.sdc)
+
+gating-slack-bad: eco
+	sed 's/^create_clock -name clk_core -period 941.176 /create_clock -name clk_core -period 200 /' \
+	  $(FUNC_SDC) > $(RESULTS)/fast_core.sdc
+	! cmp -s $(FUNC_SDC) $(RESULTS)/fast_core.sdc
+	! $(call GATING,slow,$(RESULTS)/fast_core.sdc) > $(LOGS)/gating_bad.log 2>&1
+	grep -q '^setup (ps) .*MISS' $(LOGS)/gating_bad.log
+
 # spares on the routed layout, and their list for the hand-off notes
 .PHONY: spares-routed
 spares-routed: eco
@@ -156,7 +175,8 @@ signoff: handoff
 	$(MAKE) identity identity-bad || status=1; \
 	$(MAKE) GRADE=1062 eco-layout || status=1; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/acq_lp $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k metrics metrics-bad cross-clock cross-clock-bad check check-routed check-chain-bad xcheck xcheck-bad \
-	  final-equivalence abstract-compare abstract-compare-bad spares-routed trace-compare || status=1; \
+	$(MAKE) -k metrics metrics-bad cross-clock cross-clock-bad gating-slack gating-slack-bad check check-routed \
+	  check-chain-bad xcheck xcheck-bad final-equivalence abstract-compare abstract-compare-bad spares-routed \
+	  trace-compare gate-check-bad || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	exit $$status

@@ -273,6 +273,62 @@ the second.
      - 0 router, 0 deck in three draws
      - 21,293 (59.7%)
 
+Low-power revision
+------------------
+
+The runs l1 to l3 are the low-power revision: release 1.1's RTL
+(``rtl/`` with ``eco/acq_eco.patch``) with ``lowpower/acq_lp.patch`` on
+top, at 1.0625 GHz on release 1.1's outline and pins. Runs l1 and l2 used
+earlier states of the patch and of the clock tree stage, and run l3 the
+flow files of commit 507113d. Their WNS and hold are from the
+flow's extraction, and the sign-off's in the last row. Run l1's sign-off
+was stopped after 16 checks, and run l2 missed the 80 ps skew limit and
+was not signed off (``lowpower.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, cells and macros (um2)
+   * - l1, macro gates behind hang buffers
+     - GDS, sign-off to the macros check
+     - +32.1 (flow)
+     - 0.0
+     - +7.3 (flow)
+     - not recorded
+     - 0 router, no deck result
+     - not recorded
+   * - l2, ``hdr_we`` in the correlator's enable
+     - routed, clock report
+     - +31.9 (flow)
+     - 0.0
+     - +8.2 (flow)
+     - not recorded
+     - 0 router, deck not run
+     - not recorded
+   * - l3, gates hung without buffers on near nets
+     - routed
+     - +29.1 (flow)
+     - 0.0
+     - +8.4 (flow)
+     - not recorded
+     - 0 router
+     - 21,561 (52.8%)
+   * - l3
+     - GDS, whole sign-off
+     - 39.1
+     - not recorded
+     - 8.0, removal 13.4
+     - not recorded
+     - 0 router, rule deck passed its one draw (the sign-off's) with no judged violation
+     - 21,561 (52.8%)
+
 Records
 -------
 
@@ -308,6 +364,9 @@ Records
 - ``compact.rst``: the compact derivative's run c1, its floorplan,
   sign-off and own measurements.
 - ``compact_release.rst``: the release check of release 1.3.
+- ``lowpower.rst``: the low-power revision's runs l1 to l3, the macro
+  gate hangs that broke ``clk_core`` skew in l2, power before and after,
+  and the revision's own measurements.
 
 Release checks
 --------------

@@ -55,3 +55,18 @@ acq_eco,setup_slack_ns,0.0372
 acq_eco,synth_cells,69029
 acq_eco,timed_endpoints,51300
 acq_eco,wire_length_um,445099
+acq_lp,bench_pass_cycles,6180
+acq_lp,cell_area_um2,11679
+acq_lp,core_area_um2,40869.5
+acq_lp,die_area_um2,41771.7
+acq_lp,excepted_endpoints,116
+acq_lp,exceptions,13
+acq_lp,hold_slack_ns,0.008001
+acq_lp,logic_power_mw,20.9144
+acq_lp,max_delays_ns,1.341
+acq_lp,period_ns,0.941176
+acq_lp,power_mw,64.6017
+acq_lp,setup_slack_ns,0.039088
+acq_lp,synth_cells,69173
+acq_lp,timed_endpoints,51348
+acq_lp,wire_length_um,441978

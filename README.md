@@ -9,11 +9,13 @@ MODCOD of a DVB-S2 signal, which leave in a 128-bit result record. The
 block `acq` is built flat in ASAP7 with 16 SRAM macros and three clocks
 (`clk_core`, `clk_cfg`, `clk_cap`), in two modes (`func` and `shift`).
 Release 1.1 runs at 1.0625 GHz, release 1.2 is a 1.2 GHz grade on the same
-outline and pins, and release 1.3 is a compact derivative that builds
+outline and pins, release 1.3 is a compact derivative that builds
 release 1.1's function at 1.0625 GHz on a 12.7% smaller outline
-(170.964 x 213.300 um).
+(170.964 x 213.300 um), and release 1.4 is a low-power revision of release
+1.1 for the same slot, with clock gates on every macro and on the idle
+datapath, and spare cells for metal-only changes.
 
-![routed layout of the compact derivative](runs/compact_routed.png)
+![routed layout of the low-power revision](runs/lowpower_routed.png)
 
 ## Targets and results
 
@@ -22,41 +24,43 @@ typical-only Liberty views and are estimates. Release 1.1's block is about
 38% larger than the planned 50,000 cells, as the specification's section
 on size explains.
 
-| target | specification | release 1.1, 1.0625 GHz | release 1.2, 1.2 GHz grade | release 1.3, compact derivative | measured by |
-|---|---|---|---|---|---|
-| run and commits | | ECO run e1 on release 1.0's routed database: RTL of ffb726d with `eco/acq_eco.patch`, flow and sign-off at 1175108, release commit 252a9d3 | run g4 (`runs/g1200.rst`): flow files of 1e7d846, release commit 8ffe25e | run c1 (`runs/compact.rst`): flow files of 49188c0, release commit 26015e7 | |
-| setup, func, SS | 1.0625 GHz (941.176 ps) in 1.1 and 1.3, 1.2 GHz (833.333 ps) in 1.2, 5% OCV, 30/8 ps uncertainty | +37.2 ps | +33.9 ps | +34.4 ps | sign-off |
-| hold | met at SS and FF, both modes | +8.2 ps worst (FF) | +8.3 ps worst (FF) | +6.4 ps worst (FF) | sign-off |
-| removal | met at SS and FF | +15.0 ps worst | +12.7 ps worst | +15.8 ps worst | sign-off |
-| shift mode | 200 MHz | setup +2,603 ps, hold +8.2 ps | setup +2,673 ps, hold +8.3 ps | setup +2,639 ps, hold +6.4 ps | sign-off |
-| loops | met at SS and FF | not recorded for e1 (run r8 in `doc/clocking.rst`) | phase loop +30.0 ps setup (SS), tap update return +14.6 ps hold (FF) | phase loop +37.2 ps setup (SS), tap update return +29.1 ps setup (SS) and +14.1 ps hold (FF) | `make g1200-metrics`, `make compact-metrics` |
-| cross-clock | at least 20 ps of setup at SS between `clk_cfg` and `clk_core` | 31.0 ps `clk_cfg` to `clk_core` (flow extraction), 516.7 ps or more back; hold 21.3 and 25.2 ps at FF | 124.5 ps `clk_cfg` to `clk_core`, 424.4 ps back; hold 23.4 and 23.1 ps at FF | 136.4 ps `clk_cfg` to `clk_core`, 576.2 ps back; hold 30.7 and 15.7 ps at FF | `make eco-metrics`, `make g1200-cross-clock`, `make compact-cross-clock` |
-| pass length | at most 6,200 cycles | 6,180 cycles | 6,180 cycles, bench at 833.333 ps | 6,180 cycles | bench `workload`, sign-off |
-| bench | every run passes | 12 of 12 runs, 17 of 17 items, with the release 1.1 cases in `reset_cap` | 12 of 12 runs, 17 of 17 items | release 1.1's bench, 12 of 12 runs, 17 of 17 items | sign-off |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | sign-off |
-| coverage | 90% of lines and branches | 96.6% of lines, 96.5% of branches | 96.4% of lines, 96.4% of branches | 96.6% of lines, 96.5% of branches | sign-off |
-| equivalence | layout netlist equal to the RTL | ECO netlist equivalent to the patched RTL, strict | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | `make eco-equivalence`, `make g1200-final-equivalence`, `make compact-final-equivalence` |
-| carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (3 draws beyond 32) | same RTL as release 1.1 | same RTL as release 1.1 | `make model-fresh` at ffb726d |
-| size | about 50,000 cells (1.1); about 72,000 expected, at most 150,000 (1.2); about 69,000 expected, at most 150,000 (1.3) | 69,029 synthesized cells of the patched RTL at `TAPS` = 3 | 68,393 synthesized cells | 69,029 synthesized cells | sign-off |
-| ECO cells added | at most twice the plan's estimate of 554 | 596 | no ECO | no ECO | sign-off (frozen) |
-| ECO start cells moved | none | 0 moved, 334 removed and named, 25 resized | no ECO | no ECO | sign-off (frozen) |
-| utilization | 52% ± 1 on the frozen outline (1.1); reported (1.2); 60% (1.3) | 52.3% routed | 52.4% routed | 59.7% routed | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics` |
-| die | at most 41,772 um2 (1.1); 41,771 to 41,772 um2 (1.2); 170.964 x 213.300 um, 36,466 to 36,467 um2 (1.3) | 162.00 x 257.85 um (41,772 um2), core 159.84 x 255.69 um, unchanged | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | 170.964 x 213.300 um (36,466.6 um2), core 168.804 x 211.140 um | sign-off (goals) |
-| ports and pins | release 1.1's ports, pins and order (1.2); release 1.1's pin sides and order (1.3) | ports, pins and pin order unchanged from release 1.0 | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | ports and pin order unchanged from release 1.1; 36, 108, 130 and 35 pins west, north, east and south in its order | sign-off (frozen), `make g1200-check`, `make compact-check` |
-| insertion delay | at most 350 ps per clock, scheduled sinks included | 274.3 ps (`clk_core`, SS) | 264.3 ps (`clk_core`, SS) | 250.6 ps (`clk_core`, SS) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics` |
-| skew, unscheduled sinks | at most 80 ps per domain | 44.2 ps (`clk_core`, SS, estimate) | 42.6 ps (`clk_core`, SS, estimate) | 43.0 ps (`clk_core`, SS, estimate) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics` |
-| frame-buffer lead, intended | within ±100 ps, none at port registers | -60 ps | -60 ps | -60 ps | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics` |
-| frame-buffer lead, achieved | within ±100 ps | -67.6 ps at SS, -49.8 ps at FF (estimates) | -62.3 ps at SS, -45.2 ps at FF (estimates) | -66.8 ps at SS, -51.0 ps at FF (estimates) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics` |
-| late groups, intended and achieved | within ±100 ps, none at port registers | none built | Farrow stage 30 ps, achieved 30.0 ps SS and 16.1 ps FF; frequency estimator input 5 ps, achieved 0.5 ps SS and 1.3 ps FF | none needed at placement, none built | `make g1200-metrics`, `make compact-metrics` |
-| hold into late groups | FF offset within the FF hold of the paths in, or those buffered | no late group | 34.0 and 44.3 ps of hold at FF | no late group | `make g1200-metrics`, `make compact-metrics` |
-| hold buffers | under 10% of cell area | 1.92% (2,648 buffers) | 1.61% (2,230 buffers) | 1.49% (2,060 buffers) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics` |
-| SLVT share | at most 28% of cells | 8.8% | 15.1% | 8.9% | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics` |
-| static IR drop, VDD | at most 3% per rail, with each build's SRAM power | 2.14% | 2.32% (estimate, SRAM power from the limits) | 2.48% (estimate, SRAM power from the views and the limits) | sign-off |
-| static IR drop, VSS | at most 3% per rail, with each build's SRAM power | 1.91% | 2.07% (estimate, SRAM power from the limits) | 2.20% (estimate, SRAM power from the views and the limits) | sign-off |
-| power | reported, on the workload at TT; holds the kit's placeholder SRAM views' own power (clock-pin energy, leakage) plus the specification's figure added to each macro instance (40 mW for the 16 macros, scaled with the clock in 1.2), split in `doc/integration.rst` | 122.2 mW | 138.1 mW | 122.3 mW | sign-off |
-| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in ten draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults in three draws | sign-off and `--only drc --seed` |
-| scan and reset | every chain shifts, no unknown control output after reset | 16 chains shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | `make eco-signoff`, `make g1200-signoff`, `make compact-signoff` |
-| hand-off abstract | unchanged by the ECO (1.1); M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's (1.2) | equal outside the obstructions; 4,563 obstruction lines differ (miss, `signoff/pending`) | equal to release 1.1's outside the obstructions, M8 and M9 equal too | M1 to M7 and implants obstructed over the block, pins in release 1.1's sides and order | `make eco-handoff` at 397f6c4, `make g1200-abstract-compare`, `make compact-handoff` |
+| target | specification | release 1.1, 1.0625 GHz | release 1.2, 1.2 GHz grade | release 1.3, compact derivative | release 1.4, low-power revision | measured by |
+|---|---|---|---|---|---|---|
+| run and commits | | ECO run e1 on release 1.0's routed database: RTL of ffb726d with `eco/acq_eco.patch`, flow and sign-off at 1175108, release commit 252a9d3 | run g4 (`runs/g1200.rst`): flow files of 1e7d846, release commit 8ffe25e | run c1 (`runs/compact.rst`): flow files of 49188c0, release commit 26015e7 | run l3 (`runs/lowpower.rst`): RTL with `lowpower/acq_lp.patch`, flow files of 507113d | |
+| setup, func, SS | 1.0625 GHz (941.176 ps) in 1.1, 1.3 and 1.4, 1.2 GHz (833.333 ps) in 1.2, 5% OCV, 30/8 ps uncertainty | +37.2 ps | +33.9 ps | +34.4 ps | +39.1 ps | sign-off |
+| hold | met at SS and FF, both modes | +8.2 ps worst (FF) | +8.3 ps worst (FF) | +6.4 ps worst (FF) | +8.0 ps worst (FF) | sign-off |
+| removal | met at SS and FF | +15.0 ps worst | +12.7 ps worst | +15.8 ps worst | +13.4 ps worst | sign-off |
+| shift mode | 200 MHz | setup +2,603 ps, hold +8.2 ps | setup +2,673 ps, hold +8.3 ps | setup +2,639 ps, hold +6.4 ps | setup +2,603 ps, hold +8.0 ps | sign-off |
+| loops | met at SS and FF | not recorded for e1 (run r8 in `doc/clocking.rst`) | phase loop +30.0 ps setup (SS), tap update return +14.6 ps hold (FF) | phase loop +37.2 ps setup (SS), tap update return +29.1 ps setup (SS) and +14.1 ps hold (FF) | phase loop +39.7 ps setup (SS) and +22.0 ps hold (FF), tap update return +39.4 ps setup (SS) and +12.4 ps hold (FF) | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| cross-clock | at least 20 ps of setup at SS between `clk_cfg` and `clk_core`; at least 20 ps of hold at SS and FF both ways too (1.4) | 31.0 ps `clk_cfg` to `clk_core` (flow extraction), 516.7 ps or more back; hold 21.3 and 25.2 ps at FF | 124.5 ps `clk_cfg` to `clk_core`, 424.4 ps back; hold 23.4 and 23.1 ps at FF | 136.4 ps `clk_cfg` to `clk_core`, 576.2 ps back; hold 30.7 and 15.7 ps at FF | 175.0 ps `clk_cfg` to `clk_core`, 516.0 ps back; hold 92.5 and 78.5 ps at SS, 46.3 and 38.6 ps at FF | `make eco-metrics`, `make g1200-cross-clock`, `make compact-cross-clock`, `make lp-cross-clock` |
+| pass length | at most 6,200 cycles | 6,180 cycles | 6,180 cycles, bench at 833.333 ps | 6,180 cycles | 6,180 cycles | bench `workload`, sign-off |
+| bench | every run passes | 12 of 12 runs, 17 of 17 items, with the release 1.1 cases in `reset_cap` | 12 of 12 runs, 17 of 17 items | release 1.1's bench, 12 of 12 runs, 17 of 17 items | release 1.1's bench unchanged, 12 of 12 runs, 17 of 17 items, with the gate rules in the RTL; port traces equal to release 1.1's on all 12 runs | sign-off, `make lp-trace-compare` |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 28 of 30, and 18 of 20 | sign-off |
+| coverage | 90% of lines and branches | 96.6% of lines, 96.5% of branches | 96.4% of lines, 96.4% of branches | 96.6% of lines, 96.5% of branches | 96.5% of lines and 96.4% of branches | sign-off |
+| equivalence | layout netlist equal to the RTL | ECO netlist equivalent to the patched RTL, strict | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | `make eco-equivalence`, `make g1200-final-equivalence`, `make compact-final-equivalence`, `make lp-final-equivalence` |
+| carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (3 draws beyond 32) | same RTL as release 1.1 | same RTL as release 1.1 | port traces equal to release 1.1's | `make model-fresh` at ffb726d, `make lp-trace-compare` |
+| size | about 50,000 cells (1.1); about 72,000 expected, at most 150,000 (1.2); about 69,000 expected, at most 150,000 (1.3); about 70,000 expected, at most 150,000 (1.4) | 69,029 synthesized cells of the patched RTL at `TAPS` = 3 | 68,393 synthesized cells | 69,029 synthesized cells | 68,859 synthesized cells | sign-off |
+| ECO cells added | at most twice the plan's estimate of 554 | 596 | no ECO | no ECO | no ECO | sign-off (frozen) |
+| ECO start cells moved | none | 0 moved, 334 removed and named, 25 resized | no ECO | no ECO | no ECO | sign-off (frozen) |
+| utilization | 52% ± 1 on the frozen outline (1.1, 1.4); reported (1.2); 60% (1.3) | 52.3% routed | 52.4% routed | 59.7% routed | 52.8% routed | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| die | at most 41,772 um2 (1.1); 41,771 to 41,772 um2 (1.2); 170.964 x 213.300 um, 36,466 to 36,467 um2 (1.3); 41,771 to 41,772 um2 (1.4) | 162.00 x 257.85 um (41,772 um2), core 159.84 x 255.69 um, unchanged | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | 170.964 x 213.300 um (36,466.6 um2), core 168.804 x 211.140 um | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | sign-off (goals) |
+| ports and pins | release 1.1's ports, pins and order (1.2); release 1.1's pin sides and order (1.3); release 1.1's ports, pins and order (1.4) | ports, pins and pin order unchanged from release 1.0 | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | ports and pin order unchanged from release 1.1; 36, 108, 130 and 35 pins west, north, east and south in its order | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | sign-off (frozen), `make g1200-check`, `make compact-check`, `make lp-check` |
+| insertion delay | at most 350 ps per clock, scheduled sinks included | 274.3 ps (`clk_core`, SS) | 264.3 ps (`clk_core`, SS) | 250.6 ps (`clk_core`, SS) | 284.9 ps (`clk_core`, SS) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| skew, unscheduled sinks | at most 80 ps per domain | 44.2 ps (`clk_core`, SS, estimate) | 42.6 ps (`clk_core`, SS, estimate) | 43.0 ps (`clk_core`, SS, estimate) | 53.7 ps (`clk_core`, SS, estimate) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| frame-buffer lead, intended | within ±100 ps, none at port registers | -60 ps | -60 ps | -60 ps | -60 ps | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| frame-buffer lead, achieved | within ±100 ps | -67.6 ps at SS, -49.8 ps at FF (estimates) | -62.3 ps at SS, -45.2 ps at FF (estimates) | -66.8 ps at SS, -51.0 ps at FF (estimates) | -48.4 ps at SS, -33.5 ps at FF (estimates) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| late groups, intended and achieved | within ±100 ps, none at port registers | none built | Farrow stage 30 ps, achieved 30.0 ps SS and 16.1 ps FF; frequency estimator input 5 ps, achieved 0.5 ps SS and 1.3 ps FF | none needed at placement, none built | none needed at placement, none built | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| hold into late groups | FF offset within the FF hold of the paths in, or those buffered | no late group | 34.0 and 44.3 ps of hold at FF | no late group | no late group | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| hold buffers | under 10% of cell area | 1.92% (2,648 buffers) | 1.61% (2,230 buffers) | 1.49% (2,060 buffers) | 2.60% (3,648 buffers) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| SLVT share | at most 28% of cells | 8.8% | 15.1% | 8.9% | 8.8% | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
+| static IR drop, VDD | at most 3% per rail, with each build's SRAM power | 2.14% | 2.32% (estimate, SRAM power from the limits) | 2.48% (estimate, SRAM power from the views and the limits) | 1.51% (estimate, SRAM power from the views and the limits) | sign-off |
+| static IR drop, VSS | at most 3% per rail, with each build's SRAM power | 1.91% | 2.07% (estimate, SRAM power from the limits) | 2.20% (estimate, SRAM power from the views and the limits) | 1.51% (estimate, SRAM power from the views and the limits) | sign-off |
+| power | reported, on the workload at TT; holds the kit's placeholder SRAM views' own power (clock-pin energy, leakage) plus the specification's figure added to each macro instance (40 mW for the 16 macros, scaled with the clock in 1.2), split in `doc/integration.rst`; at most 80 mW, of which logic at most 25.9 mW (1.4) | 122.2 mW | 138.1 mW | 122.3 mW | 64.6 mW, of which logic 20.9 mW (clock, sequential and combinational) and SRAM views 3.7 mW (estimate) | sign-off |
+| clock gating | gates follow each unit's own requests; every output port as release 1.1's in every cycle (1.4) | release 1.1's three gates | as release 1.1 | as release 1.1 | 27 gates, 24 of them new, their rules checked in every bench run; port traces equal to release 1.1's on 12 of 12 runs; enables met with 213.5 ps of setup at SS and 74.5 ps of hold at FF, both modes | sign-off bench, `make lp-trace-compare`, `make lp-gating-slack` |
+| spare cells | about 1% of the cells, every point within 20 um of a cluster (1.4) | none | none | none | 810 cells (1.05%) in 81 clusters, every point within 18.92 um | `make lp-spares-routed` |
+| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in ten draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults in the sign-off's draw | sign-off and `--only drc --seed` |
+| scan and reset | every chain shifts, no unknown control output after reset | 16 chains shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | `make eco-signoff`, `make g1200-signoff`, `make compact-signoff`, `make lp-signoff` |
+| hand-off abstract | unchanged by the ECO (1.1); M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's (1.2); as 1.2's (1.4) | equal outside the obstructions; 4,563 obstruction lines differ (miss, `signoff/pending`) | equal to release 1.1's outside the obstructions, M8 and M9 equal too | M1 to M7 and implants obstructed over the block, pins in release 1.1's sides and order | M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's | `make eco-handoff` at 397f6c4, `make g1200-abstract-compare`, `make compact-handoff`, `make lp-abstract-compare` |
 
 ## Releases
 
@@ -72,6 +76,9 @@ on size explains.
 - 1.3: commit 26015e7, the compact derivative (run c1). Signed off with
   SIGNOFF PASS for `acq`, `acq_eco`, `acq_1200` and `acq_compact` from a
   clean clone, and for `acq_compact` with `--release`.
+- 1.4: the low-power revision (run l3). Signed off with SIGNOFF PASS for
+  `acq_lp` from the working tree; its release check from a clean clone is
+  in `doc/releases.rst` once it has run.
 
 What each release changed, and its release check, are in
 `doc/releases.rst`.
@@ -122,6 +129,9 @@ What each release changed, and its release check, are in
   at +2047, which 8-bit samples cannot reach (the interpolator gives at
   most 1,279), and the sequencer's load of the decoder's refined frequency,
   which reaches no port.
+  In release 1.4 two more survive (19 and 32), which change only a gate's
+  enable. The gate rules in the RTL catch both, but the mutant runs leave
+  the rules out.
 - The frame-buffer lead came out at 67.4 ps at SS in release 1.0 against
   the intended 60 ps, within the ±100 ps limit (`runs/r5_macro_hangs.rst`).
 - The rule deck checks 89 of the die's 442 windows a run and does not say
@@ -140,13 +150,27 @@ What each release changed, and its release check, are in
 - In the compact derivative the hold from `clk_cfg` to `clk_core` is
   15.7 ps at FF (run c1), so its top must keep the two clock pins within
   15 ps, not the 20 ps of releases 1.1 and 1.2 (`doc/integration.rst`).
-- The floorplan check traces scan chains only through buffers, which holds
-  for the placed layout it checks in CI. On a routed layout it lost chains
-  behind repair cells (6,746 of 12,176 flops in run c1), so routed chains
-  are judged by the scan shift simulation alone.
+- Release 1.1's ECO put one more flop on chains 13 and 15, so its routed
+  floorplan check allows chain lengths 2 apart, where the other builds
+  allow 1.
 - The compact derivative's upper straps are offset from the first strap's
   centre, so its mesh sits 0.8 um west and south of the core's middle
   (5.90 um from the west core edge, 7.50 um from the east).
+- The low-power revision's SRAM saving rests on the kit's placeholder
+  views, which charge energy on every clock edge. A compiled SRAM gates
+  itself on its enable, so that part of the saving is an estimate.
+- The port-trace comparison sees only what the twelve locked runs drive,
+  with `scan_en` low. Inside the block the revision's state differs from
+  release 1.1's where a gate holds a register that release 1.1 loaded
+  with a value nothing reads, such as the correlator's datapath outside
+  the header pass.
+- Most gate rules restate their gate's enable, so they catch a changed
+  enable, and only a few test a load condition of their own.
+- The ingress's data registers are not gated. The FIFO's write gate opens
+  in a reset of the capture domain, not in a core reset, which its macro
+  does not need.
+- A spare flop's tied D has no timed path, since the kit's tie cells have
+  no timing arc. Its clock pin is a sink of `clk_core`'s tree.
 
 ## Building
 
@@ -160,6 +184,9 @@ What each release changed, and its release check, are in
     make g1200-handoff-views  # copy the grade's views into handoff/release_1.2/
     make compact-signoff      # the compact derivative's stages, views, sign-off and own checks alone
     make compact-handoff-views  # copy the derivative's views into handoff/release_1.3/
+    make lp-signoff           # the low-power revision's stages, views, sign-off and own checks alone
+    make lp-handoff-views     # copy the revision's views and spare list into handoff/release_1.4/
+    make lp-trace-compare     # port traces of release 1.1's RTL and the revision's on the twelve runs
     make model-fresh          # the carrier's frequency error over 60 fresh model draws
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and
@@ -174,8 +201,13 @@ placed-netlist equivalence and floorplan check against release 1.1's pins
 with its failing cases (`make g1200-ci`), and the compact derivative's
 lock and design checks, layout through global placement, early sign-off,
 placed-netlist equivalence and floorplan check against release 1.1's pin
-sides and order with its failing cases (`make compact-ci`). `.ci/run`
-installs what CI needs and runs the three builds side by side.
+sides and order with its failing cases (`make compact-ci`), and the
+low-power revision's lock, design and bench checks, the port-trace
+comparison of six runs with release 1.1's, layout through global
+placement, early sign-off, placed-netlist equivalence, floorplan check
+against release 1.1's pins and the spare check, with their failing cases
+(`make lp-ci`). `.ci/run` installs what CI needs and runs the four builds
+side by side.
 
 `make signoff` builds release 1.0 and runs its sign-off, the utilization,
 hold-buffer, SLVT, clock and loop-slack reports (`make metrics`), the
@@ -191,12 +223,20 @@ strict equivalence of the routed netlist and the comparison of its abstract
 with release 1.1's, after checking that its `final.def` is run g4's. Then
 the compact derivative follows in the same way (`make compact-signoff`),
 checked against run c1's `final.def`, with its sign-off
-`signoff/acq_compact.toml` and the same own checks.
+`signoff/acq_compact.toml` and the same own checks. Last comes the
+low-power revision (`make lp-signoff`), checked against run l3's
+`final.def`, with its sign-off `signoff/acq_lp.toml`, the same own checks,
+the cross-clock hold floor of 20 ps, the routed spare check and the
+port-trace comparison of all twelve runs. Every build's sign-off target
+also runs the floorplan check on the routed layout with its cut-chain
+case.
 
 The grade's targets are `make g1200-NAME` with the build folder
 `build/g1200`. The compact derivative's targets are `make compact-NAME`,
 its build folder is `build/compact` and its sign-off configuration is
-`signoff/acq_compact.toml`.
+`signoff/acq_compact.toml`. The low-power revision's are `make lp-NAME`,
+`build/lowpower` and `signoff/acq_lp.toml`, with its RTL patch in
+`lowpower/`.
 
 `make model-fresh` takes a few minutes and runs outside CI. It failed on
 the carrier loop before the measuring pass (90th percentile 88 against 32).
@@ -219,8 +259,8 @@ in `tools/README.rst`, which also says which tool runs each step.
 | `signoff/` | the sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, clocking and loop slack, floorplan, integration notes, hand-off views, design review, releases |
 | `runs/` | the table of runs, run records and layout pictures |
-| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF (`make handoff`), release 1.0's in `release_1.0/`, the grade's in `release_1.2/`, the compact derivative's in `release_1.3/` |
-| `eco/`, `g1200/`, `compact/` | the design files and make rules of release 1.1's ECO (with its patch of the RTL and bench), the 1.2 GHz grade and the compact derivative |
+| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF (`make handoff`), release 1.0's in `release_1.0/`, the grade's in `release_1.2/`, the compact derivative's in `release_1.3/`, the low-power revision's with its spare list in `release_1.4/` |
+| `eco/`, `g1200/`, `compact/`, `lowpower/` | the design files and make rules of release 1.1's ECO (with its patch of the RTL and bench), the 1.2 GHz grade, the compact derivative and the low-power revision (with its patch of the RTL) |
 
 In `doc/`, `clocking.rst` holds the clock skew schedule and the loops'
 slack, `floorplan.rst` the floorplan, `integration.rst` what chip
