@@ -90,7 +90,9 @@ OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 .PHONY: ci-scan all synth floorplan pdn scan spares global place cts route-global route eco gds early \
   equivalence check check-global check-bad metrics bench ci signoff image routed-image clean
 
-all: place early equivalence check image g1200-all compact-all lp-all
+# The release grade's all builds the other grades' too; each of those builds
+# its own alone.
+all: place early equivalence check image $(if $(filter 1062,$(GRADE)),g1200-all compact-all lp-all)
 
 # synthesis
 synth: $(if $(filter 1200 compact,$(GRADE)),eco-tree)$(if $(filter lp,$(GRADE)),tree)
