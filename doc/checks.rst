@@ -394,10 +394,14 @@ The gate rules are assertions in the revision's RTL, beside each gate
 runs them, so ``make lp-bench``, the sign-off's bench check on the
 revision, runs them in each of its twelve runs. It passed 17 of 17 items.
 
-``make lp-gate-check-bad`` drops ``pls_done`` from the enable of the
-header decoder's gate in a copy of the RTL and runs ``workload``, which
-must fail with ``gate check: acq_tb.dut.u_pls_dec shut while the decoder
-runs``.
+``make lp-gate-check-bad`` changes one enable at a time in a copy of the
+RTL and runs ``workload``, which must fail with the rule's message: the
+header decoder's gate without ``pls_done`` (``shut while the decoder
+runs``), the FIFO's read gate held open (``read side open without a
+read``) and the carrier's step gate open outside reset (``step clock open
+without an advance``). The last two are the changes of the sign-off's
+mutants 19 and 32, which no port shows and which the mutant runs, without
+the rules, let survive.
 
 Spare check
 ~~~~~~~~~~~

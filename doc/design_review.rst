@@ -732,10 +732,12 @@ revision).
        at SS and FF after the uncertainty. The cross-clock report takes a
        hold floor, which the revision sets to 20 ps, and fails below it.
      - ``make lp-cross-clock`` at SS and FF, which
-       ``make lp-cross-clock-bad`` shows failing on run c1's layout
+       ``make lp-cross-clock-bad`` shows failing on run c1's layout, and
+       ``make lp-gating-slack`` for the gates' enables
      - met in run l3: setup 175.0 ps from ``clk_cfg`` to ``clk_core`` and
        516.0 ps the other way at SS, hold 92.5 and 78.5 ps at SS and 46.3
-       and 38.6 ps at FF
+       and 38.6 ps at FF; the enables of all 27 gates +213.5 ps setup at
+       SS and +74.5 ps hold at FF in both modes
    * - DR-49
      - Nothing could check the plan's two verification claims. A bench may
        not look inside the block, so it cannot see a gate's enable, and
@@ -749,5 +751,6 @@ revision).
      - ``make lp-trace-compare``, ``make lp-trace-compare-bad`` and
        ``make lp-gate-check-bad``
      - passed: 12 of 12 runs the same in about 12 s; the compare fails on
-       ``res_valid`` one cycle late, and the assertions on the decoder's
-       gate without ``pls_done``
+       ``res_valid`` one cycle late, and the assertions on three changed
+       enables (the decoder's gate without ``pls_done``, the FIFO's read
+       gate held open, the step gate open outside reset)

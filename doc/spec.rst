@@ -481,7 +481,8 @@ the assertions, and the trace compare were seen to pass on the revision
 Each check has a failing case. ``make lp-gate-check-bad`` drops
 ``pls_done`` from the decoder's gate enable in a copy of the RTL, and the
 workload run fails with ``gate check: acq_tb.dut.u_pls_dec shut while the
-decoder runs``. ``make lp-trace-compare-bad`` shows ``res_valid`` one cycle
+decoder runs``. It also holds the FIFO's read gate open and opens the
+carrier's step gate outside reset, and the rules stop the run on each. ``make lp-trace-compare-bad`` shows ``res_valid`` one cycle
 late in the revision's trace, and the compare fails and names ``res_valid``
 at the first difference.
 
