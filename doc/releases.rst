@@ -35,9 +35,32 @@ the goal of 80 mW, of which 20.9 mW is logic against 25.9 mW (release 1.1:
 (``runs/lowpower.rst``). Its views and spare list are in
 ``handoff/release_1.4/``.
 
-The release check of release 1.4, ``make signoff`` from a clean clone and
-``signoff run signoff/acq_lp.toml --release``, had not run when this
-section was written. Its result is added here once it has run.
+Release 1.4 is commit aa6b615. From a clean clone with an empty build
+folder and an empty environment but ``PATH``, ``make signoff`` rebuilt
+releases 1.0, 1.1, 1.2 and 1.3 to the ``final.def`` of runs r8, e1, g4 and
+c1 and the revision to run l3's, and ran in 140 min 32 s (exit 0), with
+every own check in target and every failing case failing:
+
+::
+
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_1200: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_compact: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_lp: 32 passed; not applicable: antenna, levels
+
+``signoff run signoff/acq_lp.toml --release`` on that build ended in
+17 min 36 s with
+
+::
+
+   SIGNOFF PASS acq_lp: 32 passed; not applicable: antenna, levels
+
+CI from a clean clone of aa6b615 with an empty ``HOME`` passed
+(``1 passed, 0 failed``) in 13 min with the four builds side by side.
+Commit 9fa52b3 after it mends ``make all``, which recursed in a grade's
+own make. It and the document changes after it touch nothing that
+``make signoff`` runs.
 
 Release 1.3: the compact derivative
 -----------------------------------
