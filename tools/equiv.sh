@@ -19,7 +19,7 @@ for group in SIMPLE AO OA INVBUF; do
   done
 done
 libs+=("$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")
-for macro in fakeram_256x64 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32; do
+for macro in fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32; do
   libs+=("$lib_dir/$macro.lib")
 done
 for lib in "${libs[@]}"; do

@@ -17,7 +17,7 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
   }
 }
-foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
 read_lef $kit/lef/asap7_tech_1x_201209.lef
