@@ -6,8 +6,9 @@
 # folder: 1062 for releases 1.0 and 1.1 at 1.0625 GHz, 1200 for the
 # 1.2 GHz grade (g1200/grade.mk, whose targets start with g1200-) and
 # compact for the compact derivative at 1.0625 GHz (compact/grade.mk,
-# targets compact-NAME) and lp for the low-power revision of release 1.1
-# (lowpower/grade.mk, targets lp-NAME).
+# targets compact-NAME), lp for the low-power revision of release 1.1
+# (lowpower/grade.mk, targets lp-NAME) and wide for its wide-word
+# derivative (wide/grade.mk, targets wide-NAME).
 GRADE ?= 1062
 ifeq ($(GRADE),1062)
 BUILD := build/flow
@@ -58,8 +59,22 @@ GRADE_PINS := handoff/acq.lef
 CHECK_ROOT := build/lowpower/checks
 UTILIZATION_HELD :=
 CROSS_HOLD := 20
+else ifeq ($(GRADE),wide)
+BUILD := build/wide/flow
+DESIGN := wide/design.json
+FUNC_SDC := constraints/func.sdc
+CONFIG := signoff/acq_wide.toml
+CONFIG_FILES := signoff/acq_wide.toml signoff/acq_wide.limits.toml
+SIGNOFF_OUT := build/wide/signoff
+SYNTH_EFFORT :=
+HANDOFF := build/wide/handoff
+GRADE_PINS := handoff/acq.lef
+CHECK_ROOT := build/wide/checks
+UTILIZATION_HELD := UTILIZATION_TARGET=52.5 UTILIZATION_SPAN=1.5
+CROSS_HOLD := 20
+GRADE_MODELS := wide/fakeram_256x128.sv
 else
-$(error GRADE is 1062, 1200, compact or lp)
+$(error GRADE is 1062, 1200, compact, lp or wide)
 endif
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 export FLOW_GRADE := $(CURDIR)/$(GRADE_SETTINGS)
@@ -92,10 +107,10 @@ OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # The release grade's all builds the other grades' too; each of those builds
 # its own alone.
-all: place early equivalence check image $(if $(filter 1062,$(GRADE)),g1200-all compact-all lp-all)
+all: place early equivalence check image $(if $(filter 1062,$(GRADE)),g1200-all compact-all lp-all wide-all)
 
 # synthesis
-synth: $(if $(filter 1200 compact,$(GRADE)),eco-tree)$(if $(filter lp,$(GRADE)),tree)
+synth: $(if $(filter 1200 compact,$(GRADE)),eco-tree)$(if $(filter lp wide,$(GRADE)),tree)
 	@mkdir -p $(BUILD)/synth
 	@printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
 	@$(call STAGE,synth) $(DESIGN) $(RTL) $(FUNC_SDC) $(TOOL_FILES) -- \
@@ -118,7 +133,7 @@ scan: pdn
 
 # A build with spare cells fixes them after scan insertion, ahead of
 # global placement.
-ifeq ($(GRADE),lp)
+ifneq ($(filter lp wide,$(GRADE)),)
 GLOBAL_FROM := spares
 else
 GLOBAL_FROM := scan
@@ -196,7 +211,7 @@ check-chain-bad: eco
 
 # The check must refuse a layout with a frame-buffer macro turned R90.
 check-bad: global
-	sed -E '0,/fakeram_256x64 \+ (FIXED|PLACED) \(([ 0-9]+)\) (N|FN)/s//fakeram_256x64 + FIXED (\2) W/' \
+	sed -E '0,/(fakeram_256x(64|128)) \+ (FIXED|PLACED) \(([ 0-9]+)\) (N|FN)/s//\1 + FIXED (\4) W/' \
 	  $(RESULTS)/global.def > $(RESULTS)/bad_orient.def
 	! $(call FLOOR_CHECK,$(RESULTS)/bad_orient.def)
 
@@ -205,7 +220,7 @@ bench:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan g1200-ci compact-ci \
-  lp-ci
+  lp-ci wide-ci
 
 
 # The chains are checked on the netlist of global placement, where CI stops.
@@ -285,6 +300,7 @@ signoff: handoff
 	$(MAKE) GRADE=1200 signoff || status=1; \
 	$(MAKE) GRADE=compact signoff || status=1; \
 	$(MAKE) GRADE=lp signoff || status=1; \
+	$(MAKE) GRADE=wide signoff || status=1; \
 	exit $$status
 
 # runs/release_1.0.sha256 holds the SHA-256 of run r8's final.def
@@ -313,6 +329,9 @@ compact-%:
 lp-%:
 	$(MAKE) GRADE=lp $*
 
+wide-%:
+	$(MAKE) GRADE=wide $*
+
 include tools/sim.mk
 include scripts/checks.mk
 
@@ -335,7 +354,7 @@ eco-tree:
 ifeq ($(GRADE),1062)
 include eco/eco.mk
 else
-include $(if $(filter 1200,$(GRADE)),g1200,$(if $(filter lp,$(GRADE)),lowpower,compact))/grade.mk
+include $(if $(filter 1200,$(GRADE)),g1200,$(if $(filter lp,$(GRADE)),lowpower,$(if $(filter wide,$(GRADE)),wide,compact)))/grade.mk
 endif
 
 # hand-off views for chip integration, from the routed layout

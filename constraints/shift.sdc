@@ -20,12 +20,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # on-chip variation
-# The macros have only a typical Liberty view, so they take 10%.
+# The macros have only a typical Liberty view, so they take 10%. The first
+# pattern takes both frame-buffer macros, 256x64 and the wide 256x128.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x* */fakeregfile_64x64
   */fakeram7_128x64 */fakeram7_256x32}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x* */fakeregfile_64x64
   */fakeram7_128x64 */fakeram7_256x32}]
 
 source /opt/signoff/sdc.tcl

@@ -51,7 +51,7 @@ detailed_placement
 # placement, less 40 ps for the tree and the wires, in steps of 5 ps, and
 # at most the grade's largest lead (60 ps at 1.0625 GHz).
 estimate_parasitics -placement
-set banks [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"]
+set banks [get_cells -hierarchical * -filter "ref_name == $::fb_macro"]
 set into_banks [find_timing_paths -path_delay max -sort_by_slack \
   -to [get_pins -of_objects $banks -filter "direction == input"]]
 set out_of_banks [find_timing_paths -path_delay max -sort_by_slack -from $banks]
@@ -364,11 +364,11 @@ foreach entry $macro_pins {
   $iterm connect [$block findNet $clock]
   lassign [pin_location $inst $pin] x y
   set name hang_[string map {. _ \\ {} [ _ ] _} [$inst getName]]_$pin
-  if {$macro eq "fakeram_256x64"} {
+  if {$macro eq $::fb_macro} {
     lappend bank_pins [$iterm getName]
     lappend bank_macro_pins $macro_pin
-    set bank_x [expr {$bank_x + $x / 12.0}]
-    set bank_y [expr {$bank_y + $y / 12.0}]
+    set bank_x [expr {$bank_x + $x / double([llength $banks])}]
+    set bank_y [expr {$bank_y + $y / double([llength $banks])}]
     continue
   }
   set target [expr {$clock eq "clk_cap" ? $mean_cap : $mean_core}]

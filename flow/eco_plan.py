@@ -30,7 +30,7 @@ from eco_netlist import (Netlist, Simulation, family, read_directions,  # noqa: 
                          read_functions, register_name, write_cone_blif)
 
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-MACROS = ("fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64", "fakeram7_256x32")
+MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64", "fakeram7_128x64", "fakeram7_256x32")
 WIDTH = 4096
 BUFFER = re.compile(r"^(BUF|HB\d)")
 REPEATER = re.compile(r"^(BUF|HB\d|INV)")

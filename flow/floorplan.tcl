@@ -44,8 +44,10 @@ proc bank_of {inst} {
 # are mirrored so their pins face east, and odd ones face west into a
 # 15 um channel shared with the column before, so three columns stand as
 # A, channel, B and C back to back.
+# The wide-word derivative's banks are 256x128 macros, twice as tall.
+set bank_master $::fb_macro
 set bank_width 16.72
-set bank_height 42.0
+set bank_height [expr {$bank_master eq "fakeram_256x128" ? 84.0 : 42.0}]
 set channel 15.0
 
 # A bank's lowest pin (rd_out[0]) lies 0.048 um above its edge, and a wire
@@ -60,7 +62,7 @@ if {$array_row eq "top"} {
 }
 set array_bottom [expr {$core_bottom + $array_row * 0.27}]
 
-set banks [instances_of fakeram_256x64]
+set banks [instances_of $bank_master]
 set columns [dict get $::grade(array) columns]
 if {[llength $banks] != $columns * $per_column} {
   error "expected [expr {$columns * $per_column}] frame-buffer macros, found [llength $banks]"

@@ -8,7 +8,7 @@ import klayout.db as db
 
 definition, output = sys.argv[1:3]
 platform = os.environ["PLATFORM_DIR"]
-macros = ["fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64", "fakeram7_256x32"]
+macros = ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64", "fakeram7_128x64", "fakeram7_256x32"]
 
 # The technology's LEF paths are relative to where the flow ran, so the
 # list is given in full here. Without it the vias are lost with a warning.

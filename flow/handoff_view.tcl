@@ -13,7 +13,7 @@ foreach vt {LVT SLVT} {
   }
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
 

@@ -43,7 +43,7 @@ proc frame_buffer_offset {} {
   foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
     set time [late_arrival $pin]
     if {$time eq ""} continue
-    if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
+    if {[get_property [$pin instance] ref_name] eq $::fb_macro} {
       lappend group $time
     } else {
       lappend others $time

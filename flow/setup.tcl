@@ -4,7 +4,9 @@ source $::env(FLOW_GRADE)
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
-set macros {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32}
+set macros {fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32}
+# the frame-buffer banks: 256x128 in the wide-word derivative
+set ::fb_macro [expr {[info exists ::grade(fb_macro)] ? $::grade(fb_macro) : "fakeram_256x64"}]
 
 # the layout tool's own commands, from tools/
 source $::env(LAYOUT_HOOKS)

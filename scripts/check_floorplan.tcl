@@ -5,7 +5,7 @@ set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $def_file
@@ -106,8 +106,10 @@ set counts {}
 foreach inst $macros {
   dict incr counts [[$inst getMaster] getName]
 }
+# twelve 256x64 frame-buffer banks, or six 256x128 in the wide-word derivative
+set banks_expected [expr {[dict exists $counts fakeram_256x128] ? 6 : 12}]
 figure "macros by master" [join [lsort [dict values $counts]] /] \
-  [expr {[lsort -integer [dict values $counts]] eq {1 1 2 12}}]
+  [expr {[lsort -integer [dict values $counts]] eq [lsort -integer [list 1 1 2 $banks_expected]]}]
 foreach inst $macros {
   set name [$inst getName]
   lassign [dict get $boxes $name] left bottom right top
@@ -148,7 +150,7 @@ set array_right $core_left
 set array_bottom $core_top
 set array_top $core_bottom
 foreach inst $macros {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  if {![string match fakeram_256x* [[$inst getMaster] getName]]} continue
   lassign [dict get $boxes [$inst getName]] left bottom right top
   set array_right [expr {max($array_right, $right)}]
   set array_bottom [expr {min($array_bottom, $bottom)}]

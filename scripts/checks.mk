@@ -2,7 +2,7 @@
 
 CHECKS := $(CHECK_ROOT)
 CHECK_RTL = $(RTL)
-MACRO_MODELS = $(filter-out %/ICGx1_ASAP7_75t_L.sv,$(wildcard tb/models/*.sv))
+MACRO_MODELS = $(filter-out %/ICGx1_ASAP7_75t_L.sv,$(wildcard tb/models/*.sv)) $(GRADE_MODELS)
 
 XCHECK_DIR = $(CHECKS)/xcheck
 XCHECK_TB = tests/reset_xcheck/acq_reset_xcheck_tb.sv

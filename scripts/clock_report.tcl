@@ -44,7 +44,7 @@ proc register_of {name} {
 
 proc group_of {pin} {
   set cell [$pin instance]
-  if {[get_property $cell ref_name] eq "fakeram_256x64"} { return frame_buffer }
+  if {[string match fakeram_256x* [get_property $cell ref_name]]} { return frame_buffer }
   set register [register_of [get_full_name $cell]]
   expr {[dict exists $::intended $register] ? $register : ""}
 }

@@ -37,8 +37,11 @@ set groups [list \
   "tap accumulators" $taps $taps \
   "tap update return" $tap_return [concat $tap_return {u_carrier.u_derot.y_re_a_q* u_carrier.u_derot.y_im_a_q*}]]
 
-set memories {
-  "frame buffer" fakeram_256x64 u_capture.gen_bank*.u_ram.u_macro 12
+# The wide-word derivative has six 256x128 banks in place of twelve 256x64.
+set frame_buffer [expr {[llength [get_cells -quiet u_capture.gen_bank*.u_ram.u_macro -filter "ref_name == fakeram_256x128"]]
+  ? {fakeram_256x128 u_capture.gen_bank*.u_ram.u_macro 6} : {fakeram_256x64 u_capture.gen_bank*.u_ram.u_macro 12}}]
+set memories [list "frame buffer" {*}$frame_buffer]
+lappend memories {*}{
   "capture FIFO" fakeregfile_64x64 u_capture.u_fifo_ram.u_macro 1
   "context RAM" fakeram7_128x64 u_ctx_store.u_ram.u_macro 1
   "symbol RAMs" fakeram7_256x32 u_sym_store.g_bank*.u_ram.u_macro 2
