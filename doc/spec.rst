@@ -322,7 +322,10 @@ ungated clock of its domain, so no gate stands above another. The three
 gates of release 1.1 (the carrier's step and loop gates and the
 equalizer's tap gate) are kept as they were.
 
-The gates are listed below. Instances are given from ``acq``. The last
+The gates are listed below. Instances are given from ``acq``. The
+wide-word derivative keeps every gate but the frame buffer's, where six
+bank gates stand in place of twelve (section Frame buffer of the wide-word
+derivative). The last
 column is the share of cycles in which the gate is open in the RTL
 simulation of the workload run, counted by a probe bound into each gate.
 The run takes 145,879 ``clk_core`` cycles, and the FIFO write gate is
@@ -485,6 +488,196 @@ decoder runs``. It also holds the FIFO's read gate open and opens the
 carrier's step gate outside reset, and the rules stop the run on each. ``make lp-trace-compare-bad`` shows ``res_valid`` one cycle
 late in the revision's trace, and the compare fails and names ``res_valid``
 at the first difference.
+
+Frame buffer of the wide-word derivative
+----------------------------------------
+
+The wide-word derivative (release 1.5) keeps the 12,288 samples of the
+frame buffer in six ``fakeram_256x128`` banks instead of twelve 256x64
+banks. A bank word holds eight samples, so 6 x 256 words x 8 samples give
+the same window as before. The change is the patch ``wide/acq_wide.patch``
+on top of the release 1.1 and 1.4 patches, applied to a copy as the others. It touches ``acq_fb``,
+``acq_ram_fb`` and ``acq_capture`` and leaves every other module as in
+release 1.4. The resampler still gets release 1.4's word stream, and every
+output port of ``acq`` must keep release 1.4's value in every ``clk_core``
+cycle. This holds for the locked runs and for passes at the lowest and
+highest accepted rates (``RATE`` 0x18000 and 0x3FFFF).
+
+Bank words
+~~~~~~~~~~
+
+Bank word address ``a`` (0 to 1,535) selects bank ``a / 256`` and row
+``a % 256``. A bank word is two stream words, the earlier in bits 63:0, so
+the samples in a macro are in stream order. Sample ``n`` of the window is
+lane ``n mod 8`` of bank word ``floor(n / 8)``. For example, stream word
+1,000 and sample 4,003 are both in bank word 500, which is row 244 of
+bank 1.
+
+The banks are ``gen_bank[0].u_ram`` to ``gen_bank[5].u_ram``. They stand in
+release 1.4's three columns, now two banks each, and each column keeps its
+own pin registers with no logic between them and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - banks
+     - registers
+   * - A
+     - 0 and 1
+     - ``col_a_ce_q[1:0]``, ``col_a_we_q``, ``col_a_addr_q[7:0]``,
+       ``col_a_wdata_q[127:0]``
+   * - B
+     - 2 and 3
+     - ``col_b_ce_q[1:0]``, ``col_b_we_q``, ``col_b_addr_q[7:0]``,
+       ``col_b_wdata_q[127:0]``
+   * - C
+     - 4 and 5
+     - ``col_c_ce_q[1:0]``, ``col_c_we_q``, ``col_c_addr_q[7:0]``,
+       ``col_c_wdata_q[127:0]``
+
+Bit ``k`` of a column's ``ce`` register enables bank ``2c + k`` of column
+``c``. As in release 1.4, the copies of the address, write-enable and
+write-data registers are equal by construction and synthesis must keep
+them apart.
+
+The registers that change from release 1.4 are listed below, all in
+``acq_fb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - function
+   * - ``pair_low_q``
+     - 64
+     - the even FIFO word of a pair, waiting for the odd one
+   * - ``col_a_wdata_q``, ``col_b_wdata_q``, ``col_c_wdata_q``
+     - 128 each
+     - write data of a bank word (64 each in release 1.4)
+   * - ``col_a_ce_q``, ``col_b_ce_q``, ``col_c_ce_q``
+     - 2 each
+     - chip enables of the column's banks (4 each in release 1.4)
+   * - ``read_select_q``
+     - 6
+     - bank of the read in the macro cycle (12 in release 1.4)
+   * - ``rdata_q``
+     - 128
+     - first read register (64 in release 1.4)
+   * - ``queue_data_q``, ``queue_last_q``
+     - 6 x 64, 6 x 1
+     - output queue in stream words (five entries in release 1.4)
+
+The queue counters keep their widths. ``addr_q`` still counts stream words,
+and its bit 0 tells which half of a bank word is next.
+
+Capture writes
+~~~~~~~~~~~~~~
+
+The FIFO still delivers 64-bit words of four samples. We pair them in the
+core. An even word waits in ``pair_low_q``, and the odd word is written
+with it as one bank word, the odd word in bits 127:64. The odd word takes
+the same two cycles from the FIFO read to the bank write as every word in
+release 1.4, and a cycle that only holds an even word enables no bank. The
+3,072 words of a window make 1,536 bank writes, and the capture enable
+falls with the write of word 3,071 as before.
+
+Every way back to idle (``cap_stop``, the sequencer's time-out and a reset
+of either domain) clears ``addr_q``. A pending even word is then never
+written, the pairing register counts as empty, and the next capture starts
+at bank word 0. The buffer holds the window only up to the last complete
+pair in that case.
+
+Pass reads
+~~~~~~~~~~
+
+``pass_start`` issues the read of bank word 0 in its own cycle, as in
+release 1.4. A read still takes three edges. The first loads the column
+registers, the second clocks the macro, and on the third ``rd_out`` passes
+the 6:1 bank select into ``rdata_q``. The select is a one-hot AND-OR over
+128 bits, decoded from ``read_select_q``, and no other logic stands between
+the macros and ``rdata_q``. In the next cycle both halves of ``rdata_q``
+enter the queue together, the low half first, and one read thus serves two
+stream words.
+
+The queue counts in stream words. A read reserves two entries from its
+issue until its words leave, and it is issued only while at most four are
+reserved. The issue logic sees a departure one cycle late, as before.
+
+We need six entries to keep up with a resampler that takes a word in every
+cycle, which it does at 4.0 samples per symbol. With ``fb_ready`` high, the
+first word is valid 4 cycles after ``pass_start`` and word ``k`` leaves in
+cycle ``4 + k``. Reads go out in cycles 0, 1 and 2, which fills all six
+reservations. From then on two words leave every two cycles, so a read goes
+out in every even cycle from cycle 6, and the read of words ``2j`` and
+``2j + 1`` is issued in cycle ``2j``. Its low half is valid in cycle
+``2j + 4``, exactly when the resampler takes it. With five entries each
+read would wait one cycle more for its second free entry, the stream would
+get four words in five cycles, and the 3,072 words of a pass would take
+about 3,840 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - ``clk_core`` cycles
+   * - ``pass_start`` to ``fb_valid`` high
+     - 4
+   * - 3,072 words with ``fb_ready`` always high
+     - 3,072
+
+Back-pressure can only leave the queue fuller, so ``fb_valid`` stays high
+from its first cycle to the last word of a pass, whatever the pattern of
+``fb_ready``, and ``fb_valid`` and ``fb_data`` hold while ``fb_ready`` is
+low.
+
+Clock gates of the banks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank keeps its own registered chip enable and its own gate, so the
+derivative has six bank gates where release 1.4 has twelve. Their rules
+are release 1.4's, and all of release 1.4's other gates are unchanged. A
+bank still sees 256 accesses per capture and 256 per pass, so its open
+share in the workload run is the same as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - clock
+     - behind the gate
+     - enable, from
+     - open
+     - shut
+     - open share
+   * - ``u_capture.gen_bank[0..5].u_ram.u_gate``
+     - ``clk_core``
+     - one frame-buffer macro (256x128)
+     - the bank's registered chip enable (``col_a_ce_q``, ``col_b_ce_q``,
+       ``col_c_ce_q`` in ``acq_fb``)
+     - capture writes of a word pair and pass reads that address the bank
+     - idle, between passes, while other banks are addressed and in capture
+       cycles that only hold an even word
+     - 0.0352 each
+
+The open share is counted as for release 1.4, by a probe bound into each
+gate in the RTL simulation of the workload run, over its 145,879
+``clk_core`` cycles.
+
+Power of the banks
+~~~~~~~~~~~~~~~~~~
+
+The specification gives 3 mW for each 256x64 frame-buffer macro. We take
+6 mW for each 256x128 macro, because an access moves twice the bits, so
+the frame buffer still draws 36 mW and the memories 40 mW in all. The
+placeholder views give their own figures, which the sign-off's power
+report shows beside these, and both are estimates.
+
+The simulation model of ``fakeram_256x128`` is the project's own and lives
+in ``wide/`` beside the patch. Like the models of the locked testbench, it
+defines ``rd_out`` only after a read edge and makes it unknown after any
+other edge.
 
 RTL freeze
 ----------
