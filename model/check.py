@@ -198,8 +198,12 @@ def main(argv=None):
     if not os.path.isdir(args.cases):
         print(f"no case folder {args.cases}")
         return 2
+    # Folders of cases of their own, such as rate_edges, hold no expect.hex
+    # at the top and are checked by their generator below.
     names = args.names or sorted(
-        name for name in os.listdir(args.cases) if os.path.isdir(os.path.join(args.cases, name)))
+        name for name in os.listdir(args.cases)
+        if os.path.isfile(os.path.join(args.cases, name, "expect.hex")))
+    edges = os.path.join(args.cases, "rate_edges")
     if not names:
         print("no cases found")
         return 2
@@ -254,6 +258,13 @@ def main(argv=None):
         print(f"    {problem}")
     failed += bool(problems)
     passed += not problems
+
+    if not args.names and os.path.isdir(edges):
+        from model import gen_rate_cases
+        print("rate edges, by the rate-edge generator's check:")
+        status = gen_rate_cases.check(edges)
+        failed += bool(status)
+        passed += not status
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -21,7 +21,8 @@ NO_HEADER = 0xFFFFFFFF
 class Case:
     def __init__(self, name, seed, text, modcod, freq, esn0, short=False, pilots=True,
                  code=0, taps=(1.0,), ppm=0.0, rolloff=0.25, header=750, status="ok",
-                 rates=(2.0,), rate_index=0, channel=0, passes=2, retries=3, rms=40.0, **registers):
+                 rates=(2.0,), rate_index=0, channel=0, passes=2, retries=3, rms=40.0, sps=2.0,
+                 tolerances=None, **registers):
         self.name = name
         self.seed = seed
         self.text = text
@@ -42,6 +43,8 @@ class Case:
         self.passes = passes
         self.retries = retries
         self.rms = rms
+        self.sps = sps
+        self.tolerances = tolerances
         self.registers = registers
 
 
@@ -157,7 +160,7 @@ def build(case, variant=None):
     rng = np.random.default_rng(case.seed if variant is None else (*np.atleast_1d(case.seed), variant))
     code = int(rng.integers(1, dvbs2.GOLD_PERIOD - 1)) if case.code == "random" else case.code
     channel = dvbs2.Channel(
-        sps=2.0, ppm=case.ppm, rolloff=case.rolloff, taps=case.taps, freq=case.freq,
+        sps=case.sps, ppm=case.ppm, rolloff=case.rolloff, taps=case.taps, freq=case.freq,
         phase=rng.uniform(0, 1), esn0=case.esn0, rms=case.rms,
     )
     length = dvbs2.frame_length(case.modcod, case.short, case.pilots)
@@ -215,7 +218,7 @@ def expect_words(case, truth, config):
     words[15] = truth["frame_type"]
     words[16] = truth["freq"] & 0xFFFFFFFF
     words[17] = truth["phase"]
-    words[18], words[19] = TOLERANCES[case.name]
+    words[18], words[19] = case.tolerances or TOLERANCES[case.name]
     words[20] = START_TOLERANCE
     words[21] = config.SCRAMBLE_INIT
     words[22] = config.RETRIES

@@ -16,6 +16,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PROBE = ROOT / "scripts" / "trace" / "port_probe.sv"
+HOLD_PROBE = ROOT / "scripts" / "trace" / "fb_hold_probe.sv"
+HOLD_LINE = re.compile(r"^fb hold: (\d+) cycles with fb_valid and not fb_ready, (\d+) with fb_ready and not fb_valid, "
+                       r"(\d+) words taken$")
 SIDES = ("reference", "revision")
 
 
@@ -31,6 +34,14 @@ def parse_arguments():
                         help="design JSON whose files are the revision RTL")
     parser.add_argument("--runs", default="",
                         help="comma-separated run names (default: every run of the bench list)")
+    parser.add_argument("--case", action="append", default=[], metavar="NAME=TEST:FOLDER",
+                        help="an own run NAME: test TEST of the bench list on the cases in FOLDER")
+    parser.add_argument("--cases-only", action="store_true",
+                        help="run the --case runs alone, none of the bench list")
+    parser.add_argument("--reference-model", action="append", default=[], type=Path,
+                        help="macro model of the reference outside its tb/models")
+    parser.add_argument("--revision-model", action="append", default=[], type=Path,
+                        help="macro model of the revision outside its tb/models")
     parser.add_argument("--work", required=True, type=Path, help="work folder")
     parser.add_argument("--simulator", default=os.environ.get("TRACE_SIMULATOR", ""),
                         help="simulation command, with {top} and {files} to be filled in; "
@@ -71,14 +82,14 @@ def output_ports(files):
     return None
 
 
-def run_one(side, run, files_list, simulator, top, plusargs, folder, timeout):
+def run_one(side, run, test, files_list, simulator, top, plusargs, folder, timeout):
     trace = folder / f"{run}.trace"
     log = folder / f"{run}.log"
     for stale in (trace, log):
         stale.unlink(missing_ok=True)
 
     command = [word.format(top=top, files=files_list) for word in shlex.split(simulator)]
-    command += plusargs + [f"+test={run}", f"+port_trace={trace}"]
+    command += plusargs + [f"+test={test}", f"+port_trace={trace}"]
     (folder / f"{run}.cmd").write_text(shlex.join(command) + "\n")
 
     start = time.monotonic()
@@ -94,6 +105,7 @@ def run_one(side, run, files_list, simulator, top, plusargs, folder, timeout):
     seconds = time.monotonic() - start
 
     problem = None
+    held = None
     if status is None:
         problem = f"did not finish in {timeout:g} s"
     elif status != 0:
@@ -102,7 +114,12 @@ def run_one(side, run, files_list, simulator, top, plusargs, folder, timeout):
         lines = [line.strip() for line in log.read_text(errors="replace").splitlines()]
         if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
             problem = "bench did not pass"
-    return side, run, seconds, problem
+        figures = [match for match in map(HOLD_LINE.match, lines) if match]
+        if len(figures) == 1:
+            held = (int(figures[0].group(1)), int(figures[0].group(2)))
+        else:
+            problem = "; ".join(filter(None, [problem, f"{len(figures)} fb hold figures in the log"]))
+    return side, run, seconds, problem, held
 
 
 def read_trace(path):
@@ -178,9 +195,34 @@ def main():
     bench = json.loads((trees["reference"] / "tb" / "bench.json").read_text())
     bench_runs = [word.split("=", 1)[1] for word in bench["plusargs"] if word.startswith("+test=")]
     runs = list(dict.fromkeys(arguments.runs.replace(",", " ").split())) or bench_runs
+    if arguments.cases_only:
+        if arguments.runs:
+            give_up("--runs and --cases-only together")
+        runs = []
     unknown = [name for name in runs if name not in bench_runs]
     if unknown:
         give_up(f"runs not in the bench list: {', '.join(unknown)}")
+
+    # Own runs: a test of the bench list on another case folder
+    tests = {name: name for name in runs}
+    case_folders = {}
+    for text in arguments.case:
+        match = re.fullmatch(r"(\w+)=(\w+):(.+)", text)
+        if not match:
+            give_up(f"--case {text}: not NAME=TEST:FOLDER")
+        name, test, folder = match.groups()
+        if name in tests or name in bench_runs:
+            give_up(f"--case {text}: run name {name} is taken")
+        if test not in bench_runs:
+            give_up(f"--case {text}: test {test} not in the bench list")
+        folder = resolve(Path(folder))
+        if not folder.is_dir():
+            give_up(f"--case {text}: no folder {folder}")
+        tests[name] = test
+        case_folders[name] = folder
+        runs.append(name)
+    if not runs:
+        give_up("no runs")
 
     # Both trees must run the same bench
     listed = {side: bench_files(tree, bench) for side, tree in trees.items()}
@@ -191,6 +233,16 @@ def main():
     for reference_file, revision_file in zip(listed["reference"], listed["revision"]):
         if not filecmp.cmp(reference_file, revision_file, shallow=False):
             give_up(f"testbench file {reference_file.name} differs between the trees")
+
+    # Macro models that a side keeps outside its tree
+    extra_models = {"reference": [resolve(path) for path in arguments.reference_model],
+                    "revision": [resolve(path) for path in arguments.revision_model]}
+    for side, models in extra_models.items():
+        for path in models:
+            if not path.is_file():
+                give_up(f"{side} model {path} is missing")
+            if path.name in [listed_path.name for listed_path in listed[side]]:
+                give_up(f"{side} model {path.name} is also in the tree's testbench files")
 
     # File lists
     file_lists = {}
@@ -207,7 +259,8 @@ def main():
         folder = work / side
         folder.mkdir(parents=True, exist_ok=True)
         file_lists[side] = folder / "files.f"
-        file_lists[side].write_text("".join(f"{path}\n" for path in rtl + listed[side] + [PROBE]))
+        files = rtl + extra_models[side] + listed[side] + [PROBE, HOLD_PROBE]
+        file_lists[side].write_text("".join(f"{path}\n" for path in files))
 
     # Runs
     base = [word for word in bench.get("plusargs", []) if not word.startswith("+test=")]
@@ -216,13 +269,17 @@ def main():
     for run in runs:
         for side in SIDES:
             plusargs = base + (arguments.revision_plusarg if side == "revision" else [])
-            jobs.append((side, run, str(file_lists[side]), arguments.simulator, bench["top"], plusargs,
-                         work / side, arguments.timeout))
+            if run in case_folders:
+                plusargs = plusargs + [f"+cases={case_folders[run]}"]
+            jobs.append((side, run, tests[run], str(file_lists[side]), arguments.simulator, bench["top"],
+                         plusargs, work / side, arguments.timeout))
     start = time.monotonic()
     outcomes = {}
+    held = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        for side, run, seconds, problem in pool.map(lambda job: run_one(*job), jobs):
+        for side, run, seconds, problem, figures in pool.map(lambda job: run_one(*job), jobs):
             outcomes[side, run] = (seconds, problem)
+            held[side, run] = figures
     total = time.monotonic() - start
 
     # Comparison
@@ -245,6 +302,11 @@ def main():
             cycles = traces["reference"][-1].split()[1]
             print(f"{run}: same, {cycles} cycles ({seconds} s)")
             same += 1
+        figures = [held[side, run] for side in SIDES]
+        if None not in figures:
+            (reference_held, reference_waited), (revision_held, revision_waited) = figures
+            print(f"{run}: fb held back {reference_held} cycles in the reference, {revision_held} in the revision; "
+                  f"resampler waited {reference_waited} and {revision_waited} cycles")
 
     verdict = "PASS" if same == len(runs) else "FAIL"
     print(f"TRACE COMPARE {verdict}: {same} of {len(runs)} runs same, {total:.0f} s")
