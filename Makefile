@@ -259,6 +259,15 @@ clock-report: eco
 
 metrics: utilization hold-share slvt-share clock-report loop-slack
 
+# hold buffers by the paths they serve, at FF; a report that must refuse
+# the placed layout, which has no hold buffer yet
+.PHONY: hold-cause hold-cause-bad
+hold-cause: eco
+	$(call TIMED,fast) $(LAYOUT) scripts/hold_cause.tcl
+
+hold-cause-bad: eco
+	! CHECK_DEF=$(RESULTS)/placed.def CORNER=fast SDC=$(FUNC_SDC) $(LAYOUT) scripts/hold_cause.tcl
+
 # strict equivalence of the routed netlist with the RTL
 final-equivalence: eco
 	@$(call STAGE,final_equivalence) $(STAMPS)/eco $(DESIGN) $(RTL) $(TOOL_FILES) -- \
