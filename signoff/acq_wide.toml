@@ -34,6 +34,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 model = ["wide/fakeram_256x128.sv"]
 
+# Release 1.1's frame-buffer banks are 256x64 macros, which the frozen
+# table's start holds, so their view must be read although the derivative
+# places none.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
