@@ -472,6 +472,150 @@ found. On run l3 it found 27 gates, with 213.5 ps of setup at SS in
 gate). ``make lp-gating-slack-bad`` runs it against a ``clk_core`` of
 200 ps, and it must fail with a setup miss.
 
+Wide-word derivative
+--------------------
+
+The checks of the low-power revision run on the wide-word derivative too,
+as ``make wide-NAME`` with work files in ``build/wide/checks`` and
+``build/wide/verify``. The derivative's macro model lives in ``wide/`` and
+is added to every simulation of its RTL and netlists. The derivative
+changes or adds the checks below.
+
+Port-trace compare at the rate edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wide-trace-compare`` compares release 1.4's RTL with the
+derivative's on the twelve locked runs and on two runs of its own,
+``rate_low`` and ``rate_high``. These run the locked test ``workload`` on
+the case folders ``tests/cases/rate_edges/low`` and ``high``, whose passes
+run at ``RATE`` 0x18000 (1.5 samples per symbol) and 0x3FFFF (just under
+4.0), one enabled rate each, through the header pass and the carrier
+passes to an ``ok`` record. ``model/gen_rate_cases.py`` writes them from
+fixed seeds and checks them against the reference model
+(``python3 -m model.check`` calls that check too). The compare also binds a
+probe that counts the cycles in which the frame buffer offers a word that
+the resampler does not take, and reports the figure for each side. A run
+without that figure fails. At 0x18000 the resampler held the stream back
+in 51,110 cycles on both sides, at 0x3FFFF in none. CI runs
+``make wide-trace-compare-ci``: ``workload``, ``errors``, ``reset_cap``,
+``reset_core``, ``warm_start``, ``fifo_tail`` and both rate-edge runs.
+
+``make wide-queue-bad`` copies the derivative's RTL with a five-entry
+queue and compares ``rate_high`` with release 1.4. It must differ, first
+at ``res_valid``, and the copy's header pass must read more
+``PASS_CYCLES`` (3,875 against 3,108, DR-50). ``make
+wide-trace-compare-bad`` is the revision's case with ``res_valid`` one
+cycle late.
+
+Gate assertions and gate shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wide-gate-check-bad`` runs release 1.4's three cases on the
+derivative's RTL and two of its own on a frame-buffer bank: its gate
+enable without the chip enable (``shut while the macro is enabled``) and
+held open (``open while the macro is idle``).
+
+``make wide-gate-share`` binds a probe into every ``acq_icg`` instance of
+the ``workload`` run and prints, for each gate, its clock, the cycles in
+which it is open and the share. The probe names each gate's clock from
+its edges, and a gate whose clock shows no edges or matches no domain
+fails it, as does a run without gates. ``make wide-gate-share-lp`` runs it
+on release 1.4's RTL, where it gives the open shares of the block
+specification's table, and ``make wide-gate-share-bad`` ties the bank
+gates' clocks low in a copy, which must fail.
+
+Utilization and macros
+~~~~~~~~~~~~~~~~~~~~~~
+
+The utilization check holds the derivative between 51% and 54%
+(``UTILIZATION_TARGET=52.5``, ``UTILIZATION_SPAN=1.5``, DR-51), and its
+case on the floorplan without cells must still fail. The floorplan check
+expects six 256x128 frame-buffer macros where the other builds expect
+twelve 256x64, and its orientation case turns one of them.
+
+The sign-off's frozen table reads release 1.1's routed layout, whose
+frame buffer is twelve 256x64 macros. The derivative's configuration
+therefore names that macro as well, so that its view is read. The
+derivative places none.
+
+Hold buffers by path
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_cause.tcl`` is a report, not a check. It times each chain
+of hold buffers of a routed layout at one corner through its first buffer
+and counts the buffers by the capture register's unit and clock gate, and
+by the launch and capture clocks, with the mean clock skew. A buffer
+behind a merge serves several paths, so a chain that a path between
+``clk_cfg`` and ``clk_core`` passes is counted under that path. It fails
+when it finds no hold buffer or times none. ``runs/wide.rst`` gives its
+figures for runs e1, l3 and the derivative.
+
+What make runs
+--------------
+
+``make ci`` runs the sign-off command's lock, design, bench, mutant and
+coverage checks, synthesis, the layout through global placement with scan
+stitching, the early sign-off on the placed DEF, the equivalence check of
+the placed netlist against the RTL, the floorplan check, the four-state
+reset simulation and the scan shift simulation through all 16 chains, each
+own check with its failing case. It also runs the ECO's lock, design and
+bench checks on the patched bench (``make eco-bench``), and the grade's lock,
+design and bench checks, layout through global placement, early sign-off,
+placed-netlist equivalence and floorplan check against release 1.1's pins
+with its failing cases (``make g1200-ci``), and the compact derivative's
+lock and design checks, layout through global placement, early sign-off,
+placed-netlist equivalence and floorplan check against release 1.1's pin
+sides and order with its failing cases (``make compact-ci``), and the
+low-power revision's lock, design and bench checks, the port-trace
+comparison of six runs with release 1.1's, layout through global
+placement, early sign-off, placed-netlist equivalence, floorplan check
+against release 1.1's pins and the spare check, with their failing cases
+(``make lp-ci``), and the wide-word derivative's (``make wide-ci``,
+below). ``.ci/run`` installs what CI needs and runs the five builds side
+by side.
+
+``make signoff`` builds release 1.0 and runs its sign-off, the utilization,
+hold-buffer, SLVT, clock and loop-slack reports (``make metrics``), the
+floorplan check and the reset and scan shift simulations of the routed
+netlist. It then checks that release 1.0's ``final.def`` is run r8's
+(``make release-identity``) and runs the ECO (``eco/eco.mk``): the patched
+copy in ``build/eco/tree``, its synthesis, the plan, the ECO stage, GDS, the strict
+equivalence check, the views, the sign-off ``signoff/acq_eco.toml`` and the
+same own checks with the cross-clock slack. Last it builds the grade from
+synthesis to GDS (``make g1200-signoff``) with its views, its sign-off
+``signoff/acq_1200.toml``, the same own checks, the cross-clock slack, the
+strict equivalence of the routed netlist and the comparison of its abstract
+with release 1.1's, after checking that its ``final.def`` is run g4's. Then
+the compact derivative follows in the same way (``make compact-signoff``),
+checked against run c1's ``final.def``, with its sign-off
+``signoff/acq_compact.toml`` and the same own checks. Last comes the
+low-power revision (``make lp-signoff``), checked against run l3's
+``final.def``, with its sign-off ``signoff/acq_lp.toml``, the same own checks,
+the cross-clock hold floor of 20 ps, the routed spare check and the
+port-trace comparison of all twelve runs. Every build's sign-off target
+also runs the floorplan check on the routed layout with its cut-chain
+case.
+
+The grade's targets are ``make g1200-NAME`` with the build folder
+``build/g1200``. The compact derivative's targets are ``make compact-NAME``,
+its build folder is ``build/compact`` and its sign-off configuration is
+``signoff/acq_compact.toml``. The low-power revision's are ``make lp-NAME``,
+``build/lowpower`` and ``signoff/acq_lp.toml``, with its RTL patch in
+``lowpower/``, and the wide-word derivative's ``make wide-NAME``,
+``build/wide`` and ``signoff/acq_wide.toml``, with its RTL patch and macro
+model in ``wide/``.
+
+The wide-word derivative (``make wide-signoff``) comes last, checked
+against run w1's ``final.def`` (``runs/release_1.5.sha256``), with its
+sign-off ``signoff/acq_wide.toml``, the same own checks, the port-trace
+compare of the twelve locked runs and the two rate-edge runs, the
+five-entry queue case, the gate-rule cases and the gate-share probe. In CI
+``make wide-ci`` runs its lock, design and bench checks, the port-trace
+compare of six locked runs and both rate-edge runs, the gate shares, the failing cases,
+layout through global placement, the early sign-off, placed-netlist
+equivalence, the floorplan check against release 1.1's pins and the spare
+check.
+
 Limits
 ------
 

@@ -779,7 +779,8 @@ The repairs keep 20 ps for the chip top on every path between ``clk_cfg``
 and ``clk_core`` (design review, DR-44). ``flow/setup.tcl`` gives these
 paths 50 ps of setup and 28 ps of hold uncertainty, the constraints' 30 and
 8 ps plus the top's 20 ps, whenever the build's settings name
-``cross_uncertainty``, and only the revision does. The sign-off
+``cross_uncertainty``, and only the revision and the wide-word derivative
+do. The sign-off
 constraints are unchanged, and the cross-clock report of run l3 finds at
 least 38.6 ps of hold at FF (*Integration notes*, Low-power revision).
 Hold buffers take 2.60% of the cell area (3,648), against 1.92% (2,648) in
@@ -787,3 +788,99 @@ release 1.1.
 
 The loops keep their margin. The phase loop has 39.7 ps of setup at SS and
 22.0 ps of hold at FF, and the tap update return 39.4 ps and 12.4 ps.
+
+Wide-word derivative
+--------------------
+
+The wide-word derivative (release 1.5) keeps release 1.4's clocks, gates,
+tree settings and schedule. The frame-buffer group is now six
+``fakeram_256x128`` clock pins, each behind its bank's gate, which hangs
+directly on the group buffer. The intended lead is derived again from the
+placed setup slack into the banks, 602.7 ps in run w1, less 40 ps and
+capped at 60 ps, so it is 60 ps as before. The slack out of the banks was
+473.0 ps.
+
+.. list-table:: Macro clock aims at the clock tree stage, run w1 (placement estimate)
+   :header-rows: 1
+
+   * - sink
+     - clock
+     - aim (ps)
+     - reached (ps)
+   * - frame buffer, mean of the 6 clock pins
+     - ``clk_core``
+     - 187.3
+     - 183.9
+   * - capture FIFO write gate
+     - ``clk_cap``
+     - 174.7
+     - 178.1
+   * - capture FIFO read gate
+     - ``clk_core``
+     - 237.3
+     - 256.9
+   * - context RAM gate
+     - ``clk_core``
+     - 237.3
+     - 248.7
+   * - symbol RAM 0 gate
+     - ``clk_core``
+     - 237.3
+     - 248.5
+   * - symbol RAM 1 gate
+     - ``clk_core``
+     - 237.3
+     - 261.0
+
+On global routes the frame-buffer group led by 53.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - intended (ps)
+     - achieved at SS (ps)
+     - achieved at FF (ps)
+     - hold slack into it, SS / FF (ps)
+   * - frame buffer
+     - 6 ``fakeram_256x128`` clock pins
+     - -60
+     - -49.9 (estimate)
+     - -38.9 (estimate)
+     - 51.6 / 13.3
+
+No late group is built, and no port register is scheduled.
+
+.. list-table:: Insertion delay and skew, run w1
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+     - skew at SS (ps)
+     - skew at FF (ps)
+   * - ``clk_core``
+     - 260.6
+     - 157.4
+     - 19.4
+     - 20.8
+   * - ``clk_cfg``
+     - 242.8
+     - 144.1
+     - 9.9
+     - 9.2
+   * - ``clk_cap``
+     - 166.4
+     - 100.9
+     - 6.4
+     - 5.3
+
+The FIFO's read clock and the context RAM came nearer their aims than in
+run l3, and the latest ``clk_core`` sink at SS is now a register of the
+header decoder, so insertion fell by 24.3 ps and skew by 34.3 ps. Hold
+buffers take 2.51% of the cell area (3,505). Where release 1.4's and the
+derivative's hold buffers went is traced in ``runs/wide.rst``.
+
+The loops keep their margin. The phase loop has 39.9 ps of setup at SS and
+16.1 ps of hold at FF, and the tap update return 44.7 ps and 11.0 ps.

@@ -584,3 +584,51 @@ four clusters beside gaps between the banks, 81 in all. The farthest
 point from a cluster is then 18.92 um, at (49.6, 168.6) um in a bank gap,
 by the spare check of the routed layout (*Checks beyond sign-off*,
 Low-power revision).
+
+Wide-word derivative
+--------------------
+
+Release 1.5 takes release 1.1's slot as release 1.4 does, with the same
+die and core, pins, taps, power grid, small macros and scan plan
+(``flow/grade_wide.tcl``). Only the frame-buffer array changes. Each
+column now holds two 84 um ``fakeram_256x128`` banks, south to north in
+bank order with the 0.54 um gap, from release 1.4's south edge at row 148
+(41.04 um). Column A stands flush with the west core edge with its pins
+east, column B 15 um east of it with its pins west, and column C back to
+back with B with its pins east, as before. The array is 168.54 um tall
+where release 1.4's is 169.62 um, so the rows north of it are unchanged.
+
+.. list-table:: Frame-buffer banks, run w1 (lower-left corner, um)
+   :header-rows: 1
+
+   * - column
+     - banks
+     - orientation
+     - x
+     - y
+   * - A
+     - 0, 1
+     - MY
+     - 1.08
+     - 41.04, 125.62
+   * - B
+     - 2, 3
+     - R0
+     - 32.80
+     - 41.04, 125.62
+   * - C
+     - 4, 5
+     - MY
+     - 49.52
+     - 41.04, 125.62
+
+Each bank's clock gate is hung beside its bank, as in release 1.4. Only
+one gap between banks is left in each column, so the spare-cell stage
+needs one extra cluster where release 1.4 needs four: 78 clusters, 780
+cells. The farthest point from a cluster is 18.92 um, at (49.6, 125.6) um
+in a bank gap.
+
+The added registers raise the routed utilization of run w1 to 53.4% (cells
+12,092 um2, macros 9,724 um2, core 40,869 um2), against 52.8% for release
+1.4. The derivative's utilization check holds it between 51% and 54%
+(design review, DR-51).

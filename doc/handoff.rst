@@ -209,6 +209,21 @@ the files of the rebuilt check. The cells of a cluster and the layers that
 a metal-only change may use are given in the integration notes
 (Low-power revision).
 
+Release 1.5
+-----------
+
+The wide-word derivative has the same set of views as release 1.4.
+``make wide-handoff`` writes them from its routed database into
+``build/wide/handoff/``, and the abstract, the three timing views and the
+spare list are committed in ``handoff/release_1.5/`` (``make
+wide-handoff-views``), under the derivative's own rebuilt check. The timing
+views are written one corner to a session, from the functional SDC
+without ``set_driving_cell``, as for every release. The abstract is of
+release 1.2's kind. ``make wide-abstract-compare`` compares it with
+release 1.1's for size, pins, pin shapes and their order, and ``make
+wide-abstract-compare-bad`` must refuse a copy with one pin shape moved.
+Both run in ``make wide-signoff``.
+
 Reading the views at the top
 ----------------------------
 
