@@ -478,8 +478,11 @@ Wide-word derivative
 The checks of the low-power revision run on the wide-word derivative too,
 as ``make wide-NAME`` with work files in ``build/wide/checks`` and
 ``build/wide/verify``. The derivative's macro model lives in ``wide/`` and
-is added to every simulation of its RTL and netlists. The derivative
-changes or adds the checks below.
+is added to every simulation of its RTL and netlists. On run w1 the
+reset check passed with no unknown output sample, found 21 gates and
+judged 133 gate cycles, in none of which a gate was shut, and the scan
+check shifted 16 chains with 12,549 flops. The derivative changes or adds
+the checks below.
 
 Port-trace compare at the rate edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

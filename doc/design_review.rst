@@ -754,3 +754,60 @@ revision).
        ``res_valid`` one cycle late, and the assertions on three changed
        enables (the decoder's gate without ``pls_done``, the FIFO's read
        gate held open, the step gate open outside reset)
+
+Findings on the wide-word derivative's plan
+-------------------------------------------
+
+These findings concern the plan of the wide-word derivative (release 1.5),
+its draft limits and the repository at release 1.4, including the frame
+buffer's RTL. Each fix was taken into the plan, and no requirement was
+eased. The derivative's runs are recorded in ``runs/wide.rst``.
+``make wide-trace-compare`` is the port-trace compare of release 1.4's RTL
+with the derivative's (*Checks beyond sign-off*, Wide-word derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 14 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-50
+     - A five-entry read queue counted in stream words slows passes above
+       3.2 samples per symbol. At 4.0 samples per symbol (``RATE``
+       0x3FFFF, which the interface accepts) the resampler takes a word
+       in every cycle. With 128-bit reads that each wait for two free
+       entries, five entries give four words in five cycles, so a pass
+       takes about 767 cycles more and the record comes later. The
+       locked runs enable 1.9 to 2.25 samples per symbol only, so they
+       would not show it.
+     - medium
+     - Six stream-word entries, a read issued when two are free. The
+       port-trace compare also runs cases of the derivative's own at
+       0x18000 and 0x3FFFF, the first with the stream held back by the
+       resampler.
+     - ``make wide-trace-compare`` and ``make wide-queue-bad``
+     - passed: 14 of 14 runs the same as release 1.4 (the twelve locked
+       runs, ``rate_low`` with the stream held back in 51,110 cycles and
+       ``rate_high`` with none); a copy with five entries differs at
+       0x3FFFF, its header pass 3,875 cycles against 3,108
+   * - DR-51
+     - The added registers push utilization past release 1.4's 52% ± 1.
+       Run l3 holds 11,837 um2 of cells and 9,724 um2 of macros on the
+       40,869 um2 core (52.76%). The pairing register, the wider read and
+       write registers and the sixth queue entry add about 110 um2 net,
+       which reaches 53.03% before any tree or hold buffer.
+     - low
+     - The derivative's utilization check holds it between 51% and 54%
+       on release 1.1's outline, so the floorplan without cells still
+       fails.
+     - ``make wide-utilization`` and ``make wide-metrics-bad``
+     - met in run w1: 53.4% routed (cells 12,092 um2); the floorplan
+       without cells reads 49.1% and fails
+
+The plan also takes 6 mW for each 256x128 frame-buffer macro as the
+project's reading of the specification's 3 mW for each 256x64 one, since
+an access moves twice the bits. The integration notes say so.

@@ -1030,3 +1030,140 @@ supply straps and must not change. The five masters of the xp sizes are on
 the flow's don't-use list for repair, so repair never adds them and an ECO
 must name them itself. The abstract obstructs M1 to M7 over the whole
 block, so such a change leaves it as handed over.
+
+Wide-word derivative
+--------------------
+
+Release 1.5 is release 1.4 with the frame buffer in six ``fakeram_256x128``
+banks in place of twelve ``fakeram_256x64``. Function, ports, clocks,
+resets, modes, port budgets, clock gates and spare cells are release
+1.4's, and so are the outline (162.00 x 257.85 um), every pin with its
+layer, shape and place, and the supply straps, so the block drops into
+release 1.1's slot unchanged. The block has 10 macros. Its views are in
+``handoff/release_1.5/``. The figures here are from its routed run w1,
+with its sign-off for power and IR drop (``runs/wide.rst``).
+
+.. list-table:: Clock latency from the pin, ``make wide-metrics`` on run w1
+   :header-rows: 1
+
+   * - clock
+     - mean at SS (ps)
+     - latest at SS (ps)
+     - mean at FF (ps)
+     - latest at FF (ps)
+   * - ``clk_core``
+     - 251.0
+     - 260.6
+     - 147.8
+     - 157.4
+   * - ``clk_cfg``
+     - 239.3
+     - 242.8
+     - 141.1
+     - 144.1
+   * - ``clk_cap``
+     - 164.0
+     - 166.4
+     - 98.9
+     - 100.9
+
+The top should balance to the means, as for release 1.1. The frame-buffer
+banks are clocked 49.9 ps before the mean at SS and 38.9 ps at FF, by
+the schedule's lead of 60 ps. That figure rests on the macros'
+typical-only views and is an estimate.
+
+The derivative keeps release 1.1's allowance of 20 ps between the
+``clk_cfg`` and ``clk_core`` pins in both directions, as release 1.4 does
+(design review, DR-44 and DR-48). ``make wide-cross-clock`` measures the
+paths with the constraints' uncertainty and fails under 20 ps of setup or
+hold at either corner.
+
+.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run w1
+   :header-rows: 1
+
+   * - direction
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``clk_cfg`` to ``clk_core``
+     - 140.9
+     - 97.4
+     - 44.5
+   * - ``clk_core`` to ``clk_cfg``
+     - 510.6
+     - 94.4
+     - 40.7
+
+The specification gives 3 mW for each 256x64 frame-buffer macro. The
+derivative takes 6 mW for each 256x128 macro, because an access moves
+twice the bits, so the six banks draw the same 36 mW and the 10 macros
+the same 40 mW as the 16 of release 1.4 (block specification, Frame
+buffer of the wide-word derivative). That reading is the project's own.
+The sign-off's power check runs the workload at TT as before, and its
+macro class again holds the placeholder views' own power with the
+specification's figures on top.
+
+.. list-table:: Power on the workload at TT, sign-off of runs l3 and w1 (mW)
+   :header-rows: 1
+
+   * - class
+     - release 1.4 (run l3)
+     - wide-word derivative (run w1)
+   * - clock
+     - 4.1
+     - 4.4
+   * - sequential
+     - 9.9
+     - 10.3
+   * - combinational
+     - 6.9
+     - 6.9
+   * - logic, the three rows above
+     - 20.9
+     - 21.7
+   * - SRAM, placeholder views (estimate)
+     - 3.7
+     - 2.3
+   * - SRAM, specification's figures
+     - 40.0
+     - 40.0
+   * - SRAM, both rows (the sign-off's macro class)
+     - 43.7
+     - 42.3
+   * - total reported, and taken by the IR analysis
+     - 64.6
+     - 64.0
+
+A budget at the top should again take the logic with one of the two SRAM
+rows, not both.
+
+Each of the six bank gates is open in 0.0352 of the ``clk_core`` cycles of
+the workload run, as each of release 1.4's twelve, because a bank of twice
+the words sees half as many accesses per word. Every other gate is open
+in the same share as in release 1.4 (``make wide-gate-share``, block
+specification, Clock gating).
+
+.. list-table:: Static IR drop, sign-off of run w1
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - used by the block (estimate)
+     - left for the top
+   * - VDD
+     - 3%
+     - 1.08%
+     - 1.92%
+   * - VSS
+     - 3%
+     - 1.10%
+     - 1.90%
+
+The scan chains, their test enable and the gates' behaviour in shift are
+release 1.4's. The spare cells are release 1.4's masters in the same
+clusters of one row each: 780 cells in 78 clusters, 1.00% of the 78,180
+standard cells of run w1, on the same grid of 7 columns by 11 rows at
+24 um and one more beside a gap between frame-buffer banks, where release
+1.4 needs four. No point of the standard-cell area is more than 18.92 um
+from a cluster. ``handoff/release_1.5/spares.csv`` lists them as release
+1.4's list does, and a metal-only change follows the rules given there.

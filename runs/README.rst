@@ -329,6 +329,42 @@ was not signed off (``lowpower.rst``).
      - 0 router, rule deck passed its one draw (the sign-off's) with no judged violation
      - 21,561 (52.8%)
 
+Wide-word derivative
+--------------------
+
+Run w1 is the wide-word derivative: release 1.4's RTL with
+``wide/acq_wide.patch`` on top, at 1.0625 GHz on release 1.1's outline and
+pins, with the flow files of commit a785ae0 (``wide.rst``). Its first row
+is from the flow's extraction and its second from the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, cells and macros (um2)
+   * - w1, six 256x128 banks
+     - routed
+     - +28.1 (flow)
+     - 0.0
+     - +6.7 (flow)
+     - 0 after global routing
+     - 0 router
+     - 21,816 (53.4%)
+   * - w1
+     - GDS, whole sign-off
+     - 37.3
+     - 0.0
+     - 7.8, removal 11.2
+     - 0 after global routing
+     - 0 router, rule deck passed three draws (the sign-off's and ``--seed`` 2 and 3) with no judged violation
+     - 21,816 (53.4%)
+
 Records
 -------
 
@@ -367,6 +403,9 @@ Records
 - ``lowpower.rst``: the low-power revision's runs l1 to l3, the macro
   gate hangs that broke ``clk_core`` skew in l2, power before and after,
   and the revision's own measurements.
+- ``wide.rst``: the wide-word derivative's run w1, its placement, sign-off
+  and own measurements, and where release 1.4's hold buffers went.
+  ``wide_placed.png`` and ``wide_routed.png`` are its pictures.
 
 Release checks
 --------------

@@ -70,3 +70,18 @@ acq_lp,setup_slack_ns,0.039088
 acq_lp,synth_cells,69173
 acq_lp,timed_endpoints,51348
 acq_lp,wire_length_um,441978
+acq_wide,bench_pass_cycles,6180
+acq_wide,cell_area_um2,11933.5
+acq_wide,core_area_um2,40869.5
+acq_wide,die_area_um2,41771.7
+acq_wide,excepted_endpoints,116
+acq_wide,exceptions,13
+acq_wide,hold_slack_ns,0.007843
+acq_wide,logic_power_mw,21.6716
+acq_wide,max_delays_ns,1.341
+acq_wide,period_ns,0.941176
+acq_wide,power_mw,63.9801
+acq_wide,setup_slack_ns,0.037262
+acq_wide,synth_cells,70398
+acq_wide,timed_endpoints,52708
+acq_wide,wire_length_um,473052

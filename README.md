@@ -6,16 +6,18 @@ captures the latest 12,288 samples of the selected channel into a frame
 buffer and replays them in passes of one symbol per cycle to find the
 symbol rate, frame start, carrier offset and phase, equalizer taps and
 MODCOD of a DVB-S2 signal, which leave in a 128-bit result record. The
-block `acq` is built flat in ASAP7 with 16 SRAM macros and three clocks
+block `acq` is built flat in ASAP7 with 16 SRAM macros (10 in release 1.5) and three clocks
 (`clk_core`, `clk_cfg`, `clk_cap`), in two modes (`func` and `shift`).
 Release 1.1 runs at 1.0625 GHz, release 1.2 is a 1.2 GHz grade on the same
 outline and pins, release 1.3 is a compact derivative that builds
 release 1.1's function at 1.0625 GHz on a 12.7% smaller outline
 (170.964 x 213.300 um), and release 1.4 is a low-power revision of release
 1.1 for the same slot, with clock gates on every macro and on the idle
-datapath, and spare cells for metal-only changes.
+datapath, and spare cells for metal-only changes. Release 1.5 is a
+wide-word derivative of release 1.4 for the same slot, with the frame
+buffer in six 256x128 SRAM banks in place of twelve 256x64.
 
-![routed layout of the low-power revision](runs/lowpower_routed.png)
+![routed layout of the wide-word derivative](runs/wide_routed.png)
 
 ## Targets and results
 
@@ -24,43 +26,43 @@ typical-only Liberty views and are estimates. Release 1.1's block is about
 38% larger than the planned 50,000 cells, as the specification's section
 on size explains.
 
-| target | specification | release 1.1, 1.0625 GHz | release 1.2, 1.2 GHz grade | release 1.3, compact derivative | release 1.4, low-power revision | measured by |
-|---|---|---|---|---|---|---|
-| run and commits | | ECO run e1 on release 1.0's routed database: RTL of ffb726d with `eco/acq_eco.patch`, flow and sign-off at 1175108, release commit 252a9d3 | run g4 (`runs/g1200.rst`): flow files of 1e7d846, release commit 8ffe25e | run c1 (`runs/compact.rst`): flow files of 49188c0, release commit 26015e7 | run l3 (`runs/lowpower.rst`): RTL with `lowpower/acq_lp.patch`, flow files of 507113d, release commit aa6b615 | |
-| setup, func, SS | 1.0625 GHz (941.176 ps) in 1.1, 1.3 and 1.4, 1.2 GHz (833.333 ps) in 1.2, 5% OCV, 30/8 ps uncertainty | +37.2 ps | +33.9 ps | +34.4 ps | +39.1 ps | sign-off |
-| hold | met at SS and FF, both modes | +8.2 ps worst (FF) | +8.3 ps worst (FF) | +6.4 ps worst (FF) | +8.0 ps worst (FF) | sign-off |
-| removal | met at SS and FF | +15.0 ps worst | +12.7 ps worst | +15.8 ps worst | +13.4 ps worst | sign-off |
-| shift mode | 200 MHz | setup +2,603 ps, hold +8.2 ps | setup +2,673 ps, hold +8.3 ps | setup +2,639 ps, hold +6.4 ps | setup +2,603 ps, hold +8.0 ps | sign-off |
-| loops | met at SS and FF | not recorded for e1 (run r8 in `doc/clocking.rst`) | phase loop +30.0 ps setup (SS), tap update return +14.6 ps hold (FF) | phase loop +37.2 ps setup (SS), tap update return +29.1 ps setup (SS) and +14.1 ps hold (FF) | phase loop +39.7 ps setup (SS) and +22.0 ps hold (FF), tap update return +39.4 ps setup (SS) and +12.4 ps hold (FF) | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| cross-clock | at least 20 ps of setup at SS between `clk_cfg` and `clk_core`; at least 20 ps of hold at SS and FF both ways too (1.4) | 31.0 ps `clk_cfg` to `clk_core` (flow extraction), 516.7 ps or more back; hold 21.3 and 25.2 ps at FF | 124.5 ps `clk_cfg` to `clk_core`, 424.4 ps back; hold 23.4 and 23.1 ps at FF | 136.4 ps `clk_cfg` to `clk_core`, 576.2 ps back; hold 30.7 and 15.7 ps at FF | 175.0 ps `clk_cfg` to `clk_core`, 516.0 ps back; hold 92.5 and 78.5 ps at SS, 46.3 and 38.6 ps at FF | `make eco-metrics`, `make g1200-cross-clock`, `make compact-cross-clock`, `make lp-cross-clock` |
-| pass length | at most 6,200 cycles | 6,180 cycles | 6,180 cycles, bench at 833.333 ps | 6,180 cycles | 6,180 cycles | bench `workload`, sign-off |
-| bench | every run passes | 12 of 12 runs, 17 of 17 items, with the release 1.1 cases in `reset_cap` | 12 of 12 runs, 17 of 17 items | release 1.1's bench, 12 of 12 runs, 17 of 17 items | release 1.1's bench unchanged, 12 of 12 runs, 17 of 17 items, with the gate rules in the RTL; port traces equal to release 1.1's on all 12 runs | sign-off, `make lp-trace-compare` |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 28 of 30, and 18 of 20 | sign-off |
-| coverage | 90% of lines and branches | 96.6% of lines, 96.5% of branches | 96.4% of lines, 96.4% of branches | 96.6% of lines, 96.5% of branches | 96.5% of lines and 96.4% of branches | sign-off |
-| equivalence | layout netlist equal to the RTL | ECO netlist equivalent to the patched RTL, strict | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | `make eco-equivalence`, `make g1200-final-equivalence`, `make compact-final-equivalence`, `make lp-final-equivalence` |
-| carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (3 draws beyond 32) | same RTL as release 1.1 | same RTL as release 1.1 | port traces equal to release 1.1's | `make model-fresh` at ffb726d, `make lp-trace-compare` |
-| size | about 50,000 cells (1.1); about 72,000 expected, at most 150,000 (1.2); about 69,000 expected, at most 150,000 (1.3); about 70,000 expected, at most 150,000 (1.4) | 69,029 synthesized cells of the patched RTL at `TAPS` = 3 | 68,393 synthesized cells | 69,029 synthesized cells | 68,859 synthesized cells | sign-off |
-| ECO cells added | at most twice the plan's estimate of 554 | 596 | no ECO | no ECO | no ECO | sign-off (frozen) |
-| ECO start cells moved | none | 0 moved, 334 removed and named, 25 resized | no ECO | no ECO | no ECO | sign-off (frozen) |
-| utilization | 52% ± 1 on the frozen outline (1.1, 1.4); reported (1.2); 60% (1.3) | 52.3% routed | 52.4% routed | 59.7% routed | 52.8% routed | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| die | at most 41,772 um2 (1.1); 41,771 to 41,772 um2 (1.2); 170.964 x 213.300 um, 36,466 to 36,467 um2 (1.3); 41,771 to 41,772 um2 (1.4) | 162.00 x 257.85 um (41,772 um2), core 159.84 x 255.69 um, unchanged | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | 170.964 x 213.300 um (36,466.6 um2), core 168.804 x 211.140 um | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | sign-off (goals) |
-| ports and pins | release 1.1's ports, pins and order (1.2); release 1.1's pin sides and order (1.3); release 1.1's ports, pins and order (1.4) | ports, pins and pin order unchanged from release 1.0 | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | ports and pin order unchanged from release 1.1; 36, 108, 130 and 35 pins west, north, east and south in its order | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | sign-off (frozen), `make g1200-check`, `make compact-check`, `make lp-check` |
-| insertion delay | at most 350 ps per clock, scheduled sinks included | 274.3 ps (`clk_core`, SS) | 264.3 ps (`clk_core`, SS) | 250.6 ps (`clk_core`, SS) | 284.9 ps (`clk_core`, SS) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| skew, unscheduled sinks | at most 80 ps per domain | 44.2 ps (`clk_core`, SS, estimate) | 42.6 ps (`clk_core`, SS, estimate) | 43.0 ps (`clk_core`, SS, estimate) | 53.7 ps (`clk_core`, SS, estimate) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| frame-buffer lead, intended | within ±100 ps, none at port registers | -60 ps | -60 ps | -60 ps | -60 ps | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| frame-buffer lead, achieved | within ±100 ps | -67.6 ps at SS, -49.8 ps at FF (estimates) | -62.3 ps at SS, -45.2 ps at FF (estimates) | -66.8 ps at SS, -51.0 ps at FF (estimates) | -48.4 ps at SS, -33.5 ps at FF (estimates) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| late groups, intended and achieved | within ±100 ps, none at port registers | none built | Farrow stage 30 ps, achieved 30.0 ps SS and 16.1 ps FF; frequency estimator input 5 ps, achieved 0.5 ps SS and 1.3 ps FF | none needed at placement, none built | none needed at placement, none built | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| hold into late groups | FF offset within the FF hold of the paths in, or those buffered | no late group | 34.0 and 44.3 ps of hold at FF | no late group | no late group | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| hold buffers | under 10% of cell area | 1.92% (2,648 buffers) | 1.61% (2,230 buffers) | 1.49% (2,060 buffers) | 2.60% (3,648 buffers) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| SLVT share | at most 28% of cells | 8.8% | 15.1% | 8.9% | 8.8% | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics` |
-| static IR drop, VDD | at most 3% per rail, with each build's SRAM power | 2.14% | 2.32% (estimate, SRAM power from the limits) | 2.48% (estimate, SRAM power from the views and the limits) | 1.51% (estimate, SRAM power from the views and the limits) | sign-off |
-| static IR drop, VSS | at most 3% per rail, with each build's SRAM power | 1.91% | 2.07% (estimate, SRAM power from the limits) | 2.20% (estimate, SRAM power from the views and the limits) | 1.51% (estimate, SRAM power from the views and the limits) | sign-off |
-| power | reported, on the workload at TT; holds the kit's placeholder SRAM views' own power (clock-pin energy, leakage) plus the specification's figure added to each macro instance (40 mW for the 16 macros, scaled with the clock in 1.2), split in `doc/integration.rst`; at most 80 mW, of which logic at most 25.9 mW (1.4) | 122.2 mW | 138.1 mW | 122.3 mW | 64.6 mW, of which logic 20.9 mW (clock, sequential and combinational) and SRAM views 3.7 mW (estimate) | sign-off |
-| clock gating | gates follow each unit's own requests; every output port as release 1.1's in every cycle (1.4) | release 1.1's three gates | as release 1.1 | as release 1.1 | 27 gates, 24 of them new, their rules checked in every bench run; port traces equal to release 1.1's on 12 of 12 runs; enables met with 213.5 ps of setup at SS and 74.5 ps of hold at FF, both modes | sign-off bench, `make lp-trace-compare`, `make lp-gating-slack` |
-| spare cells | about 1% of the cells, every point within 20 um of a cluster (1.4) | none | none | none | 810 cells (1.05%) in 81 clusters, every point within 18.92 um | `make lp-spares-routed` |
-| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in ten draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults in the sign-off's draw | sign-off and `--only drc --seed` |
-| scan and reset | every chain shifts, no unknown control output after reset | 16 chains shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | `make eco-signoff`, `make g1200-signoff`, `make compact-signoff`, `make lp-signoff` |
-| hand-off abstract | unchanged by the ECO (1.1); M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's (1.2); as 1.2's (1.4) | equal outside the obstructions; 4,563 obstruction lines differ (miss, `signoff/pending`) | equal to release 1.1's outside the obstructions, M8 and M9 equal too | M1 to M7 and implants obstructed over the block, pins in release 1.1's sides and order | M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's | `make eco-handoff` at 397f6c4, `make g1200-abstract-compare`, `make compact-handoff`, `make lp-abstract-compare` |
+| target | specification | release 1.1, 1.0625 GHz | release 1.2, 1.2 GHz grade | release 1.3, compact derivative | release 1.4, low-power revision | release 1.5, wide-word derivative | measured by |
+|---|---|---|---|---|---|---|---|
+| run and commits | | ECO run e1 on release 1.0's routed database: RTL of ffb726d with `eco/acq_eco.patch`, flow and sign-off at 1175108, release commit 252a9d3 | run g4 (`runs/g1200.rst`): flow files of 1e7d846, release commit 8ffe25e | run c1 (`runs/compact.rst`): flow files of 49188c0, release commit 26015e7 | run l3 (`runs/lowpower.rst`): RTL with `lowpower/acq_lp.patch`, flow files of 507113d, release commit aa6b615 | run w1 (`runs/wide.rst`): RTL with `wide/acq_wide.patch`, flow files of a785ae0 | |
+| setup, func, SS | 1.0625 GHz (941.176 ps) in 1.1, 1.3 and 1.4, 1.2 GHz (833.333 ps) in 1.2, 5% OCV, 30/8 ps uncertainty | +37.2 ps | +33.9 ps | +34.4 ps | +39.1 ps | +37.3 ps | sign-off |
+| hold | met at SS and FF, both modes | +8.2 ps worst (FF) | +8.3 ps worst (FF) | +6.4 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps worst (FF) | sign-off |
+| removal | met at SS and FF | +15.0 ps worst | +12.7 ps worst | +15.8 ps worst | +13.4 ps worst | +11.2 ps worst | sign-off |
+| shift mode | 200 MHz | setup +2,603 ps, hold +8.2 ps | setup +2,673 ps, hold +8.3 ps | setup +2,639 ps, hold +6.4 ps | setup +2,603 ps, hold +8.0 ps | setup +2,602 ps, hold +7.8 ps | sign-off |
+| loops | met at SS and FF | not recorded for e1 (run r8 in `doc/clocking.rst`) | phase loop +30.0 ps setup (SS), tap update return +14.6 ps hold (FF) | phase loop +37.2 ps setup (SS), tap update return +29.1 ps setup (SS) and +14.1 ps hold (FF) | phase loop +39.7 ps setup (SS) and +22.0 ps hold (FF), tap update return +39.4 ps setup (SS) and +12.4 ps hold (FF) | phase loop +39.9 ps setup (SS) and +16.1 ps hold (FF), tap update return +44.7 ps setup (SS) and +11.0 ps hold (FF) | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| cross-clock | at least 20 ps of setup at SS between `clk_cfg` and `clk_core`; at least 20 ps of hold at SS and FF both ways too (1.4, 1.5) | 31.0 ps `clk_cfg` to `clk_core` (flow extraction), 516.7 ps or more back; hold 21.3 and 25.2 ps at FF | 124.5 ps `clk_cfg` to `clk_core`, 424.4 ps back; hold 23.4 and 23.1 ps at FF | 136.4 ps `clk_cfg` to `clk_core`, 576.2 ps back; hold 30.7 and 15.7 ps at FF | 175.0 ps `clk_cfg` to `clk_core`, 516.0 ps back; hold 92.5 and 78.5 ps at SS, 46.3 and 38.6 ps at FF | 140.9 ps `clk_cfg` to `clk_core`, 510.6 ps back; hold 97.4 and 94.4 ps at SS, 44.5 and 40.7 ps at FF | `make eco-metrics`, `make g1200-cross-clock`, `make compact-cross-clock`, `make lp-cross-clock`, `make wide-cross-clock` |
+| pass length | at most 6,200 cycles | 6,180 cycles | 6,180 cycles, bench at 833.333 ps | 6,180 cycles | 6,180 cycles | 6,180 cycles | bench `workload`, sign-off |
+| bench | every run passes | 12 of 12 runs, 17 of 17 items, with the release 1.1 cases in `reset_cap` | 12 of 12 runs, 17 of 17 items | release 1.1's bench, 12 of 12 runs, 17 of 17 items | release 1.1's bench unchanged, 12 of 12 runs, 17 of 17 items, with the gate rules in the RTL; port traces equal to release 1.1's on all 12 runs | release 1.1's bench unchanged, 12 of 12 runs, 17 of 17 items, with the gate rules; port traces equal to release 1.4's on all 12 runs and on both rate-edge runs (0x18000, 0x3FFFF) | sign-off, `make lp-trace-compare`, `make wide-trace-compare` |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 28 of 30, and 18 of 20 | 28 of 30, and 18 of 20 | sign-off |
+| coverage | 90% of lines and branches | 96.6% of lines, 96.5% of branches | 96.4% of lines, 96.4% of branches | 96.6% of lines, 96.5% of branches | 96.5% of lines and 96.4% of branches | 96.5% of lines and 96.4% of branches | sign-off |
+| equivalence | layout netlist equal to the RTL | ECO netlist equivalent to the patched RTL, strict | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | `make eco-equivalence`, `make g1200-final-equivalence`, `make compact-final-equivalence`, `make lp-final-equivalence`, `make wide-final-equivalence` |
+| carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (3 draws beyond 32) | same RTL as release 1.1 | same RTL as release 1.1 | port traces equal to release 1.1's | port traces equal to release 1.4's | `make model-fresh` at ffb726d, `make lp-trace-compare`, `make wide-trace-compare` |
+| size | about 50,000 cells (1.1); about 72,000 expected, at most 150,000 (1.2); about 69,000 expected, at most 150,000 (1.3); about 70,000 expected, at most 150,000 (1.4, 1.5) | 69,029 synthesized cells of the patched RTL at `TAPS` = 3 | 68,393 synthesized cells | 69,029 synthesized cells | 68,859 synthesized cells | 70,228 synthesized cells | sign-off |
+| ECO cells added | at most twice the plan's estimate of 554 | 596 | no ECO | no ECO | no ECO | no ECO | sign-off (frozen) |
+| ECO start cells moved | none | 0 moved, 334 removed and named, 25 resized | no ECO | no ECO | no ECO | no ECO | sign-off (frozen) |
+| utilization | 52% ± 1 on the frozen outline (1.1, 1.4); reported (1.2); 60% (1.3); 51% to 54% (1.5) | 52.3% routed | 52.4% routed | 59.7% routed | 52.8% routed | 53.4% routed | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| die | at most 41,772 um2 (1.1); 41,771 to 41,772 um2 (1.2); 170.964 x 213.300 um, 36,466 to 36,467 um2 (1.3); 41,771 to 41,772 um2 (1.4, 1.5) | 162.00 x 257.85 um (41,772 um2), core 159.84 x 255.69 um, unchanged | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | 170.964 x 213.300 um (36,466.6 um2), core 168.804 x 211.140 um | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | sign-off (goals) |
+| ports and pins | release 1.1's ports, pins and order (1.2); release 1.1's pin sides and order (1.3); release 1.1's ports, pins and order (1.4, 1.5) | ports, pins and pin order unchanged from release 1.0 | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | ports and pin order unchanged from release 1.1; 36, 108, 130 and 35 pins west, north, east and south in its order | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | sign-off (frozen), `make g1200-check`, `make compact-check`, `make lp-check`, `make wide-check` |
+| insertion delay | at most 350 ps per clock, scheduled sinks included | 274.3 ps (`clk_core`, SS) | 264.3 ps (`clk_core`, SS) | 250.6 ps (`clk_core`, SS) | 284.9 ps (`clk_core`, SS) | 260.6 ps (`clk_core`, SS) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| skew, unscheduled sinks | at most 80 ps per domain | 44.2 ps (`clk_core`, SS, estimate) | 42.6 ps (`clk_core`, SS, estimate) | 43.0 ps (`clk_core`, SS, estimate) | 53.7 ps (`clk_core`, SS, estimate) | 19.4 ps (`clk_core`, SS, estimate) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| frame-buffer lead, intended | within ±100 ps, none at port registers | -60 ps | -60 ps | -60 ps | -60 ps | -60 ps | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| frame-buffer lead, achieved | within ±100 ps | -67.6 ps at SS, -49.8 ps at FF (estimates) | -62.3 ps at SS, -45.2 ps at FF (estimates) | -66.8 ps at SS, -51.0 ps at FF (estimates) | -48.4 ps at SS, -33.5 ps at FF (estimates) | -49.9 ps at SS, -38.9 ps at FF (estimates) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| late groups, intended and achieved | within ±100 ps, none at port registers | none built | Farrow stage 30 ps, achieved 30.0 ps SS and 16.1 ps FF; frequency estimator input 5 ps, achieved 0.5 ps SS and 1.3 ps FF | none needed at placement, none built | none needed at placement, none built | none needed at placement, none built | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| hold into late groups | FF offset within the FF hold of the paths in, or those buffered | no late group | 34.0 and 44.3 ps of hold at FF | no late group | no late group | no late group | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| hold buffers | under 10% of cell area | 1.92% (2,648 buffers) | 1.61% (2,230 buffers) | 1.49% (2,060 buffers) | 2.60% (3,648 buffers) | 2.51% (3,505 buffers) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| SLVT share | at most 28% of cells | 8.8% | 15.1% | 8.9% | 8.8% | 8.6% | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| static IR drop, VDD | at most 3% per rail, with each build's SRAM power | 2.14% | 2.32% (estimate, SRAM power from the limits) | 2.48% (estimate, SRAM power from the views and the limits) | 1.51% (estimate, SRAM power from the views and the limits) | 1.08% (estimate, SRAM power from the views and the limits) | sign-off |
+| static IR drop, VSS | at most 3% per rail, with each build's SRAM power | 1.91% | 2.07% (estimate, SRAM power from the limits) | 2.20% (estimate, SRAM power from the views and the limits) | 1.51% (estimate, SRAM power from the views and the limits) | 1.10% (estimate, SRAM power from the views and the limits) | sign-off |
+| power | reported, on the workload at TT; holds the kit's placeholder SRAM views' own power (clock-pin energy, leakage) plus the specification's figure added to each macro instance (40 mW for the 16 macros, scaled with the clock in 1.2), split in `doc/integration.rst`; at most 80 mW, of which logic at most 25.9 mW (1.4, 1.5); 6 mW for each 256x128 bank (1.5) | 122.2 mW | 138.1 mW | 122.3 mW | 64.6 mW, of which logic 20.9 mW (clock, sequential and combinational) and SRAM views 3.7 mW (estimate) | 64.0 mW, of which logic 21.7 mW and SRAM views 2.3 mW (estimate) | sign-off |
+| clock gating | gates follow each unit's own requests; every output port as release 1.1's in every cycle (1.4), as release 1.4's (1.5) | release 1.1's three gates | as release 1.1 | as release 1.1 | 27 gates, 24 of them new, their rules checked in every bench run; port traces equal to release 1.1's on 12 of 12 runs; enables met with 213.5 ps of setup at SS and 74.5 ps of hold at FF, both modes | 21 gates, six bank gates in place of twelve, their rules checked in every bench run; port traces equal to release 1.4's; enables met with 202.2 ps of setup at SS and 96.3 ps of hold at FF, both modes | sign-off bench, `make lp-trace-compare`, `make lp-gating-slack`, `make wide-trace-compare`, `make wide-gating-slack` |
+| spare cells | about 1% of the cells, every point within 20 um of a cluster (1.4, 1.5) | none | none | none | 810 cells (1.05%) in 81 clusters, every point within 18.92 um | 780 cells (1.00%) in 78 clusters, every point within 18.92 um | `make lp-spares-routed`, `make wide-spares-routed` |
+| routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in ten draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults in three draws | as set, 0 router and 0 deck DRC faults in three draws (the sign-off's, and `--seed` 2 and 3 on run l3 after release) | as set, 0 router and 0 deck DRC faults in three draws | sign-off and `--only drc --seed` |
+| scan and reset | every chain shifts, no unknown control output after reset | 16 chains shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,176 flops shift; four-state reset simulation passes | 16 chains, 12,549 flops shift; four-state reset simulation passes | `make eco-signoff`, `make g1200-signoff`, `make compact-signoff`, `make lp-signoff`, `make wide-signoff` |
+| hand-off abstract | unchanged by the ECO (1.1); M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's (1.2); as 1.2's (1.4, 1.5) | equal outside the obstructions; 4,563 obstruction lines differ (miss, `signoff/pending`) | equal to release 1.1's outside the obstructions, M8 and M9 equal too | M1 to M7 and implants obstructed over the block, pins in release 1.1's sides and order | M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's | M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's | `make eco-handoff` at 397f6c4, `make g1200-abstract-compare`, `make compact-handoff`, `make lp-abstract-compare`, `make wide-abstract-compare` |
 
 ## Releases
 
@@ -139,6 +141,7 @@ What each release changed, and its release check, are in
   `--seed` 2 and 3), so 89 to 267 windows were checked. Release 1.1 passed
   ten (`--seed` 2 to 10, `runs/eco_e1.rst`), so 89 to all 442. The compact
   derivative passed three draws of 80 of its 396 windows (`runs/compact.rst`).
+  Releases 1.4 and 1.5 passed three draws each (`runs/wide.rst`).
 - The SRAMs have no layout in the kit, so the rule deck and LVS take them
   by their LEF pins.
 - In the grade the frequency estimator's input group came out at 0.5 ps
@@ -171,79 +174,42 @@ What each release changed, and its release check, are in
   does not need.
 - A spare flop's tied D has no timed path, since the kit's tie cells have
   no timing arc. Its clock pin is a sink of `clk_core`'s tree.
+- In the wide-word derivative a capture that ends early drops the pending
+  even word, so the last pair of such a window holds release 1.4's older
+  data in the bank. The sequencer runs no pass after such a capture, and no
+  port shows it. Its port traces equal release 1.4's on the twelve locked
+  runs and on two runs of its own at the lowest and highest accepted rates,
+  only the one at 0x18000 with the stream held back.
+- Mutants 19 and 31 of the derivative's sign-off change only a gate's
+  enable, as 19 and 32 of release 1.4's, and only the gate rules catch
+  them.
 
 ## Building
 
     make ci                   # the test command, what CI runs
     make signoff              # every release to GDS, its views, sign-off and own checks
-    make handoff              # the hand-off views of releases 1.0 and 1.1
+    make NAME-signoff         # one build alone, NAME being eco, g1200, compact, lp or wide
     make handoff-views        # copy release 1.0's views into handoff/release_1.0/
-    make eco-handoff-views    # copy release 1.1's views into handoff/
-    make eco-signoff          # release 1.1's ECO stages, sign-off and own checks alone
-    make g1200-signoff        # the 1.2 GHz grade's stages, views, sign-off and own checks alone
-    make g1200-handoff-views  # copy the grade's views into handoff/release_1.2/
-    make compact-signoff      # the compact derivative's stages, views, sign-off and own checks alone
-    make compact-handoff-views  # copy the derivative's views into handoff/release_1.3/
-    make lp-signoff           # the low-power revision's stages, views, sign-off and own checks alone
-    make lp-handoff-views     # copy the revision's views and spare list into handoff/release_1.4/
-    make lp-trace-compare     # port traces of release 1.1's RTL and the revision's on the twelve runs
+    make NAME-handoff-views   # copy a build's views into handoff/ or handoff/release_1.x/
+    make wide-trace-compare   # port traces of release 1.4's RTL and the derivative's
     make model-fresh          # the carrier's frequency error over 60 fresh model draws
 
-`make ci` runs the sign-off command's lock, design, bench, mutant and
-coverage checks, synthesis, the layout through global placement with scan
-stitching, the early sign-off on the placed DEF, the equivalence check of
-the placed netlist against the RTL, the floorplan check, the four-state
-reset simulation and the scan shift simulation through all 16 chains, each
-own check with its failing case. It also runs the ECO's lock, design and
-bench checks on the patched bench (`make eco-bench`), and the grade's lock,
-design and bench checks, layout through global placement, early sign-off,
-placed-netlist equivalence and floorplan check against release 1.1's pins
-with its failing cases (`make g1200-ci`), and the compact derivative's
-lock and design checks, layout through global placement, early sign-off,
-placed-netlist equivalence and floorplan check against release 1.1's pin
-sides and order with its failing cases (`make compact-ci`), and the
-low-power revision's lock, design and bench checks, the port-trace
-comparison of six runs with release 1.1's, layout through global
-placement, early sign-off, placed-netlist equivalence, floorplan check
-against release 1.1's pins and the spare check, with their failing cases
-(`make lp-ci`). `.ci/run` installs what CI needs and runs the four builds
-side by side.
-
-`make signoff` builds release 1.0 and runs its sign-off, the utilization,
-hold-buffer, SLVT, clock and loop-slack reports (`make metrics`), the
-floorplan check and the reset and scan shift simulations of the routed
-netlist. It then checks that release 1.0's `final.def` is run r8's
-(`make release-identity`) and runs the ECO (`eco/eco.mk`): the patched
-copy in `build/eco/tree`, its synthesis, the plan, the ECO stage, GDS, the strict
-equivalence check, the views, the sign-off `signoff/acq_eco.toml` and the
-same own checks with the cross-clock slack. Last it builds the grade from
-synthesis to GDS (`make g1200-signoff`) with its views, its sign-off
-`signoff/acq_1200.toml`, the same own checks, the cross-clock slack, the
-strict equivalence of the routed netlist and the comparison of its abstract
-with release 1.1's, after checking that its `final.def` is run g4's. Then
-the compact derivative follows in the same way (`make compact-signoff`),
-checked against run c1's `final.def`, with its sign-off
-`signoff/acq_compact.toml` and the same own checks. Last comes the
-low-power revision (`make lp-signoff`), checked against run l3's
-`final.def`, with its sign-off `signoff/acq_lp.toml`, the same own checks,
-the cross-clock hold floor of 20 ps, the routed spare check and the
-port-trace comparison of all twelve runs. Every build's sign-off target
-also runs the floorplan check on the routed layout with its cut-chain
-case.
-
-The grade's targets are `make g1200-NAME` with the build folder
-`build/g1200`. The compact derivative's targets are `make compact-NAME`,
-its build folder is `build/compact` and its sign-off configuration is
-`signoff/acq_compact.toml`. The low-power revision's are `make lp-NAME`,
-`build/lowpower` and `signoff/acq_lp.toml`, with its RTL patch in
-`lowpower/`.
+`make ci` runs, for every build, the sign-off command's lock, design and
+bench checks (with mutants and coverage for release 1.0), synthesis, the
+layout through global placement, the early sign-off, the equivalence check
+of the placed netlist and the project's own checks with their failing
+cases. `.ci/run` installs what CI needs and runs the five builds side by
+side. `make signoff` rebuilds every release to GDS from a clean checkout,
+checks each routed layout against its committed SHA-256, and runs each
+build's sign-off and own checks. What each build's targets run is listed
+in `doc/checks.rst` (What make runs).
 
 `make model-fresh` takes a few minutes and runs outside CI. It failed on
 the carrier loop before the measuring pass (90th percentile 88 against 32).
 
 Needed tools: the sign-off command `signoff`, OpenROAD, Verilator, KLayout,
 the ASAP7 kit with OpenROAD-flow-scripts' platform files, Python 3 with
-NumPy, and the synthesis, layout, simulation and equivalence tools named
+NumPy, pngquant for the pictures, and the synthesis, layout, simulation and equivalence tools named
 in `tools/README.rst`, which also says which tool runs each step.
 
 ## Contents
@@ -252,15 +218,15 @@ in `tools/README.rst`, which also says which tool runs each step.
 |---|---|
 | `rtl/`, `tb/` | the RTL, one module per file, and the self-checking testbench with the SRAM simulation models |
 | `model/` | the reference model and the DVB-S2 stimulus generator |
-| `tests/` | stimulus and expected results in `cases/` (`python3 -m model.gen_cases`), the faults that the sign-off plants in the own checks in `faults/` |
+| `tests/` | stimulus and expected results in `cases/` (`python3 -m model.gen_cases`, and `python3 -m model.gen_rate_cases` for `cases/rate_edges/`), the faults that the sign-off plants in the own checks in `faults/` |
 | `constraints/`, `flow/` | SDC for `func` and `shift`, and the layout stages in OpenROAD Tcl |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and small tools of the flow |
 | `signoff/` | the sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, clocking and loop slack, floorplan, integration notes, hand-off views, design review, releases |
 | `runs/` | the table of runs, run records and layout pictures |
-| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF (`make handoff`), release 1.0's in `release_1.0/`, the grade's in `release_1.2/`, the compact derivative's in `release_1.3/`, the low-power revision's with its spare list in `release_1.4/` |
-| `eco/`, `g1200/`, `compact/`, `lowpower/` | the design files and make rules of release 1.1's ECO (with its patch of the RTL and bench), the 1.2 GHz grade, the compact derivative and the low-power revision (with its patch of the RTL) |
+| `handoff/` | release 1.1's abstract and timing views at SS, TT and FF (`make handoff`), release 1.0's in `release_1.0/`, the grade's in `release_1.2/`, the compact derivative's in `release_1.3/`, the low-power revision's with its spare list in `release_1.4/`, the wide-word derivative's with its spare list in `release_1.5/` |
+| `eco/`, `g1200/`, `compact/`, `lowpower/`, `wide/` | the design files and make rules of release 1.1's ECO (with its patch of the RTL and bench), the 1.2 GHz grade, the compact derivative, the low-power revision (with its patch of the RTL) and the wide-word derivative (with its patch of the RTL and its 256x128 macro model) |
 
 In `doc/`, `clocking.rst` holds the clock skew schedule and the loops'
 slack, `floorplan.rst` the floorplan, `integration.rst` what chip
