@@ -1,6 +1,60 @@
 Releases
 ========
 
+Release 1.5: the wide-word derivative
+-------------------------------------
+
+Release 1.5 is release 1.4 with the frame buffer in six ``fakeram_256x128``
+banks of eight samples a word in place of twelve 256x64 banks, for the same
+slot at the chip top: release 1.4's function, clock gates, clocks, modes,
+port budgets, outline, pins and spare-cell scheme, and every target of
+release 1.4. The RTL change is ``wide/acq_wide.patch`` on top of the 1.1
+and 1.4 patches, and ``rtl/``, ``tb/`` and both patches are unchanged. A
+capture pairs the FIFO's 64-bit words into 128-bit bank words, a pass reads
+128 bits and hands the resampler release 1.4's word stream, and the
+read-ahead queue holds six stream words, a read waiting for two free
+entries (DR-50). The macro's simulation model is the project's own, in
+``wide/``. The locked testbench passes unchanged, and the output ports of
+release 1.4's RTL and the derivative's are equal in every cycle of the
+twelve locked runs and of two runs of its own at the lowest and highest
+accepted rates (``make wide-trace-compare``).
+
+The layout keeps release 1.4's floorplan with two 84 um banks in each of
+the three columns, each bank's gate beside it, and 78 spare clusters. Run
+w1 signed off with ``SIGNOFF PASS acq_wide: 31 passed`` (antenna and
+levels not applicable, the record check writing the derivative's first
+row): 37.3 ps of setup at SS, 7.8 ps of hold at FF, 64.0 mW on the
+workload at TT, of which 21.7 mW is logic, and 1.08% and 1.10% of IR drop
+(``runs/wide.rst``). Its routed utilization is 53.4%, within the 51% to
+54% of DR-51. Its views and spare list are in ``handoff/release_1.5/``.
+
+Release 1.5 is commit e607dfd. From a clean clone with an empty build
+folder and an empty environment but ``PATH``, ``make signoff`` rebuilt
+releases 1.0 to 1.4 to the ``final.def`` of runs r8, e1, g4, c1 and l3 and
+the derivative to run w1's (``runs/release_1.5.sha256``), and ran in
+144 min 1 s (exit 0), with every own check in target and every failing
+case failing:
+
+::
+
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_1200: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_compact: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_lp: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_wide: 32 passed; not applicable: antenna, levels
+
+``signoff run signoff/acq_wide.toml --release`` on that build ended in
+19 min 24 s with
+
+::
+
+   SIGNOFF PASS acq_wide: 32 passed; not applicable: antenna, levels
+
+CI from a clean clone of e607dfd with an empty ``HOME`` passed
+(``1 passed, 0 failed``) in 8 min with the five builds side by side. The
+document changes after it touch nothing that ``make signoff`` runs.
+
 Release 1.4: the low-power revision
 -----------------------------------
 

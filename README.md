@@ -28,7 +28,7 @@ on size explains.
 
 | target | specification | release 1.1, 1.0625 GHz | release 1.2, 1.2 GHz grade | release 1.3, compact derivative | release 1.4, low-power revision | release 1.5, wide-word derivative | measured by |
 |---|---|---|---|---|---|---|---|
-| run and commits | | ECO run e1 on release 1.0's routed database: RTL of ffb726d with `eco/acq_eco.patch`, flow and sign-off at 1175108, release commit 252a9d3 | run g4 (`runs/g1200.rst`): flow files of 1e7d846, release commit 8ffe25e | run c1 (`runs/compact.rst`): flow files of 49188c0, release commit 26015e7 | run l3 (`runs/lowpower.rst`): RTL with `lowpower/acq_lp.patch`, flow files of 507113d, release commit aa6b615 | run w1 (`runs/wide.rst`): RTL with `wide/acq_wide.patch`, flow files of a785ae0 | |
+| run and commits | | ECO run e1 on release 1.0's routed database: RTL of ffb726d with `eco/acq_eco.patch`, flow and sign-off at 1175108, release commit 252a9d3 | run g4 (`runs/g1200.rst`): flow files of 1e7d846, release commit 8ffe25e | run c1 (`runs/compact.rst`): flow files of 49188c0, release commit 26015e7 | run l3 (`runs/lowpower.rst`): RTL with `lowpower/acq_lp.patch`, flow files of 507113d, release commit aa6b615 | run w1 (`runs/wide.rst`): RTL with `wide/acq_wide.patch`, flow files of a785ae0, release commit e607dfd | |
 | setup, func, SS | 1.0625 GHz (941.176 ps) in 1.1, 1.3 and 1.4, 1.2 GHz (833.333 ps) in 1.2, 5% OCV, 30/8 ps uncertainty | +37.2 ps | +33.9 ps | +34.4 ps | +39.1 ps | +37.3 ps | sign-off |
 | hold | met at SS and FF, both modes | +8.2 ps worst (FF) | +8.3 ps worst (FF) | +6.4 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps worst (FF) | sign-off |
 | removal | met at SS and FF | +15.0 ps worst | +12.7 ps worst | +15.8 ps worst | +13.4 ps worst | +11.2 ps worst | sign-off |
@@ -81,6 +81,9 @@ on size explains.
 - 1.4: commit aa6b615, the low-power revision (run l3). Signed off with
   SIGNOFF PASS for `acq`, `acq_eco`, `acq_1200`, `acq_compact` and `acq_lp`
   from a clean clone, and for `acq_lp` with `--release`.
+- 1.5: commit e607dfd, the wide-word derivative (run w1). Signed off with
+  SIGNOFF PASS for `acq`, `acq_eco`, `acq_1200`, `acq_compact`, `acq_lp`
+  and `acq_wide` from a clean clone, and for `acq_wide` with `--release`.
 
 What each release changed, and its release check, are in
 `doc/releases.rst`.
