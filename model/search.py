@@ -10,6 +10,12 @@ from . import dvbs2
 from .fixed import mag, rot, sat, sgn, vec, wrap16
 
 BUFFER_SAMPLES = 12288
+# The timing loop stays open for symbols 0 to OPEN_SYMBOLS - 1. The contrast
+# of symbols 0 to CHECK_SYMBOLS - 1 decides whether the step that the
+# correction of symbol FLIP_AT reaches grows by half a symbol.
+OPEN_SYMBOLS = 80
+CHECK_SYMBOLS = 64
+FLIP_AT = 60
 
 
 # Resampler
@@ -63,10 +69,12 @@ def resample(xi, xq, rate, kp, ki):
     previous = None
     metric = 0
     limit = rate >> 4
+    flip = 0
     while True:
+        k = len(out.i)
         on_i, on_q = interpolate(xi, xq, t)
         mid_i, mid_q = interpolate(xi, xq, m)
-        if previous is None:
+        if k < OPEN_SYMBOLS:
             error = 0
         else:
             error = ((mid_i >> 2) * ((on_i - previous[0]) >> 2)
@@ -75,14 +83,15 @@ def resample(xi, xq, rate, kp, ki):
         integral = max(-4 * rate, min(4 * rate, integral + shift_left(error, 3 - ki)))
         corrections.append(max(-limit, min(limit, (integral + proportional) >> 8)))
         metric += mag(on_i, on_q) - mag(mid_i, mid_q)
+        if k == CHECK_SYMBOLS - 1 and metric < 0:
+            flip = rate >> 1
 
         out.i.append(on_i)
         out.q.append(on_q)
         out.pos.append(t >> 16)
         previous = (on_i, on_q)
 
-        k = len(out.i) - 1
-        step = rate - (corrections[k - 15] if k >= 15 else 0)
+        step = rate - (corrections[k - 15] if k >= 15 else 0) + (flip if k - 15 == FLIP_AT else 0)
         t_next = t + step
         m = t + (step >> 1)
         t = t_next

@@ -3,6 +3,9 @@
 // issues at most one symbol per cycle into a cubic Farrow filter, which
 // interpolates an on-time point (the symbol) and a mid point. Both feed a
 // Gardner detector, whose PI loop corrects the NCO step, and the metric.
+// The loop stays open for the first 80 symbols. If the contrast of the
+// first 64 (the metric so far) is negative, the on-time points sit on the
+// transitions, and one step grows by half a symbol before the loop closes.
 // Every pipeline register moves only on an issue or a flush cycle, so the
 // loop delay counts symbols and a pass repeats whatever the word timing.
 module acq_resamp (
@@ -30,6 +33,10 @@ module acq_resamp (
   localparam logic [13:0] LAST_START = 14'd12286;
   localparam int          LOOP_PAD   = 3;
   localparam int          FLUSH      = 10;
+  // Symbols before the loop closes, and the count of symbols through stage
+  // 6 at which stage 11 holds symbol 60 and the metric holds symbols 0 to 63
+  localparam logic [6:0]  OPEN_END   = 7'd80;
+  localparam logic [6:0]  FLIP_COUNT = 7'd65;
 
   // Pass control
   logic [17:0] rate_q;
@@ -332,7 +339,8 @@ module acq_resamp (
 
   logic signed [11:0] prev_on_i_q;
   logic signed [11:0] prev_on_q_q;
-  logic               prev_seen_q;
+  logic [6:0]         open_count_q;
+  logic               loop_closed;
   logic               s7_valid;
   logic signed [9:0]  s7_mid_i;
   logic signed [9:0]  s7_mid_q;
@@ -345,14 +353,18 @@ module acq_resamp (
   assign diff_i = 13'(s6_value[0]) - 13'(prev_on_i_q);
   assign diff_q = 13'(s6_value[1]) - 13'(prev_on_q_q);
 
+  // open_count_q is the index of the symbol in stage 6 until it reaches
+  // OPEN_END. The detector's error is 0 for symbols 0 to 79.
+  assign loop_closed = open_count_q == OPEN_END;
+
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
-      s7_valid    <= 1'b0;
-      prev_seen_q <= 1'b0;
+      s7_valid     <= 1'b0;
+      open_count_q <= 7'd0;
     end else if (advance) begin
       s7_valid <= s6_valid;
-      if (s6_valid) begin
-        prev_seen_q <= 1'b1;
+      if (s6_valid && !loop_closed) begin
+        open_count_q <= open_count_q + 7'd1;
       end
     end
   end
@@ -365,8 +377,8 @@ module acq_resamp (
       end
       s7_mid_i    <= 10'(s6_value[2] >>> 2);
       s7_mid_q    <= 10'(s6_value[3] >>> 2);
-      s7_diff_i   <= prev_seen_q ? 11'(diff_i >>> 2) : 11'sd0;
-      s7_diff_q   <= prev_seen_q ? 11'(diff_q >>> 2) : 11'sd0;
+      s7_diff_i   <= loop_closed ? 11'(diff_i >>> 2) : 11'sd0;
+      s7_diff_q   <= loop_closed ? 11'(diff_q >>> 2) : 11'sd0;
       s7_contrast <= $signed({1'b0, magnitude(s6_value[0], s6_value[1])})
                    - $signed({1'b0, magnitude(s6_value[2], s6_value[3])});
     end
@@ -491,14 +503,20 @@ module acq_resamp (
     end
   end
 
-  // Stage 12: clamp, then the pad that makes the loop delay 16 symbols
+  // Stage 12: clamp, then the pad that makes the loop delay 16 symbols.
+  // With symbol 60 in stage 11 the metric holds the contrast of symbols 0
+  // to 63; if it is negative, that symbol's step grows by floor(R / 2).
   logic signed [19:0] correction;
   logic signed [19:0] correction_limit;
+  logic               flip;
+  logic [19:0]        step_base;
   logic [18:0]        step_clamped;
   logic [18:0]        step_pad [0:LOOP_PAD-1];
   logic               pad_valid [0:LOOP_PAD-1];
 
   assign correction_limit = 20'(rate_q[17:4]);
+  assign flip             = open_count_q == FLIP_COUNT && metric_q[31];
+  assign step_base        = flip ? 20'(rate_q) + 20'(rate_q[17:1]) : 20'(rate_q);
 
   always_comb begin
     correction = 20'(s11_sum >>> 8);
@@ -507,7 +525,7 @@ module acq_resamp (
     end else if (correction < -correction_limit) begin
       correction = -correction_limit;
     end
-    step_clamped = 19'(20'(rate_q) - correction);
+    step_clamped = 19'(step_base - correction);
   end
 
   always_ff @(posedge clk) begin

@@ -53,13 +53,14 @@ produce the same symbols.
 
 The first symbol lies at sample 4, which leaves room for the interpolator
 and for the mid point at any rate. With ``corr_j`` the loop correction after
-symbol ``j`` (below), and ``corr_j = 0`` for ``j < 0``:
+symbol ``j`` (below), ``corr_j = 0`` for ``j < 0``, and ``h_j`` the start
+step below:
 
 ::
 
    t_0      = 4 * 2^16
    m_0      = t_0 - R + floor(R / 2)
-   step_k+1 = R - corr_(k-15)
+   step_k+1 = R - corr_(k-15) + h_(k-15)
    t_k+1    = t_k + step_k+1
    m_k+1    = t_k + floor(step_k+1 / 2)
 
@@ -69,6 +70,35 @@ pipeline does in a given cycle. Symbol ``k`` is the last of the pass when
 ``floor(t_k+1 / 2^16) >= 12286``, so every symbol has its four interpolator
 samples inside the buffer. At 2.0 samples per symbol a pass without
 corrections has 6,141 symbols.
+
+Start step
+""""""""""
+
+The window starts at an arbitrary point of the symbol period. Where its
+first sample lies half a symbol from the symbol instants, ``t_0`` falls on
+a transition, which is the detector's unstable zero: the mean error there
+is 0, and at high Es/N0 the loop can stay for well over 1,000 symbols. We
+therefore run the first 80 symbols of a pass with the loop open (``e_k =
+0``, below) and look at the contrast of the first 64, the rate metric's
+sum so far:
+
+::
+
+   S   = sum over k = 0 to 63 of ( mag(on_k) - mag(mid_k) )
+   h_j = floor(R / 2)   for j = 60 and S < 0
+   h_j = 0              otherwise
+
+A negative ``S`` means that the on-time points sit nearer the transitions
+than the mid points do, so step 76 grows by half a symbol and symbol 76 is
+the first on the other side. The loop closes at symbol 80 and starts from
+within about a quarter symbol of the instants. The pass is one symbol
+shorter when the step grows.
+
+The test is made on every pass at every candidate rate, including the
+wrong ones, whose metric it changes a little. At 8 dB Es/N0 it takes the
+wrong side in about 2 of 100 windows that start on the symbol instants
+(``python3 -m model.timing_start``), which leaves the loop on the unstable
+zero as without the test. A recapture draws again.
 
 Interpolator
 """"""""""""
@@ -105,7 +135,7 @@ values of ``rs_kp`` and ``rs_ki``, and ``I_-1 = 0``:
 
 ::
 
-   e_0  = 0
+   e_k  = 0                                           for k < 80
    e_k  = floor(( floor(mid_k.i / 4) * floor((on_k.i - on_k-1.i) / 4)
                 + floor(mid_k.q / 4) * floor((on_k.q - on_k-1.q) / 4) ) / 64)
    P_k  = floor(e_k * 2^(12 - kp))
