@@ -12,8 +12,9 @@ set ::grade(pin_order) ""
 # M7 to M9 strap offsets from the core's south-west corner, um, as the
 # releases were built
 set ::grade(strap_offsets) {2.0 2.0}
-# pins placed by the pin placer; an abstract's path copies its pins instead
-set ::grade(pins) ""
+# The slot's pins, which the pin placer chose for the first layout and the
+# ECO of release 1.1 kept. A new layout copies them so that it fits the slot.
+set ::grade(pins) handoff/slot_pins.lef
 # target density of global placement
 set ::grade(density) 0.62
 # largest frame-buffer lead, ps

@@ -6,9 +6,8 @@ set ::grade(array) {columns 3 per_column 4 row 148}
 set ::grade(north_start) 20
 set ::grade(pin_order) ""
 set ::grade(strap_offsets) {2.0 2.0}
-# release 1.1's pins, copied from its abstract, so that either grade fits
-# the same slot
-set ::grade(pins) handoff/acq.lef
+# release 1.1's pins, copied so that either grade fits the same slot
+set ::grade(pins) handoff/slot_pins.lef
 # target density of global placement
 set ::grade(density) 0.62
 # largest frame-buffer lead, ps

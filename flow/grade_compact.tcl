@@ -10,7 +10,7 @@ set ::grade(array) {columns 3 per_column 4 row top}
 set ::grade(north_start) array
 # release 1.1's pin sides and order, on places that the pin placer picks
 set ::grade(pins) ""
-set ::grade(pin_order) handoff/acq.lef
+set ::grade(pin_order) handoff/slot_pins.lef
 # upper strap offsets derived from the core's size (pdn.tcl)
 set ::grade(strap_offsets) derived
 # target density of global placement

@@ -8,7 +8,7 @@ set ::grade(fb_macro) fakeram_256x128
 set ::grade(north_start) 20
 set ::grade(pin_order) ""
 set ::grade(strap_offsets) {2.0 2.0}
-set ::grade(pins) handoff/acq.lef
+set ::grade(pins) handoff/slot_pins.lef
 # target density of global placement
 set ::grade(density) 0.62
 # largest frame-buffer lead, ps

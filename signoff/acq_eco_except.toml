@@ -3,340 +3,344 @@
 # make eco-except and compared with the plan by make eco-plan
 [frozen]
 except = [
-  "_122015_",
-  "_122014_",
-  "_122013_",
-  "_113349_",
-  "_122012_",
-  "_122011_",
-  "_112939_",
-  "_112941_",
-  "_112940_",
-  "_122010_",
-  "_122009_",
-  "_122008_",
-  "_113348_",
-  "_122007_",
-  "_122006_",
-  "_112936_",
-  "_112938_",
-  "_112937_",
-  "_113347_",
-  "_097313_",
-  "_081598_",
-  "_113346_",
-  "_086363_",
-  "rebuffer1433",
-  "_100657_",
-  "_100653_",
-  "_100651_",
-  "_100652_",
-  "_100656_",
-  "_100654_",
-  "_100655_",
-  "_132158_",
-  "_132157_",
-  "_128319_",
-  "_122202_",
-  "_121381_",
-  "_112481_",
-  "_112480_",
-  "_112933_",
-  "_126999_",
-  "_132156_",
-  "_132155_",
-  "_132154_",
-  "_122201_",
-  "_122005_",
-  "_112479_",
-  "_111638_",
-  "_126998_",
-  "_126997_",
-  "_132396_",
-  "_128372_",
-  "_128371_",
-  "_122054_",
-  "_122053_",
-  "_122004_",
-  "_100761_",
-  "_121539_",
-  "_122200_",
-  "_128318_",
-  "_128317_",
-  "_122002_",
-  "_128316_",
-  "_128315_",
-  "_128314_",
-  "_121380_",
-  "_122199_",
-  "_122003_",
-  "_134332_",
-  "_132234_",
-  "_129067_",
-  "_129066_",
-  "_129064_",
-  "_114306_",
-  "_129065_",
-  "_112969_",
-  "rebuffer595",
-  "_134331_",
-  "_132233_",
-  "_129177_",
-  "_129176_",
-  "_129063_",
-  "_100767_",
-  "_128955_",
-  "_112968_",
-  "_128599_",
-  "_128455_",
-  "_122000_",
-  "_121994_",
-  "_128313_",
-  "_128312_",
-  "_128311_",
-  "_121379_",
-  "_122001_",
-  "_122198_",
-  "_129144_",
-  "_129143_",
-  "_129142_",
-  "_129141_",
-  "_114563_",
-  "_129140_",
-  "_114562_",
-  "_112967_",
-  "_112966_",
-  "_129139_",
-  "_129138_",
-  "_129137_",
-  "_129136_",
-  "_114561_",
-  "_129135_",
-  "_114237_",
-  "_112965_",
-  "_112964_",
-  "_134339_",
-  "_132232_",
-  "_121901_",
-  "_112963_",
-  "_129134_",
-  "_129133_",
-  "_129131_",
-  "_114560_",
-  "_129132_",
-  "_134338_",
-  "_132231_",
-  "_121902_",
-  "_112962_",
-  "_129130_",
-  "_129129_",
-  "_129127_",
-  "_114559_",
-  "_129128_",
-  "_128954_",
-  "_122205_",
-  "_122204_",
-  "_122203_",
-  "_112486_",
-  "_122043_",
-  "_112961_",
-  "_112935_",
-  "_112934_",
-  "_129175_",
-  "_129174_",
-  "_129173_",
-  "_129062_",
-  "_100766_",
-  "_129061_",
-  "_111997_",
-  "_112960_",
-  "_112959_",
-  "_129208_",
-  "_129207_",
-  "_129206_",
-  "_129126_",
-  "_114305_",
-  "_129125_",
-  "_114558_",
-  "_112958_",
-  "_112957_",
-  "_134337_",
-  "_132230_",
+  "_113169_",
+  "_113168_",
+  "_113167_",
+  "_113166_",
+  "_113164_",
+  "_101624_",
+  "_101623_",
+  "_113165_",
+  "_101622_",
+  "_127319_",
+  "_127318_",
+  "_121898_",
+  "_112727_",
+  "_112575_",
+  "_125624_",
+  "_101621_",
+  "_101620_",
+  "_112191_",
+  "_101317_",
+  "_084421_",
+  "_112190_",
+  "_085693_",
+  "_112189_",
+  "_112187_",
+  "_101389_",
+  "_105455_",
+  "rebuffer295",
+  "_112188_",
+  "_101388_",
+  "_105454_",
+  "_127638_",
+  "_127544_",
+  "_112448_",
+  "_123027_",
+  "_112453_",
+  "_112452_",
+  "_112449_",
+  "_112450_",
+  "_112451_",
+  "_127637_",
+  "_127533_",
+  "_112443_",
+  "_123026_",
+  "_112447_",
+  "_112446_",
+  "_112442_",
+  "_112444_",
+  "_112445_",
+  "_114159_",
+  "_133886_",
+  "_133885_",
+  "_112440_",
+  "_112417_",
+  "_131611_",
+  "_127532_",
+  "_127531_",
+  "_112439_",
+  "_124693_",
+  "_112441_",
+  "_114158_",
+  "_113299_",
+  "_113298_",
+  "_113297_",
+  "_113296_",
+  "_112436_",
+  "_112977_",
+  "_112437_",
+  "_112438_",
+  "_112435_",
+  "_131244_",
+  "_128588_",
+  "_121862_",
+  "_121861_",
+  "_121860_",
+  "_121859_",
+  "_112420_",
+  "_114170_",
+  "_122372_",
+  "_122371_",
+  "_122370_",
+  "_121856_",
+  "_114169_",
+  "_114168_",
+  "_112587_",
+  "_121857_",
+  "_121858_",
+  "_127530_",
+  "_127529_",
+  "_112429_",
+  "_112415_",
+  "_123025_",
+  "_112434_",
+  "_112433_",
+  "_112431_",
+  "_112430_",
+  "_112432_",
+  "_122369_",
+  "_122368_",
+  "_122367_",
+  "_121854_",
+  "_121896_",
+  "_101647_",
+  "_101646_",
+  "_121855_",
+  "_112586_",
+  "_121853_",
+  "_121852_",
+  "_121851_",
+  "_121848_",
+  "_121850_",
+  "_112585_",
+  "_121849_",
+  "_101645_",
+  "_101644_",
+  "_113190_",
+  "_113189_",
+  "_113188_",
+  "_113187_",
+  "_113186_",
+  "_113184_",
+  "_113185_",
+  "_101643_",
+  "_127940_",
+  "_127856_",
+  "_123336_",
+  "_114167_",
+  "_121847_",
+  "_121846_",
+  "_121844_",
+  "_121843_",
+  "_121845_",
+  "_122366_",
+  "_122365_",
+  "_101642_",
+  "_101641_",
+  "_122364_",
+  "_122363_",
+  "_121842_",
   "_121903_",
-  "_111643_",
-  "_129124_",
-  "_129123_",
-  "_129121_",
-  "_114557_",
-  "_129122_",
-  "_132590_",
-  "_132395_",
-  "_132394_",
-  "_128953_",
-  "_100765_",
-  "_128670_",
-  "_114236_",
-  "_112956_",
-  "_112955_",
-  "_129241_",
-  "_129060_",
-  "_097290_",
-  "_129059_",
-  "_129058_",
-  "_129056_",
-  "_114304_",
-  "_129057_",
-  "_128310_",
-  "_128309_",
-  "_122197_",
-  "_121999_",
-  "_122196_",
-  "_121998_",
-  "_121997_",
-  "_121494_",
-  "_111286_",
-  "_111637_",
-  "_132589_",
-  "_132404_",
-  "_129055_",
-  "_114303_",
-  "_128669_",
-  "_114235_",
-  "_097289_",
-  "_097288_",
-  "_132591_",
-  "_132393_",
-  "_128952_",
-  "_100764_",
-  "_128668_",
-  "_114234_",
-  "_111642_",
-  "_111641_",
-  "_132613_",
-  "_132597_",
-  "_132596_",
-  "_128667_",
-  "_100763_",
-  "_129120_",
-  "_097287_",
-  "_097286_",
-  "_132392_",
-  "_132391_",
-  "_132390_",
-  "_128951_",
-  "rebuffer1463",
-  "_100762_",
-  "_128666_",
-  "_114233_",
-  "_112954_",
-  "_112953_",
-  "_122042_",
-  "_122041_",
-  "_122040_",
-  "_113351_",
-  "_122039_",
-  "_122038_",
-  "_112952_",
-  "_111861_",
-  "_111860_",
-  "_122037_",
-  "_122036_",
-  "_122035_",
-  "_113350_",
-  "_122034_",
-  "_122033_",
-  "_112949_",
-  "_112951_",
-  "_112950_",
-  "_122032_",
-  "_122031_",
-  "_122030_",
-  "_122029_",
-  "_112485_",
-  "_122028_",
-  "_112948_",
-  "_111640_",
-  "_111639_",
-  "_122067_",
-  "_122052_",
-  "_122051_",
-  "_112337_",
-  "_112336_",
-  "_122026_",
-  "_112484_",
-  "_122027_",
-  "_122025_",
-  "_122024_",
-  "_122023_",
-  "_122022_",
-  "_112483_",
-  "_122021_",
-  "_112945_",
-  "_112947_",
-  "_112946_",
-  "_122020_",
-  "_122019_",
-  "_122018_",
-  "_122017_",
-  "rebuffer1432",
-  "_112482_",
-  "rebuffer1421",
-  "_122016_",
-  "rebuffer1499",
-  "rebuffer1389",
-  "_112942_",
-  "_112944_",
-  "_112943_",
-  "rebuffer1283",
-  "rebuffer1348",
-  "_132153_",
-  "_132152_",
-  "rebuffer1431",
-  "_121493_",
-  "rebuffer1346",
-  "_097284_",
-  "rebuffer1347",
-  "_097285_",
-  "_081597_",
-  "_112477_",
-  "_112476_",
-  "_126182_",
-  "_122195_",
-  "_122194_",
-  "_122193_",
-  "_100756_",
-  "rebuffer1296",
-  "rebuffer1295",
-  "_111285_",
-  "_121989_",
-  "_112478_",
-  "rebuffer1363",
-  "_100759_",
-  "rebuffer292",
-  "rebuffer1362",
-  "_100752_",
-  "_100751_",
-  "_100758_",
-  "_100754_",
-  "_100753_",
-  "rebuffer290",
-  "_121996_",
-  "_113344_",
-  "_113343_",
-  "_121993_",
-  "_100755_",
-  "rebuffer1498",
-  "_121991_",
-  "_113342_",
-  "rebuffer291",
-  "_100750_",
-  "rebuffer1345",
-  "_097282_",
-  "_097281_",
-  "_097280_",
-  "_113338_",
-  "_100328_",
-  "_086327_",
+  "_121841_",
+  "_113183_",
+  "_113182_",
+  "_113181_",
+  "_113178_",
+  "_101640_",
+  "_101639_",
+  "_101638_",
+  "_113179_",
+  "_113180_",
+  "_122252_",
+  "_122251_",
+  "_122250_",
+  "_122249_",
+  "_113177_",
+  "_121840_",
+  "_113176_",
+  "_101637_",
+  "_121839_",
+  "_121838_",
+  "_121837_",
+  "_121834_",
+  "_101636_",
+  "_101635_",
+  "_112584_",
+  "_121835_",
+  "_121836_",
+  "_121833_",
+  "_121832_",
+  "_121831_",
+  "_121828_",
+  "_121830_",
+  "_112583_",
+  "_121829_",
+  "_101634_",
+  "_101633_",
+  "_127543_",
+  "_127542_",
+  "_127541_",
+  "_121826_",
+  "_124695_",
+  "_112582_",
+  "_121827_",
+  "_114166_",
+  "_114165_",
+  "_127938_",
+  "_127514_",
+  "_101387_",
+  "_123106_",
+  "_112428_",
+  "_112427_",
+  "_112425_",
+  "_112424_",
+  "_112426_",
+  "_127640_",
+  "_123345_",
+  "_123335_",
+  "_123334_",
+  "_114689_",
+  "_123327_",
+  "_114077_",
+  "_114076_",
+  "_122362_",
+  "_122361_",
+  "_121824_",
+  "_121902_",
+  "_112579_",
+  "_121825_",
+  "_112581_",
+  "_112580_",
+  "_127939_",
+  "_127855_",
+  "_121823_",
+  "_121822_",
+  "_121821_",
+  "_121819_",
+  "_121820_",
+  "_123333_",
+  "_114164_",
+  "_121818_",
+  "_121817_",
+  "_121816_",
+  "_121815_",
+  "_121814_",
+  "_121812_",
+  "_121813_",
+  "_112578_",
+  "_127327_",
+  "_127326_",
+  "_127325_",
+  "_121901_",
+  "_117456_",
+  "_112577_",
+  "_125627_",
+  "_101632_",
+  "_101631_",
+  "rebuffer651",
+  "_127540_",
+  "_127539_",
+  "_127538_",
+  "_121900_",
+  "_121811_",
+  "_112576_",
+  "_125626_",
+  "_114163_",
+  "_114162_",
+  "_127537_",
+  "_127536_",
+  "_101630_",
+  "_101629_",
+  "_127535_",
+  "_127534_",
+  "_121810_",
+  "_125625_",
+  "_121899_",
+  "_113175_",
+  "_113174_",
+  "_113173_",
+  "_113172_",
+  "_113171_",
+  "_101626_",
+  "_113170_",
+  "_101628_",
+  "_101627_",
+  "_127639_",
+  "_127572_",
+  "_127571_",
+  "_112740_",
+  "_101625_",
+  "_124694_",
+  "_121808_",
+  "_121809_",
+  "_127509_",
+  "_123332_",
+  "_123331_",
+  "_123330_",
+  "_123329_",
+  "_112416_",
+  "_114688_",
+  "_123328_",
+  "_114161_",
+  "_114160_",
+  "_101373_",
+  "rebuffer1541",
+  "_127923_",
+  "rebuffer1634",
+  "rebuffer1633",
+  "_101365_",
+  "_101364_",
+  "_101386_",
+  "rebuffer1540",
+  "_101376_",
+  "_101377_",
+  "_101363_",
+  "_084414_",
+  "_123555_",
+  "_113163_",
+  "_113162_",
+  "_112423_",
+  "rebuffer1607",
+  "_101367_",
+  "_101381_",
+  "_101380_",
+  "_112419_",
+  "_112418_",
+  "_084419_",
+  "_084418_",
+  "_101379_",
+  "_101378_",
+  "_113161_",
+  "_101368_",
+  "_084413_",
+  "_101366_",
+  "rebuffer1608",
+  "_101384_",
+  "rebuffer1570",
+  "_112414_",
+  "_084412_",
+  "_113128_",
+  "_112422_",
+  "_112421_",
+  "_101369_",
+  "_101383_",
+  "_101382_",
+  "_101385_",
+  "_084411_",
+  "_084410_",
+  "_084378_",
+  "_101371_",
+  "_101370_",
+  "rebuffer1468",
+  "_101372_",
+  "_101375_",
+  "_101374_",
+  "_102027_",
+  "rebuffer1419",
+  "rebuffer1417",
+  "rebuffer1415",
+  "rebuffer1413",
   "u_result.hold_lost_q$_SDFFE_PP0P_",
   "u_result.out_lost_q$_SDFFE_PP0P_",
 ]
