@@ -19,8 +19,9 @@ CONFIG_FILES := signoff/acq.toml signoff/acq.limits.toml
 SIGNOFF_OUT := build/signoff
 SYNTH_EFFORT :=
 HANDOFF := build/handoff
-GRADE_PINS :=
+GRADE_PINS := handoff/slot_pins.lef
 CHECK_ROOT := build/checks
+CORE_RATIO := 1.6
 UTILIZATION_HELD :=
 else ifeq ($(GRADE),1200)
 BUILD := build/g1200/flow
@@ -31,8 +32,9 @@ CONFIG_FILES := signoff/acq_1200.toml signoff/acq_1200.limits.toml
 SIGNOFF_OUT := build/g1200/signoff
 SYNTH_EFFORT := high
 HANDOFF := build/g1200/handoff
-GRADE_PINS := handoff/acq.lef
+GRADE_PINS := handoff/slot_pins.lef
 CHECK_ROOT := build/g1200/checks
+CORE_RATIO := 1.6
 UTILIZATION_HELD := UTILIZATION_TARGET=none
 else ifeq ($(GRADE),compact)
 BUILD := build/compact/flow
@@ -43,8 +45,9 @@ CONFIG_FILES := signoff/acq_compact.toml signoff/acq_compact.limits.toml
 SIGNOFF_OUT := build/compact/signoff
 SYNTH_EFFORT :=
 HANDOFF := build/compact/handoff
-GRADE_PINS := handoff/acq.lef
+GRADE_PINS := handoff/slot_pins.lef
 CHECK_ROOT := build/compact/checks
+CORE_RATIO := 1.25
 UTILIZATION_HELD := UTILIZATION_TARGET=60
 else ifeq ($(GRADE),lp)
 BUILD := build/lowpower/flow
@@ -55,8 +58,9 @@ CONFIG_FILES := signoff/acq_lp.toml signoff/acq_lp.limits.toml
 SIGNOFF_OUT := build/lowpower/signoff
 SYNTH_EFFORT :=
 HANDOFF := build/lowpower/handoff
-GRADE_PINS := handoff/acq.lef
+GRADE_PINS := handoff/slot_pins.lef
 CHECK_ROOT := build/lowpower/checks
+CORE_RATIO := 1.6
 UTILIZATION_HELD :=
 CROSS_HOLD := 20
 else ifeq ($(GRADE),wide)
@@ -68,8 +72,9 @@ CONFIG_FILES := signoff/acq_wide.toml signoff/acq_wide.limits.toml
 SIGNOFF_OUT := build/wide/signoff
 SYNTH_EFFORT :=
 HANDOFF := build/wide/handoff
-GRADE_PINS := handoff/acq.lef
+GRADE_PINS := handoff/slot_pins.lef
 CHECK_ROOT := build/wide/checks
+CORE_RATIO := 1.6
 UTILIZATION_HELD := UTILIZATION_TARGET=52.5 UTILIZATION_SPAN=1.5
 CROSS_HOLD := 20
 GRADE_MODELS := wide/fakeram_256x128.sv
@@ -188,7 +193,7 @@ equivalence: global
 # A grade that takes an earlier release's pins is compared with its
 # abstract: the 1.2 GHz grade pin by pin, the compact derivative by side
 # and order.
-FLOOR_CHECK = CHECK_DEF=$(1) $(if $(GRADE_PINS),$(if $(filter compact,$(GRADE)),PIN_ORDER,PINS)_FROM=$(GRADE_PINS)) \
+FLOOR_CHECK = CORE_RATIO=$(CORE_RATIO) CHECK_DEF=$(1) $(if $(GRADE_PINS),$(if $(filter compact,$(GRADE)),PIN_ORDER,PINS)_FROM=$(GRADE_PINS)) \
   $(OPENROAD) scripts/check_floorplan.tcl
 
 check: place
@@ -215,12 +220,21 @@ check-bad: global
 	  $(RESULTS)/global.def > $(RESULTS)/bad_orient.def
 	! $(call FLOOR_CHECK,$(RESULTS)/bad_orient.def)
 
+# The check must refuse a core stretched north and south by 1.4 (2.24:1 at
+# release 1.1's size).
+.PHONY: check-ratio-bad
+check-ratio-bad: global
+	awk '/^ROW /{$$5 = int($$5 * 1.4)} /^DIEAREA /{$$8 = int($$8 * 1.4)} {print}' \
+	  $(RESULTS)/global.def > $(RESULTS)/bad_ratio.def
+	! $(call FLOOR_CHECK,$(RESULTS)/bad_ratio.def) > $(LOGS)/check_ratio_bad.log 2>&1
+	grep -q '^core height over width .* MISS$$' $(LOGS)/check_ratio_bad.log
+
 ifeq ($(GRADE),1062)
 bench:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench eco-bench global early equivalence check-global check-bad xcheck xcheck-bad ci-scan g1200-ci compact-ci \
-  lp-ci wide-ci
+ci: bench eco-bench model-check phase-cases phase-cases-bad global early equivalence check-global check-bad \
+  check-ratio-bad xcheck xcheck-bad ci-scan g1200-ci compact-ci lp-ci wide-ci
 
 
 # The chains are checked on the netlist of global placement, where CI stops.
@@ -343,6 +357,7 @@ wide-%:
 
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/phase_cases.mk
 
 # release 1.1's RTL and bench: the patch on a copy of rtl/ and tb/, which
 # the ECO, the 1.2 GHz grade and the compact derivative read. The copy is

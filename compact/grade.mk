@@ -10,7 +10,7 @@
 lock-design: eco-tree
 	signoff run $(CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design
 
-ci: lock-design global early equivalence check-global check-bad check-order-bad
+ci: lock-design global early equivalence check-global check-bad check-ratio-bad check-order-bad
 
 # The floorplan check must refuse a layout with two result pins swapped.
 check-order-bad: global

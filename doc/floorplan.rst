@@ -243,9 +243,11 @@ Checks
 ``make check`` reads the placed layout and holds it to this floorplan. It
 prints each figure and fails on a miss. The rules are the following.
 
-- The core has exactly the sites and rows of the build's settings (2,960
-  by 947 here), so its ratio is theirs (1.5997:1) with the long edges west
-  and east, and the macros add up to 9,724 um2.
+- The core has the sites and rows of the build's settings within 0.5 nm
+  (2,960 by 947 here), and the macros add up to 9,724 um2.
+- The core's height over width is within 0.02 of the grade's target ratio,
+  which the Makefile sets in ``CORE_RATIO`` (1.6 here, against the core's
+  1.5997), so the long edges are west and east.
 - Utilization after placement is at most 62%, a ceiling for routing. The
   52% that sizes the outline is measured on the routed database.
 - Every macro is R0 or MY, lies inside the core and overlaps no other
@@ -265,7 +267,9 @@ prints each figure and fails on a miss. The rules are the following.
 
 The check also prints the cell density of the four regions above, which
 it reports without judging. ``make check-bad`` turns one frame-buffer macro
-to R90 and expects the check to fail.
+to R90 and expects the check to fail. ``make check-ratio-bad`` stretches the
+die and rows of the DEF of global placement north and south by 1.4 (2.24:1
+for this core) and expects the check to fail on the core's ratio.
 
 1.2 GHz grade
 -------------

@@ -9,7 +9,7 @@
 bench: eco-tree
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-ci: bench global early equivalence check-global check-bad check-pin-bad
+ci: bench global early equivalence check-global check-bad check-ratio-bad check-pin-bad
 
 # The floorplan check must refuse a layout with one pin off its place in
 # release 1.1's abstract.

@@ -51,17 +51,25 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 figure "placed instances" "$unplaced unplaced" [expr {$unplaced == 0}]
-# The core's size and shape are the build's settings (FLOW_GRADE): sites
-# of 0.054 um and rows of 0.27 um, long edges west and east.
+# The core's size is the build's settings (FLOW_GRADE), in sites of 0.054 um
+# and rows of 0.27 um.
 source $::env(FLOW_GRADE)
 lassign $::grade(core) sites rows
-set ratio [expr {$rows * 0.27 / ($sites * 0.054)}]
-figure "core (um)" [format "%.3f x %.3f, %.4f:1, settings %d sites by %d rows, %.4f:1" \
-  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] \
-  [expr {($core_top - $core_bottom) / ($core_right - $core_left)}] $sites $rows $ratio] \
-  [expr {abs($core_right - $core_left - $sites * 0.054) < 0.0005
-    && abs($core_top - $core_bottom - $rows * 0.27) < 0.0005
-    && abs(($core_top - $core_bottom) / ($core_right - $core_left) - $ratio) < 0.001 && $ratio > 1}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+figure "core (um)" [format "%.3f x %.3f, settings %d sites by %d rows" $core_width $core_height $sites $rows] \
+  [expr {abs($core_width - $sites * 0.054) < 0.0005 && abs($core_height - $rows * 0.27) < 0.0005}]
+
+# The ratio target (CORE_RATIO) is the requirements' 1.6:1 outline, or
+# 1.25:1 in the compact derivative's limits, never the settings.
+set ratio [expr {$core_height / $core_width}]
+set target [expr {[info exists ::env(CORE_RATIO)] ? $::env(CORE_RATIO) : ""}]
+if {[string is double -strict $target]} {
+  figure "core height over width" [format "%.4f, target %s within 0.02" $ratio $target] \
+    [expr {abs($ratio - $target) < 0.02}]
+} else {
+  figure "core height over width" [format "%.4f, no target in CORE_RATIO" $ratio] 0
+}
 figure "macro area (um2)" [format %.0f $macro_area] [expr {abs($macro_area - 9724) < 5}]
 figure "utilization (%)" [format "%.1f, at most 62" $utilization] [expr {$utilization <= 62.0}]
 
