@@ -204,6 +204,7 @@ def main(argv=None):
         name for name in os.listdir(args.cases)
         if os.path.isfile(os.path.join(args.cases, name, "expect.hex")))
     edges = os.path.join(args.cases, "rate_edges")
+    half_symbol = os.path.join(args.cases, "half_symbol")
     if not names:
         print("no cases found")
         return 2
@@ -263,6 +264,13 @@ def main(argv=None):
         from model import gen_rate_cases
         print("rate edges, by the rate-edge generator's check:")
         status = gen_rate_cases.check(edges)
+        failed += bool(status)
+        passed += not status
+
+    if not args.names and os.path.isdir(half_symbol):
+        from model import gen_phase_cases
+        print("half-symbol starts, by the half-symbol generator's check:")
+        status = gen_phase_cases.check(half_symbol)
         failed += bool(status)
         passed += not status
 

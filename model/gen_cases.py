@@ -22,7 +22,7 @@ class Case:
     def __init__(self, name, seed, text, modcod, freq, esn0, short=False, pilots=True,
                  code=0, taps=(1.0,), ppm=0.0, rolloff=0.25, header=750, status="ok",
                  rates=(2.0,), rate_index=0, channel=0, passes=2, retries=3, rms=40.0, sps=2.0,
-                 tolerances=None, **registers):
+                 tolerances=None, instant=None, **registers):
         self.name = name
         self.seed = seed
         self.text = text
@@ -45,6 +45,7 @@ class Case:
         self.rms = rms
         self.sps = sps
         self.tolerances = tolerances
+        self.instant = instant
         self.registers = registers
 
 
@@ -172,6 +173,10 @@ def build(case, variant=None):
     frames = [dvbs2.Frame(case.modcod, case.short, case.pilots, code, rng) for _ in range(before + after)]
     symbols = np.concatenate([f.symbols for f in frames])
     header_time = 2 * header + rng.uniform(-0.5, 0.5)
+    if case.instant is not None:
+        # Symbol instants at this fraction of a symbol after a multiple of
+        # sps samples. The draw above stays, so the later draws do not move.
+        header_time = case.sps * (math.floor(2 * header / case.sps) + case.instant)
     start = header_time - channel.sps * before * length
 
     samples = channel.transmit(symbols, start, 2 * LINES, rng)

@@ -96,6 +96,12 @@ loop-slack-bad: eco
 	  $(LAYOUT) scripts/loop_slack.tcl > $(LOOP_DIR)/placed.log 2>&1
 	grep -q '^loop slack: no SPEF' $(LOOP_DIR)/placed.log
 
+# every case against the reference model, exact.hex bit for bit
+.PHONY: model-check
+
+model-check:
+	python3 -m model.check
+
 # model frequency error over fresh workload draws, minutes, outside CI
 .PHONY: model-fresh model-fresh-ladder
 
