@@ -234,19 +234,13 @@ Floorplan check
 ~~~~~~~~~~~~~~~
 
 Two items of the floorplan check (``scripts/check_floorplan.tcl``,
-*Floorplan*, Checks) changed for the derivative, and both serve every
-build.
+*Floorplan*, Checks) depend on the build, and both serve every build.
 
-The core's size and ratio come from the build's settings file, which the
-Makefile passes in ``FLOW_GRADE`` (design review, DR-39). The placed core
-must measure the settings' sites of 0.054 um and rows of 0.27 um within
-0.5 nm, and its height over width must equal theirs within 0.001 and
-exceed 1, so the long edges stay west and east. The check thus holds the
-derivative to 3,126 sites by 782 rows (1.2508:1), and releases 1.0 to 1.2
-to 2,960 by 947 (1.5997:1). Until the derivative, it held every core to
-1.6:1 within 0.02, which the derivative's core fails. A die of the right
-area but another shape, such as the 1.63:1 die of DR-39 or the right die
-on its side, fails the new item.
+The core item holds the derivative to the sites and rows of its settings
+file, 3,126 by 782 (1.2508:1), and to a target ratio of 1.25
+(``CORE_RATIO`` in the Makefile), the outline that its limits fix (design
+review, DR-39). A die of the right area but another shape, such as the
+1.63:1 die of DR-39 or the right die on its side, fails the ratio.
 
 The pins' sides and order are compared with an earlier release's abstract
 when ``PIN_ORDER_FROM`` names one (DR-40). The Makefile names release 1.1's
@@ -414,7 +408,10 @@ within 20 um of a cluster's middle. Every input must come from a tie cell
 and every flop clock from ``clk_core``, no output may drive a load, and a
 tie may drive spares only. Each spare must be fixed, on a row and its site
 grid, clear of the macros and of every other cell. ``make
-lp-spares-check`` runs it on the layout of global placement in CI, and
+lp-spares-check`` runs it in CI on the layout of detailed placement, the
+first legal one (global placement may leave a cell over a fixed spare
+until legalization moves it, as it did for one cell of the wide-word
+derivative's build at ed83e7e), and
 ``make lp-spares-routed`` on the routed layout at sign-off, where it also
 writes ``spares.csv`` for the hand-off. On run l3 it found 810 spares,
 1.05% of 76,887 cells, and 18.92 um as the largest distance.

@@ -23,7 +23,7 @@ bench: tree
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 ci: bench trace-compare-ci trace-compare-bad queue-bad gate-check-bad gate-share gate-share-bad global early \
-  equivalence check-global check-bad check-pin-bad spares-check spares-check-bad
+  equivalence check-global check-bad check-ratio-bad check-pin-bad spares-check spares-check-bad
 
 # The floorplan check must refuse a layout with one pin off its place in
 # release 1.1's abstract.
@@ -34,14 +34,16 @@ check-pin-bad: global
 	grep -q '^pin .* differs from the abstract' $(LOGS)/check_pin_bad.log
 
 # spare cells: count, reach, ties and open outputs; the check must refuse a
-# layout with one cluster renamed away
+# layout with one cluster renamed away. It reads detailed placement, the
+# first legal one: global placement leaves cells off the site grid, over a
+# fixed spare until legalization moves them.
 .PHONY: spares-check spares-check-bad
-spares-check: global
-	CHECK_DEF=$(RESULTS)/global.def $(OPENROAD) scripts/check_spares.tcl
+spares-check: place
+	CHECK_DEF=$(RESULTS)/placed.def $(OPENROAD) scripts/check_spares.tcl
 
-spares-check-bad: global
-	sed 's/\<spare_c04_r05_/keep_c04_r05_/g' $(RESULTS)/global.def > $(RESULTS)/bad_spares.def
-	! cmp -s $(RESULTS)/global.def $(RESULTS)/bad_spares.def
+spares-check-bad: place
+	sed 's/\<spare_c04_r05_/keep_c04_r05_/g' $(RESULTS)/placed.def > $(RESULTS)/bad_spares.def
+	! cmp -s $(RESULTS)/placed.def $(RESULTS)/bad_spares.def
 	! CHECK_DEF=$(RESULTS)/bad_spares.def $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/spares_bad.log 2>&1
 	grep -q '^farthest from a cluster .*MISS' $(LOGS)/spares_bad.log
 
