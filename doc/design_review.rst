@@ -328,7 +328,8 @@ mutants check that stays open.
        frequency to about one unit. Later passes close the loop for the
        phase and the symbol store.
      - ``make model-fresh``, ``workload``
-     - fixed: 0/1/43, 3 of 60 beyond 32 (DR-28), ``make model-fresh``
+     - fixed: 0/1/43, 2 of 60 beyond 32 (DR-28), ``make model-fresh``
+       at ed83e7e
    * - DR-26
      - After the measuring pass, a window without a complete pilot block
        handed on the closed loop's own frequency. The workload without

@@ -159,6 +159,17 @@ dropped. Words that reach the core after the 3,072nd are read from the FIFO
 and dropped, so the frame buffer holds exactly the 3,072 words that followed
 the enable, with the oldest at word address 0.
 
+The channelizer must hold the channel's level between 24 and 127 LSB rms
+for a valid acquisition, counting I and Q together. In the reference model
+at 30 dB Es/N0, 40 draws at each level over the four families were all
+``ok`` in that range with the frequency within 1 of the truth (2^-16
+cycles a symbol), although 35% of the samples reach full scale at 127 LSB
+(``python3 -m model.timing_start --part level``). From 6 to 16 LSB, 3 to 5
+of the 40 records ended about 44 off in frequency, and at 4 LSB 16 reported
+a wrong MODCOD as ``ok``. The search unit's default gains are set for about
+40 LSB, and the gain of its timing detector falls with the square of the
+level.
+
 Result port
 -----------
 
@@ -362,7 +373,12 @@ unmapped address, or a read of an unmapped address, completes with SLVERR
      - ``RATE0`` .. ``RATE7``
      - RW
      - 0x20000
-     - bits 17:0 samples per symbol of candidate n, 16 fractional bits
+     - bits 17:0 samples per symbol of candidate n, 16 fractional bits.
+       The signal's true rate must lie within 250 ppm of an enabled
+       candidate for a valid acquisition (reference model at 27 dB
+       Es/N0, ``python3 -m model.timing_start --part rate_offset``). A
+       signal farther from every enabled candidate is outside the input
+       range.
    * - 0x060 + 4n
      - ``RESULT0`` .. ``RESULT3``
      - RO

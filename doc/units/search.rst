@@ -74,9 +74,10 @@ corrections has 6,141 symbols.
 Start step
 """"""""""
 
-The window starts at an arbitrary point of the symbol period. Where its
-first sample lies half a symbol from the symbol instants, ``t_0`` falls on
-a transition, which is the detector's unstable zero: the mean error there
+The window starts at an arbitrary point of the symbol period. We call the
+distance from the last symbol instant to the first sample of the window, in
+symbols, the start phase. At a start phase of half a symbol ``t_0`` falls
+on a transition, which is the detector's unstable zero: the mean error there
 is 0, and at high Es/N0 the loop can stay for well over 1,000 symbols. We
 therefore run the first 80 symbols of a pass with the loop open (``e_k =
 0``, below) and look at the contrast of the first 64, the rate metric's
@@ -95,10 +96,50 @@ within about a quarter symbol of the instants. The pass is one symbol
 shorter when the step grows.
 
 The test is made on every pass at every candidate rate, including the
-wrong ones, whose metric it changes a little. At 8 dB Es/N0 it takes the
-wrong side in about 2 of 100 windows that start on the symbol instants
-(``python3 -m model.timing_start``), which leaves the loop on the unstable
-zero as without the test. A recapture draws again.
+wrong ones, whose metric it changes a little. In the reference model at
+27 dB Es/N0 the step was taken in every window with a start phase from 0.3
+to 0.7 and in none at 0.2 and below or 0.8 and above. At 0.25 and 0.75,
+where either side leaves the loop a quarter symbol off, it was taken in 4
+to 14 of 20 windows. At 8 dB the test took the wrong side in 14 of 800
+windows that start on the symbol instants (1 to 6 of 200 for each of the
+four families, most for 32APSK) and in 8 of 800 that start half a symbol
+from them. Such a window leaves the loop near the unstable zero, and in
+these draws it settled only after 930 to 2,590 symbols. A recapture draws
+again. Both figures come from ``python3 -m model.timing_start --part
+start``.
+
+The start phase does not decide the outcome. For 8PSK 2/3 at 27 dB
+with the header 300 to 1,500 symbols into the window, ``CARRIER_PASSES`` 2
+and ``RETRIES`` 0, the reference model gave the following over 40 draws at
+each phase (``python3 -m model.timing_start --part phases``). Every
+``ok`` record had its frame start within one sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start phase
+     - ``ok``
+     - ``bad_header`` or ``no_sof``
+     - ``ok`` with the frequency more than 32 off
+   * - 0
+     - 40
+     - 0
+     - 0
+   * - 0.25
+     - 40
+     - 0
+     - 1
+   * - 0.5
+     - 40
+     - 0
+     - 0
+   * - 0.75
+     - 40
+     - 0
+     - 0
+
+The one record off in frequency is 44 off, a wrong turn choice of the
+carrier unit's measuring pass.
 
 Interpolator
 """"""""""""
@@ -145,11 +186,61 @@ values of ``rs_kp`` and ``rs_ki``, and ``I_-1 = 0``:
 ``P_k`` and ``I_k`` carry 24 fractional bits, so the integral part can move
 the rate by at most 1/64 of its nominal value. That bound keeps a wrong
 candidate from being pulled onto the true rate of its neighbour, which
-would blur the rate metric. With the default shifts (``kp`` = 2, ``ki`` =
-4) and a signal of 40 sample units rms, the loop settles within about 700
-symbols at 9 dB Es/N0 and the on-time point then stays within about 0.02
-symbols rms of the true instant, also at a carrier offset of 20% of the
-symbol rate.
+would blur the rate metric. It is not the capture range.
+
+With the default shifts (``kp`` = 2, ``ki`` = 4), a signal of 40 sample
+units rms and the true rate, the loop settles by symbol 630 at the latest
+at 9 dB Es/N0 and by symbol 710 at 8 dB, taking settled to mean that 95%
+of the next 200 on-time points lie within 0.1 symbol of the true instant.
+A window that starts half a symbol from the instants is settled from
+symbol 66, once the start step is taken. After settling, the on-time point
+stays 0.016 to 0.041 symbols rms from the true instant at 9 dB and a
+carrier offset of 5%, and 0.019 to 0.057 at an offset of 20%. The figure
+depends on the start phase, and even at 27 dB it is 0.006 to 0.034. These
+are medians over 20 draws of 8PSK 2/3 and of QPSK 2/3 at each of twelve
+start phases from 0 to 0.9 (``python3 -m model.timing_start --part
+start``).
+
+The capture range around a candidate is far narrower than the integral's
+bound of 1/64. With one candidate at 2.0 samples per symbol and the true
+rate off it by the offsets below, the reference model gave the following
+at 27 dB, over 32 draws at each offset of QPSK 2/3 and 8PSK 2/3 in turn,
+with the header about 750 symbols into the window and two carrier passes
+(``python3 -m model.timing_start --part rate_offset``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset (ppm)
+     - ``ok`` of 32, + / -
+     - ``ok`` with the frequency more than 32 off, + / -
+   * - 0
+     - 32
+     - 0
+   * - 250
+     - 32 / 32
+     - 0 / 0
+   * - 500
+     - 32 / 32
+     - 3 / 1
+   * - 750
+     - 32 / 32
+     - 22 / 21
+   * - 1,000
+     - 32 / 32
+     - 27 / 25
+   * - 1,250
+     - 26 / 25
+     - 25 / 25
+   * - 2,000
+     - 22 / 26
+     - 22 / 26
+
+At 500 and 750 ppm all but two of the records that fail end 42 to 45 off,
+a wrong turn choice of the carrier unit's measuring pass, with the right
+MODCOD and the frame start within two samples. From 1,000 ppm on many are
+thousands of units off, where the loop has slipped symbols. The interface
+states the resulting input range under ``RATE0`` .. ``RATE7``.
 
 Rate metric
 """""""""""

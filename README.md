@@ -40,7 +40,7 @@ on size explains.
 | mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 28 of 30, and 18 of 20 | 28 of 30, and 18 of 20 | sign-off |
 | coverage | 90% of lines and branches | 96.6% of lines, 96.5% of branches | 96.4% of lines, 96.4% of branches | 96.6% of lines, 96.5% of branches | 96.5% of lines and 96.4% of branches | 96.5% of lines and 96.4% of branches | sign-off |
 | equivalence | layout netlist equal to the RTL | ECO netlist equivalent to the patched RTL, strict | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | `make eco-equivalence`, `make g1200-final-equivalence`, `make compact-final-equivalence`, `make lp-final-equivalence`, `make wide-final-equivalence` |
-| carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (3 draws beyond 32) | same RTL as release 1.1 | same RTL as release 1.1 | port traces equal to release 1.1's | port traces equal to release 1.4's | `make model-fresh` at ffb726d, `make lp-trace-compare`, `make wide-trace-compare` |
+| carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (2 draws beyond 32) | same RTL as release 1.1 | same RTL as release 1.1 | port traces equal to release 1.1's | port traces equal to release 1.4's | `make model-fresh` at ed83e7e, `make lp-trace-compare`, `make wide-trace-compare` |
 | size | about 50,000 cells (1.1); about 72,000 expected, at most 150,000 (1.2); about 69,000 expected, at most 150,000 (1.3); about 70,000 expected, at most 150,000 (1.4, 1.5) | 69,029 synthesized cells of the patched RTL at `TAPS` = 3 | 68,393 synthesized cells | 69,029 synthesized cells | 68,859 synthesized cells | 70,228 synthesized cells | sign-off |
 | ECO cells added | at most twice the plan's estimate of 554 | 596 | no ECO | no ECO | no ECO | no ECO | sign-off (frozen) |
 | ECO start cells moved | none | 0 moved, 334 removed and named, 25 resized | no ECO | no ECO | no ECO | no ECO | sign-off (frozen) |
@@ -90,11 +90,14 @@ What each release changed, and its release check, are in
 
 ## Known limits
 
-- About 5% of frames at 14 dB end 43.6 units (2^-16 cycles a symbol) off
+- About 3% of frames at 14 dB end 43.6 units (2^-16 cycles a symbol) off
   in frequency, against a tolerance of 32, when the half-header step picks
-  the wrong whole turn (DR-28). That is 3 of 60 fresh workload draws, 2 of
+  the wrong whole turn (DR-28). That is 2 of 60 fresh workload draws, 2 of
   60 for 8PSK and 4 to 6 of about 54 for QPSK at 8 to 9 dB (`python3 -m
   model.fresh_draws --margins`). The 90th percentile meets the tolerance.
+  A header 100 to 140 symbols into the window picks the wrong turn in 12
+  of 80 QPSK and 8PSK draws even at 27 dB, and none at 300, 700 or 750
+  symbols (`python3 -m model.timing_start --part header_position`).
 - Measured the same way, 16APSK 2/3 acquires down to 13 dB and 32APSK 3/4
   down to 12 dB (`make model-fresh-ladder`). The fresh draws cover capture
   start 0 and the workload's channel only.
