@@ -498,14 +498,14 @@ reported with ``ok``.
 The model sweep (``python3 -m model.search --sweep 2000``) draws 2,000
 fresh signals at 9 dB, with MODCODs 4, 11, 13, 19 and 24, carrier offsets
 within ±20%, roll-off 0.20 to 0.35, symbol rates within ±200 ppm and the
-header anywhere in the window. In the 1,886 draws in which the correlator
+header anywhere in the window. In the 1,874 draws in which the correlator
 found the true header, the coarse error was 0.0052 cycles per symbol rms,
-0.0146 at the 99th percentile, 0.0189 at the 99.9th and 0.0201 at most.
-For the 380 draws of MODCOD 19 the sweep also decodes the stored header
+0.0144 at the 99th percentile, 0.0183 at the 99.9th and 0.0208 at most
+(run at bb4e21b, 2 min 30 s on four cores). For the 378 draws of MODCOD 19 the sweep also decodes the stored header
 from a coarse frequency set off the true one by a fixed error of random
 sign:
 
-.. list-table:: MODCOD 19 decoded wrongly with ``pls_ok``, of 380 draws
+.. list-table:: MODCOD 19 decoded wrongly with ``pls_ok``, of 378 draws
    :header-rows: 1
 
    * - coarse error
@@ -515,36 +515,43 @@ sign:
      - 0
      - 0
    * - 0.0195
-     - 12
+     - 11
      - 0
    * - 0.0198
-     - 71
+     - 77
      - 0
    * - 0.0234
-     - 331
+     - 330
      - 0
    * - 0.0260
-     - 247
+     - 250
      - 0
    * - 0.0273
-     - 343
-     - 13
+     - 338
+     - 8
    * - 0.0300
-     - 276
-     - 294
+     - 274
+     - 293
 
-Five trials already fail at 0.0195, which is near the 99.9th percentile
-of the coarse error. Seven trials hold to 0.0260, about 1.3 times the
-largest error seen, so the decoder runs seven. Nine would reach about 0.035
+Five trials already fail at 0.0195, which is above the 99.9th percentile
+of the coarse error, and 2 of the 1,874 draws lay beyond it. Seven trials
+hold to 0.0260, about 1.25 times the largest error seen, so the decoder
+runs seven. Nine would reach about 0.035
 for another 862 cycles.
 
 The largest coarse errors belong to headers near the start of the window,
-where the timing loop has not settled yet. With every header at stream
-symbol 140 (``python3 -m model.search --sweep 4000 --header 140``), 3,711
-of 4,000 draws found the true header, and their coarse error was 0.0061
-rms, 0.0209 at the 99.9th percentile and 0.0246 at most. Five trials missed
-12 of them and seven none, so seven trials still cover this case, with less
-margin.
+where the timing loop has not settled yet. The loop is open for the first
+80 symbols of a pass (Start step), so a header at symbol 140 meets a loop
+closed for only 60 symbols. With every header at stream symbol 140
+(``python3 -m model.search --sweep 4000 --header 140``, run at bb4e21b, 4
+min 30 s on four cores), 3,558 of 4,000 draws found the true header, and
+their coarse error was 0.0068 rms, 0.0189 at the 99th percentile, 0.0278
+at the 99.9th and 0.0357 at most. 30 of them lay beyond the reach of five
+trials and 4 beyond that of seven, so seven trials do not cover every
+header this close to the start. With MODCOD 19 and a set error of 0.0273,
+33 of 712 decodes were wrong with ``pls_ok``. Before the start step the
+same run had found the true header in 3,711 draws, with 0.0246 at most and
+none beyond seven trials.
 
 Decoder decision
 """"""""""""""""

@@ -105,9 +105,13 @@ What each release changed, and its release check, are in
   store can hold turned symbols. The record's frequency is the measured one
   and does not depend on them.
 - The seven decoder trials reach ±0.0273 cycles a symbol, but a header in
-  the first 150 symbols of the window can leave a coarse error of 0.0326.
-  Three model draws of MODCOD 19 at 9 dB decode a wrong MODCOD with `ok`
-  (DR-21).
+  the first 150 symbols of the window can leave a larger coarse error:
+  with every header at symbol 140, 4 of 3,558 model draws at 9 dB lay
+  beyond 0.0273 (largest 0.0357), more than before the timing loop's open
+  start, which leaves the loop only 60 closed symbols before such a header
+  (`python3 -m model.search --sweep 4000 --header 140` at bb4e21b; DR-21).
+  At a set error of 0.0273, 33 of 712 decodes of MODCOD 19 were a wrong
+  MODCOD with `ok`.
 - In release 1.0 only, a capture reset less than about 8 core cycles before
   an `ok` record, or while the record waits for room or in the buffer,
   leaves its frame start in the old time base (DR-23). From release 1.1 on
