@@ -403,6 +403,9 @@ Records
 - ``lowpower.rst``: the low-power revision's runs l1 to l3, the macro
   gate hangs that broke ``clk_core`` skew in l2, power before and after,
   and the revision's own measurements.
+- ``timing_start.rst``: the timing loop's start mend, the new runs r9,
+  e2, g5, c2, l4 and w2 of every release, the slot pins, and how far
+  their sign-off got.
 - ``wide.rst``: the wide-word derivative's run w1, its placement, sign-off
   and own measurements, and where release 1.4's hold buffers went.
   ``wide_placed.png`` and ``wide_routed.png`` are its pictures.

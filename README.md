@@ -21,6 +21,15 @@ buffer in six 256x128 SRAM banks in place of twelve 256x64.
 
 ## Targets and results
 
+The table's figures are those of runs r8, e1, g4, c1, l3 and w1, made
+before the timing loop's start mend (commit ed83e7e). The RTL on this
+branch carries the mend, and every release was laid out again on it (runs
+r9, e2, g5, c2, l4 and w2, whose hand-off views are in `handoff/`). Of
+their sign-offs, `acq_lp` (l4) and `acq_wide` (w2) passed, `acq_compact`
+(c2) failed on slew at nine scan output gates (0.348 ns against 0.32 ns),
+and `acq`, `acq_eco` and `acq_1200` have not been run to the end
+(`runs/timing_start.rst`). The new runs are not signed off.
+
 Each build's column names its run and commits in the first row. Figures through the SRAMs rest on their
 typical-only Liberty views and are estimates. Release 1.1's block is about
 38% larger than the planned 50,000 cells, as the specification's section
