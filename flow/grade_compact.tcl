@@ -11,6 +11,9 @@ set ::grade(north_start) array
 # release 1.1's pin sides and order, on places that the pin placer picks
 set ::grade(pins) ""
 set ::grade(pin_order) handoff/slot_pins.lef
+# scan_mode buffered in four groups of output gates (scan_stitch.tcl): as
+# one net it read 0.348 ns of slew at sign-off (limit 0.32) in run c2
+set ::grade(scan_mode_groups) 4
 # upper strap offsets derived from the core's size (pdn.tcl)
 set ::grade(strap_offsets) derived
 # target density of global placement

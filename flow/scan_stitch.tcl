@@ -77,6 +77,7 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain domain length first last"
 set scan_mode [port_net $block scan_mode]
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set out_gates {}
 dict for {domain count} $chain_domains {
   set flops [lsort -command {apply {{a b} {
     expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} [dict get $domain_flops $domain]]
@@ -112,10 +113,42 @@ dict for {domain count} $chain_domains {
     lassign [centre [lindex $members end]] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    lappend out_gates $gate
 
     puts $report "$chain $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
     incr chain
   }
 }
 close $report
+
+# scan_mode reaches the 16 output gates spread along the core's edges. A
+# grade that sets scan_mode_groups splits them, by x, into that many groups
+# of neighbours, each behind a buffer of its own at the group's centre, so
+# that no one net spans the edge.
+if {[info exists ::grade(scan_mode_groups)]} {
+  set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+  set gates [lsort -command {apply {{a b} {
+    expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $out_gates]
+  set total [llength $gates]
+  set groups $::grade(scan_mode_groups)
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $gates [expr {$group * $total / $groups}] [expr {($group + 1) * $total / $groups - 1}]]
+    set net [odb::dbNet_create $block "scan_mode_group_$group"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_mode_buffer_$group"]
+    [$buffer findITerm A] connect $scan_mode
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach gate $members {
+      set pin [$gate findITerm B]
+      $pin disconnect
+      $pin connect $net
+      lassign [centre $gate] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
 global_connect
