@@ -58,14 +58,14 @@ routed-image: eco
 	pngquant --force --posterize 2 --quality 0-40 16 --output runs/wide_routed.png $(BUILD)/routed.png
 
 # The cross-clock report must refuse a layout without extracted parasitics,
-# and the compact derivative's routed layout, whose hold from clk_cfg to
-# clk_core keeps under 20 ps at FF.
+# and this layout with the clk_core pin 30 ps behind clk_cfg's, which leaves
+# under 20 ps of hold from clk_cfg to clk_core at FF.
 .PHONY: cross-clock-bad
 cross-clock-bad: eco
 	! $(ROUTED) CORNER=slow SPEF=$(RESULTS)/missing.spef SDC=$(FUNC_SDC) $(LAYOUT) scripts/cross_clock.tcl
-	$(MAKE) GRADE=compact eco
-	! CHECK_DEF=build/compact/flow/results/final.def CORNER=fast SPEF=build/compact/flow/results/final.spef \
-	  SDC=$(FUNC_SDC) CROSS_HOLD=$(CROSS_HOLD) $(LAYOUT) scripts/cross_clock.tcl > $(LOGS)/cross_clock_bad.log 2>&1
+	{ cat $(FUNC_SDC); echo 'set_clock_latency -source 30 [get_clocks clk_core]'; } > $(BUILD)/cross_clock_bad.sdc
+	! $(ROUTED) CORNER=fast SPEF=$(RESULTS)/final.spef SDC=$(BUILD)/cross_clock_bad.sdc \
+	  CROSS_HOLD=$(CROSS_HOLD) $(LAYOUT) scripts/cross_clock.tcl > $(LOGS)/cross_clock_bad.log 2>&1
 	grep -q '^clk_cfg to clk_core hold .*MISS, under 20' $(LOGS)/cross_clock_bad.log
 
 # The derivative's abstract must have release 1.1's size, pins, pin shapes
