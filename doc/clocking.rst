@@ -70,7 +70,10 @@ symbol RAM 25 ps early in run r5, for 84.7 ps of skew at SS.
 
 ``clk_cfg`` has far fewer registers than ``clk_core``, so its own tree is
 about 120 ps shorter. Five ``BUFx4`` at its root delay it until its mean
-arrival is within 10 ps of that of ``clk_core``.
+arrival is within 10 ps of that of ``clk_core``. That is judged on the
+placement estimate at the clock tree stage. On the routed runs the means
+differ by 1.3 ps (e2) to 16.5 ps (c3) at SS, and every path between the
+two clocks is timed by the sign-off.
 
 Skew schedule
 -------------
@@ -309,6 +312,14 @@ clock pin slew aim and the same macro hangs, and ``clk_cfg`` is again
 delayed at its root until it arrives within 10 ps of ``clk_core``. The
 figures in this section are from the routed run g4 with extracted
 parasitics (``runs/g1200.rst``).
+
+Run g5, the grade laid out again on the resampler with the open loop start
+(``runs/timing_start.rst``), placed with more stages below zero and took
+27 late groups, of 5 to 50 ps intended, in the equalizer, the frequency
+estimator, the phase loop, the header decoder, the resampler and the SOF
+correlator. They came out 8.1 ps early to 19.7 ps late at SS, and every
+path into them keeps 16.3 ps or more of hold at FF (``make
+g1200-metrics``). Its ``clk_core`` insertion delay is 329.3 ps at SS.
 
 Our schedule is derived from the placed timing at SS with ideal clocks.
 The frame-buffer lead follows the same rule as before. The placed slack

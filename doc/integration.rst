@@ -6,8 +6,8 @@ list what the top must provide and what it can rely on. Port behaviour,
 registers and reset effects are specified in the interface document
 (*Blusher-ACQ interface*), and the views that the top reads are described
 in *Hand-off views*. The figures below come from the routed layout of
-release 1.1, the ECO run e1 on release 1.0's routed database (RTL of
-commit ffb726d with ``eco/acq_eco.patch``), unless a row says otherwise.
+release 1.1, the ECO run e2 on release 1.0's routed database (RTL of
+commit ed83e7e with ``eco/acq_eco.patch``), unless a row says otherwise.
 
 Clocks
 ------
@@ -40,7 +40,7 @@ included, arrives within that at SS. Every port budget counts from the mean
 arrival of its clock at the block's registers, so the top should balance
 to that mean, not to the latest sink.
 
-.. list-table:: Clock latency from the pin, ``make eco-metrics`` on run e1
+.. list-table:: Clock latency from the pin, ``make eco-metrics`` on run e2
    :header-rows: 1
 
    * - clock
@@ -49,25 +49,25 @@ to that mean, not to the latest sink.
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 258.0
-     - 274.3
-     - 151.7
-     - 162.5
+     - 243.3
+     - 257.3
+     - 144.4
+     - 152.8
    * - ``clk_cfg``
-     - 248.2
-     - 249.9
-     - 145.2
-     - 146.8
+     - 244.6
+     - 246.1
+     - 143.0
+     - 144.4
    * - ``clk_cap``
-     - 155.0
-     - 157.2
-     - 100.3
-     - 102.8
+     - 176.3
+     - 178.3
+     - 107.9
+     - 109.2
 
 The figures are late arrivals with the 5% derate, and the means are taken
 over the unscheduled sinks. The latest sink of each clock is a register.
-The earliest ``clk_core`` sink is the capture FIFO's read clock, whose
-figure rests on the macro's typical-only view and is an estimate.
+The earliest ``clk_core`` sink is a symbol RAM's clock pin, whose figure
+rests on the macro's typical-only view and is an estimate.
 
 The timing views carry the latency from the pin as the clock tree paths of
 their clock pins. These leave out the input driver of ``func.sdc`` and the
@@ -75,16 +75,18 @@ their clock pins. These leave out the input driver of ``func.sdc`` and the
 or less their latest figures read 13 to 35 ps lower at SS.
 
 ``clk_cfg`` is timed as a synchronous copy of ``clk_core`` whose rising
-edges coincide at the pins. Inside the block its tree is padded until its
-mean arrival is within 10 ps of that of ``clk_core``. Any offset between
+edges coincide at the pins. Inside the block its tree is padded at the
+clock tree stage until its mean arrival, on the placement estimate, is
+within 10 ps of that of ``clk_core`` (1.3 ps apart on the routed run e2).
+Any offset between
 the two pins comes straight off the slack of the paths between the two
-clocks. On the routed layout of run e1, with the flow's extraction
+clocks. On the routed layout of run e2, with the flow's extraction
 (``scripts/cross_clock.tcl``, in ``make eco-metrics``), the tightest of
-these was hold at FF, with 21.3 ps from ``clk_core`` to ``clk_cfg`` and
-25.2 ps the other way after the 8 ps of hold uncertainty. Setup had
-31.0 ps from ``clk_cfg`` to ``clk_core`` at SS, on the register read of
+these was hold at FF, with 21.7 ps from ``clk_core`` to ``clk_cfg`` and
+23.2 ps the other way after the 8 ps of hold uncertainty. Setup had
+35.3 ps from ``clk_cfg`` to ``clk_core`` at SS, on the register read of
 ``RESULT`` and ``STATUS`` that the ECO rebuilt (from the read address to
-the read data register), and 516.7 ps or more the other way. In release
+the read data register), and 556.5 ps or more the other way. In release
 1.0 (run r4) these figures were 22.1 ps and 24.9 ps of hold and 234 ps
 or more of setup. All of these paths run between registers. The top
 should therefore keep the two pins within about 20 ps of each other at
@@ -241,7 +243,7 @@ after the first global placement, so their lengths and their order change
 with each layout. The stitch report (``scan_chains.txt`` of the flow's
 reports) lists them.
 
-.. list-table:: Chains of run e1
+.. list-table:: Chains of run e2
    :header-rows: 1
 
    * - chain
@@ -258,9 +260,9 @@ reports) lists them.
      - inverted
    * - 2 to 15
      - ``clk_core``
-     - 827 to 829 each (829 on chains 13 and 15, which took the ECO's
-       two new flops)
-     - inverted on chains 2, 5, 9, 12, 13 and 15, true on the others
+     - 828 to 830 each (829 on chains 8 and 13 and 830 on chain 15,
+       chains 13 and 15 having taken the ECO's two new flops)
+     - inverted on chains 8 and 13, true on the others
 
 The scan flops have only an inverted output, so a chain of odd length
 inverts and one of even length does not. The shift simulation
@@ -272,7 +274,7 @@ other input has 2 ns of the 5 ns cycle at the top, and every output 2 ns,
 counted from the mean arrival of the port's clock as in function.
 ``scan_en`` opens every clock gate. ``scan_mode`` must stay 1
 throughout test and 0 in function, where it holds ``scan_out`` at 0.
-Loading every chain takes 829 shift cycles, about 4.1 us. Capture cycles,
+Loading every chain takes 830 shift cycles, about 4.15 us. Capture cycles,
 with ``scan_en`` at 0 and ``scan_mode`` at 1, are not timed as a mode of
 their own.
 
@@ -291,7 +293,7 @@ because their drops add. The block's own drop, from the sign-off's static
 analysis at the workload's power, leaves the rest to the top's grid down to
 the block's M9 pins.
 
-.. list-table:: Static IR drop, sign-off of run e1
+.. list-table:: Static IR drop, sign-off of run e2
    :header-rows: 1
 
    * - rail
@@ -300,8 +302,8 @@ the block's M9 pins.
      - left for the top
    * - VDD
      - 3%
-     - 2.14% (15.0 mV)
-     - 0.86%
+     - 2.13% (14.9 mV)
+     - 0.87%
    * - VSS
      - 3%
      - 1.91% (13.4 mV)
@@ -317,20 +319,20 @@ The check then adds the specification's figure for each macro, 3 mW for a
 frame-buffer macro and 1 mW for any other, to every instance. The views are
 typical-only and not characterised, so both SRAM rows are estimates.
 
-.. list-table:: Power on the workload at TT, sign-off of runs r8 and e1 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs r9 and e2 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.0 (run r8)
-     - release 1.1 (run e1)
+     - release 1.0 (run r9)
+     - release 1.1 (run e2)
    * - clock
      - 6.8
      - 6.8
    * - sequential
-     - 17.1
-     - 17.1
+     - 17.2
+     - 17.2
    * - combinational
-     - 8.4
+     - 8.5
      - 8.5
    * - SRAM, placeholder views (estimate)
      - 49.8
@@ -340,9 +342,9 @@ typical-only and not characterised, so both SRAM rows are estimates.
      - 40.0
    * - total reported, and taken by the IR analysis
      - 122.2
-     - 122.2
+     - 122.3
    * - logic with the specification's SRAM figures
-     - 72.3
+     - 72.4
      - 72.4
    * - leakage, included above
      - 2.2
@@ -351,7 +353,7 @@ typical-only and not characterised, so both SRAM rows are estimates.
 Of the leakage, 2.1 mW is the SRAM views' own. A power budget at the top
 should take the logic with one of the two SRAM rows, not both. With the
 specification's figures that is the row above, and with the placeholder
-views it is 82.2 mW for either release.
+views it is 82.2 mW for release 1.0 and 82.3 mW for release 1.1.
 
 The static IR drop above rests on the whole reported power. In the IR
 analysis every macro draws its view's power plus the specification's
@@ -361,7 +363,7 @@ view has two clock pins (``rclk`` on ``clk_core`` and ``wclk`` on
 ``clk_cap``). The top should keep these currents for its grid until the
 macros have characterised views.
 
-.. list-table:: SRAM power each at TT, sign-off of run e1 (mW)
+.. list-table:: SRAM power each at TT, sign-off of run e2 (mW)
    :header-rows: 1
 
    * - macro
@@ -390,7 +392,7 @@ macros have characterised views.
      - 1.00
      - 3.99
 
-Run r8 gives the same SRAM figures to within 0.01 mW.
+Run r9 gives the same SRAM figures to within 0.01 mW.
 
 SRAM timing
 -----------
@@ -408,7 +410,7 @@ skew, and the slack of every path into or out of a macro.
 Release 1.2 is the same block at a faster clock. It has release 1.1's
 function, ports, SRAMs, die and pins, so it drops into the same slot, and
 its own views are in ``handoff/release_1.2/``. The figures here are from
-its routed run g4, with its sign-off for power and IR drop.
+its routed run g5, with its sign-off for power and IR drop.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +436,7 @@ The port budgets stay the same in picoseconds (650 ps on the capture bus,
 of those paths does not get faster. The pins, the supply straps and the
 rule that the top crosses the block only on M8 and M9 are as above.
 
-.. list-table:: Clock latency from the pin, ``make g1200-clock-report`` on run g4
+.. list-table:: Clock latency from the pin, ``make g1200-clock-report`` on run g5
    :header-rows: 1
 
    * - clock
@@ -443,62 +445,62 @@ rule that the top crosses the block only on M8 and M9 are as above.
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 232.7
-     - 264.3
-     - 137.4
-     - 154.5
+     - 256.3
+     - 329.3
+     - 152.1
+     - 197.5
    * - ``clk_cfg``
-     - 228.0
-     - 229.9
-     - 133.6
-     - 135.3
+     - 244.9
+     - 246.2
+     - 143.5
+     - 145.1
    * - ``clk_cap``
-     - 172.6
-     - 174.9
-     - 104.4
-     - 106.2
+     - 177.5
+     - 179.1
+     - 111.8
+     - 113.7
 
-The latest ``clk_core`` sink at SS is now a late group, the third Farrow
-stage of branch 3 of the resampler, scheduled 30 ps after the mean
-(*Clocking*, 1.2 GHz grade). A top that balances to the mean, as the port
-budgets ask, needs no change for it.
+The latest ``clk_core`` sink at SS is now a late group, the second Farrow
+stage of branch 0 of the resampler (``u_resamp.g_farrow[0].s2_c3``),
+scheduled 50 ps after the mean (*Clocking*, 1.2 GHz grade). A top that
+balances to the mean, as the port budgets ask, needs no change for it.
 
-Between ``clk_cfg`` and ``clk_core`` the grade keeps 124.5 ps of setup
-from ``clk_cfg`` to ``clk_core`` and 424.4 ps the other way at SS, and
-23.4 ps and 23.1 ps of hold at FF (``make g1200-cross-clock``). The read of
-``RESULT`` and ``STATUS``, which had 31.0 ps of setup in release 1.1, was
-mapped afresh for the faster clock and is no longer the tightest path.
-The 20 ps allowance between the two clock pins therefore holds for both
-grades, with about 3 ps to spare on hold at FF.
+Between ``clk_cfg`` and ``clk_core`` the grade keeps 98.3 ps of setup
+from ``clk_cfg`` to ``clk_core`` and 458.3 ps the other way at SS, and
+23.5 ps and 27.0 ps of hold at FF (``make g1200-cross-clock``). The
+tightest setup path is the read of ``RESULT`` and ``STATUS``, as in release
+1.1, where it has 35.3 ps, but the grade maps it afresh for the faster
+clock. The 20 ps allowance between the two clock pins therefore holds for
+both grades, with about 3.5 ps to spare on hold at FF.
 
 The clock-to-output of ``res_valid`` at 20 ps of clock slew and 10 fF is
-389.6 ps at SS and 194.5 ps at FF (early rise), against 457.1 ps and
-211.8 ps in release 1.1. The grade's timing views give every arc.
+398.3 ps at SS and 224.1 ps at FF (early rise), against 439.7 ps and
+248.7 ps in release 1.1. The grade's timing views give every arc.
 
-The workload draws 138.1 mW at the grade's periods in the sign-off's power
-check of run g4 at TT, against 122.2 mW for release 1.1, and the total
+The workload draws 137.9 mW at the grade's periods in the sign-off's power
+check of run g5 at TT, against 122.3 mW for release 1.1, and the total
 again counts the SRAMs twice. The placeholder views' clock-pin power rises
 with ``clk_core``, while the capture FIFO's write clock stays at 720 MHz.
 For the grade the specification scales its per-macro figures to 3.4 mW for
 each frame-buffer macro and 1.13 mW for each other macro. As in release
 1.1, both SRAM rows are estimates, and a budget at the top should take the
-logic with one of them. With the placeholder views that is 92.7 mW.
+logic with one of them. With the placeholder views that is 92.6 mW.
 
-.. list-table:: Power on the workload at TT, sign-off of runs e1 and g4 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs e2 and g5 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.1 (run e1)
-     - 1.2 GHz grade (run g4)
+     - release 1.1 (run e2)
+     - 1.2 GHz grade (run g5)
    * - clock
      - 6.8
-     - 7.8
+     - 7.7
    * - sequential
-     - 17.1
-     - 19.5
+     - 17.2
+     - 19.3
    * - combinational
      - 8.5
-     - 9.7
+     - 9.9
    * - SRAM, placeholder views (estimate)
      - 49.8
      - 55.8
@@ -506,16 +508,16 @@ logic with one of them. With the placeholder views that is 92.7 mW.
      - 40.0
      - 45.3
    * - total reported, and taken by the IR analysis
-     - 122.2
-     - 138.1
+     - 122.3
+     - 137.9
    * - logic with the specification's SRAM figures
      - 72.4
-     - 82.3
+     - 82.2
    * - leakage, included above
      - 2.2
      - 2.2
 
-.. list-table:: SRAM power each at TT, sign-off of run g4 (mW)
+.. list-table:: SRAM power each at TT, sign-off of run g5 (mW)
    :header-rows: 1
 
    * - macro
@@ -544,13 +546,13 @@ logic with one of them. With the placeholder views that is 92.7 mW.
      - 1.13
      - 4.49
 
-The IR analysis of run g4 again takes each macro's view power plus its
-scaled figure, the whole 138.1 mW, so its drop is conservative against
+The IR analysis of run g5 again takes each macro's view power plus its
+scaled figure, the whole 137.9 mW, so its drop is conservative against
 either SRAM figure alone. The block's static drop rises with its current,
 and the 3% limit covers block and top together, so a slot meant for either
 grade must be sized for this one.
 
-.. list-table:: Static IR drop, sign-off of run g4
+.. list-table:: Static IR drop, sign-off of run g5
    :header-rows: 1
 
    * - rail
@@ -562,7 +564,7 @@ grade must be sized for this one.
      - 3%
      - 2.32% (16.2 mV)
      - 0.68%
-     - 2.14%
+     - 2.13%
    * - VSS
      - 3%
      - 2.07% (14.5 mV)
@@ -583,7 +585,7 @@ Function, ports, clocks, resets, modes and port budgets are those of
 release 1.1, and so are the edge of every pin and the order of the pins
 along each edge, so the top's bus plan carries over. Only the places of
 the pins and the supply straps move with the outline. The figures here
-are from the derivative's routed run c1, with its sign-off for power and
+are from the derivative's routed run c3, with its sign-off for power and
 IR drop, and its views are in ``handoff/release_1.3/``.
 
 The pin placer picks the places within a region of each edge, and the
@@ -597,7 +599,7 @@ The spans below run from the first pin's centre to the last one's,
 measured from the south or west end of the edge, and the abstract gives
 every place.
 
-.. list-table:: Pin spans, run c1 and release 1.1
+.. list-table:: Pin spans, run c3 and release 1.1
    :header-rows: 1
 
    * - edge
@@ -623,7 +625,7 @@ every place.
    * - east
      - 130 (``res_data``, ``res_valid``, ``res_ready``)
      - M4
-     - 118.38 to 132.88
+     - 110.60 to 127.69
      - 145.36 to 162.64
    * - south
      - 35 (``rst_core_n``, scan)
@@ -636,7 +638,7 @@ the port list and the order along each edge with release 1.1's routed
 layout, and the floorplan check compares edges and order with release
 1.1's abstract.
 
-.. list-table:: Clock latency from the pin, ``make compact-clock-report`` on run c1
+.. list-table:: Clock latency from the pin, ``make compact-clock-report`` on run c3
    :header-rows: 1
 
    * - clock
@@ -645,47 +647,44 @@ layout, and the floorplan check compares edges and order with release
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 240.4
-     - 250.6
-     - 143.2
-     - 151.9 (estimate)
+     - 255.2
+     - 263.6
+     - 148.0
+     - 154.6
    * - ``clk_cfg``
-     - 225.2
-     - 227.6
-     - 136.0
-     - 138.1
+     - 238.7
+     - 240.1
+     - 142.7
+     - 144.0
    * - ``clk_cap``
-     - 175.6
-     - 178.4
-     - 108.1
-     - 109.4
+     - 147.0
+     - 149.0
+     - 87.7
+     - 89.5
 
-The latest ``clk_core`` sink at FF is the context RAM's clock pin, so that
-figure is an estimate. The top should balance to the means, as for
-release 1.1.
+The latest sink of each clock is a register at both corners. The top
+should balance to the means, as for release 1.1.
 
 The port budgets are unchanged (650 ps on the capture bus, 380 ps on the
 result port and 900 ps on AXI4-Lite). The clock-to-output of ``res_valid``
-at 20 ps of clock slew and 10 fF is 393.5 ps at SS and 224.3 ps at FF
-(early rise), against 457.1 ps and 211.8 ps in release 1.1. The timing
+at 20 ps of clock slew and 10 fF is 389.3 ps at SS and 218.3 ps at FF
+(early rise), against 439.7 ps and 248.7 ps in release 1.1. The timing
 views give every arc.
 
-Between ``clk_cfg`` and ``clk_core`` run c1 keeps 136.4 ps of setup from
-``clk_cfg`` to ``clk_core`` and 576.2 ps the other way at SS
-(``make compact-cross-clock``). Hold at FF is 30.7 ps from ``clk_core`` to
-``clk_cfg`` and 15.7 ps from ``clk_cfg`` to ``clk_core``, after the 8 ps of
-hold uncertainty. The second, on the path from ``u_cfg.ctx_clear_q`` to
-``u_ctx_store.valid_clear_q``, is under the 20 ps by which release 1.1
-allows the two clock pins to differ. For this build the top must
-therefore keep the ``clk_cfg`` and ``clk_core`` pins within 15 ps of each
-other at every corner, not 20 ps. The limit binds where ``clk_core``
-arrives after ``clk_cfg``.
+Between ``clk_cfg`` and ``clk_core`` run c3 keeps 165.9 ps of setup from
+``clk_cfg`` to ``clk_core`` and 543.2 ps the other way at SS
+(``make compact-cross-clock``). Hold at FF is 22.4 ps from ``clk_core`` to
+``clk_cfg`` and 21.8 ps from ``clk_cfg`` to ``clk_core``, after the 8 ps of
+hold uncertainty. For this build the top must keep the ``clk_cfg`` and
+``clk_core`` pins within 15 ps of each other at every corner, not 20 ps.
+The 15 ps keeps a margin of 6.8 ps on the tighter of the two holds. The
+limit binds where ``clk_core`` arrives after ``clk_cfg``.
 
 The scan chains are stitched anew. Chain 0 has 211 flops and chain 1 has
-375 as before, chains 2 and 9 have 827 and the other ``clk_core`` chains
-828, so loading takes 828 shift cycles. Chains 0, 1, 2 and 9 invert and
-the others do not, as the shift simulation of the routed netlist
-prints in the sign-off of run c1.
+375 as before, chains 5, 8, 12 and 15 have 829 and the other ``clk_core``
+chains 828, so loading takes 829 shift cycles. Chains 0, 1, 5, 8, 12 and
+15 invert and the others do not, as the shift simulation of the routed
+netlist prints in the sign-off of run c3.
 
 The block's supply pins are again on M9 only, eight straps of each net,
 1.6 um wide at a pitch of 21.6 um, running from 1.07 to 212.23 um up the
@@ -694,7 +693,7 @@ straps reach the east edge of the core, where the context RAM and a
 symbol RAM stand. Release 1.1's offsets on this core would have left the
 east 12.2 um without a VDD strap.
 
-.. list-table:: Upper straps of run c1, die coordinates (um)
+.. list-table:: Upper straps of run c3, die coordinates (um)
    :header-rows: 1
 
    * - layer
@@ -735,26 +734,26 @@ its east edge, and the M8 straps lie 5.47 um inside the south edge and
 lie on the block's, and the top should cross the block only on M8 and M9,
 between the straps, as for release 1.1.
 
-The IR drop and power figures below are from the sign-off of run c1. The
-workload draws 122.3 mW in its power check at TT, against 122.2 mW for
+The IR drop and power figures below are from the sign-off of run c3. The
+workload draws 122.2 mW in its power check at TT, against 122.3 mW for
 release 1.1, and the total again counts the SRAMs twice. Both SRAM rows
 are estimates. A budget at the top should take the logic with one of
-them, which gives 72.5 mW with the specification's figures and 82.3 mW
+them, which gives 72.3 mW with the specification's figures and 82.2 mW
 with the placeholder views. Each row is rounded on its own, so a sum can
 differ by 0.1 mW.
 
-.. list-table:: Power on the workload at TT, sign-off of runs e1 and c1 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs e2 and c3 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.1 (run e1)
-     - compact derivative (run c1)
+     - release 1.1 (run e2)
+     - compact derivative (run c3)
    * - clock
      - 6.8
-     - 6.9
+     - 6.7
    * - sequential
-     - 17.1
-     - 17.1
+     - 17.2
+     - 17.2
    * - combinational
      - 8.5
      - 8.4
@@ -765,24 +764,24 @@ differ by 0.1 mW.
      - 40.0
      - 40.0
    * - total reported, and taken by the IR analysis
-     - 122.2
      - 122.3
+     - 122.2
    * - logic with the specification's SRAM figures
      - 72.4
-     - 72.5
+     - 72.3
    * - leakage, included above
      - 2.2
      - 2.2
 
-Each macro draws the same as in run e1, to 0.01 mW, in its placeholder
-view, by the specification and in the IR analysis (the table of run e1
+Each macro draws the same as in run e2, to 0.01 mW, in its placeholder
+view, by the specification and in the IR analysis (the table of run e2
 under Power). The IR analysis again takes the whole reported power, so
 its drop is conservative against either SRAM figure alone, but it rests
 on the placeholder views too and is an estimate. The block draws release
 1.1's current in a smaller area, and its drop is larger. The worst point
 of both rails is again at the capture FIFO's macro.
 
-.. list-table:: Static IR drop, sign-off of run c1
+.. list-table:: Static IR drop, sign-off of run c3
    :header-rows: 1
 
    * - rail
@@ -792,13 +791,13 @@ of both rails is again at the capture FIFO's macro.
      - release 1.1's block
    * - VDD
      - 3%
-     - 2.48% (17.4 mV)
-     - 0.52%
-     - 2.14%
+     - 2.49% (17.4 mV)
+     - 0.51%
+     - 2.13%
    * - VSS
      - 3%
-     - 2.20% (15.4 mV)
-     - 0.80%
+     - 2.21% (15.5 mV)
+     - 0.79%
      - 1.91%
 
 The share left to the top is smaller than for release 1.1 or the 1.2 GHz
@@ -814,7 +813,7 @@ resets, modes and port budgets are release 1.1's, and so are the outline
 (162.00 x 257.85 um), every pin with its layer, shape and place, and the
 supply straps, so the block drops into release 1.1's slot unchanged. Its
 views are in ``handoff/release_1.4/``. The figures here are from its
-routed run l3, with its sign-off for power and IR drop
+routed run l4, with its sign-off for power and IR drop
 (``runs/lowpower.rst``).
 
 The RTL adds 24 clock gates to the three of release 1.1, one on the
@@ -824,7 +823,7 @@ the requests of the logic behind it, so no record, field or cycle at a
 port changes. The gates and their rules are described in the block
 specification (*Blusher-ACQ specification*, Clock gating).
 
-.. list-table:: Clock latency from the pin, ``make lp-metrics`` on run l3
+.. list-table:: Clock latency from the pin, ``make lp-metrics`` on run l4
    :header-rows: 1
 
    * - clock
@@ -833,26 +832,25 @@ specification (*Blusher-ACQ specification*, Clock gating).
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 244.0
-     - 284.9 (estimate)
-     - 143.5
-     - 165.8 (estimate)
+     - 258.5
+     - 275.0
+     - 155.1
+     - 163.8
    * - ``clk_cfg``
-     - 252.9
-     - 255.1
-     - 147.7
-     - 151.2
+     - 270.2
+     - 271.2
+     - 157.6
+     - 158.6
    * - ``clk_cap``
-     - 144.9
-     - 146.9
-     - 89.4
-     - 91.5
+     - 175.2
+     - 176.8
+     - 109.9
+     - 111.3
 
-The latest ``clk_core`` sink at both corners is the capture FIFO's read
-clock, behind its own gate, so those figures rest on the macro's
-typical-only view and are estimates. The top should balance to the means,
-as for release 1.1. The port budgets are unchanged (650 ps on the capture
-bus, 380 ps on the result port and 900 ps on AXI4-Lite).
+The latest sink of each clock is a register at both corners. The top
+should balance to the means, as for release 1.1. The port budgets are
+unchanged (650 ps on the capture bus, 380 ps on the result port and 900 ps
+on AXI4-Lite).
 
 The revision keeps release 1.1's allowance of 20 ps between the
 ``clk_cfg`` and ``clk_core`` pins, in both directions (design review,
@@ -863,7 +861,7 @@ they are. ``make lp-cross-clock`` measures these paths on the routed
 layout with the constraints' uncertainty and fails under 20 ps of setup or
 hold at either corner.
 
-.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run l3
+.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run l4
    :header-rows: 1
 
    * - direction
@@ -871,15 +869,15 @@ hold at either corner.
      - hold at SS (ps)
      - hold at FF (ps)
    * - ``clk_cfg`` to ``clk_core``
-     - 175.0
-     - 92.5
-     - 46.3
+     - 196.9
+     - 108.0
+     - 46.2
    * - ``clk_core`` to ``clk_cfg``
-     - 516.0
-     - 78.5
-     - 38.6
+     - 483.6
+     - 85.1
+     - 43.2
 
-Release 1.1 kept 21.3 and 25.2 ps of hold at FF and 31.0 ps of setup from
+Release 1.1 kept 21.7 and 23.2 ps of hold at FF and 35.3 ps of setup from
 ``clk_cfg`` to ``clk_core``. A top built for release 1.1 or 1.4 can
 therefore keep the two clock pins within 20 ps of each other at every
 corner. The 15 ps of the compact derivative hold for that build only.
@@ -896,17 +894,17 @@ that holds whatever the SRAM model. The revision's goals are at most
 80 mW in all and at most 25.9 mW of logic (clock, sequential and
 combinational), 20% below release 1.1.
 
-.. list-table:: Power on the workload at TT, sign-off of runs e1 and l3 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs e2 and l4 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.1 (run e1)
-     - low-power revision (run l3)
+     - release 1.1 (run e2)
+     - low-power revision (run l4)
    * - clock
      - 6.8
      - 4.1
    * - sequential
-     - 17.1
+     - 17.2
      - 9.9
    * - combinational
      - 8.5
@@ -924,7 +922,7 @@ combinational), 20% below release 1.1.
      - 89.8
      - 43.7
    * - total reported, and taken by the IR analysis
-     - 122.2
+     - 122.3
      - 64.6
 
 A budget at the top should again take the logic with one of the two SRAM
@@ -943,7 +941,7 @@ view's power and its specification figure, so its drop is conservative
 against either SRAM figure alone. It rests on the placeholder views and is
 an estimate.
 
-.. list-table:: Static IR drop, sign-off of run l3
+.. list-table:: Static IR drop, sign-off of run l4
    :header-rows: 1
 
    * - rail
@@ -952,29 +950,29 @@ an estimate.
      - left for the top
    * - VDD
      - 3%
-     - 1.51%
-     - 1.49%
+     - 1.57%
+     - 1.43%
    * - VSS
      - 3%
-     - 1.51%
-     - 1.49%
+     - 1.62%
+     - 1.38%
 
 Release 1.1's drop is given under Power above.
 
 The block has 16 scan chains, as release 1.1, each inside one clock
 domain and stitched anew by location, so the stitch report of the run
-gives their lengths and polarity. The gates add no register (12,214 in
+gives their lengths and polarity. The gates add no register (12,220 in
 synthesis, as in release 1.1), and their test enable on ``scan_en`` opens
 every gate in shift. The spare flops are not scan flops and are on no
 chain.
 
 The block carries spare cells for later metal-only changes, 810 cells in
-81 clusters, 1.05% of the 76,887 standard cells of run l3 (taps, fill and
+81 clusters, 1.05% of the 77,226 standard cells of run l4 (taps, fill and
 decap not counted). Each cluster stands in one row, 3.4 um long, and
 holds one cell of each master below, all of the L flavour. The clusters
 stand on a grid of 7 columns by 11 rows at a pitch of 24 um, centred on
 the core, with four more beside the gaps between frame-buffer banks. In
-run l3 no point of the standard-cell area is more than 18.92 um from a
+run l4 no point of the standard-cell area is more than 18.92 um from a
 cluster, against a limit of 20 um. ``handoff/release_1.4/spares.csv``
 lists every cluster with its lower-left and upper-right corners in die
 coordinates (um) and its cells from west to east.
@@ -1040,10 +1038,10 @@ resets, modes, port budgets, clock gates and spare cells are release
 1.4's, and so are the outline (162.00 x 257.85 um), every pin with its
 layer, shape and place, and the supply straps, so the block drops into
 release 1.1's slot unchanged. The block has 10 macros. Its views are in
-``handoff/release_1.5/``. The figures here are from its routed run w1,
+``handoff/release_1.5/``. The figures here are from its routed run w2,
 with its sign-off for power and IR drop (``runs/wide.rst``).
 
-.. list-table:: Clock latency from the pin, ``make wide-metrics`` on run w1
+.. list-table:: Clock latency from the pin, ``make wide-metrics`` on run w2
    :header-rows: 1
 
    * - clock
@@ -1052,23 +1050,23 @@ with its sign-off for power and IR drop (``runs/wide.rst``).
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 251.0
-     - 260.6
-     - 147.8
-     - 157.4
+     - 255.4
+     - 268.1
+     - 150.8
+     - 160.2
    * - ``clk_cfg``
-     - 239.3
-     - 242.8
-     - 141.1
-     - 144.1
+     - 245.0
+     - 246.7
+     - 143.4
+     - 145.5
    * - ``clk_cap``
-     - 164.0
-     - 166.4
-     - 98.9
-     - 100.9
+     - 140.4
+     - 141.7
+     - 87.5
+     - 88.8
 
 The top should balance to the means, as for release 1.1. The frame-buffer
-banks are clocked 49.9 ps before the mean at SS and 38.9 ps at FF, by
+banks are clocked 57.1 ps before the mean at SS and 42.9 ps at FF, by
 the schedule's lead of 60 ps. That figure rests on the macros'
 typical-only views and is an estimate.
 
@@ -1078,7 +1076,7 @@ The derivative keeps release 1.1's allowance of 20 ps between the
 paths with the constraints' uncertainty and fails under 20 ps of setup or
 hold at either corner.
 
-.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run w1
+.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run w2
    :header-rows: 1
 
    * - direction
@@ -1086,13 +1084,13 @@ hold at either corner.
      - hold at SS (ps)
      - hold at FF (ps)
    * - ``clk_cfg`` to ``clk_core``
-     - 140.9
-     - 97.4
-     - 44.5
+     - 172.1
+     - 85.2
+     - 43.2
    * - ``clk_core`` to ``clk_cfg``
-     - 510.6
-     - 94.4
-     - 40.7
+     - 546.8
+     - 89.6
+     - 41.2
 
 The specification gives 3 mW for each 256x64 frame-buffer macro. The
 derivative takes 6 mW for each 256x128 macro, because an access moves
@@ -1103,15 +1101,15 @@ The sign-off's power check runs the workload at TT as before, and its
 macro class again holds the placeholder views' own power with the
 specification's figures on top.
 
-.. list-table:: Power on the workload at TT, sign-off of runs l3 and w1 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs l4 and w2 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.4 (run l3)
-     - wide-word derivative (run w1)
+     - release 1.4 (run l4)
+     - wide-word derivative (run w2)
    * - clock
      - 4.1
-     - 4.4
+     - 4.2
    * - sequential
      - 9.9
      - 10.3
@@ -1120,7 +1118,7 @@ specification's figures on top.
      - 6.9
    * - logic, the three rows above
      - 20.9
-     - 21.7
+     - 21.4
    * - SRAM, placeholder views (estimate)
      - 3.7
      - 2.3
@@ -1132,7 +1130,7 @@ specification's figures on top.
      - 42.3
    * - total reported, and taken by the IR analysis
      - 64.6
-     - 64.0
+     - 63.7
 
 A budget at the top should again take the logic with one of the two SRAM
 rows, not both.
@@ -1143,7 +1141,7 @@ the words sees half as many accesses per word. Every other gate is open
 in the same share as in release 1.4 (``make wide-gate-share``, block
 specification, Clock gating).
 
-.. list-table:: Static IR drop, sign-off of run w1
+.. list-table:: Static IR drop, sign-off of run w2
    :header-rows: 1
 
    * - rail
@@ -1152,17 +1150,20 @@ specification, Clock gating).
      - left for the top
    * - VDD
      - 3%
-     - 1.08%
-     - 1.92%
+     - 1.71%
+     - 1.29%
    * - VSS
      - 3%
-     - 1.10%
-     - 1.90%
+     - 1.18%
+     - 1.82%
 
-The scan chains, their test enable and the gates' behaviour in shift are
-release 1.4's. The spare cells are release 1.4's masters in the same
-clusters of one row each: 780 cells in 78 clusters, 1.00% of the 78,180
-standard cells of run w1, on the same grid of 7 columns by 11 rows at
+The test enable and the gates' behaviour in shift are release 1.4's. The
+wider banks add registers, so the 16 chains hold 12,555 scan flops: chain
+0 has 211 and chain 1 has 375 as before, and the ``clk_core`` chains 854
+or 855 each, so loading takes 855 shift cycles (run w2's stitch report).
+The spare cells are release 1.4's masters in the same
+clusters of one row each: 780 cells in 78 clusters, 1.00% of the 77,809
+standard cells of run w2, on the same grid of 7 columns by 11 rows at
 24 um and one more beside a gap between frame-buffer banks, where release
 1.4 needs four. No point of the standard-cell area is more than 18.92 um
 from a cluster. ``handoff/release_1.5/spares.csv`` lists them as release

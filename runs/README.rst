@@ -365,6 +365,101 @@ is from the flow's extraction and its second from the sign-off.
      - 0 router, rule deck passed three draws (the sign-off's and ``--seed`` 2 and 3) with no judged violation
      - 21,816 (53.4%)
 
+Timing loop start
+-----------------
+
+Runs r9 to w2 are every release laid out again on the resampler with the
+timing loop's open start (commit ed83e7e), each on its own RTL and patches
+as before (``timing_start.rst``). Their WNS and TNS are at SS in
+``func`` and their hold the worst over both modes and all corners, all from
+the sign-off of ``make signoff`` at 4cb90f0 (``acq_eco`` at 8306077), with
+one draw of the rule deck each. Run c2 failed the sign-off's electrical
+check on the slew of the ``scan_mode`` net, and its figures were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, cells and macros (um2)
+     - commit
+     - date
+   * - r9, release 1.0 on the mended resampler
+     - GDS, whole sign-off
+     - +27.1
+     - 0.0
+     - +5.1
+     - 0
+     - 0 router, 0 deck
+     - 21,204 (52.3%)
+     - ad794eb
+     - 2026-12-22
+   * - e2, release 1.1: functional ECO on r9's routed database
+     - GDS, whole sign-off
+     - +36.4
+     - 0.0
+     - +7.7
+     - 0
+     - 0 router, 0 deck
+     - 21,230 (52.3%)
+     - ad794eb
+     - 2026-12-22
+   * - g5, release 1.2
+     - GDS, whole sign-off
+     - +29.2
+     - 0.0
+     - +4.1
+     - 0
+     - 0 router, 0 deck
+     - 21,428 (52.8%)
+     - ad794eb
+     - 2026-12-22
+   * - c2, release 1.3
+     - GDS, sign-off failed electrical
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - ad794eb
+     - 2026-12-22
+   * - c3, release 1.3 with ``scan_mode`` in four groups
+     - GDS, whole sign-off
+     - +41.2
+     - 0.0
+     - +7.5
+     - 0
+     - 0 router, 0 deck
+     - 21,227 (60.0%)
+     - 4cb90f0
+     - 2026-12-22
+   * - l4, release 1.4
+     - GDS, whole sign-off
+     - +36.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0 router, 0 deck
+     - 21,472 (52.9%)
+     - ad794eb
+     - 2026-12-22
+   * - w2, release 1.5
+     - GDS, whole sign-off
+     - +33.2
+     - 0.0
+     - +6.5
+     - 0
+     - 0 router, 0 deck
+     - 21,574 (53.2%)
+     - ad794eb
+     - 2026-12-22
+
 Records
 -------
 
@@ -404,11 +499,11 @@ Records
   gate hangs that broke ``clk_core`` skew in l2, power before and after,
   and the revision's own measurements.
 - ``timing_start.rst``: the timing loop's start mend, the new runs r9,
-  e2, g5, c2, l4 and w2 of every release, the slot pins, and how far
-  their sign-off got.
+  e2, g5, c2, c3, l4 and w2 of every release, the slot pins, the
+  ``scan_mode`` slew of c2 and the sign-off of them all.
 - ``wide.rst``: the wide-word derivative's run w1, its placement, sign-off
   and own measurements, and where release 1.4's hold buffers went.
-  ``wide_placed.png`` and ``wide_routed.png`` are its pictures.
+
 
 Release checks
 --------------
@@ -422,7 +517,12 @@ on all 16 figures, so the committed flow reproduced run r4.
 
 The release check of release 1.0 is in ``signoff_r8.rst``.
 
-``placed.png`` shows the placed layout and ``routed.png`` the routed
-layout of run r8, both with the supply straps hidden. ``signoff.csv``
-holds the main figures of run r8, against which the sign-off's record
-check compares later runs.
+``signoff.csv`` holds the main figures of the runs r9 to w2, against which
+the sign-off's record check compares later runs.
+
+The pictures show the runs r9 to w2 with the supply straps hidden:
+``placed.png`` and ``routed.png`` release 1.0, ``eco_routed.png`` release
+1.1, ``g1200_routed.png`` the grade, ``compact_placed.png`` and
+``compact_routed.png`` the compact derivative, ``lowpower_placed.png`` and
+``lowpower_routed.png`` the low-power revision, and ``wide_placed.png`` and
+``wide_routed.png`` the wide-word derivative.

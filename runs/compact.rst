@@ -143,5 +143,5 @@ violation (36,086 and 40,359 stock markers), so 80 to 240 of the windows
 were checked. No second
 arrangement of the macros was tried, since the first met every target.
 
-``compact_placed.png`` and ``compact_routed.png`` show the placed and the
-routed layout.
+The pictures ``compact_placed.png`` and ``compact_routed.png`` now show run
+c3 (``timing_start.rst``).

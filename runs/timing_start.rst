@@ -1,5 +1,5 @@
-Timing loop start: runs r9, e2, g5, c2, l4 and w2
-=================================================
+Timing loop start: runs r9, e2, g5, c2, c3, l4 and w2
+=====================================================
 
 Cause
 -----
@@ -41,8 +41,8 @@ Layout
 Every release was laid out again from synthesis with the flow files of
 commit ad794eb: release 1.0 as run r9, release 1.1 as the functional
 ECO e2 on r9's routed database (the same ECO scripts and patch as run e1;
-none of them fell out of use), release 1.2 as g5, 1.3 as c2, 1.4 as l4 and
-1.5 as w2.
+none of them fell out of use), release 1.2 as g5, 1.3 as c2 and then c3
+(below), 1.4 as l4 and 1.5 as w2.
 
 Release 1.0's first layout took its pins from the pin placer, and every
 later release took release 1.1's abstract as its pin source. A new run of
@@ -66,36 +66,116 @@ check passes.
 Results
 -------
 
-``make signoff`` was split into two chains run side by side at d37fb39,
-and that did not fit in memory: the sign-offs of ``acq``, ``acq_eco`` and
-``acq_1200`` were killed by the system. What ran to the end:
+``make signoff`` was first split into two chains run side by side at
+d37fb39, and that did not fit in memory: the sign-offs of ``acq``,
+``acq_eco`` and ``acq_1200`` were killed by the system. Of the rest,
+``acq_lp`` (l4) and ``acq_wide`` (w2) passed, and ``acq_compact`` (c2)
+failed electrical: slew at SS in both modes on 9 of the ``scan_out_gate``
+cells' ``B`` pins, worst 0.348 ns against 0.32 ns. Their ``B`` is the
+``scan_mode`` net, which one input buffer drove to all 16 gates along the
+core's edges. The flow's extraction read at most 0.146 ns on that net, so
+the ECO stage changed nothing. The sign-off's electrical check alone on the
+other runs read 0.274 ns worst (r9 and e2) and 0.232 ns (g5).
 
-.. list-table::
+Commit 4cb90f0 lets a grade buffer ``scan_mode`` in groups of neighbouring
+output gates (``scan_mode_groups`` in ``flow/scan_stitch.tcl``), and the
+compact grade takes four groups, each behind a ``BUFx4``. Run c3 is the
+compact derivative laid out again with it; its electrical check passed with
+0.210 ns worst. The other grades set no groups, and their layouts rebuilt
+to the same ``final.def`` as before.
+
+``make signoff RECORD=1`` at 4cb90f0 then ran the six sign-offs one after
+another in 2 h 10 min and renewed ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS acq: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF FAIL acq_eco (not signed off): 30 passed; failed: faults; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_1200: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_compact: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_lp: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_wide: 31 passed; not applicable: antenna, levels, record
+
+Two own cases failed in that chain. The fault ``eco_exception_dropped``
+patches ``signoff/acq_eco_except.toml``, which was regenerated from run r9,
+and its patch no longer applied. Commit 8306077 renews it, and ``make
+eco-signoff RECORD=1`` ran again (below). ``make lp-cross-clock-bad`` and
+``make wide-cross-clock-bad`` timed the compact derivative's layout as
+their failing input, because run c1 had 15.7 ps of hold from ``clk_cfg``
+to ``clk_core``, under the 20 ps floor. Run c3 has 21.8 ps, so the case
+passed. Commit d80d3d2 times the build's own layout with the ``clk_core``
+pin 30 ps late instead, which the report refuses (16.2 ps on l4, 13.2 ps on
+w2), and ``make lp-signoff`` and ``make wide-signoff`` ran again (below).
+Every other own check and failing case in the chain passed.
+
+.. list-table:: Sign-off before and after the mend, worst slack (ps)
    :header-rows: 1
 
-   * - run
-     - sign-off
-     - result
-   * - l4 (release 1.4)
-     - ``make GRADE=lp signoff``
-     - SIGNOFF PASS acq_lp, 31 passed
-   * - w2 (release 1.5)
-     - ``make GRADE=wide signoff``
-     - SIGNOFF PASS acq_wide, 31 passed
-   * - c2 (release 1.3)
-     - ``make GRADE=compact signoff``
-     - electrical failed, 11 of 13 items: slew at SS in both modes on 9
-       of the ``scan_out_gate`` cells' ``B`` pins, worst 0.348 ns against
-       0.32 ns. Their ``B`` is the ``scan_mode`` net, one input buffer
-       driving the 16 gates beside the ``scan_out`` pins. The flow's own
-       extraction saw no slew over the limit, so the ECO stage changed
-       nothing.
-   * - r9, e2, g5
-     - killed by the system (memory)
-     - not judged
+   * - release
+     - run before
+     - setup SS
+     - hold FF
+     - run after
+     - setup SS
+     - hold FF
+   * - 1.0
+     - r8
+     - +37.2
+     - +7.6
+     - r9
+     - +27.1
+     - +5.1
+   * - 1.1
+     - e1
+     - +37.2
+     - +8.2
+     - e2
+     - +36.4
+     - +7.7
+   * - 1.2
+     - g4
+     - +33.9
+     - +8.3
+     - g5
+     - +29.2
+     - +4.1
+   * - 1.3
+     - c1
+     - +34.4
+     - +6.4
+     - c3
+     - +41.2
+     - +7.5
+   * - 1.4
+     - l3
+     - +39.1
+     - +8.0
+     - l4
+     - +36.5
+     - +6.3
+   * - 1.5
+     - w1
+     - +37.3
+     - +7.8
+     - w2
+     - +33.2
+     - +6.5
 
-The figures of the README's table are still those of runs r8, e1, g4, c1,
-l3 and w1, which were made before the mend.
+Run r9's worst setup path runs inside the equalizer
+(``u_carrier.u_eq.update_im_low_q`` to ``delta_im_q``), and g5's into the
+decoder's ``best_freq_q``, which takes 27 late groups in g5 against 2 in g4.
+The pass length stays at 6,180 cycles in every sign-off's bench
+(``bench_pass_cycles``). The mend adds no pass, so an acquisition with eight
+candidates and four carrier passes is still 14 passes, about 87,000 cycles
+after the capture; that figure is the pass count times the pass length,
+not a simulation of its own.
+
+The ECO of release 1.1 on run r9 used the same scripts and patch as run e1,
+and all of them are still used. It added 653 cells (585 of the plan, 68 of
+the repair, against at most 1,108), removed 338 and resized 8, moved none
+and rerouted 1,789 nets (sign-off, frozen). Its abstract differs from
+release 1.0's in 4,334 obstruction lines and in nothing else (``make
+eco-handoff``), the miss kept in ``signoff/pending``.
 
 What is open
 ------------
