@@ -108,6 +108,18 @@ pin 30 ps late instead, which the report refuses (16.2 ps on l4, 13.2 ps on
 w2), and ``make lp-signoff`` and ``make wide-signoff`` ran again (below).
 Every other own check and failing case in the chain passed.
 
+The three targets ran again, one after another, and ended
+
+::
+
+   SIGNOFF PASS acq_eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_lp: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS acq_wide: 32 passed; not applicable: antenna, levels
+
+with exit 0 each (``make eco-signoff RECORD=1`` at 8306077 in 19 min,
+``make lp-signoff`` and ``make wide-signoff`` at d80d3d2 in 21 and 24 min,
+their record checks matching the renewed ``runs/signoff.csv``).
+
 .. list-table:: Sign-off before and after the mend, worst slack (ps)
    :header-rows: 1
 
