@@ -55,8 +55,15 @@ by ``make eco-signoff RECORD=1`` at 8306077 and the other two by ``make
 lp-signoff`` and ``make wide-signoff`` at d80d3d2, whose record checks
 matched the renewed ``runs/signoff.csv``.
 
-No ``--release`` run was made for these runs, and no clean-clone run of
-the whole ``make signoff``.
+``signoff run signoff/acq_eco.toml --release`` on run e2 ended in 19 min
+with
+
+::
+
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+
+No ``--release`` run was made for the other five builds, and no
+clean-clone run of the whole ``make signoff``.
 
 Release 1.5: the wide-word derivative
 -------------------------------------
