@@ -145,13 +145,14 @@ def acquire(words, config, offset=0, context=None, valid=None, capture_reset=Fal
         xi = window.real.astype(int)
         xq = window.imag.astype(int)
 
-        # rate search, the header pass repeats the winner
+        # rate search, then the header pass at the winner's rate and start offset
         best = None
         for index, rate in rates:
-            symbols = search.resample(xi, xq, rate, kp, ki)
-            if best is None or symbols.metric > best[1].metric:
-                best = (index, symbols)
-        rate_index, symbols = best
+            probe = search.resample(xi, xq, rate, kp, ki)
+            if best is None or probe.metric > best[1].metric:
+                best = (index, probe)
+        rate_index, probe = best
+        symbols = search.resample(xi, xq, probe.rate, kp, ki, probe.offset)
 
         peak = search.correlate(symbols, config.SOF_THRESH)
         for address in range(min(90, len(symbols) - peak.index)):

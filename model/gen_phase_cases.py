@@ -43,7 +43,34 @@ CASES = [
         "instants on samples 4n + 2, -8% offset, 25 dB, header 1,000 symbols in, three carrier passes",
         modcod=14, freq=-0.08, esn0=25.0, rolloff=0.30, rms=36.0, header=2000, instant=0.5, sps=4.0,
         rates=(HIGHEST,), channel=12, passes=3, retries=0, tolerances=(32, 40))),
+    # Headers within the first 75 symbols of a window half a symbol off
+    ("early", "workload", Case(
+        "early/workload", 905, "16APSK 2/3 normal frame without pilots at 2.0 samples per symbol, instants on "
+        "odd samples, +4.5% offset, 26 dB, header 50 symbols in",
+        modcod=18, freq=0.045, esn0=26.0, rolloff=0.20, rms=40.0, pilots=False, header=50, instant=0.5,
+        rates=(2.0,), retries=0, tolerances=(32, 32))),
+    ("early", "workload_d6", Case(
+        "early/workload_d6", 906, "channel 6, 8PSK 3/5 normal frame with pilots at 4.0 samples per symbol, "
+        "instants on samples 4n + 2, -6% offset, 25 dB, header 40 symbols in",
+        modcod=12, freq=-0.06, esn0=25.0, rolloff=0.30, rms=36.0, header=80, instant=0.5, sps=4.0,
+        rates=(HIGHEST,), channel=6, retries=0, tolerances=(32, 32))),
+    # Draws 1580 and 5416 of a 9 dB search with the header 120 to 150
+    # symbols in, start phase within a quarter symbol, one carrier pass
+    ("nine", "workload", Case(
+        "nine/workload", (0x3509, 1580), "16APSK 3/4 normal frame with pilots at 2.0 samples per symbol, "
+        "+1.0% offset, 9 dB, header 146 symbols in, one carrier pass",
+        modcod=19, freq=0.009955616188717847, esn0=9.0, rolloff=0.25, header=146, rates=(2.0,), passes=1,
+        retries=0, tolerances=(160, 64))),
+    ("nine", "workload_d6", Case(
+        "nine/workload_d6", (0x3509, 5416), "channel 6, 8PSK 2/3 normal frame without pilots at 2.0 samples "
+        "per symbol, +1.5% offset, 9 dB, header 124 symbols in, one carrier pass",
+        modcod=13, freq=0.015192323554193449, esn0=9.0, rolloff=0.20, pilots=False, header=124, rates=(2.0,),
+        channel=6, passes=1, retries=0, tolerances=(640, 160))),
 ]
+
+# Capture starts at which the check runs the model. An early header leaves
+# the window at a capture start of 64 lines.
+OFFSETS = {"two": (0, 32, 64), "four": (0, 32, 64), "early": (0, 32), "nine": (0, 32)}
 
 # Case numbers follow those of the rate-edge cases
 FIRST_NUMBER = gen_rate_cases.FIRST_NUMBER + len(gen_rate_cases.CASES)
@@ -71,7 +98,7 @@ def check(out):
     for number, (folder, name, case) in enumerate(CASES, FIRST_NUMBER):
         path = os.path.join(out, folder, name)
         try:
-            problems, results = run_case(path)
+            problems, results = run_case(path, OFFSETS[folder])
             expect = read_hex(os.path.join(path, "expect.hex"))
             stream = read_hex(os.path.join(path, "stream.hex"))
             found = read_hex(os.path.join(path, "exact.hex"))
@@ -83,7 +110,7 @@ def check(out):
         enabled = [n for n in range(8) if expect[2] >> n & 1]
         if len(enabled) != 1 or expect[3 + enabled[0]] != int(round(case.rates[0] * 65536)):
             problems.append(f"RATE_EN {expect[2]:#x} with RATE0 {expect[3]:#x}")
-        if expect[13] % int(case.sps) != int(case.sps) // 2:
+        if case.instant is not None and expect[13] % int(case.sps) != int(case.sps) // 2:
             problems.append(f"header at stream sample {expect[13]}, not half a symbol from line 0")
         problems += [f"offset {offset}: retries {result.retries}" for offset, result in results
                      if result.retries != 0]

@@ -10,12 +10,16 @@ from . import dvbs2
 from .fixed import mag, rot, sat, sgn, vec, wrap16
 
 BUFFER_SAMPLES = 12288
-# The timing loop stays open for symbols 0 to OPEN_SYMBOLS - 1. The contrast
-# of symbols 0 to CHECK_SYMBOLS - 1 decides whether the step that the
-# correction of symbol FLIP_AT reaches grows by half a symbol.
+# In a rate pass the timing loop stays open for symbols 0 to OPEN_SYMBOLS - 1,
+# and when the contrast of symbols 0 to CHECK_SYMBOLS - 1 is negative the step
+# that the correction of symbol FLIP_AT reaches grows by half a symbol. The
+# on-time point of symbol OFFSET_SYMBOL, carried back to symbol 0 at the
+# candidate rate, gives the start offset of the header and carrier passes,
+# which run with the loop closed from their first symbol.
 OPEN_SYMBOLS = 80
 CHECK_SYMBOLS = 64
 FLIP_AT = 60
+OFFSET_SYMBOL = 512
 
 
 # Resampler
@@ -52,17 +56,24 @@ class Pass:
         self.pos = []
         self.metric = 0
         self.loop_rate = rate
+        self.offset = 0
 
     def __len__(self):
         return len(self.i)
 
 
-def resample(xi, xq, rate, kp, ki):
-    """One full-buffer pass at rate R (samples per symbol, 16 fractional bits)."""
+def resample(xi, xq, rate, kp, ki, start=None):
+    """One full-buffer pass at rate R (samples per symbol, 16 fractional bits).
+
+    With start None it is a rate pass, which finds its start offset.
+    Otherwise it is a header or carrier pass whose first symbol lies start
+    after sample 4.
+    """
     xi = [int(v) for v in xi]
     xq = [int(v) for v in xq]
     out = Pass(rate)
-    t = 4 << 16
+    probe = start is None
+    t = (4 << 16) + (start or 0)
     m = t - rate + (rate >> 1)
     integral = 0
     corrections = []
@@ -74,7 +85,7 @@ def resample(xi, xq, rate, kp, ki):
         k = len(out.i)
         on_i, on_q = interpolate(xi, xq, t)
         mid_i, mid_q = interpolate(xi, xq, m)
-        if k < OPEN_SYMBOLS:
+        if k == 0 or (probe and k < OPEN_SYMBOLS):
             error = 0
         else:
             error = ((mid_i >> 2) * ((on_i - previous[0]) >> 2)
@@ -83,8 +94,10 @@ def resample(xi, xq, rate, kp, ki):
         integral = max(-4 * rate, min(4 * rate, integral + shift_left(error, 3 - ki)))
         corrections.append(max(-limit, min(limit, (integral + proportional) >> 8)))
         metric += mag(on_i, on_q) - mag(mid_i, mid_q)
-        if k == CHECK_SYMBOLS - 1 and metric < 0:
+        if probe and k == CHECK_SYMBOLS - 1 and metric < 0:
             flip = rate >> 1
+        if probe and k == OFFSET_SYMBOL:
+            out.offset = (t - (4 << 16) - OFFSET_SYMBOL * rate) % rate
 
         out.i.append(on_i)
         out.q.append(on_q)
@@ -235,7 +248,8 @@ def sweep_draw(job):
                           header=header if header is not None else int(rng.integers(100, 5900)))
     words, truth = gen_cases.build(case)
     window = acq_model.capture(words, 0, 0x40000)
-    symbols = resample(window.real.astype(int), window.imag.astype(int), 0x20000, 2, 4)
+    xi, xq = window.real.astype(int), window.imag.astype(int)
+    symbols = resample(xi, xq, 0x20000, 2, 4, resample(xi, xq, 0x20000, 2, 4).offset)
     peak = correlate(symbols, 0x38)
     if abs(peak.pos - truth["frame_start"]) > 2:
         return modcod, None, []

@@ -81,7 +81,7 @@ def build(case, phase=None):
 
 
 # Timing
-def traced_resample(xi, xq, rate, kp, ki):
+def traced_resample(xi, xq, rate, kp, ki, start=None):
     """search.resample with the on-time instant t_k of every symbol."""
     times = []
     interpolate = search.interpolate
@@ -92,7 +92,7 @@ def traced_resample(xi, xq, rate, kp, ki):
 
     search.interpolate = traced
     try:
-        symbols = search.resample(xi, xq, rate, kp, ki)
+        symbols = search.resample(xi, xq, rate, kp, ki, start)
     finally:
         search.interpolate = interpolate
     return symbols, np.array(times[0::2], dtype=float)
@@ -110,12 +110,14 @@ def timing_draw(job):
     case, phase = job
     words, truth = build(case, phase)
     window = acq_model.capture(words, 0, 0x40000)
-    symbols, times = traced_resample(window.real.astype(int), window.imag.astype(int), RATE, 2, 4)
+    xi, xq = window.real.astype(int), window.imag.astype(int)
+    probe, probe_times = traced_resample(xi, xq, RATE, 2, 4)
+    taken = probe_times[76] - probe_times[75] != RATE
+    symbols, times = traced_resample(xi, xq, RATE, 2, 4, probe.offset)
 
-    # on-time error in symbols, positive when late
+    # on-time error of the header pass in symbols, positive when late
     position = (times / 65536 - truth["start"]) / truth["sps"]
     error = position - np.round(position)
-    taken = times[76] - times[75] != RATE
     settled = settling(error)
     rms = None
     if settled is not None and settled + SETTLE_SPAN < len(error):

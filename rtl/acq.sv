@@ -156,6 +156,9 @@ module acq #(
   logic         rs_done;
   logic [31:0]  rs_metric;
   logic [17:0]  rs_loop_rate;
+  logic         rs_warm;
+  logic [17:0]  rs_start;
+  logic [17:0]  rs_offset;
   logic         sof_en;
   logic [7:0]   sof_thresh;
   logic         hdr_we;
@@ -267,6 +270,9 @@ module acq #(
     .rs_done            (rs_done),
     .rs_metric          (rs_metric),
     .rs_loop_rate       (rs_loop_rate),
+    .rs_warm            (rs_warm),
+    .rs_start           (rs_start),
+    .rs_offset          (rs_offset),
     .sof_en             (sof_en),
     .sof_thresh         (sof_thresh),
     .sof_done           (sof_done),
@@ -367,7 +373,10 @@ module acq #(
     .sym_last     (sym_last),
     .rs_done      (rs_done),
     .rs_metric    (rs_metric),
-    .rs_loop_rate (rs_loop_rate)
+    .rs_loop_rate (rs_loop_rate),
+    .rs_warm      (rs_warm),
+    .rs_start     (rs_start),
+    .rs_offset    (rs_offset)
   );
 
   acq_sof_corr u_sof_corr (

@@ -3,9 +3,14 @@
 // issues at most one symbol per cycle into a cubic Farrow filter, which
 // interpolates an on-time point (the symbol) and a mid point. Both feed a
 // Gardner detector, whose PI loop corrects the NCO step, and the metric.
-// The loop stays open for the first 80 symbols. If the contrast of the
-// first 64 (the metric so far) is negative, the on-time points sit on the
-// transitions, and one step grows by half a symbol before the loop closes.
+// In a rate pass (rs_warm low) the loop stays open for the first 80
+// symbols. If the contrast of the first 64 (the metric so far) is negative,
+// the on-time points sit on the transitions, and one step grows by half a
+// symbol before the loop closes. The on-time point of symbol 512, carried
+// back to symbol 0 at the pass's rate and taken modulo the rate, is the
+// pass's start offset (rs_offset). A header or carrier pass (rs_warm high)
+// starts rs_start after sample 4, the offset of the winning rate pass, with
+// the loop closed from its first symbol.
 // Every pipeline register moves only on an issue or a flush cycle, so the
 // loop delay counts symbols and a pass repeats whatever the word timing.
 module acq_resamp (
@@ -19,6 +24,8 @@ module acq_resamp (
   input  logic [63:0] fb_data,
   output logic        fb_ready,
   input  logic        fb_last,
+  input  logic        rs_warm,
+  input  logic [17:0] rs_start,
   output logic        sym_valid,
   output logic [11:0] sym_i,
   output logic [11:0] sym_q,
@@ -27,7 +34,8 @@ module acq_resamp (
   output logic        sym_last,
   output logic        rs_done,
   output logic [31:0] rs_metric,
-  output logic [17:0] rs_loop_rate
+  output logic [17:0] rs_loop_rate,
+  output logic [17:0] rs_offset
 );
 
   localparam logic [13:0] LAST_START = 14'd12286;
@@ -37,11 +45,15 @@ module acq_resamp (
   // 6 at which stage 11 holds symbol 60 and the metric holds symbols 0 to 63
   localparam logic [6:0]  OPEN_END   = 7'd80;
   localparam logic [6:0]  FLIP_COUNT = 7'd65;
+  // Symbol whose on-time point gives the start offset, 2^OFFSET_LOG
+  localparam int          OFFSET_LOG    = 9;
+  localparam logic [9:0]  OFFSET_SYMBOL = 10'(1 << OFFSET_LOG);
 
   // Pass control
   logic [17:0] rate_q;
   logic [3:0]  kp_q;
   logic [3:0]  ki_q;
+  logic        warm_q;
   logic        running_q;
   logic        reading_q;
   logic        nco_done_q;
@@ -71,7 +83,7 @@ module acq_resamp (
   assign time_next  = time_q + 30'(step_q);
   assign mid_next   = time_q + 30'(step_q[18:1]);
   assign last_issue = time_next[29:16] >= LAST_START;
-  assign mid_start  = (30'd4 << 16) - 30'(rs_rate) + 30'(rs_rate[17:1]);
+  assign mid_start  = (30'd4 << 16) + 30'(rs_warm ? rs_start : 18'd0) - 30'(rs_rate) + 30'(rs_rate[17:1]);
 
   assign fb_ready = reading_q && !pass_start && ({2'b00, words_q} <= {2'b00, mid_low[13:2]} + 14'd3);
   assign fb_take  = fb_valid && fb_ready;
@@ -116,16 +128,47 @@ module acq_resamp (
       rate_q <= rs_rate;
       kp_q   <= rs_kp;
       ki_q   <= rs_ki;
+      warm_q <= rs_warm;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      time_q <= 30'd4 << 16;
+      time_q <= (30'd4 << 16) + 30'(rs_warm ? rs_start : 18'd0);
       mid_q  <= mid_start[29:8];
     end else if (issue) begin
       time_q <= time_next;
       mid_q  <= mid_next[29:8];
+    end
+  end
+
+  // Start offset: t_512 - 4 * 2^16 - 512 R, taken when symbol 512 issues
+  // and then moved by one rate a cycle until it lies in [0, R). Each step
+  // corrects by at most R / 16 and one step grows by at most R / 2, so it
+  // lies within 33 R of the range and 26 bits hold it.
+  logic [9:0]         issued_q;
+  logic signed [25:0] offset_q;
+  logic signed [30:0] offset_raw;
+  logic signed [25:0] offset_rate;
+  logic               offset_moves;
+
+  assign offset_raw   = $signed({1'b0, time_q}) - 31'sd262144 - $signed(31'(rate_q) <<< OFFSET_LOG);
+  assign offset_rate  = $signed(26'(rate_q));
+  assign offset_moves = offset_q < 26'sd0 || offset_q >= offset_rate;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      issued_q <= 10'd0;
+      offset_q <= 26'sd0;
+    end else begin
+      if (issue && issued_q <= OFFSET_SYMBOL) begin
+        issued_q <= issued_q + 10'd1;
+      end
+      if (issue && issued_q == OFFSET_SYMBOL) begin
+        offset_q <= 26'(offset_raw);
+      end else if (offset_moves) begin
+        offset_q <= offset_q[25] ? offset_q + offset_rate : offset_q - offset_rate;
+      end
     end
   end
 
@@ -354,8 +397,9 @@ module acq_resamp (
   assign diff_q = 13'(s6_value[1]) - 13'(prev_on_q_q);
 
   // open_count_q is the index of the symbol in stage 6 until it reaches
-  // OPEN_END. The detector's error is 0 for symbols 0 to 79.
-  assign loop_closed = open_count_q == OPEN_END;
+  // OPEN_END. The detector's error is 0 for symbol 0, and in a rate pass
+  // for symbols 0 to 79.
+  assign loop_closed = warm_q ? open_count_q != 7'd0 : open_count_q == OPEN_END;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
@@ -515,7 +559,7 @@ module acq_resamp (
   logic               pad_valid [0:LOOP_PAD-1];
 
   assign correction_limit = 20'(rate_q[17:4]);
-  assign flip             = open_count_q == FLIP_COUNT && metric_q[31];
+  assign flip             = !warm_q && open_count_q == FLIP_COUNT && metric_q[31];
   assign step_base        = flip ? 20'(rate_q) + 20'(rate_q[17:1]) : 20'(rate_q);
 
   always_comb begin
@@ -574,6 +618,7 @@ module acq_resamp (
   always_ff @(posedge clk) begin
     if (running_q && nco_done_q && flush_q == 4'd1) begin
       rs_metric    <= {~metric_q[31], metric_q[30:0]};
+      rs_offset    <= offset_q[17:0];
       rs_loop_rate <= loop_rate > 20'sh3FFFF ? 18'h3FFFF : 18'(loop_rate);
     end
   end

@@ -61,6 +61,9 @@ module acq_seq #(
   input  logic         rs_done,
   input  logic [31:0]  rs_metric,
   input  logic [17:0]  rs_loop_rate,
+  output logic         rs_warm,
+  output logic [17:0]  rs_start,
+  input  logic [17:0]  rs_offset,
 
   // Correlator
   output logic         sof_en,
@@ -202,6 +205,8 @@ module acq_seq #(
   logic        best_valid_q;
   logic [2:0]  best_index_q;
   logic [31:0] best_metric_q;
+  logic [17:0] offset_q;
+  logic [17:0] best_offset_q;
   logic [31:0] metric_q;
   logic [17:0] loop_rate_q;
   logic        rs_seen_q;
@@ -569,6 +574,8 @@ module acq_seq #(
         pls_phase_q    <= 12'd0;
         freq_q         <= 16'd0;
         rs_rate        <= 18'd0;
+        rs_warm        <= 1'b0;
+        rs_start       <= 18'd0;
         for (int tap = 0; tap < TAPS; tap++) begin
           tap_q[tap] <= 32'd0;
         end
@@ -583,12 +590,15 @@ module acq_seq #(
       end
       S_RATE_NEXT: begin
         rs_rate <= rate_q[rate_index_q];
+        rs_warm <= 1'b0;
         if (!rate_enable_q[rate_index_q] && rate_index_q != 3'd7) begin
           rate_index_q <= rate_index_q + 3'd1;
         end
       end
       S_HEADER_SETUP: begin
         rs_rate          <= rate_q[best_index_q];
+        rs_warm          <= 1'b1;
+        rs_start         <= best_offset_q;
         carrier_pass_q   <= 3'd0;
         carrier_bank_q   <= 1'b1;
       end
@@ -604,6 +614,7 @@ module acq_seq #(
             best_valid_q  <= 1'b1;
             best_index_q  <= rate_index_q;
             best_metric_q <= metric_q;
+            best_offset_q <= offset_q;
           end
           rate_index_q <= rate_index_q + 3'd1;
         end
@@ -659,6 +670,7 @@ module acq_seq #(
     // Unit results, taken at their done strobes
     if (pass_active_q && rs_done) begin
       metric_q <= rs_metric;
+      offset_q <= rs_offset;
       if (pass_kind_q == PASS_HEADER) begin
         loop_rate_q <= rs_loop_rate;
       end
