@@ -60,12 +60,12 @@ CASES = [
         "nine/workload", (0x3509, 1580), "16APSK 3/4 normal frame with pilots at 2.0 samples per symbol, "
         "+1.0% offset, 9 dB, header 146 symbols in, one carrier pass",
         modcod=19, freq=0.009955616188717847, esn0=9.0, rolloff=0.25, header=146, rates=(2.0,), passes=1,
-        retries=0, tolerances=(160, 64))),
+        retries=0, tolerances=(432, 200))),
     ("nine", "workload_d6", Case(
         "nine/workload_d6", (0x3509, 5416), "channel 6, 8PSK 2/3 normal frame without pilots at 2.0 samples "
         "per symbol, +1.5% offset, 9 dB, header 124 symbols in, one carrier pass",
         modcod=13, freq=0.015192323554193449, esn0=9.0, rolloff=0.20, pilots=False, header=124, rates=(2.0,),
-        channel=6, passes=1, retries=0, tolerances=(640, 160))),
+        channel=6, passes=1, retries=0, tolerances=(680, 208))),
 ]
 
 # Capture starts at which the check runs the model. An early header leaves

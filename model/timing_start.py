@@ -1,4 +1,4 @@
-"""Start step, start phase, rate offset, input level and header position over fresh draws.
+"""Start step, start phase, rate offset, input level, header position and early headers over fresh draws.
 
 Run from the repository root: python3 -m model.timing_start [--part NAME] [--draws N] [--jobs 4]
 """
@@ -30,7 +30,8 @@ PHASE_LIST = (0.0, 0.25, 0.5, 0.75)
 RATE_OFFSETS = (0, 250, -250, 500, -500, 750, -750, 1000, -1000, 1250, -1250, 2000, -2000)
 LEVELS = (4, 6, 8, 12, 16, 24, 40, 60, 80, 110, 127)
 HEADER_POSITIONS = ((100, 140), (300, 300), (700, 700), (750, 750))
-DRAWS = {"start": 20, "phases": 40, "rate_offset": 32, "level": 40, "header_position": 40}
+DRAWS = {"start": 20, "phases": 40, "rate_offset": 32, "level": 40, "header_position": 40, "early_header": 400}
+EARLY_MODCODS = (4, 11, 13, 18, 19, 24)
 
 
 # Signals
@@ -258,12 +259,67 @@ def part_header_position(pool, draws):
                   flush=True)
 
 
+def early_draw(job):
+    """One acquisition of a header early in the window, as early_header draws it."""
+    line, n = job
+    key = {0.0: 0, 0.5: 1, "nine": 9}[line]
+    rng = np.random.default_rng((0x7157, 7, key, n))
+    if line == "nine":
+        modcod = int(rng.choice(EARLY_MODCODS))
+        short = bool(rng.integers(2)) and modcod not in (11, 17, 23, 28)
+        fields = dict(modcod=modcod, freq=float(rng.uniform(-0.2, 0.2)), esn0=9.0,
+                      rolloff=float(rng.choice((0.20, 0.25, 0.35))), header=int(rng.integers(100, 151)),
+                      short=short, pilots=bool(rng.integers(2)), passes=1, retries=0)
+        phase = float(rng.uniform(-0.25, 0.25)) % 1.0
+    else:
+        modcod = int(rng.integers(1, 29))
+        short = bool(rng.integers(2)) and modcod not in (11, 17, 23, 28)
+        fields = dict(modcod=modcod, freq=float(rng.uniform(-0.08, 0.08)), esn0=float(rng.uniform(25, 27)),
+                      rolloff=float(rng.uniform(0.20, 0.35)), rms=float(rng.uniform(30, 45)),
+                      header=int(rng.integers(20, 66)), short=short, pilots=bool(rng.integers(2)), passes=2,
+                      retries=0)
+        phase = line
+    case = gen_cases.Case("draw", (0x7157, 7, key, n), "", **fields)
+    words, truth = build(case, phase)
+    config = gen_cases.config_of(case, dvbs2.scramble_init(truth["code"]))
+    result = acq_model.acquire(words, config, offset=0)
+    status = result.status
+    if status == "ok":
+        frame = dvbs2.frame_length(case.modcod, case.short, case.pilots) * truth["sps"]
+        off = signed(result.frame_start - truth["frame_start"], 32) % frame
+        if result.modcod != case.modcod or result.frame_type != ((2 if case.short else 0) | int(case.pilots)):
+            status = "modcod"
+        elif min(off, frame - off) > 2:
+            status = "start"
+    return status
+
+
+def part_early_header(pool, draws):
+    print(f"Headers early in the window. Lines 0 and 0.5: start phase 0 or 0.5, any MODCOD and frame type, "
+          f"25 to 27 dB, carrier offset within 8%, roll-off 0.20 to 0.35, 30 to 45 LSB rms, header 20 to 65 "
+          f"symbols in, CARRIER_PASSES 2, RETRIES 0, {draws} draws a line. Line 9 dB: MODCOD "
+          f"{', '.join(str(m) for m in EARLY_MODCODS)}, any frame type, carrier offset within 20%, start "
+          f"phase within a quarter symbol, header 100 to 150 symbols in, CARRIER_PASSES 1, RETRIES 0, "
+          f"{8 * draws} draws in runs of {draws}")
+    print("modcod: ok with a wrong MODCOD or frame type; start: ok on no header of the frames sent")
+    for line in (0.0, 0.5):
+        rows = pool.map(early_draw, [(line, n) for n in range(draws)], chunksize=4)
+        print(f"phase {line:4.2f}  {outcomes([{'status': row} for row in rows])}", flush=True)
+    total = []
+    for run in range(8):
+        rows = pool.map(early_draw, [("nine", run * draws + n) for n in range(draws)], chunksize=4)
+        total += rows
+        print(f"9 dB run {run}  {outcomes([{'status': row} for row in rows])}", flush=True)
+    print(f"9 dB all    {outcomes([{'status': row} for row in total])}")
+
+
 PARTS = {
     "start": part_start,
     "phases": part_phases,
     "rate_offset": part_rate_offset,
     "level": part_level,
     "header_position": part_header_position,
+    "early_header": part_early_header,
 }
 
 

@@ -145,7 +145,8 @@ module acq_resamp (
   // Start offset: t_512 - 4 * 2^16 - 512 R, taken when symbol 512 issues
   // and then moved by one rate a cycle until it lies in [0, R). Each step
   // corrects by at most R / 16 and one step grows by at most R / 2, so it
-  // lies within 33 R of the range and 26 bits hold it.
+  // lies within 33 R of the range and 26 bits hold it. It is in range long
+  // before the pass ends.
   logic [9:0]         issued_q;
   logic signed [25:0] offset_q;
   logic signed [30:0] offset_raw;
@@ -154,7 +155,7 @@ module acq_resamp (
 
   assign offset_raw   = $signed({1'b0, time_q}) - 31'sd262144 - $signed(31'(rate_q) <<< OFFSET_LOG);
   assign offset_rate  = $signed(26'(rate_q));
-  assign offset_moves = offset_q < 26'sd0 || offset_q >= offset_rate;
+  assign offset_moves = running_q && (offset_q < 26'sd0 || offset_q >= offset_rate);
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
