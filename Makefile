@@ -311,7 +311,7 @@ metrics-bad: eco loop-slack-bad
 # that moved the figures. The hand-off views come first, because sign-off
 # compares them with their committed copies.
 ifeq ($(GRADE),1062)
-# Release 1.0's routed layout must come out as in run r9 before the ECO
+# Release 1.0's routed layout must come out as in run r10 before the ECO
 # of release 1.1 goes onto it; that ECO is signed off in the same call.
 signoff: handoff
 	status=0; \
@@ -326,7 +326,7 @@ signoff: handoff
 	$(MAKE) GRADE=wide signoff || status=1; \
 	exit $$status
 
-# runs/release_1.0.sha256 holds the SHA-256 of run r9's final.def
+# runs/release_1.0.sha256 holds the SHA-256 of run r10's final.def
 .PHONY: release-identity release-identity-bad
 release-identity: eco
 	sha256sum -c runs/release_1.0.sha256

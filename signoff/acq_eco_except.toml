@@ -3,344 +3,330 @@
 # make eco-except and compared with the plan by make eco-plan
 [frozen]
 except = [
-  "_113169_",
-  "_113168_",
-  "_113167_",
-  "_113166_",
-  "_113164_",
-  "_101624_",
-  "_101623_",
-  "_113165_",
-  "_101622_",
-  "_127319_",
-  "_127318_",
-  "_121898_",
-  "_112727_",
-  "_112575_",
-  "_125624_",
-  "_101621_",
-  "_101620_",
-  "_112191_",
-  "_101317_",
-  "_084421_",
-  "_112190_",
-  "_085693_",
-  "_112189_",
-  "_112187_",
-  "_101389_",
-  "_105455_",
-  "rebuffer295",
-  "_112188_",
-  "_101388_",
-  "_105454_",
-  "_127638_",
-  "_127544_",
-  "_112448_",
-  "_123027_",
-  "_112453_",
-  "_112452_",
-  "_112449_",
-  "_112450_",
-  "_112451_",
-  "_127637_",
-  "_127533_",
-  "_112443_",
-  "_123026_",
-  "_112447_",
-  "_112446_",
-  "_112442_",
-  "_112444_",
-  "_112445_",
-  "_114159_",
-  "_133886_",
-  "_133885_",
-  "_112440_",
-  "_112417_",
-  "_131611_",
-  "_127532_",
-  "_127531_",
-  "_112439_",
-  "_124693_",
-  "_112441_",
-  "_114158_",
-  "_113299_",
-  "_113298_",
-  "_113297_",
-  "_113296_",
-  "_112436_",
-  "_112977_",
-  "_112437_",
-  "_112438_",
-  "_112435_",
-  "_131244_",
-  "_128588_",
-  "_121862_",
-  "_121861_",
-  "_121860_",
-  "_121859_",
-  "_112420_",
-  "_114170_",
-  "_122372_",
-  "_122371_",
-  "_122370_",
-  "_121856_",
-  "_114169_",
-  "_114168_",
-  "_112587_",
-  "_121857_",
-  "_121858_",
-  "_127530_",
-  "_127529_",
-  "_112429_",
-  "_112415_",
-  "_123025_",
-  "_112434_",
-  "_112433_",
-  "_112431_",
-  "_112430_",
-  "_112432_",
-  "_122369_",
-  "_122368_",
-  "_122367_",
-  "_121854_",
-  "_121896_",
-  "_101647_",
-  "_101646_",
-  "_121855_",
-  "_112586_",
-  "_121853_",
-  "_121852_",
-  "_121851_",
-  "_121848_",
-  "_121850_",
-  "_112585_",
-  "_121849_",
-  "_101645_",
-  "_101644_",
-  "_113190_",
-  "_113189_",
-  "_113188_",
-  "_113187_",
-  "_113186_",
-  "_113184_",
-  "_113185_",
-  "_101643_",
-  "_127940_",
-  "_127856_",
-  "_123336_",
-  "_114167_",
-  "_121847_",
-  "_121846_",
-  "_121844_",
-  "_121843_",
-  "_121845_",
-  "_122366_",
-  "_122365_",
-  "_101642_",
-  "_101641_",
-  "_122364_",
-  "_122363_",
-  "_121842_",
-  "_121903_",
-  "_121841_",
-  "_113183_",
-  "_113182_",
-  "_113181_",
-  "_113178_",
-  "_101640_",
-  "_101639_",
-  "_101638_",
-  "_113179_",
-  "_113180_",
-  "_122252_",
-  "_122251_",
-  "_122250_",
-  "_122249_",
-  "_113177_",
-  "_121840_",
-  "_113176_",
-  "_101637_",
-  "_121839_",
-  "_121838_",
-  "_121837_",
-  "_121834_",
-  "_101636_",
-  "_101635_",
-  "_112584_",
-  "_121835_",
-  "_121836_",
-  "_121833_",
-  "_121832_",
-  "_121831_",
-  "_121828_",
-  "_121830_",
-  "_112583_",
-  "_121829_",
-  "_101634_",
-  "_101633_",
-  "_127543_",
-  "_127542_",
-  "_127541_",
-  "_121826_",
-  "_124695_",
-  "_112582_",
-  "_121827_",
-  "_114166_",
-  "_114165_",
-  "_127938_",
-  "_127514_",
-  "_101387_",
-  "_123106_",
-  "_112428_",
-  "_112427_",
-  "_112425_",
-  "_112424_",
-  "_112426_",
-  "_127640_",
-  "_123345_",
-  "_123335_",
-  "_123334_",
-  "_114689_",
-  "_123327_",
-  "_114077_",
-  "_114076_",
-  "_122362_",
-  "_122361_",
-  "_121824_",
-  "_121902_",
-  "_112579_",
-  "_121825_",
-  "_112581_",
-  "_112580_",
-  "_127939_",
-  "_127855_",
-  "_121823_",
-  "_121822_",
-  "_121821_",
-  "_121819_",
-  "_121820_",
-  "_123333_",
-  "_114164_",
-  "_121818_",
-  "_121817_",
-  "_121816_",
-  "_121815_",
-  "_121814_",
-  "_121812_",
-  "_121813_",
-  "_112578_",
-  "_127327_",
-  "_127326_",
-  "_127325_",
-  "_121901_",
-  "_117456_",
-  "_112577_",
-  "_125627_",
-  "_101632_",
-  "_101631_",
-  "rebuffer651",
-  "_127540_",
-  "_127539_",
-  "_127538_",
-  "_121900_",
-  "_121811_",
-  "_112576_",
-  "_125626_",
-  "_114163_",
-  "_114162_",
-  "_127537_",
-  "_127536_",
-  "_101630_",
-  "_101629_",
-  "_127535_",
-  "_127534_",
-  "_121810_",
+  "_123825_",
+  "_123824_",
+  "_123823_",
+  "_114566_",
+  "_123821_",
+  "_114563_",
+  "_123822_",
+  "_114565_",
+  "_114564_",
+  "_125002_",
+  "_125001_",
+  "_125000_",
+  "_124999_",
+  "_124998_",
+  "_115666_",
+  "_124997_",
+  "_115668_",
+  "_115667_",
+  "_114766_",
+  "_101453_",
+  "_085407_",
+  "_114765_",
+  "_086454_",
+  "_101013_",
+  "_084672_",
+  "_084670_",
+  "_084671_",
+  "_101012_",
+  "_101011_",
+  "_084673_",
+  "_129464_",
+  "_129348_",
+  "_114268_",
+  "_125559_",
+  "_115194_",
+  "_115193_",
+  "_114269_",
+  "_115192_",
+  "_101010_",
+  "_125558_",
+  "_125557_",
+  "_125556_",
+  "_115665_",
+  "_115664_",
+  "_115191_",
+  "_115663_",
+  "_115662_",
+  "_114267_",
+  "_114266_",
+  "rebuffer3225",
+  "rebuffer1371",
+  "rebuffer1370",
+  "_132048_",
+  "_132030_",
+  "_123817_",
+  "rebuffer1369",
+  "rebuffer1368",
+  "_129864_",
+  "_123820_",
+  "_123819_",
+  "_114561_",
+  "_123818_",
+  "_114562_",
+  "_115190_",
+  "_115189_",
+  "_115188_",
+  "_101009_",
+  "_114265_",
+  "_101514_",
+  "_101513_",
+  "_114264_",
+  "_114263_",
+  "_124535_",
+  "_124332_",
+  "_124331_",
+  "_114585_",
+  "_123842_",
+  "_114584_",
+  "_123843_",
+  "_115687_",
+  "_115686_",
+  "_124534_",
+  "_124436_",
+  "_115221_",
+  "_115220_",
+  "_115219_",
+  "_114288_",
+  "_101021_",
+  "_115685_",
+  "_129075_",
+  "_129074_",
+  "_129073_",
+  "_124051_",
+  "_114261_",
+  "_101510_",
+  "_115187_",
+  "_114262_",
+  "_101008_",
+  "_115218_",
+  "_115217_",
+  "_115216_",
+  "_115215_",
+  "_115214_",
+  "_114287_",
+  "_101020_",
+  "_114286_",
+  "_115213_",
+  "_115212_",
+  "_115211_",
+  "_101019_",
+  "_114285_",
+  "_114284_",
+  "_115210_",
+  "_114583_",
+  "_114582_",
+  "_124290_",
+  "_124289_",
+  "_123841_",
+  "_123840_",
+  "_123839_",
+  "_123838_",
+  "_114581_",
+  "_114580_",
+  "_124533_",
+  "_124435_",
+  "_115209_",
+  "_115208_",
+  "_115207_",
+  "_114283_",
+  "_101018_",
+  "_115684_",
+  "_124288_",
+  "_124287_",
+  "_123837_",
+  "_123836_",
+  "_123835_",
+  "_123834_",
+  "_114579_",
+  "_114282_",
+  "_124658_",
+  "_124602_",
+  "_124286_",
+  "_124285_",
+  "_123833_",
+  "_114281_",
+  "_101017_",
+  "_114280_",
+  "_124520_",
+  "_124519_",
+  "_124302_",
+  "_124301_",
+  "_115206_",
+  "_114279_",
+  "_114578_",
+  "_114278_",
+  "_124518_",
+  "_124418_",
+  "_115205_",
+  "_115204_",
+  "_115203_",
+  "_114277_",
+  "_101016_",
+  "_114577_",
+  "_124517_",
+  "_124300_",
+  "_124299_",
+  "_123848_",
+  "_114575_",
+  "_123832_",
+  "_123831_",
+  "_114576_",
+  "_123775_",
+  "_123774_",
+  "_123773_",
+  "_101015_",
+  "_114276_",
+  "_114275_",
+  "_115202_",
+  "_115683_",
+  "_115682_",
+  "_124284_",
+  "_124283_",
+  "_115166_",
+  "_101007_",
+  "_114260_",
+  "_114259_",
+  "_115186_",
+  "_115185_",
+  "_101509_",
+  "_125024_",
+  "_125023_",
+  "_115655_",
+  "_115654_",
+  "_125022_",
+  "_125021_",
+  "_115681_",
+  "_129865_",
+  "_123830_",
+  "_114574_",
+  "_123828_",
+  "_114571_",
+  "_123829_",
+  "_114573_",
+  "_114572_",
+  "_125020_",
+  "_125019_",
+  "_125018_",
+  "_115679_",
+  "_125017_",
+  "_125016_",
+  "_115680_",
+  "_132219_",
+  "_130172_",
+  "_130171_",
+  "_125015_",
+  "_125014_",
+  "_115678_",
+  "_115677_",
+  "_115676_",
+  "_125013_",
+  "_125012_",
+  "_125011_",
+  "_115675_",
+  "_115674_",
+  "rebuffer596",
+  "_125009_",
+  "_125010_",
+  "_115938_",
+  "_123772_",
+  "_123771_",
+  "_115201_",
+  "_115200_",
+  "_115199_",
+  "_114274_",
+  "_101014_",
+  "_115673_",
+  "_124537_",
+  "_124298_",
+  "_124297_",
+  "_114611_",
+  "_114569_",
+  "_123827_",
+  "_123826_",
+  "_114570_",
+  "_115198_",
+  "_115197_",
+  "_115196_",
+  "_115195_",
+  "_114272_",
+  "_101515_",
+  "_114273_",
+  "_114271_",
+  "_114270_",
   "_125625_",
-  "_121899_",
-  "_113175_",
-  "_113174_",
-  "_113173_",
-  "_113172_",
-  "_113171_",
-  "_101626_",
-  "_113170_",
-  "_101628_",
-  "_101627_",
-  "_127639_",
-  "_127572_",
-  "_127571_",
-  "_112740_",
-  "_101625_",
-  "_124694_",
-  "_121808_",
-  "_121809_",
-  "_127509_",
-  "_123332_",
-  "_123331_",
-  "_123330_",
-  "_123329_",
-  "_112416_",
-  "_114688_",
-  "_123328_",
-  "_114161_",
-  "_114160_",
-  "_101373_",
-  "rebuffer1541",
-  "_127923_",
-  "rebuffer1634",
-  "rebuffer1633",
-  "_101365_",
-  "_101364_",
-  "_101386_",
-  "rebuffer1540",
-  "_101376_",
-  "_101377_",
-  "_101363_",
-  "_084414_",
-  "_123555_",
-  "_113163_",
-  "_113162_",
-  "_112423_",
-  "rebuffer1607",
-  "_101367_",
-  "_101381_",
-  "_101380_",
-  "_112419_",
-  "_112418_",
-  "_084419_",
-  "_084418_",
-  "_101379_",
-  "_101378_",
-  "_113161_",
-  "_101368_",
-  "_084413_",
-  "_101366_",
-  "rebuffer1608",
-  "_101384_",
-  "rebuffer1570",
-  "_112414_",
-  "_084412_",
-  "_113128_",
-  "_112422_",
-  "_112421_",
-  "_101369_",
-  "_101383_",
-  "_101382_",
-  "_101385_",
-  "_084411_",
-  "_084410_",
-  "_084378_",
-  "_101371_",
-  "_101370_",
-  "rebuffer1468",
-  "_101372_",
-  "_101375_",
-  "_101374_",
-  "_102027_",
-  "rebuffer1419",
-  "rebuffer1417",
-  "rebuffer1415",
-  "rebuffer1413",
+  "_125606_",
+  "_125605_",
+  "_115937_",
+  "_125259_",
+  "_115672_",
+  "_125008_",
+  "_114568_",
+  "_114567_",
+  "_125007_",
+  "_125006_",
+  "_125005_",
+  "_115936_",
+  "_125003_",
+  "rebuffer1488",
+  "_115669_",
+  "rebuffer1484",
+  "_125004_",
+  "_115671_",
+  "_115670_",
+  "rebuffer3287",
+  "rebuffer1410",
+  "_129479_",
+  "_129387_",
+  "rebuffer1544",
+  "rebuffer1543",
+  "_114257_",
+  "rebuffer1485",
+  "_101507_",
+  "rebuffer3296",
+  "_101508_",
+  "_085219_",
+  "_101003_",
+  "_101002_",
+  "_125555_",
+  "_115184_",
+  "_115183_",
+  "_114258_",
+  "rebuffer1590",
+  "_114253_",
+  "rebuffer1591",
+  "_114256_",
+  "_114255_",
+  "_114252_",
+  "_100999_",
+  "rebuffer4090",
+  "_100998_",
+  "_115181_",
+  "rebuffer1568",
+  "_114764_",
+  "rebuffer1476",
+  "_101001_",
+  "_102459_",
+  "_084669_",
+  "_084245_",
+  "_115182_",
+  "_114763_",
+  "_114762_",
+  "rebuffer1478",
+  "_101006_",
+  "_101000_",
+  "rebuffer3967",
+  "rebuffer1477",
+  "_101004_",
+  "_084668_",
+  "_101504_",
+  "_101503_",
+  "_101505_",
+  "_101502_",
+  "_101501_",
+  "_101445_",
   "u_result.hold_lost_q$_SDFFE_PP0P_",
   "u_result.out_lost_q$_SDFFE_PP0P_",
 ]
