@@ -248,8 +248,9 @@ after the RTL freeze with its row as the reason.
        9 dB, coarse error 0.0211 to 0.0215) decoded 17 with ``ok`` before
        the fix.
      - ``families``
-     - fixed; passed in run r8 at 7137544. Headers in the first 150
-       symbols of the window can still reach 0.0326 (README)
+     - fixed; passed in run r8 at 7137544. With every header at symbol
+       140 the coarse error reached 0.0240, none beyond seven trials
+       (``python3 -m model.search --sweep 4000 --header 140`` at b35063e)
    * - DR-22
      - ``CTX_CLEAR`` is held for two core cycles. A context save in the
        first of them is cleared again in the second, so an acquisition can
@@ -328,8 +329,8 @@ mutants check that stays open.
        frequency to about one unit. Later passes close the loop for the
        phase and the symbol store.
      - ``make model-fresh``, ``workload``
-     - fixed: 0/1/43, 2 of 60 beyond 32 (DR-28), ``make model-fresh``
-       at ed83e7e
+     - fixed: 0/1/43, 3 of 60 beyond 32 (DR-28), ``make model-fresh``
+       at b35063e
    * - DR-26
      - After the measuring pass, a window without a complete pilot block
        handed on the closed loop's own frequency. The workload without
@@ -353,10 +354,10 @@ mutants check that stays open.
    * - DR-28
      - The turn choice fails when the half-header step is off by more than
        21.8 units, and the result is then about 43.6 off. Fresh draws:
-       workload 3 of 60, 8PSK 2 of 60, QPSK at 10 dB 1 of 58, at 9 dB 4 of
-       54 and at 8 dB 6 of 53. Part of the half-header error is a fixed
-       bias of up to about 4.5 units without noise, whose cause is not
-       proven.
+       workload 3 of 60, 8PSK 1 of 60, QPSK at 10 dB 3 of 60, at 9 dB 3 of
+       54 and at 8 dB 6 of 53 (at b35063e). Part of the half-header error
+       is a fixed bias of up to about 4.5 units without noise, whose cause
+       is not proven.
      - medium
      - None yet. A second pilot block cannot settle the choice, because the
        candidates differ by only 0.98 of a turn over 1,476 symbols.
@@ -364,7 +365,7 @@ mutants check that stays open.
      - open, in the README's known limits
    * - DR-29
      - With ``CARRIER_PASSES`` at 1 there is no measuring pass (workload
-       46/100/144, 39 beyond). At 2 there is no closed-loop pass, so the
+       48/100/152, 39 beyond, at b35063e). At 2 there is no closed-loop pass, so the
        last symbol-store bank holds symbols turned back at the rough
        frequency.
      - low

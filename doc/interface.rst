@@ -164,9 +164,9 @@ for a valid acquisition, counting I and Q together. In the reference model
 at 30 dB Es/N0, 40 draws at each level over the four families were all
 ``ok`` in that range with the frequency within 1 of the truth (2^-16
 cycles a symbol), although 35% of the samples reach full scale at 127 LSB
-(``python3 -m model.timing_start --part level``). From 6 to 16 LSB, 3 to 5
-of the 40 records ended about 44 off in frequency, and at 4 LSB 16 reported
-a wrong MODCOD as ``ok``. The search unit's default gains are set for about
+(``python3 -m model.timing_start --part level``, run at b35063e). From 6
+to 12 LSB, 1 to 5 of the 40 records ended about 44 off in frequency, and at
+4 LSB 17 reported a wrong MODCOD as ``ok``. The search unit's default gains are set for about
 40 LSB, and the gain of its timing detector falls with the square of the
 level.
 

@@ -675,13 +675,13 @@ that earlier unit, which is not kept.
      - 5/14/26 (0)
      - 12/57/108 (15)
    * - ``no_pilots``
-     - 4/10/12 (0)
+     - 4/9/11 (0)
      - 4/10/16 (0)
 
 The price is a worse phase where the loop's frequency had been better than
 the measurement. For ``fam_8psk`` without pilots the 90th percentile of
-the phase error is 63 in 2^-12 turns, against 47 with the earlier unit's
-model, while the frequency error changed little (6/13/17 against
+the phase error is 65 in 2^-12 turns, against 47 with the earlier unit's
+model, while the frequency error changed little (6/14/17 against
 5/12/21).
 
 Over 60 fresh draws of the workload case at capture start 0 (``make
@@ -706,23 +706,24 @@ tolerance of 32:
      - 0
      - 1
      - 43
-     - 2
+     - 3
 
-The two misses are failed choices of ``n``. The same check with
+The three misses are failed choices of ``n``. The same check with
 ``--ladder`` steps Es/N0 under the workload's channel, offset and rates
 (``make model-fresh-ladder``), and this gives the range of the engine. The
 90th percentile of the frequency error stays within 32 down to 13 dB for
 16APSK 2/3 (4 draws of 60 beyond) and down to 12 dB for 32APSK 3/4 (2
 beyond). One decibel lower it is 43 for both, with 6 draws beyond for
-each, two of the 32APSK draws ending with ``bad_header``. Note that 16APSK
+16APSK and 7 for 32APSK, two of the 32APSK draws ending with
+``bad_header``. Note that 16APSK
 at 13 dB is two draws from the limit.
 
 Limits of the measurement
 """""""""""""""""""""""""
 
-The figures below come from ``python3 -m model.fresh_draws --margins``,
-which runs the 60 fresh draws of the workload and of other cases at
-capture start 0.
+The figures below come from ``python3 -m model.fresh_draws --margins``
+(run at b35063e), which runs the 60 fresh draws of the workload and of
+other cases at capture start 0.
 
 The turn choice is a known miss. A draw fails when its half-header step is
 more than 21.8 off, and the frequency then ends about 44 off. The rates
@@ -738,23 +739,23 @@ were:
      - 90th percentile of the error
    * - workload (16APSK 2/3)
      - 14
-     - 9.9
-     - 2 of 60
+     - 10.2
+     - 3 of 60
      - 1
    * - ``fam_8psk`` (8PSK 3/4)
      - 16
-     - 8.7
-     - 2 of 60
+     - 8.3
+     - 1 of 60
      - 1
    * - ``fam_qpsk`` (QPSK 9/10)
      - 10
      - 9.6
-     - 1 of 59
+     - 3 of 60
      - 1
    * - ``fam_qpsk``
      - 9
      - 10.5
-     - 4 of 54
+     - 3 of 54
      - 1
    * - ``fam_qpsk``
      - 8
@@ -763,30 +764,28 @@ were:
      - 42
    * - QPSK 1/2 under ``fam_qpsk``'s channel
      - 9
-     - 14.9
-     - 6 of 54
+     - 14.8
+     - 6 of 55
      - 43
 
 The remaining draws of the QPSK lines ended without an acquisition. Part
 of the half-header error is a fixed bias. Without noise, and started from
-the true frequency, the half-header step was off by +3.3 on average under
-the workload's channel (roll-off 0.20), +0.6 on the same channel with
-roll-off 0.35, -2.8 for ``fam_8psk`` (roll-off 0.25) and +0.1 for
+the true frequency, the half-header step was off by +3.6 on average under
+the workload's channel (roll-off 0.20), +0.7 on the same channel with
+roll-off 0.35, -3.5 for ``fam_8psk`` (roll-off 0.25) and +0.5 for
 ``fam_qpsk`` (roll-off 0.35), over 10 draws each. We have not found its
 cause. The pulse's roll-off, which changes the intersymbol interference
 on the header, is a likely one, but that is not proven.
 
-The turn choice also depends on where the header lies. Near the start of
-the window, before the timing loop has settled, it fails even at 27 dB.
-With a random start phase and four carrier passes, a header 100 to 140
-symbols into the window gave 5 wrong choices in 40 draws of QPSK 2/3 and 7
-in 40 of 8PSK 2/3, while with the header 300, 700 or 750 symbols in none of
-80 draws chose wrong (``python3 -m model.timing_start --part
-header_position``). All 320 of these draws were ``ok``.
+The turn choice does not depend on where the header lies at 27 dB. With a
+random start phase and four carrier passes, a header 100 to 140, 300, 700
+or 750 symbols into the window gave no wrong choice in 40 draws each of
+QPSK 2/3 and 8PSK 2/3 (``python3 -m model.timing_start --part
+header_position``, run at b35063e). All 320 of these draws were ``ok``.
 
 The half-header step's range is +-728. That is 12 times the lag-one
-estimate's error in the workload (61 rms, largest 144), but for QPSK at 8
-to 10 dB the lag-one error is 124 to 179 rms (largest 478 over 166
+estimate's error in the workload (61 rms, largest 152), but for QPSK at 8
+to 10 dB the lag-one error is 126 to 179 rms (largest 468 over 167
 draws), so the range is only about four times the rms at 8 dB. A
 residual beyond the range aliases by one turn over 45 symbols, and the
 measurement then ends about 1,456 off, which the later passes keep. The
@@ -794,7 +793,7 @@ margin narrows well before that point, because at a residual of 500 each
 half of the header turns by a third of a turn and its sum shrinks. With the lag-one
 estimate replaced by the true frequency plus an offset on the ``fam_qpsk``
 draws at 8 dB, the turn choice failed in 4 of 26 draws at +500, 5 of 26
-at +650 (errors of about 44) and in all 26 at +800 (errors of 1,415 to
+at +650 (errors of 41 to 47) and in all 26 at +800 (errors of 1,415 to
 1,507).
 
 Number of passes
@@ -802,7 +801,7 @@ Number of passes
 
 ``CARRIER_PASSES`` sets the number of carrier passes. With 1 there is only
 the lag-one estimate and no measuring pass, and on the workload's draws
-the frequency error was 46/100/144 (p50/p90/max) with 38 of 60 beyond 32.
+the frequency error was 48/100/152 (p50/p90/max) with 39 of 60 beyond 32.
 With 2 the frequency is measured, but there is no closed-loop pass, so
 the final symbol store bank holds symbols that were turned back only at
 the lag-one frequency, with the loop open, and drift in phase along the

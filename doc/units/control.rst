@@ -25,7 +25,8 @@ record is written.
 
 Every pass starts with one ``pass_start`` strobe, which goes to
 ``acq_capture``, ``acq_resamp``, ``acq_sof_corr`` and ``acq_carrier`` at
-once. The pass parameters (``rs_rate``, ``sof_en``, the ``car_*`` inputs)
+once. The pass parameters (``rs_rate``, ``rs_warm``, ``rs_start``,
+``sof_en``, the ``car_*`` inputs)
 are set before the strobe and do not change until the pass
 ends. A pass ends with its *done event*, the cycle in which the last of
 ``rs_done``, ``sof_done`` and ``car_done`` has arrived. All three units run
@@ -72,7 +73,8 @@ are set to known values at start (0, with ``car_first`` = 1).
      - collects the done strobes
      - ``PASS_END`` at the done event
    * - ``PASS_END``
-     - rate pass: keeps the best metric. Carrier pass: takes
+     - rate pass: keeps the best metric and its start offset. Carrier
+       pass: takes
        ``car_freq_out``, ``car_phase_out`` and ``car_taps_out``
      - ``RECORD_PREP`` with ``capture_reset`` after a capture reset, else
        ``RATE_NEXT``, ``HEADER_SETUP``, ``HEADER_CHECK``,
@@ -131,8 +133,11 @@ or later leaves the ``ok`` record.
 The rate search runs one pass per enabled candidate in index order and
 keeps the candidate with the largest ``rs_metric``, compared as an unsigned
 number. A later candidate replaces the best one only with a strictly larger
-metric, so the lower index wins a tie. The header pass runs at the winning
-rate with ``sof_en`` = 1 and takes ``rs_loop_rate`` for the record. The
+metric, so the lower index wins a tie. With the metric it keeps that
+pass's ``rs_offset``. The header pass runs at the winning rate with
+``sof_en`` = 1, ``rs_warm`` = 1 and ``rs_start`` set to the kept offset,
+and takes ``rs_loop_rate`` for the record; the carrier passes keep all
+three (search units, Start step and start offset). The
 sequencer also counts the symbols of the header pass, ``N`` =
 ``sym_index`` + 1 at ``sym_last``.
 

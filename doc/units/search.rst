@@ -37,7 +37,9 @@ which is within 7% of the true magnitude.
 Sample ``n`` of the pass (0 to 12,287) is lane ``n mod 4`` of frame buffer
 word ``floor(n / 4)``, as a pair of 8-bit signed values ``x[n]``. Times and
 rates are counted in samples with 16 fractional bits. A rate ``R`` is the
-value of ``rs_rate`` (0x18000 to 0x3FFFF).
+value of ``rs_rate`` (0x18000 to 0x3FFFF). ``rs_warm`` is 0 in a rate
+pass and 1 in the header and carrier passes, and ``rs_start`` then holds
+``d``.
 
 Resampler
 """""""""
@@ -48,17 +50,22 @@ interpolates two points, the on-time point ``t_k`` and the mid point
 symbol, and both points feed the timing error detector and the rate metric.
 A proportional-plus-integral loop corrects the step of the NCO.
 
-Every pass starts from the same state, so two passes at the same rate
-produce the same symbols.
+A rate pass runs at one candidate rate and rates it. The header pass runs
+at the winning candidate's rate, and the carrier passes repeat it, so they
+produce the same symbols. Every rate pass starts from the same state, so
+two rate passes at the same rate produce the same symbols too.
 
-The first symbol lies at sample 4, which leaves room for the interpolator
-and for the mid point at any rate. With ``corr_j`` the loop correction after
-symbol ``j`` (below), ``corr_j = 0`` for ``j < 0``, and ``h_j`` the start
-step below:
+The first symbol of a rate pass lies at sample 4, which leaves room for the
+interpolator and for the mid point at any rate. A header or carrier pass
+starts ``d`` later, the start offset of the winning rate pass (below), so
+its first symbol lies between samples 4 and 4 + R. With ``corr_j`` the
+loop correction after symbol ``j`` (below), ``corr_j = 0`` for ``j < 0``,
+and ``h_j`` the start step below:
 
 ::
 
-   t_0      = 4 * 2^16
+   t_0      = 4 * 2^16                 (rate pass)
+   t_0      = 4 * 2^16 + d             (header and carrier passes)
    m_0      = t_0 - R + floor(R / 2)
    step_k+1 = R - corr_(k-15) + h_(k-15)
    t_k+1    = t_k + step_k+1
@@ -71,42 +78,58 @@ pipeline does in a given cycle. Symbol ``k`` is the last of the pass when
 samples inside the buffer. At 2.0 samples per symbol a pass without
 corrections has 6,141 symbols.
 
-Start step
-""""""""""
+Start step and start offset
+"""""""""""""""""""""""""""
 
 The window starts at an arbitrary point of the symbol period. We call the
 distance from the last symbol instant to the first sample of the window, in
-symbols, the start phase. At a start phase of half a symbol ``t_0`` falls
-on a transition, which is the detector's unstable zero: the mean error there
-is 0, and at high Es/N0 the loop can stay for well over 1,000 symbols. We
-therefore run the first 80 symbols of a pass with the loop open (``e_k =
-0``, below) and look at the contrast of the first 64, the rate metric's
-sum so far:
+symbols, the start phase. At a start phase of half a symbol ``t_0`` of a
+rate pass falls on a transition, which is the detector's unstable zero: the
+mean error there is 0, and at high Es/N0 the loop can stay for well over
+1,000 symbols. A rate pass therefore runs its first 80 symbols with the
+loop open (``e_k = 0``, below) and looks at the contrast of the first 64,
+the rate metric's sum so far:
 
 ::
 
    S   = sum over k = 0 to 63 of ( mag(on_k) - mag(mid_k) )
-   h_j = floor(R / 2)   for j = 60 and S < 0
+   h_j = floor(R / 2)   for j = 60 in a rate pass with S < 0
    h_j = 0              otherwise
 
 A negative ``S`` means that the on-time points sit nearer the transitions
 than the mid points do, so step 76 grows by half a symbol and symbol 76 is
 the first on the other side. The loop closes at symbol 80 and starts from
-within about a quarter symbol of the instants. The pass is one symbol
-shorter when the step grows.
+within about a quarter symbol of the instants.
 
-The test is made on every pass at every candidate rate, including the
-wrong ones, whose metric it changes a little. In the reference model at
-27 dB Es/N0 the step was taken in every window with a start phase from 0.3
-to 0.7 and in none at 0.2 and below or 0.8 and above. At 0.25 and 0.75,
-where either side leaves the loop a quarter symbol off, it was taken in 4
-to 14 of 20 windows. At 8 dB the test took the wrong side in 14 of 800
-windows that start on the symbol instants (1 to 6 of 200 for each of the
-four families, most for 32APSK) and in 8 of 800 that start half a symbol
-from them. Such a window leaves the loop near the unstable zero, and in
-these draws it settled only after 930 to 2,590 symbols. A recapture draws
-again. Both figures come from ``python3 -m model.timing_start --part
-start``.
+The rate pass then gives its start offset, the on-time point of symbol 512
+carried back to symbol 0 at the candidate rate, modulo that rate:
+
+::
+
+   d = (t_512 - 4 * 2^16 - 512 R) mod R        (0 <= d < R)
+
+``d`` is where the rate pass's loop, closed for 432 symbols by then, puts
+the symbol instants, so the header pass starts on them and needs neither
+an open loop nor a step. Its detector's error is 0 for symbol 0 only,
+which has no previous symbol. With the true rate within 250 ppm of the
+candidate (the interface's input range under ``RATE0`` .. ``RATE7``),
+carrying the instant back over 512 symbols moves it by at most 0.13
+symbol. A header pass that starts later than a rate pass may have one
+symbol fewer.
+
+The step and the offset are formed in every rate pass, at every candidate
+rate, and the sequencer keeps the offset of the rate pass whose metric
+wins (Rate metric). At 27 dB Es/N0 the step was taken in every window
+with a start phase from 0.3 to 0.7 and in none at 0.2 and below or 0.8
+and above. At 0.25 and 0.75, where either side leaves the loop a quarter
+symbol off, it was taken in 4 to 14 of 20 windows. At 8 dB the step took
+the wrong side in 14 of 800 windows that start on the symbol instants (1
+to 6 of 200 for each of the four families, most for 32APSK) and in 8 of
+800 that start half a symbol from them. Such a window leaves the rate
+pass's loop near the unstable zero at symbol 512, so its offset is off as
+well, and the header pass settled only after 544 to 1,932 symbols in
+these draws. A recapture draws again. Both figures come from ``python3 -m
+model.timing_start --part start`` (run at b35063e).
 
 The start phase does not decide the outcome. For 8PSK 2/3 at 27 dB
 with the header 300 to 1,500 symbols into the window, ``CARRIER_PASSES`` 2
@@ -128,7 +151,7 @@ each phase (``python3 -m model.timing_start --part phases``). Every
    * - 0.25
      - 40
      - 0
-     - 1
+     - 0
    * - 0.5
      - 40
      - 0
@@ -138,8 +161,45 @@ each phase (``python3 -m model.timing_start --part phases``). Every
      - 0
      - 0
 
-The one record off in frequency is 44 off, a wrong turn choice of the
-carrier unit's measuring pass.
+Headers early in the window are acquired at every start phase too. The
+reference model gave the following (``python3 -m model.timing_start --part
+early_header`` at b35063e; for comparison the same part on the models of
+ed83e7e~1, before the start step, and of ae3d41f, with the step in every
+pass and no offset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - before the start step
+     - start step in every pass
+     - start offset (now)
+   * - start phase 0, header 20 to 65 symbols in, 400 draws
+     - 386 ``ok``, 14 ``short_window``
+     - 388 ``ok``, 12 ``short_window``
+     - 388 ``ok``, 12 ``short_window``
+   * - start phase 0.5, the same draws
+     - 67 ``ok``, 28 ``short_window``, 305 ``bad_header`` or ``no_sof``
+     - 107 ``ok``, 28 ``short_window``, 265 ``bad_header`` or ``no_sof``
+     - 385 ``ok``, 15 ``short_window``
+   * - 9 dB, header 100 to 150 symbols in, start phase within a quarter
+       symbol, 3,200 draws
+     - 2,922 ``ok``, 1 ``ok`` with a wrong MODCOD, 124 ``short_window``,
+       153 ``bad_header`` or ``no_sof``
+     - 2,856 ``ok``, 3 ``ok`` with a wrong MODCOD, 130 ``short_window``,
+       211 ``bad_header`` or ``no_sof``
+     - 2,948 ``ok``, none with a wrong MODCOD, 124 ``short_window``,
+       128 ``bad_header`` or ``no_sof``
+
+The first two lines draw any MODCOD and frame type at 25 to 27 dB, a
+carrier offset within 8%, roll-off 0.20 to 0.35 and 30 to 45 LSB rms, with
+``CARRIER_PASSES`` 2 and ``RETRIES`` 0; the 9 dB line draws MODCODs 4, 11,
+13, 18, 19 and 24, any frame type, a carrier offset within 20% and
+``CARRIER_PASSES`` 1, in eight runs of 400, none of which gave an ``ok``
+record with a wrong MODCOD now. ``short_window`` is a short frame whose
+next header, near the end of the window, had the larger peak. Every ``ok``
+record had its MODCOD and frame type right and its frame start on a
+header that was sent.
 
 Interpolator
 """"""""""""
@@ -176,7 +236,8 @@ values of ``rs_kp`` and ``rs_ki``, and ``I_-1 = 0``:
 
 ::
 
-   e_k  = 0                                           for k < 80
+   e_k  = 0                                           for k < 80 in a rate pass,
+                                                      for k = 0 in a header pass
    e_k  = floor(( floor(mid_k.i / 4) * floor((on_k.i - on_k-1.i) / 4)
                 + floor(mid_k.q / 4) * floor((on_k.q - on_k-1.q) / 4) ) / 64)
    P_k  = floor(e_k * 2^(12 - kp))
@@ -189,24 +250,24 @@ candidate from being pulled onto the true rate of its neighbour, which
 would blur the rate metric. It is not the capture range.
 
 With the default shifts (``kp`` = 2, ``ki`` = 4), a signal of 40 sample
-units rms and the true rate, the loop settles by symbol 630 at the latest
-at 9 dB Es/N0 and by symbol 710 at 8 dB, taking settled to mean that 95%
-of the next 200 on-time points lie within 0.1 symbol of the true instant.
-A window that starts half a symbol from the instants is settled from
-symbol 66, once the start step is taken. After settling, the on-time point
-stays 0.016 to 0.041 symbols rms from the true instant at 9 dB and a
-carrier offset of 5%, and 0.019 to 0.057 at an offset of 20%. The figure
-depends on the start phase, and even at 27 dB it is 0.006 to 0.034. These
-are medians over 20 draws of 8PSK 2/3 and of QPSK 2/3 at each of twelve
-start phases from 0 to 0.9 (``python3 -m model.timing_start --part
-start``).
+units rms and the true rate, the header pass's on-time points are settled
+from symbol 0 in most windows, taking settled to mean that 95% of the next
+200 on-time points lie within 0.1 symbol of the true instant. Over 20 draws
+of 8PSK 2/3 and of QPSK 2/3 at each of twelve start phases from 0 to 0.9,
+the latest settled by symbol 170 at 9 dB Es/N0 and by symbol 398 at 8 dB,
+and every window that starts half a symbol from the instants was settled
+from symbol 0. After settling, the on-time point stays 0.015 to 0.038
+symbols rms from the true instant at 9 dB and a carrier offset of 5%, and
+0.017 to 0.053 at an offset of 20%. The figure depends on the start phase,
+and even at 27 dB it is 0.006 to 0.031. These are medians over the same
+draws (``python3 -m model.timing_start --part start``, run at b35063e).
 
 The capture range around a candidate is far narrower than the integral's
 bound of 1/64. With one candidate at 2.0 samples per symbol and the true
 rate off it by the offsets below, the reference model gave the following
 at 27 dB, over 32 draws at each offset of QPSK 2/3 and 8PSK 2/3 in turn,
 with the header about 750 symbols into the window and two carrier passes
-(``python3 -m model.timing_start --part rate_offset``).
+(``python3 -m model.timing_start --part rate_offset``, run at b35063e).
 
 .. list-table::
    :header-rows: 1
@@ -225,21 +286,21 @@ with the header about 750 symbols into the window and two carrier passes
      - 3 / 1
    * - 750
      - 32 / 32
-     - 22 / 21
+     - 22 / 19
    * - 1,000
      - 32 / 32
-     - 27 / 25
+     - 28 / 27
    * - 1,250
-     - 26 / 25
-     - 25 / 25
+     - 20 / 24
+     - 20 / 23
    * - 2,000
-     - 22 / 26
-     - 22 / 26
+     - 28 / 29
+     - 27 / 29
 
-At 500 and 750 ppm all but two of the records that fail end 42 to 45 off,
-a wrong turn choice of the carrier unit's measuring pass, with the right
-MODCOD and the frame start within two samples. From 1,000 ppm on many are
-thousands of units off, where the loop has slipped symbols. The interface
+At 500 and 750 ppm the records that fail end at most 45 off (43 is the
+median at 750 ppm), a wrong turn choice of the carrier unit's measuring
+pass, with the right MODCOD. From 1,000 ppm on many are thousands of units
+off, where the loop has slipped symbols. The interface
 states the resulting input range under ``RATE0`` .. ``RATE7``.
 
 Rate metric
@@ -282,14 +343,18 @@ Resampler outputs
    * - ``rs_loop_rate``
      - ``min(R - floor(I_last / 256), 0x3FFFF)``, with ``I_last`` the
        integrator after the last symbol
+   * - ``rs_offset``
+     - the pass's start offset ``d``, valid from ``rs_done`` to the next
+       ``pass_start``; the sequencer uses it after rate passes only
 
 The resampler takes words on ``fb_ready`` as long as its 16-sample buffer
 has room, and it stops at ``fb_last``. It emits a symbol in every cycle in
 which the samples up to ``floor(t_k / 2^16) + 2`` have arrived, so at any
 rate the pass runs at one symbol per cycle as long as the frame buffer
 delivers a word whenever it is asked. Gaps in the word stream delay
-symbols but never change them. Symbol 0 leaves 7 cycles after word 1 is
-taken, and ``rs_done`` follows ``sym_last`` by 5 cycles.
+symbols but never change them. Symbol 0 leaves 7 cycles after the word
+that holds sample ``floor(t_0 / 2^16) + 2`` is taken, which is word 1 for
+``t_0`` below sample 6, and ``rs_done`` follows ``sym_last`` by 5 cycles.
 
 Start of frame correlator
 """""""""""""""""""""""""
@@ -498,10 +563,10 @@ reported with ``ok``.
 The model sweep (``python3 -m model.search --sweep 2000``) draws 2,000
 fresh signals at 9 dB, with MODCODs 4, 11, 13, 19 and 24, carrier offsets
 within ±20%, roll-off 0.20 to 0.35, symbol rates within ±200 ppm and the
-header anywhere in the window. In the 1,874 draws in which the correlator
-found the true header, the coarse error was 0.0052 cycles per symbol rms,
-0.0144 at the 99th percentile, 0.0183 at the 99.9th and 0.0208 at most
-(run at bb4e21b, 2 min 30 s on four cores). For the 378 draws of MODCOD 19 the sweep also decodes the stored header
+header anywhere in the window. In the 1,880 draws in which the correlator
+found the true header, the coarse error was 0.0051 cycles per symbol rms,
+0.0143 at the 99th percentile, 0.0187 at the 99.9th and 0.0196 at most
+(run at b35063e). For the 378 draws of MODCOD 19 the sweep also decodes the stored header
 from a coarse frequency set off the true one by a fixed error of random
 sign:
 
@@ -515,43 +580,39 @@ sign:
      - 0
      - 0
    * - 0.0195
-     - 11
+     - 10
      - 0
    * - 0.0198
-     - 77
+     - 74
      - 0
    * - 0.0234
-     - 330
+     - 333
      - 0
    * - 0.0260
-     - 250
+     - 254
      - 0
    * - 0.0273
-     - 338
-     - 8
+     - 342
+     - 9
    * - 0.0300
-     - 274
-     - 293
+     - 276
+     - 292
 
 Five trials already fail at 0.0195, which is above the 99.9th percentile
-of the coarse error, and 2 of the 1,874 draws lay beyond it. Seven trials
-hold to 0.0260, about 1.25 times the largest error seen, so the decoder
+of the coarse error, and 1 of the 1,880 draws lay beyond it. Seven trials
+hold to 0.0260, about 1.3 times the largest error seen, so the decoder
 runs seven. Nine would reach about 0.035
 for another 862 cycles.
 
 The largest coarse errors belong to headers near the start of the window,
-where the timing loop has not settled yet. The loop is open for the first
-80 symbols of a pass (Start step), so a header at symbol 140 meets a loop
-closed for only 60 symbols. With every header at stream symbol 140
-(``python3 -m model.search --sweep 4000 --header 140``, run at bb4e21b, 4
-min 30 s on four cores), 3,558 of 4,000 draws found the true header, and
-their coarse error was 0.0068 rms, 0.0189 at the 99th percentile, 0.0278
-at the 99.9th and 0.0357 at most. 30 of them lay beyond the reach of five
-trials and 4 beyond that of seven, so seven trials do not cover every
-header this close to the start. With MODCOD 19 and a set error of 0.0273,
-33 of 712 decodes were wrong with ``pls_ok``. Before the start step the
-same run had found the true header in 3,711 draws, with 0.0246 at most and
-none beyond seven trials.
+where the header pass's loop has had the fewest symbols to refine the
+instants that the rate pass handed it (Start step and start offset). With
+every header at stream symbol 140 (``python3 -m model.search --sweep 4000
+--header 140``, run at b35063e), 3,719 of 4,000 draws found the true
+header, and their coarse error was 0.0052 rms, 0.0145 at the 99th
+percentile, 0.0201 at the 99.9th and 0.0240 at most. 7 of them lay beyond
+the reach of five trials and none beyond that of seven. With MODCOD 19 and
+a set error of 0.0273, 11 of 742 decodes were wrong with ``pls_ok``.
 
 Decoder decision
 """"""""""""""""

@@ -98,28 +98,25 @@ What each release changed, and its release check, are in
 
 ## Known limits
 
-- About 3% of frames at 14 dB end 43.6 units (2^-16 cycles a symbol) off
+- About 5% of frames at 14 dB end 43.6 units (2^-16 cycles a symbol) off
   in frequency, against a tolerance of 32, when the half-header step picks
-  the wrong whole turn (DR-28). That is 2 of 60 fresh workload draws, 2 of
-  60 for 8PSK and 4 to 6 of about 54 for QPSK at 8 to 9 dB (`python3 -m
-  model.fresh_draws --margins`). The 90th percentile meets the tolerance.
-  A header 100 to 140 symbols into the window picks the wrong turn in 12
-  of 80 QPSK and 8PSK draws even at 27 dB, and none at 300, 700 or 750
-  symbols (`python3 -m model.timing_start --part header_position`).
+  the wrong whole turn (DR-28). That is 3 of 60 fresh workload draws, 1 of
+  60 for 8PSK and 3 to 6 of about 54 for QPSK at 8 to 9 dB (`python3 -m
+  model.fresh_draws --margins` at b35063e). The 90th percentile meets the
+  tolerance.
 - Measured the same way, 16APSK 2/3 acquires down to 13 dB and 32APSK 3/4
   down to 12 dB (`make model-fresh-ladder`). The fresh draws cover capture
   start 0 and the workload's channel only.
 - The closed-loop passes still slip now and then at 14 dB, so the symbol
   store can hold turned symbols. The record's frequency is the measured one
   and does not depend on them.
-- The seven decoder trials reach ±0.0273 cycles a symbol, but a header in
-  the first 150 symbols of the window can leave a larger coarse error:
-  with every header at symbol 140, 4 of 3,558 model draws at 9 dB lay
-  beyond 0.0273 (largest 0.0357), more than before the timing loop's open
-  start, which leaves the loop only 60 closed symbols before such a header
-  (`python3 -m model.search --sweep 4000 --header 140` at bb4e21b; DR-21).
-  At a set error of 0.0273, 33 of 712 decodes of MODCOD 19 were a wrong
-  MODCOD with `ok`.
+- The seven decoder trials reach ±0.0273 cycles a symbol. Beyond that a
+  header decodes a wrong MODCOD with `ok` (DR-21): at a set coarse error of
+  0.0273, 11 of 742 decodes of MODCOD 19 did. In the model's 9 dB sweeps
+  the coarse error stayed within 0.0196 with the header anywhere and within
+  0.0240 with every header at symbol 140, none beyond seven trials
+  (`python3 -m model.search --sweep 2000` and `--sweep 4000 --header 140`
+  at b35063e); nothing bounds it in principle.
 - In release 1.0 only, a capture reset less than about 8 core cycles before
   an `ok` record, or while the record waits for room or in the buffer,
   leaves its frame start in the old time base (DR-23). From release 1.1 on
