@@ -233,7 +233,7 @@ ifeq ($(GRADE),1062)
 bench:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench eco-bench model-check phase-cases phase-cases-bad phase-cases-step-bad global early equivalence check-global check-bad \
+ci: bench eco-bench model-check phase-cases phase-cases-bad phase-cases-step-bad phase-cases-mutant-bad global early equivalence check-global check-bad \
   check-ratio-bad xcheck xcheck-bad ci-scan g1200-ci compact-ci lp-ci wide-ci
 
 

@@ -9,7 +9,7 @@ PHASE_ECO_TREE := build/eco/tree
 PHASE_LP_TREE := build/lowpower/tree
 PHASE_WIDE_TREE := build/wide/tree
 
-.PHONY: phase-cases phase-cases-bad phase-cases-step-bad
+.PHONY: phase-cases phase-cases-bad phase-cases-step-bad phase-cases-mutant-bad
 
 # $(1) work folder, $(2) tree, $(3) models outside the tree
 define phase_files
@@ -45,9 +45,14 @@ phase-cases: eco-tree lp-tree wide-tree
 # $(1) work folder, $(2) patch that takes release 1.0's resampler back.
 # The tree and its file list are made in $(1).
 define phase_bad_tree
+$(call phase_bad_tree_of,$(1),$(2),acq_resamp.sv)
+endef
+
+# $(3) the file that the patch must change
+define phase_bad_tree_of
 rm -rf $(1) && mkdir -p $(1)/tree && cp -r rtl tb $(1)/tree/
 patch -d $(1)/tree -p1 -s --no-backup-if-mismatch < $(2)
-! cmp -s $(1)/tree/rtl/acq_resamp.sv rtl/acq_resamp.sv
+! cmp -s $(1)/tree/rtl/$(3) rtl/$(3)
 $(call phase_files,$(1)/run,$(1)/tree,)
 endef
 
@@ -85,3 +90,12 @@ phase-cases-step-bad:
 	$(call phase_bad_tree,$(PHASE_STEP_BAD),tests/cases/half_symbol/step.patch)
 	$(call phase_bad_runs,$(PHASE_STEP_BAD),early,$(STATUS_MISS))
 	$(call phase_bad_runs,$(PHASE_STEP_BAD),nine,$(MODCOD_MISS))
+
+# Mutant 2 of the sign-off's draw survives the locked cases. The early
+# header's exact frequency must catch it.
+PHASE_MUTANT_BAD := $(PHASE_WORK)/mutant2
+EXACT_MISS := freq 0x[0-9a-f]*, exact 0x[0-9a-f]*$$
+
+phase-cases-mutant-bad:
+	$(call phase_bad_tree_of,$(PHASE_MUTANT_BAD),tests/cases/half_symbol/mutant2.patch,acq_carrier.sv)
+	$(call phase_bad_runs,$(PHASE_MUTANT_BAD),early,$(EXACT_MISS))
