@@ -313,13 +313,11 @@ delayed at its root until it arrives within 10 ps of ``clk_core``. The
 figures in this section are from the routed run g4 with extracted
 parasitics (``runs/g1200.rst``).
 
-Run g5, the grade laid out again on the resampler with the open loop start
-(``runs/timing_start.rst``), placed with more stages below zero and took
-27 late groups, of 5 to 50 ps intended, in the equalizer, the frequency
-estimator, the phase loop, the header decoder, the resampler and the SOF
-correlator. They came out 8.1 ps early to 19.7 ps late at SS, and every
-path into them keeps 16.3 ps or more of hold at FF (``make
-g1200-metrics``). Its ``clk_core`` insertion delay is 329.3 ps at SS.
+Run g6, the grade laid out on the resampler with the start offset
+(``runs/start_offset.rst``), took one late group, ``u_sof_corr.s2_d_im``,
+with 20 ps intended. Its offset came out 34.7 ps at SS and 18.1 ps at FF,
+and the ``clk_core`` insertion delay is 288.1 ps at SS (``make
+g1200-metrics``).
 
 Our schedule is derived from the placed timing at SS with ideal clocks.
 The frame-buffer lead follows the same rule as before. The placed slack

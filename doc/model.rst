@@ -38,11 +38,12 @@ Every command runs from the repository root.
        model-fresh-ladder``) and with ``--margins`` also the measuring
        pass's turn choices and range by family
    * - ``python3 -m model.timing_start``
-     - the timing loop's start step and settling by start phase, and the
-       outcomes by start phase, symbol rate offset, input level and header
-       position, over fresh draws (``--part`` runs one of ``start``,
-       ``phases``, ``rate_offset``, ``level`` and ``header_position``, about
-       seven minutes for all on four cores)
+     - the rate pass's start step and the header pass's settling by start
+       phase, and the outcomes by start phase, symbol rate offset, input
+       level, header position and for headers early in the window, over
+       fresh draws (``--part`` runs one of ``start``, ``phases``,
+       ``rate_offset``, ``level``, ``header_position`` and
+       ``early_header``)
 
 A case is run at capture offsets of 0, 32 and 64 transfers, and each
 offset must give the expected outcome within the tolerances of
@@ -78,8 +79,8 @@ Files
    * - ``fresh_draws.py``
      - frequency error over fresh draws of the workload and other cases
    * - ``timing_start.py``
-     - start step, start phase, rate offset, level and header position over
-       fresh draws
+     - start step, start phase, rate offset, level, header position and
+       early headers over fresh draws
 
 What is exact
 -------------

@@ -1,6 +1,44 @@
 Releases
 ========
 
+Start offset in every release
+-----------------------------
+
+The header and carrier passes now start at the start offset of the
+winning rate pass, with the timing loop closed from their first symbols,
+while the rate passes keep the start step (search section, Start step and
+start offset; commits b35063e and 1231ccf). ``rtl/`` carries the change,
+so every release carries it, and release 1.4's patch carries its registers
+on the resampler's gated clock. The cases ``tests/cases/half_symbol/early``
+and ``nine`` fail on the two earlier resamplers (``make phase-cases``,
+``make phase-cases-bad`` and ``make phase-cases-step-bad``, all in CI).
+
+Every release was laid out again with the flow files of ae3d41f: release
+1.0 as run r10, release 1.1 as the functional ECO e3 on r10's routed
+database with the same scripts and patch, release 1.2 as g6, 1.3 as c4,
+1.4 as l5 and 1.5 as w3. Each run's ``final.def`` hash is in
+``runs/release_1.N.sha256`` and its views in ``handoff/``, and the
+README's table gives each target against these runs
+(``runs/start_offset.rst``).
+
+``make signoff RECORD=1`` at 221af19, from the working tree with every
+stage rebuilt on the machine, rebuilt every release to the committed
+hashes, ran each build's own checks and failing cases, and ended with
+``rc=0`` and
+
+::
+
+   SIGNOFF PASS acq: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS acq_eco: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_1200: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_compact: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_lp: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_wide: 31 passed; not applicable: antenna, levels, record
+
+Each run passed the sign-off's one draw of the rule deck. No ``--seed``
+draw, no ``--release`` run and no run from a clean clone were made on
+these layouts.
+
 Timing loop start in every release
 ----------------------------------
 

@@ -460,6 +460,91 @@ check on the slew of the ``scan_mode`` net, and its figures were not kept.
      - ad794eb
      - 2026-12-22
 
+Start offset
+------------
+
+Runs r10 to w3 are every release laid out again on the resampler whose
+header and carrier passes start at the winning rate pass's start offset
+(commits b35063e and 1231ccf), each on its own RTL and patches as before,
+with the flow files of ae3d41f (``start_offset.rst``). Their WNS and TNS
+are at SS in ``func`` and their hold the worst over both modes and all
+corners, all from the sign-off of ``make signoff RECORD=1`` at 221af19,
+with one draw of the rule deck each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, cells and macros (um2)
+     - commit
+     - date
+   * - r10, release 1.0 on the start-offset resampler
+     - GDS, whole sign-off
+     - +35.3
+     - 0.0
+     - +7.3
+     - 0
+     - 0 router, 0 deck
+     - 21,295 (52.5%)
+     - 221af19
+     - 2026-12-23
+   * - e3, release 1.1: functional ECO on r10's routed database
+     - GDS, whole sign-off
+     - +35.3
+     - 0.0
+     - +8.3
+     - 0
+     - 0 router, 0 deck
+     - 21,317 (52.5%)
+     - 221af19
+     - 2026-12-23
+   * - g6, release 1.2
+     - GDS, whole sign-off
+     - +28.8
+     - 0.0
+     - +8.2
+     - 0
+     - 0 router, 0 deck
+     - 21,417 (52.8%)
+     - 221af19
+     - 2026-12-23
+   * - c4, release 1.3
+     - GDS, whole sign-off
+     - +32.2
+     - 0.0
+     - +6.4
+     - 0
+     - 0 router, 0 deck
+     - 21,377 (60.4%)
+     - 221af19
+     - 2026-12-23
+   * - l5, release 1.4
+     - GDS, whole sign-off
+     - +40.6
+     - 0.0
+     - +8.0
+     - 0
+     - 0 router, 0 deck
+     - 21,500 (53.0%)
+     - 221af19
+     - 2026-12-23
+   * - w3, release 1.5
+     - GDS, whole sign-off
+     - +34.1
+     - 0.0
+     - +5.5
+     - 0
+     - 0 router, 0 deck
+     - 21,721 (53.5%)
+     - 221af19
+     - 2026-12-23
+
 Records
 -------
 
@@ -501,6 +586,9 @@ Records
 - ``timing_start.rst``: the timing loop's start mend, the new runs r9,
   e2, g5, c2, c3, l4 and w2 of every release, the slot pins, the
   ``scan_mode`` slew of c2 and the sign-off of them all.
+- ``start_offset.rst``: the header and carrier passes start at the
+  winning rate pass's start offset, the new runs r10, e3, g6, c4, l5 and
+  w3 of every release and the sign-off of them all.
 - ``wide.rst``: the wide-word derivative's run w1, its placement, sign-off
   and own measurements, and where release 1.4's hold buffers went.
 
@@ -517,10 +605,10 @@ on all 16 figures, so the committed flow reproduced run r4.
 
 The release check of release 1.0 is in ``signoff_r8.rst``.
 
-``signoff.csv`` holds the main figures of the runs r9 to w2, against which
+``signoff.csv`` holds the main figures of the runs r10 to w3, against which
 the sign-off's record check compares later runs.
 
-The pictures show the runs r9 to w2 with the supply straps hidden:
+The pictures show the runs r10 to w3 with the supply straps hidden:
 ``placed.png`` and ``routed.png`` release 1.0, ``eco_routed.png`` release
 1.1, ``g1200_routed.png`` the grade, ``compact_placed.png`` and
 ``compact_routed.png`` the compact derivative, ``lowpower_placed.png`` and

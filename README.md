@@ -23,46 +23,46 @@ buffer in six 256x128 SRAM banks in place of twelve 256x64.
 
 Each build's column names its run and commits in the first row. Figures through the SRAMs rest on their
 typical-only Liberty views and are estimates. Release 1.1's block is about
-38% larger than the planned 50,000 cells, as the specification's section
+39% larger than the planned 50,000 cells, as the specification's section
 on size explains.
 
 | target | specification | release 1.1, 1.0625 GHz | release 1.2, 1.2 GHz grade | release 1.3, compact derivative | release 1.4, low-power revision | release 1.5, wide-word derivative | measured by |
 |---|---|---|---|---|---|---|---|
-| run and commits | | ECO run e2 on run r9's routed database: RTL of ed83e7e with `eco/acq_eco.patch`, flow files of ad794eb, sign-off at 8306077 | run g5 (`runs/timing_start.rst`): flow files of ad794eb, sign-off at 4cb90f0 | run c3 (`runs/timing_start.rst`): flow files of 4cb90f0, sign-off at 4cb90f0 | run l4 (`runs/timing_start.rst`): RTL with `lowpower/acq_lp.patch`, flow files of ad794eb, sign-off at 4cb90f0 | run w2 (`runs/timing_start.rst`): RTL with `wide/acq_wide.patch`, flow files of ad794eb, sign-off at 4cb90f0 | |
-| setup, func, SS | 1.0625 GHz (941.176 ps) in 1.1, 1.3 and 1.4, 1.2 GHz (833.333 ps) in 1.2, 5% OCV, 30/8 ps uncertainty | +36.4 ps | +29.2 ps | +41.2 ps | +36.5 ps | +33.2 ps | sign-off |
-| hold | met at SS and FF, both modes | +7.7 ps worst (FF) | +4.1 ps worst (FF) | +7.5 ps worst (FF) | +6.3 ps worst (FF) | +6.5 ps worst (FF) | sign-off |
-| removal | met at SS and FF | +12.3 ps worst | +14.3 ps worst | +12.9 ps worst | +14.5 ps worst | +16.3 ps worst | sign-off |
-| shift mode | 200 MHz | setup +2,603 ps, hold +7.7 ps | setup +2,645 ps, hold +4.1 ps | setup +2,571 ps, hold +7.5 ps | setup +2,594 ps, hold +6.3 ps | setup +2,619 ps, hold +6.5 ps | sign-off |
-| loops | met at SS and FF | phase loop +43.2 ps setup (SS) and +17.4 ps hold (FF), tap update return +27.3 ps setup (SS) and +10.0 ps hold (FF) | phase loop +36.5 ps setup (SS) and +20.8 ps hold (FF), tap update return +29.2 ps setup (SS) and +9.4 ps hold (FF) | phase loop +42.6 ps setup (SS) and +17.2 ps hold (FF), tap update return +41.5 ps setup (SS) and +12.6 ps hold (FF) | phase loop +40.4 ps setup (SS) and +18.2 ps hold (FF), tap update return +32.2 ps setup (SS) and +13.1 ps hold (FF) | phase loop +46.3 ps setup (SS) and +12.8 ps hold (FF), tap update return +37.0 ps setup (SS) and +14.6 ps hold (FF) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
-| cross-clock | at least 20 ps of setup at SS between `clk_cfg` and `clk_core`; at least 20 ps of hold at SS and FF both ways too (1.4, 1.5) | 35.3 ps `clk_cfg` to `clk_core` (flow extraction), 556.5 ps back; hold 21.7 and 23.2 ps at FF | 98.3 ps `clk_cfg` to `clk_core`, 458.3 ps back; hold 27.0 and 23.5 ps at FF | 165.9 ps `clk_cfg` to `clk_core`, 543.2 ps back; hold 22.4 and 21.8 ps at FF | 196.9 ps `clk_cfg` to `clk_core`, 483.6 ps back; hold 85.1 and 108.0 ps at SS, 43.2 and 46.2 ps at FF | 172.1 ps `clk_cfg` to `clk_core`, 546.8 ps back; hold 89.6 and 85.2 ps at SS, 41.2 and 43.2 ps at FF | `make eco-metrics`, `make g1200-cross-clock`, `make compact-cross-clock`, `make lp-cross-clock`, `make wide-cross-clock` |
+| run and commits | | ECO run e3 on run r10's routed database: RTL of b35063e and 1231ccf with `eco/acq_eco.patch`, flow files of ae3d41f, sign-off at 221af19 | run g6 (`runs/start_offset.rst`): flow files of ae3d41f, sign-off at 221af19 | run c4 (`runs/start_offset.rst`): flow files of ae3d41f, sign-off at 221af19 | run l5 (`runs/start_offset.rst`): RTL with `lowpower/acq_lp.patch`, flow files of ae3d41f, sign-off at 221af19 | run w3 (`runs/start_offset.rst`): RTL with `wide/acq_wide.patch`, flow files of ae3d41f, sign-off at 221af19 | |
+| setup, func, SS | 1.0625 GHz (941.176 ps) in 1.1, 1.3 and 1.4, 1.2 GHz (833.333 ps) in 1.2, 5% OCV, 30/8 ps uncertainty | +35.3 ps | +28.8 ps | +32.2 ps | +40.6 ps | +34.1 ps | sign-off |
+| hold | met at SS and FF, both modes | +8.3 ps worst (FF) | +8.2 ps worst (FF) | +6.4 ps worst (FF) | +8.0 ps worst (FF) | +5.5 ps worst (FF) | sign-off |
+| removal | met at SS and FF | +13.2 ps worst | +15.2 ps worst | +12.3 ps worst | +15.4 ps worst | +14.7 ps worst | sign-off |
+| shift mode | 200 MHz | setup +2,605 ps, hold +8.3 ps | setup +2,639 ps, hold +8.2 ps | setup +2,582 ps, hold +6.4 ps | setup +2,624 ps, hold +8.0 ps | setup +2,608 ps, hold +5.5 ps | sign-off |
+| loops | met at SS and FF | phase loop +33.3 ps setup (SS) and +14.1 ps hold (FF), tap update return +31.7 ps setup (SS) and +13.8 ps hold (FF) | phase loop +28.3 ps setup (SS) and +22.4 ps hold (FF), tap update return +27.2 ps setup (SS) and +14.6 ps hold (FF) | phase loop +36.5 ps setup (SS) and +17.1 ps hold (FF), tap update return +34.8 ps setup (SS) and +11.6 ps hold (FF) | phase loop +38.9 ps setup (SS) and +21.6 ps hold (FF), tap update return +47.2 ps setup (SS) and +12.7 ps hold (FF) | phase loop +44.5 ps setup (SS) and +17.8 ps hold (FF), tap update return +36.2 ps setup (SS) and +11.4 ps hold (FF) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| cross-clock | at least 20 ps of setup at SS between `clk_cfg` and `clk_core`; at least 20 ps of hold at SS and FF both ways too (1.4, 1.5) | 27.8 ps `clk_cfg` to `clk_core` (flow extraction), 534.0 ps back; hold 23.2 and 23.1 ps at FF | 113.7 ps `clk_cfg` to `clk_core`, 338.3 ps back; hold 22.5 and 24.1 ps at FF | 132.9 ps `clk_cfg` to `clk_core`, 559.9 ps back; hold 21.2 and 26.4 ps at FF | 218.9 ps `clk_cfg` to `clk_core`, 519.3 ps back; hold 72.7 and 109.5 ps at SS, 39.0 and 45.8 ps at FF | 213.1 ps `clk_cfg` to `clk_core`, 485.7 ps back; hold 100.0 and 85.3 ps at SS, 46.2 and 39.8 ps at FF | `make eco-metrics`, `make g1200-cross-clock`, `make compact-cross-clock`, `make lp-cross-clock`, `make wide-cross-clock` |
 | pass length | at most 6,200 cycles | 6,180 cycles | 6,180 cycles, bench at 833.333 ps | 6,180 cycles | 6,180 cycles | 6,180 cycles | bench `workload`, sign-off |
 | bench | every run passes | 12 of 12 runs, 17 of 17 items, with the release 1.1 cases in `reset_cap` | 12 of 12 runs, 17 of 17 items | release 1.1's bench, 12 of 12 runs, 17 of 17 items | release 1.1's bench unchanged, 12 of 12 runs, 17 of 17 items, with the gate rules in the RTL; port traces equal to release 1.1's on all 12 runs | release 1.1's bench unchanged, 12 of 12 runs, 17 of 17 items, with the gate rules; port traces equal to release 1.4's on all 12 runs and on both rate-edge runs (0x18000, 0x3FFFF) | sign-off, `make lp-trace-compare`, `make wide-trace-compare` |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 | 28 of 30, and 18 of 20 | 28 of 30, and 18 of 20 | sign-off |
-| coverage | 90% of lines and branches | 96.6% of lines, 96.5% of branches | 96.4% of lines, 96.4% of branches | 96.6% of lines, 96.5% of branches | 96.5% of lines and 96.4% of branches | 96.5% of lines and 96.4% of branches | sign-off |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 18 of 20 | 29 of 30, and 18 of 20 | 29 of 30, and 18 of 20 | 27 of 30, and 18 of 20 | 27 of 30, and 18 of 20 | sign-off |
+| coverage | 90% of lines and branches | 96.6% of lines, 96.5% of branches | 96.5% of lines, 96.3% of branches | 96.6% of lines, 96.5% of branches | 96.5% of lines and 96.4% of branches | 96.6% of lines and 96.3% of branches | sign-off |
 | equivalence | layout netlist equal to the RTL | ECO netlist equivalent to the patched RTL, strict | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | routed netlist equivalent to the RTL, strict; placed netlist in CI | `make eco-equivalence`, `make g1200-final-equivalence`, `make compact-final-equivalence`, `make lp-final-equivalence`, `make wide-final-equivalence` |
-| carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (2 draws beyond 32) | same RTL as release 1.1 | same RTL as release 1.1 | port traces equal to release 1.1's | port traces equal to release 1.4's | `make model-fresh` at ed83e7e, `make lp-trace-compare`, `make wide-trace-compare` |
-| size | about 50,000 cells (1.1); about 72,000 expected, at most 150,000 (1.2); about 69,000 expected, at most 150,000 (1.3); about 70,000 expected, at most 150,000 (1.4, 1.5) | 68,934 synthesized cells of the patched RTL at `TAPS` = 3 | 70,603 synthesized cells | 68,934 synthesized cells | 69,744 synthesized cells | 70,293 synthesized cells | sign-off |
-| ECO cells added | at most twice the plan's estimate of 554 | 653 (585 of the plan, 68 of the repair) | no ECO | no ECO | no ECO | no ECO | sign-off (frozen) |
-| ECO start cells moved | none | 0 moved, 338 removed and named, 8 resized | no ECO | no ECO | no ECO | no ECO | sign-off (frozen) |
-| utilization | 52% ± 1 on the frozen outline (1.1, 1.4); reported (1.2); 60% (1.3); 51% to 54% (1.5) | 52.3% routed | 52.8% routed | 60.0% routed | 52.9% routed | 53.2% routed | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| carrier frequency | 90th percentile within 32 (2^-16 cycles a symbol) on the workload | 1 over 60 fresh draws (3 draws beyond 32) | same RTL as release 1.1 | same RTL as release 1.1 | port traces equal to release 1.1's | port traces equal to release 1.4's | `make model-fresh` at b35063e, `make lp-trace-compare`, `make wide-trace-compare` |
+| size | about 50,000 cells (1.1); about 72,000 expected, at most 150,000 (1.2); about 69,000 expected, at most 150,000 (1.3); about 70,000 expected, at most 150,000 (1.4, 1.5) | 69,506 synthesized cells of the patched RTL at `TAPS` = 3 | 68,914 synthesized cells | 69,506 synthesized cells | 69,677 synthesized cells | 71,269 synthesized cells | sign-off |
+| ECO cells added | at most twice the plan's estimate of 554 | 612 (585 of the plan, 27 of the repair) | no ECO | no ECO | no ECO | no ECO | sign-off (frozen) |
+| ECO start cells moved | none | 0 moved, 324 removed and named, 3 resized | no ECO | no ECO | no ECO | no ECO | sign-off (frozen) |
+| utilization | 52% ± 1 on the frozen outline (1.1, 1.4); reported (1.2); 60% (1.3); 51% to 54% (1.5) | 52.5% routed | 52.8% routed | 60.4% routed | 53.0% routed | 53.5% routed | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
 | die | at most 41,772 um2 (1.1); 41,771 to 41,772 um2 (1.2); 170.964 x 213.300 um, 36,466 to 36,467 um2 (1.3); 41,771 to 41,772 um2 (1.4, 1.5) | 162.00 x 257.85 um (41,772 um2), core 159.84 x 255.69 um, unchanged | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | 170.964 x 213.300 um (36,466.6 um2), core 168.804 x 211.140 um | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | 162.00 x 257.85 um (41,772 um2), outline unchanged from release 1.1 | sign-off (goals) |
 | ports and pins | release 1.1's ports, pins and order (1.2); release 1.1's pin sides and order (1.3); release 1.1's ports, pins and order (1.4, 1.5) | ports, pins and pin order unchanged from release 1.0 | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | ports and pin order unchanged from release 1.1; 36, 108, 130 and 35 pins west, north, east and south in its order | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | ports, pins and pin order unchanged from release 1.1; 309 of 309 pins equal to its abstract | sign-off (frozen), `make g1200-check`, `make compact-check`, `make lp-check`, `make wide-check` |
-| insertion delay | at most 350 ps per clock, scheduled sinks included | 257.3 ps (`clk_core`, SS) | 329.3 ps (`clk_core`, SS) | 263.6 ps (`clk_core`, SS) | 275.0 ps (`clk_core`, SS) | 268.1 ps (`clk_core`, SS) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
-| skew, unscheduled sinks | at most 80 ps per domain | 43.9 ps (`clk_core`, SS, estimate) | 46.9 ps (`clk_core`, SS, estimate) | 39.8 ps (`clk_core`, SS, estimate) | 40.4 ps (`clk_core`, SS, estimate) | 24.7 ps (`clk_core`, SS, estimate) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| insertion delay | at most 350 ps per clock, scheduled sinks included | 266.4 ps (`clk_core`, SS) | 288.1 ps (`clk_core`, SS) | 275.5 ps (`clk_core`, SS) | 293.5 ps (`clk_core`, SS) | 273.4 ps (`clk_core`, SS) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| skew, unscheduled sinks | at most 80 ps per domain | 47.2 ps (`clk_core`, SS, estimate) | 45.8 ps (`clk_core`, SS, estimate) | 55.7 ps (`clk_core`, SS, estimate) | 50.8 ps (`clk_core`, SS, estimate) | 32.3 ps (`clk_core`, SS, estimate) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
 | frame-buffer lead, intended | within ±100 ps, none at port registers | -60 ps | -60 ps | -60 ps | -60 ps | -60 ps | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
-| frame-buffer lead, achieved | within ±100 ps | -56.6 ps at SS, -36.0 ps at FF (estimates) | -65.0 ps at SS, -49.7 ps at FF (estimates) | -58.4 ps at SS, -39.6 ps at FF (estimates) | -55.5 ps at SS, -38.2 ps at FF (estimates) | -57.1 ps at SS, -42.9 ps at FF (estimates) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
-| late groups, intended and achieved | within ±100 ps, none at port registers | none built | 27 groups of the equalizer, frequency estimator, phase loop, decoder, resampler and correlator, intended 5 to 50 ps, achieved 11.5 to 69.7 ps at SS and 6.0 to 43.0 ps at FF | none needed at placement, none built | none needed at placement, none built | none needed at placement, none built | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
-| hold into late groups | FF offset within the FF hold of the paths in, or those buffered | no late group | 16.3 ps or more of hold at FF into every group | no late group | no late group | no late group | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
-| hold buffers | under 10% of cell area | 1.60% (2,256 buffers) | 1.97% (2,786 buffers) | 1.71% (2,423 buffers) | 2.36% (3,366 buffers) | 2.55% (3,613 buffers) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
-| SLVT share | at most 28% of cells | 12.2% | 13.0% | 9.8% | 9.2% | 10.1% | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
-| static IR drop, VDD | at most 3% per rail, with each build's SRAM power | 2.13% | 2.32% (estimate, SRAM power from the limits) | 2.49% (estimate, SRAM power from the views and the limits) | 1.57% (estimate, SRAM power from the views and the limits) | 1.71% (estimate, SRAM power from the views and the limits) | sign-off |
-| static IR drop, VSS | at most 3% per rail, with each build's SRAM power | 1.91% | 2.07% (estimate, SRAM power from the limits) | 2.21% (estimate, SRAM power from the views and the limits) | 1.62% (estimate, SRAM power from the views and the limits) | 1.18% (estimate, SRAM power from the views and the limits) | sign-off |
-| power | reported, on the workload at TT; holds the kit's placeholder SRAM views' own power (clock-pin energy, leakage) plus the specification's figure added to each macro instance (40 mW for the 16 macros, scaled with the clock in 1.2), split in `doc/integration.rst`; at most 80 mW, of which logic at most 25.9 mW (1.4, 1.5); 6 mW for each 256x128 bank (1.5) | 122.3 mW | 137.9 mW | 122.2 mW | 64.6 mW, of which logic 20.9 mW (clock, sequential and combinational) and SRAM views 3.7 mW (estimate) | 63.7 mW, of which logic 21.4 mW and SRAM views 2.3 mW (estimate) | sign-off |
-| clock gating | gates follow each unit's own requests; every output port as release 1.1's in every cycle (1.4), as release 1.4's (1.5) | release 1.1's three gates | as release 1.1 | as release 1.1 | 27 gates, 24 of them new, their rules checked in every bench run; port traces equal to release 1.1's on 12 of 12 runs; enables met with 188.8 ps of setup at SS and 100.9 ps of hold at FF, both modes | 21 gates, six bank gates in place of twelve, their rules checked in every bench run; port traces equal to release 1.4's on 14 of 14 runs; enables met with 258.7 ps of setup at SS and 65.2 ps of hold at FF, both modes | sign-off bench, `make lp-trace-compare`, `make lp-gating-slack`, `make wide-trace-compare`, `make wide-gating-slack` |
-| spare cells | about 1% of the cells, every point within 20 um of a cluster (1.4, 1.5) | none | none | none | 810 cells (1.05%) in 81 clusters, every point within 18.92 um | 780 cells (1.00%) in 78 clusters, every point within 18.92 um | `make lp-spares-routed`, `make wide-spares-routed` |
+| frame-buffer lead, achieved | within ±100 ps | -65.0 ps at SS, -45.6 ps at FF (estimates) | -58.9 ps at SS, -35.5 ps at FF (estimates) | -57.1 ps at SS, -41.2 ps at FF (estimates) | -54.8 ps at SS, -39.8 ps at FF (estimates) | -63.0 ps at SS, -48.8 ps at FF (estimates) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| late groups, intended and achieved | within ±100 ps, none at port registers | none built | 1 group of the correlator, intended 20 ps, achieved 34.7 ps at SS and 18.1 ps at FF | none needed at placement, none built | none needed at placement, none built | none needed at placement, none built | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| hold into late groups | FF offset within the FF hold of the paths in, or those buffered | no late group | 46.4 ps of hold at FF into the group | no late group | no late group | no late group | `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| hold buffers | under 10% of cell area | 1.63% (2,272 buffers) | 1.86% (2,632 buffers) | 2.02% (2,841 buffers) | 2.84% (4,032 buffers) | 2.29% (3,315 buffers) | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| SLVT share | at most 28% of cells | 9.2% | 19.2% | 12.3% | 9.3% | 8.2% | `make eco-metrics`, `make g1200-metrics`, `make compact-metrics`, `make lp-metrics`, `make wide-metrics` |
+| static IR drop, VDD | at most 3% per rail, with each build's SRAM power | 2.14% | 2.32% (estimate, SRAM power from the limits) | 2.48% (estimate, SRAM power from the views and the limits) | 1.56% (estimate, SRAM power from the views and the limits) | 1.23% (estimate, SRAM power from the views and the limits) | sign-off |
+| static IR drop, VSS | at most 3% per rail, with each build's SRAM power | 1.91% | 2.07% (estimate, SRAM power from the limits) | 2.20% (estimate, SRAM power from the views and the limits) | 1.50% (estimate, SRAM power from the views and the limits) | 1.20% (estimate, SRAM power from the views and the limits) | sign-off |
+| power | reported, on the workload at TT; holds the kit's placeholder SRAM views' own power (clock-pin energy, leakage) plus the specification's figure added to each macro instance (40 mW for the 16 macros, scaled with the clock in 1.2), split in `doc/integration.rst`; at most 80 mW, of which logic at most 25.9 mW (1.4, 1.5); 6 mW for each 256x128 bank (1.5) | 122.4 mW | 138.2 mW | 122.7 mW | 64.8 mW, of which logic 21.1 mW (clock, sequential and combinational) and SRAM views 3.7 mW (estimate) | 64.1 mW, of which logic 21.8 mW and SRAM views 2.3 mW (estimate) | sign-off |
+| clock gating | gates follow each unit's own requests; every output port as release 1.1's in every cycle (1.4), as release 1.4's (1.5) | release 1.1's three gates | as release 1.1 | as release 1.1 | 27 gates, 24 of them new, their rules checked in every bench run; port traces equal to release 1.1's on 12 of 12 runs; enables met with 245.6 ps of setup at SS and 82.3 ps of hold at FF, both modes | 21 gates, six bank gates in place of twelve, their rules checked in every bench run; port traces equal to release 1.4's on 14 of 14 runs; enables met with 212.2 ps of setup at SS and 93.3 ps of hold at FF, both modes | sign-off bench, `make lp-trace-compare`, `make lp-gating-slack`, `make wide-trace-compare`, `make wide-gating-slack` |
+| spare cells | about 1% of the cells, every point within 20 um of a cluster (1.4, 1.5) | none | none | none | 810 cells (1.04%) in 81 clusters, every point within 18.92 um | 780 cells (0.99%) in 78 clusters, every point within 18.92 um | `make lp-spares-routed`, `make wide-spares-routed` |
 | routing layers | signals M1 to M7, M8 and M9 power | as set, 0 router and 0 deck DRC faults in the sign-off's draw | as set, 0 router and 0 deck DRC faults in the sign-off's draw | as set, 0 router and 0 deck DRC faults in the sign-off's draw | as set, 0 router and 0 deck DRC faults in the sign-off's draw | as set, 0 router and 0 deck DRC faults in the sign-off's draw | sign-off |
-| scan and reset | every chain shifts, no unknown control output after reset | 16 chains, 12,182 flops shift; four-state reset simulation passes | 16 chains, 12,182 flops shift; four-state reset simulation passes | 16 chains, 12,182 flops shift; four-state reset simulation passes | 16 chains, 12,182 flops shift; four-state reset simulation passes | 16 chains, 12,555 flops shift; four-state reset simulation passes | `make eco-signoff`, `make g1200-signoff`, `make compact-signoff`, `make lp-signoff`, `make wide-signoff` |
-| hand-off abstract | unchanged by the ECO (1.1); M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's (1.2); as 1.2's (1.4, 1.5) | equal outside the obstructions; 4,334 obstruction lines differ (miss, `signoff/pending`) | equal to release 1.1's outside the obstructions, M8 and M9 equal too | M1 to M7 and implants obstructed over the block, pins in release 1.1's sides and order | M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's | M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's | `make eco-handoff`, `make g1200-abstract-compare`, `make compact-handoff`, `make lp-abstract-compare`, `make wide-abstract-compare` |
+| scan and reset | every chain shifts, no unknown control output after reset | 16 chains, 12,292 flops shift; four-state reset simulation passes | 16 chains, 12,292 flops shift; four-state reset simulation passes | 16 chains, 12,292 flops shift; four-state reset simulation passes | 16 chains, 12,292 flops shift; four-state reset simulation passes | 16 chains, 12,665 flops shift; four-state reset simulation passes | `make eco-signoff`, `make g1200-signoff`, `make compact-signoff`, `make lp-signoff`, `make wide-signoff` |
+| hand-off abstract | unchanged by the ECO (1.1); M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's (1.2); as 1.2's (1.4, 1.5) | equal outside the obstructions; 3,944 obstruction lines differ (miss, `signoff/pending`) | equal to release 1.1's outside the obstructions, M8 and M9 equal too | M1 to M7 and implants obstructed over the block, pins in release 1.1's sides and order | M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's | M1 to M7 and implants obstructed over the block, size, pins and order as release 1.1's | `make eco-handoff`, `make g1200-abstract-compare`, `make compact-handoff`, `make lp-abstract-compare`, `make wide-abstract-compare` |
 
 ## Releases
 
@@ -85,13 +85,14 @@ on size explains.
   SIGNOFF PASS for `acq`, `acq_eco`, `acq_1200`, `acq_compact`, `acq_lp`
   and `acq_wide` from a clean clone, and for `acq_wide` with `--release`.
 
-Every release was laid out again after the timing loop's start mend
-(commit ed83e7e) as runs r9, e2, g5, c3, l4 and w2, the runs in the table.
-They are signed off with SIGNOFF PASS for `acq`, `acq_eco`, `acq_1200`,
-`acq_compact`, `acq_lp` and `acq_wide`, by `make signoff` at 4cb90f0 and
-the three sign-off targets run again after two test mends
-(`doc/releases.rst`). Release 1.1's ECO scripts and patch still build
-release 1.1, now on run r9.
+Every release was laid out again on the resampler whose header and
+carrier passes start at the winning rate pass's start offset (commits
+b35063e and 1231ccf) as runs r10, e3, g6, c4, l5 and w3, the runs in the
+table. They are signed off with SIGNOFF PASS for `acq`, `acq_eco`,
+`acq_1200`, `acq_compact`, `acq_lp` and `acq_wide` by `make signoff
+RECORD=1` at 221af19, whose own checks passed too (`doc/releases.rst`).
+Release 1.1's ECO scripts and patch still build release 1.1, now on run
+r10.
 
 What each release changed, and its release check, are in
 `doc/releases.rst`.
@@ -134,10 +135,10 @@ What each release changed, and its release check, are in
   metal that the ECO changed, and in nothing else. The top crosses the
   block only on M8 and M9, which are unchanged (miss in `signoff/pending`,
   `doc/handoff.rst`).
-- The ECO's read cone of `RESULT` and `STATUS` leaves 35.3 ps of setup from
-  `clk_cfg` to `clk_core` at SS (flow extraction, run e2), against 234 ps
-  or more in release 1.0, so the top's 20 ps allowance between the two
-  clock pins has about 15 ps to spare there.
+- The ECO's read cone of `RESULT` and `STATUS` leaves 27.8 ps of setup from
+  `clk_cfg` to `clk_core` at SS (flow extraction, run e3), so the top's
+  20 ps allowance between the two clock pins has about 8 ps to spare
+  there.
 - The ECO's plan finds changed registers by 4,096 random words per cone,
   and by proofs where the cones read other leaves. A change that the words
   miss and that keeps the leaves would be caught only by the strict
@@ -148,24 +149,27 @@ What each release changed, and its release check, are in
   which reaches no port.
   In release 1.4 two more survive (19 and 32), which change only a gate's
   enable. The gate rules in the RTL catch both, but the mutant runs leave
-  the rules out.
+  the rules out. Mutant 2 of every build's draw, bit 8 of the carrier
+  unit's first header half's imaginary sum held at 0, survives the locked
+  cases; the own case `half_symbol/early` catches it on its exact
+  frequency (`make phase-cases-mutant-bad`, in CI).
 - The rule deck checks 89 of the die's 442 windows a run (80 of 396 in the
   compact derivative) and does not say which. The runs in the table
-  (r9, e2, g5, c3, l4 and w2) passed the sign-off's one draw each, so only
+  (r10, e3, g6, c4, l5 and w3) passed the sign-off's one draw each, so only
   a fifth of each die is known to be clean. The earlier runs of the same
   floorplans passed three to ten draws (`runs/eco_e1.rst`,
   `runs/compact.rst`, `runs/wide.rst`).
 - The SRAMs have no layout in the kit, so the rule deck and LVS take them
   by their LEF pins.
-- In the grade (run g5) the 27 late groups land from 8.1 ps before to
-  19.7 ps after their intended offsets at SS, within the ±100 ps limit
-  (`make g1200-metrics`).
+- In the grade (run g6) the one late group lands 14.7 ps after its
+  intended offset of 20 ps at SS, within the ±100 ps limit (`make
+  g1200-metrics`).
 - The grade's four-state reset simulation runs the testbench's 1.0625 GHz
   clock periods, which an RTL simulation without delays does not depend on.
 - The compact derivative's top must keep the two clock pins within 15 ps,
-  not the 20 ps of releases 1.1 and 1.2 (`doc/integration.rst`). Run c3
-  has 21.8 ps of hold from `clk_cfg` to `clk_core` at FF, so the 15 ps
-  keeps a margin.
+  not the 20 ps of releases 1.1 and 1.2 (`doc/integration.rst`). Run c4
+  has 21.2 ps of hold from `clk_core` to `clk_cfg` and 26.4 ps back at FF,
+  so the 15 ps keeps a margin.
 - Release 1.1's ECO put one more flop on chains 13 and 15, so its routed
   floorplan check allows chain lengths 2 apart, where the other builds
   allow 1.
