@@ -4,21 +4,33 @@ Releases
 Start offset in every release
 -----------------------------
 
-The header and carrier passes now start at the start offset of the
-winning rate pass, with the timing loop closed from their first symbols,
-while the rate passes keep the start step (search section, Start step and
-start offset; commits b35063e and 1231ccf). ``rtl/`` carries the change,
-so every release carries it, and release 1.4's patch carries its registers
-on the resampler's gated clock. The cases ``tests/cases/half_symbol/early``
-and ``nine`` fail on the two earlier resamplers (``make phase-cases``,
-``make phase-cases-bad`` and ``make phase-cases-step-bad``, all in CI).
+Every pass's timing loop closes near the symbol instants, whatever the
+start phase of the window (search section, Start step and start offset).
+A rate pass runs its first 80 symbols with the loop open and takes a
+start step of half a symbol when the rate metric's contrast over its first
+64 symbols is negative (commit ed83e7e). The header and carrier passes
+start at the start offset of the winning rate pass, with the loop closed
+from their first symbols (commits b35063e and 1231ccf). ``rtl/`` carries
+both, so every release carries them, and release 1.4's patch carries the
+offset's registers on the resampler's gated clock. The cases
+``tests/cases/half_symbol/two`` and ``four`` start half a symbol off and
+fail on a resampler without the step. ``early`` holds headers 50 and 40
+symbols into such a window and ``nine`` two 9 dB draws with headers 146
+and 124 symbols in, and both fail on a resampler with the step in every
+pass (``make phase-cases``, ``make phase-cases-bad`` and ``make
+phase-cases-step-bad``, all in CI).
 
-Every release was laid out again with the flow files of ae3d41f: release
-1.0 as run r10, release 1.1 as the functional ECO e3 on r10's routed
-database with the same scripts and patch, release 1.2 as g6, 1.3 as c4,
-1.4 as l5 and 1.5 as w3. Each run's ``final.def`` hash is in
-``runs/release_1.N.sha256`` and its views in ``handoff/``, and the
-README's table gives each target against these runs
+Every build takes its pins from ``handoff/slot_pins.lef``, the pins of
+release 1.1's abstract. In the compact derivative ``scan_mode`` reaches
+the scan output gates through four buffers, one for each group of
+neighbouring gates, since as one net it broke the slew limit at sign-off
+(commit 4cb90f0).
+
+Every release was laid out with the flow files of ae3d41f: release 1.0 as
+run r10, release 1.1 as the functional ECO e3 on r10's routed database,
+release 1.2 as g6, 1.3 as c4, 1.4 as l5 and 1.5 as w3. Each run's
+``final.def`` hash is in ``runs/release_1.N.sha256`` and its views in
+``handoff/``, and the README's table gives each target against these runs
 (``runs/start_offset.rst``).
 
 ``make signoff RECORD=1`` at 221af19, from the working tree with every
@@ -38,70 +50,6 @@ hashes, ran each build's own checks and failing cases, and ended with
 Each run passed the sign-off's one draw of the rule deck. No ``--seed``
 draw, no ``--release`` run and no run from a clean clone were made on
 these layouts.
-
-Timing loop start in every release
-----------------------------------
-
-The resampler used to start every pass with its loop on Gardner's unstable
-zero whenever the window began half a symbol from the symbol instants, and
-such windows missed clean headers. Commit ed83e7e opens the loop for the
-first 80 symbols of a pass and takes a start step of one and a half
-symbols when the rate metric's contrast over the first 64 symbols is
-negative (search section, Start step). ``rtl/`` carries the change, so
-every release carries it. The low-power patch was rebased onto the new
-resampler without other change. The cases ``tests/cases/half_symbol/two`` and
-``four`` start half a symbol off and fail on the old resampler (``make
-phase-cases`` and ``make phase-cases-bad``, both in CI).
-
-Every release was laid out again: release 1.0 as run r9, release 1.1 as
-the functional ECO e2 on r9's routed database with the same scripts and
-patch as before, release 1.2 as g5, 1.3 as c3, 1.4 as l4 and 1.5 as w2.
-Every build now takes its pins from ``handoff/slot_pins.lef``, the pins
-of release 1.1's abstract. In the compact derivative ``scan_mode`` reaches
-the scan output gates through four buffers, one for each group of
-neighbouring gates, since as one net it broke the slew limit at sign-off
-in run c2. Each run's ``final.def`` hash is in ``runs/release_1.N.sha256``
-and its views in ``handoff/``, and the README's table gives each target
-against these runs (``runs/timing_start.rst``).
-
-``make signoff RECORD=1`` at 4cb90f0, from the working tree with every
-stage rebuilt on the machine, rebuilt every release to the committed
-hashes and ended with
-
-::
-
-   SIGNOFF PASS acq: 30 passed; not applicable: frozen, antenna, levels, record
-   SIGNOFF FAIL acq_eco (not signed off): 30 passed; failed: faults; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_1200: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_compact: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_lp: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_wide: 31 passed; not applicable: antenna, levels, record
-
-and two own failing cases that no longer failed (``lp-cross-clock-bad`` and
-``wide-cross-clock-bad``). After the mends of 8306077 (the fault patch of
-``acq_eco``) and d80d3d2 (those two cases), the three builds' sign-off
-targets ran again:
-
-::
-
-   SIGNOFF PASS acq_eco: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_lp: 32 passed; not applicable: antenna, levels
-   SIGNOFF PASS acq_wide: 32 passed; not applicable: antenna, levels
-
-each with its own checks and failing cases in target (exit 0), the first
-by ``make eco-signoff RECORD=1`` at 8306077 and the other two by ``make
-lp-signoff`` and ``make wide-signoff`` at d80d3d2, whose record checks
-matched the renewed ``runs/signoff.csv``.
-
-``signoff run signoff/acq_eco.toml --release`` on run e2 ended in 19 min
-with
-
-::
-
-   SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
-
-No ``--release`` run was made for the other five builds, and no
-clean-clone run of the whole ``make signoff``.
 
 Release 1.5: the wide-word derivative
 -------------------------------------

@@ -43,7 +43,8 @@ Figures of the reference model
 
 ``python3 -m model.timing_start --part early_header`` at b35063e, and the
 same part on the models of ed83e7e~1 (before the step) and ae3d41f (the
-step in every pass):
+step in every pass and no offset), on the draws that the search section
+describes:
 
 .. list-table::
    :header-rows: 1
@@ -52,14 +53,22 @@ step in every pass):
      - before the step
      - step in every pass
      - start offset
-   * - start phase 0.5, header 20 to 65 symbols in, 400 draws at 25 to 27 dB
-     - 67 ``ok``
-     - 107 ``ok``
-     - 385 ``ok``
-   * - 9 dB, header 100 to 150 symbols in, 3,200 draws
-     - 2,922 ``ok``, 1 wrong MODCOD with ``ok``
-     - 2,856 ``ok``, 3 wrong MODCODs with ``ok``
-     - 2,948 ``ok``, none wrong
+   * - start phase 0, header 20 to 65 symbols in, 400 draws at 25 to 27 dB
+     - 386 ``ok``, 14 ``short_window``
+     - 388 ``ok``, 12 ``short_window``
+     - 388 ``ok``, 12 ``short_window``
+   * - start phase 0.5, the same draws
+     - 67 ``ok``, 28 ``short_window``, 305 ``bad_header`` or ``no_sof``
+     - 107 ``ok``, 28 ``short_window``, 265 ``bad_header`` or ``no_sof``
+     - 385 ``ok``, 15 ``short_window``
+   * - 9 dB, header 100 to 150 symbols in, start phase within a quarter
+       symbol, 3,200 draws
+     - 2,922 ``ok``, 1 ``ok`` with a wrong MODCOD, 124 ``short_window``,
+       153 ``bad_header`` or ``no_sof``
+     - 2,856 ``ok``, 3 ``ok`` with a wrong MODCOD, 130 ``short_window``,
+       211 ``bad_header`` or ``no_sof``
+     - 2,948 ``ok``, none with a wrong MODCOD, 124 ``short_window``,
+       128 ``bad_header`` or ``no_sof``
 
 ``python3 -m model.search --sweep 4000 --header 140``:
 

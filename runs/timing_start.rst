@@ -120,6 +120,16 @@ with exit 0 each (``make eco-signoff RECORD=1`` at 8306077 in 19 min,
 ``make lp-signoff`` and ``make wide-signoff`` at d80d3d2 in 21 and 24 min,
 their record checks matching the renewed ``runs/signoff.csv``).
 
+``signoff run signoff/acq_eco.toml --release`` on run e2 then ended in 19
+min with
+
+::
+
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: antenna, levels
+
+No ``--release`` run was made for the other five builds, and no
+clean-clone run of the whole ``make signoff``.
+
 .. list-table:: Sign-off before and after the mend, worst slack (ps)
    :header-rows: 1
 

@@ -807,7 +807,8 @@ the final symbol store bank holds symbols that were turned back only at
 the lag-one frequency, with the loop open, and drift in phase along the
 frame. At least 3 passes are recommended. The reset value is 4, which
 is the workload case's setting, and with it the workload's frequency error
-was 0/1/43, with 2 of 60 draws beyond 32, both of them wrong turn choices.
+was 0/1/43, with 3 of 60 draws beyond 32, all of them wrong turn choices
+(the fresh-draw table of Frequency measurement).
 
 Loop budget
 """""""""""

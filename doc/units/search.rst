@@ -163,31 +163,19 @@ each phase (``python3 -m model.timing_start --part phases``). Every
 
 Headers early in the window are acquired at every start phase too. The
 reference model gave the following (``python3 -m model.timing_start --part
-early_header`` at b35063e; for comparison the same part on the models of
-ed83e7e~1, before the start step, and of ae3d41f, with the step in every
-pass and no offset):
+early_header``, run at b35063e):
 
 .. list-table::
    :header-rows: 1
 
    * - draws
-     - before the start step
-     - start step in every pass
-     - start offset (now)
+     - records
    * - start phase 0, header 20 to 65 symbols in, 400 draws
-     - 386 ``ok``, 14 ``short_window``
-     - 388 ``ok``, 12 ``short_window``
      - 388 ``ok``, 12 ``short_window``
    * - start phase 0.5, the same draws
-     - 67 ``ok``, 28 ``short_window``, 305 ``bad_header`` or ``no_sof``
-     - 107 ``ok``, 28 ``short_window``, 265 ``bad_header`` or ``no_sof``
      - 385 ``ok``, 15 ``short_window``
    * - 9 dB, header 100 to 150 symbols in, start phase within a quarter
        symbol, 3,200 draws
-     - 2,922 ``ok``, 1 ``ok`` with a wrong MODCOD, 124 ``short_window``,
-       153 ``bad_header`` or ``no_sof``
-     - 2,856 ``ok``, 3 ``ok`` with a wrong MODCOD, 130 ``short_window``,
-       211 ``bad_header`` or ``no_sof``
      - 2,948 ``ok``, none with a wrong MODCOD, 124 ``short_window``,
        128 ``bad_header`` or ``no_sof``
 
@@ -196,7 +184,7 @@ carrier offset within 8%, roll-off 0.20 to 0.35 and 30 to 45 LSB rms, with
 ``CARRIER_PASSES`` 2 and ``RETRIES`` 0; the 9 dB line draws MODCODs 4, 11,
 13, 18, 19 and 24, any frame type, a carrier offset within 20% and
 ``CARRIER_PASSES`` 1, in eight runs of 400, none of which gave an ``ok``
-record with a wrong MODCOD now. ``short_window`` is a short frame whose
+record with a wrong MODCOD. ``short_window`` is a short frame whose
 next header, near the end of the window, had the larger peak. Every ``ok``
 record had its MODCOD and frame type right and its frame start on a
 header that was sent.
