@@ -3,7 +3,7 @@
 import math
 
 from . import dvbs2
-from .fixed import fit_shift, sat, ssat, vec, wrap, wrap16
+from .fixed import CORDIC_ANGLES, fit_shift, sat, ssat, vec, wrap, wrap16
 
 PILOT_PERIOD = dvbs2.SLOT_LEN * dvbs2.SLOTS_PER_PILOT + dvbs2.PILOT_LEN
 STORE_WORDS = 256
@@ -237,6 +237,38 @@ def step_shift(mean_mag, mu):
     return min(max(mu + 2 * g - 10, 0), 31)
 
 
+# Steps x + s floor(x / 2^n) that take back the gain of the 14 CORDIC
+# steps, (s, n) in turn. Their product is 0.607237, and 1 / 1.646760 is
+# 0.607253.
+TURN_GAIN_STEPS = ((-1, 1), (1, 2), (-1, 5), (1, 9), (1, 10))
+
+
+def turn_warm_taps(taps, centre):
+    """Warm taps turned back by the CORDIC angle of the centre tap.
+
+    The centre tap's vectoring steps (the same as vec) pick the direction
+    of every step, and every tap takes the same steps, so all of them turn
+    by the same angle and the centre tap ends on the positive real axis.
+    Four times the tap, 20-bit registers, result ssat_16(floor((x + 2) / 4)).
+    """
+    c_re, c_im = taps[centre]
+    flip = c_re < 0
+    x, y = (-4 * c_re, -4 * c_im) if flip else (4 * c_re, 4 * c_im)
+    down = []
+    for i in range(len(CORDIC_ANGLES)):
+        down.append(y >= 0)
+        x, y = (x + (y >> i), y - (x >> i)) if y >= 0 else (x - (y >> i), y + (x >> i))
+    turned = []
+    for re, im in taps:
+        x, y = (-4 * re, -4 * im) if flip else (4 * re, 4 * im)
+        for i, clockwise in enumerate(down):
+            x, y = (x + (y >> i), y - (x >> i)) if clockwise else (x - (y >> i), y + (x >> i))
+        for sign, n in TURN_GAIN_STEPS:
+            x, y = x + sign * (x >> n), y + sign * (y >> n)
+        turned.append((ssat((x + 2) >> 2, 16), ssat((y + 2) >> 2, 16)))
+    return turned
+
+
 class Carrier:
     """State that lives in acq_carrier between passes: the taps."""
 
@@ -249,7 +281,7 @@ class Carrier:
     def set_taps(self, warm_taps, mean_mag, modcod):
         self.measured = False
         if warm_taps is not None:
-            self.acc = [(re * 256, im * 256) for re, im in warm_taps]
+            self.acc = [(re * 256, im * 256) for re, im in turn_warm_taps(warm_taps, self.centre)]
         else:
             norm = ring_table(modcod)[2]
             centre = 32767 if mean_mag == 0 else min(norm // mean_mag, 32767)

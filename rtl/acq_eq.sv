@@ -5,7 +5,10 @@
 // halves over two stages. The error returns to the taps as a delayed LMS
 // update, so the update from one output is first used by the output 12
 // symbols later. A cold start sets the real centre tap from the input level
-// by a serial division.
+// by a serial division. A warm start loads the saved taps and then turns
+// them all back, one tap at a time, by the CORDIC angle of the centre tap,
+// so that the turn that the taps took in earlier acquisitions does not
+// reach the carrier phase.
 module acq_eq #(
   parameter int TAPS = 4
 ) (
@@ -129,6 +132,33 @@ module acq_eq #(
 
   logic               tap_enable;
   logic               tap_clk;
+
+  localparam int TURN_WRITE = 20;
+
+  logic               turn_busy_q;
+  logic        [4:0]  turn_step_q;
+  logic        [2:0]  turn_index_q;
+  logic               turn_flip_q;
+  logic        [13:0] turn_down_q;
+  logic signed [19:0] turn_x_q;
+  logic signed [19:0] turn_y_q;
+  logic        [2:0]  turn_tap;
+  logic signed [15:0] turn_w_re;
+  logic signed [15:0] turn_w_im;
+  logic               turn_flip;
+  logic               turn_cordic;
+  logic        [3:0]  turn_shift;
+  logic signed [19:0] turn_x_shifted;
+  logic signed [19:0] turn_y_shifted;
+  logic        [3:0]  turn_bit;
+  logic               turn_clockwise;
+  logic               turn_x_minus;
+  logic               turn_y_minus;
+  logic signed [19:0] turn_x_next;
+  logic signed [19:0] turn_y_next;
+  logic signed [15:0] turn_re_out;
+  logic signed [15:0] turn_im_out;
+  logic               turn_write;
 
   function automatic logic signed [13:0] saturate14(input logic signed [21:0] value);
     if (value > 22'sd8191) begin
@@ -375,8 +405,107 @@ module acq_eq #(
     end
   end
 
+  // Warm turn. Step 0 takes the tap (times four, negated when the centre
+  // tap's real part is negative), steps 1 to 14 are the CORDIC steps, whose
+  // directions the centre tap's vectoring picks and the other taps repeat,
+  // steps 15 to 19 take back the CORDIC's gain, and step 20 writes
+  // ssat_16(floor((x + 2) / 4)). The centre tap goes first, then the others
+  // in tap order, 21 cycles each, 63 at TAPS = 3. The first pass after a
+  // load has car_mode 0, so the taps are neither used nor updated in it, and
+  // it lasts at least the 90 header symbols. The assertion below checks that
+  // no update comes during the turn.
+  always_comb begin
+    if (turn_index_q == 3'd0) begin
+      turn_tap = 3'(CENTRE);
+    end else if (turn_index_q <= 3'(CENTRE)) begin
+      turn_tap = turn_index_q - 3'd1;
+    end else begin
+      turn_tap = turn_index_q;
+    end
+  end
+
+  always_comb begin
+    turn_w_re = '0;
+    turn_w_im = '0;
+    for (int k = 0; k < TAPS; k++) begin
+      if (turn_tap == 3'(k)) begin
+        turn_w_re = tap_re[k];
+        turn_w_im = tap_im[k];
+      end
+    end
+  end
+
+  assign turn_flip   = turn_index_q == 3'd0 ? tap_re[CENTRE][15] : turn_flip_q;
+  assign turn_cordic = turn_step_q >= 5'd1 && turn_step_q <= 5'd14;
+
+  always_comb begin
+    case (turn_step_q)
+      5'd15:   turn_shift = 4'd1;
+      5'd16:   turn_shift = 4'd2;
+      5'd17:   turn_shift = 4'd5;
+      5'd18:   turn_shift = 4'd9;
+      5'd19:   turn_shift = 4'd10;
+      default: turn_shift = 4'(turn_step_q - 5'd1);
+    endcase
+  end
+
+  assign turn_x_shifted = (turn_cordic ? turn_y_q : turn_x_q) >>> turn_shift;
+  assign turn_y_shifted = (turn_cordic ? turn_x_q : turn_y_q) >>> turn_shift;
+  assign turn_bit       = turn_cordic ? 4'(turn_step_q - 5'd1) : 4'd0;
+  assign turn_clockwise = turn_index_q == 3'd0 ? !turn_y_q[19] : turn_down_q[turn_bit];
+
+  // Gain steps: x - x/2, x + x/4, x - x/32, x + x/512, x + x/1024
+  assign turn_x_minus = turn_cordic ? !turn_clockwise :
+                        turn_step_q == 5'd15 || turn_step_q == 5'd17;
+  assign turn_y_minus = turn_cordic ? turn_clockwise :
+                        turn_step_q == 5'd15 || turn_step_q == 5'd17;
+  assign turn_x_next  = turn_x_minus ? turn_x_q - turn_x_shifted : turn_x_q + turn_x_shifted;
+  assign turn_y_next  = turn_y_minus ? turn_y_q - turn_y_shifted : turn_y_q + turn_y_shifted;
+
+  assign turn_re_out = saturate16(34'((21'(turn_x_q) + 21'sd2) >>> 2));
+  assign turn_im_out = saturate16(34'((21'(turn_y_q) + 21'sd2) >>> 2));
+  assign turn_write  = turn_busy_q && turn_step_q == 5'(TURN_WRITE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_busy_q  <= 1'b0;
+      turn_step_q  <= 5'd0;
+      turn_index_q <= 3'd0;
+    end else if (load_warm) begin
+      turn_busy_q  <= 1'b1;
+      turn_step_q  <= 5'd0;
+      turn_index_q <= 3'd0;
+    end else if (cold_start) begin
+      turn_busy_q <= 1'b0;
+    end else if (turn_busy_q) begin
+      if (turn_step_q == 5'(TURN_WRITE)) begin
+        turn_step_q  <= 5'd0;
+        turn_index_q <= turn_index_q + 3'd1;
+        turn_busy_q  <= turn_index_q != 3'(TAPS - 1);
+      end else begin
+        turn_step_q <= turn_step_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn_busy_q && turn_step_q == 5'd0) begin
+      turn_x_q <= turn_flip ? -(20'(turn_w_re) <<< 2) : 20'(turn_w_re) <<< 2;
+      turn_y_q <= turn_flip ? -(20'(turn_w_im) <<< 2) : 20'(turn_w_im) <<< 2;
+      if (turn_index_q == 3'd0) begin
+        turn_flip_q <= turn_flip;
+      end
+    end else if (turn_busy_q && turn_step_q <= 5'd19) begin
+      turn_x_q <= turn_x_next;
+      turn_y_q <= turn_y_next;
+      if (turn_cordic && turn_index_q == 3'd0) begin
+        turn_down_q[turn_bit] <= !turn_y_q[19];
+      end
+    end
+  end
+
   // Tap accumulators, gated to the cycles that change them
-  assign tap_enable = load_warm || cold_load_q || (step && update) || !rst_n;
+  assign tap_enable = load_warm || cold_load_q || turn_write || (step && update) || !rst_n;
 
   acq_icg u_tap_gate (
     .clk         (clk),
@@ -393,12 +522,26 @@ module acq_eq #(
       end else if (cold_load_q) begin
         acc_re_q[k] <= k == CENTRE ? {divide_saturate_q ? 16'd32767 : {1'b0, quotient_q}, 8'd0} : 24'd0;
         acc_im_q[k] <= 24'd0;
+      end else if (turn_write) begin
+        if (turn_tap == 3'(k)) begin
+          acc_re_q[k] <= {turn_re_out, 8'd0};
+          acc_im_q[k] <= {turn_im_out, 8'd0};
+        end
       end else begin
         acc_re_q[k] <= saturate24(25'(acc_re_q[k]) - 25'(delta_re_q[k]));
         acc_im_q[k] <= saturate24(25'(acc_im_q[k]) - 25'(delta_im_q[k]));
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // The turn ends before the taps adapt again.
+  always_ff @(posedge clk) begin
+    if (rst_n && turn_busy_q) begin
+      assert ((step && update) !== 1'b1) else $error("%m: tap update during the warm turn");
+    end
+  end
+`endif
 
   always_comb begin
     taps_out = '0;
