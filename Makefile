@@ -233,7 +233,8 @@ ifeq ($(GRADE),1062)
 bench:
 	signoff run signoff/acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench eco-bench model-check phase-cases phase-cases-bad phase-cases-step-bad phase-cases-mutant-bad global early equivalence check-global check-bad \
+ci: bench eco-bench model-check phase-cases phase-cases-bad phase-cases-step-bad phase-cases-mutant-bad \
+  warm-chain warm-chain-bad global early equivalence check-global check-bad \
   check-ratio-bad xcheck xcheck-bad ci-scan g1200-ci compact-ci lp-ci wide-ci
 
 
@@ -358,6 +359,7 @@ wide-%:
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/phase_cases.mk
+include scripts/warm_chain.mk
 
 # release 1.1's RTL and bench: the patch on a copy of rtl/ and tb/, which
 # the ECO, the 1.2 GHz grade and the compact derivative read. The copy is

@@ -110,3 +110,9 @@ model-fresh:
 
 model-fresh-ladder:
 	python3 -m model.fresh_draws --ladder
+
+# model phase error over chains of warm starts, minutes, outside CI
+.PHONY: model-warm
+
+model-warm:
+	python3 -m model.warm_chain
