@@ -61,7 +61,7 @@ HANDOFF := build/lowpower/handoff
 GRADE_PINS := handoff/slot_pins.lef
 CHECK_ROOT := build/lowpower/checks
 CORE_RATIO := 1.6
-UTILIZATION_HELD :=
+UTILIZATION_HELD := UTILIZATION_TARGET=52.5 UTILIZATION_SPAN=1.5
 CROSS_HOLD := 20
 else ifeq ($(GRADE),wide)
 BUILD := build/wide/flow
@@ -327,7 +327,7 @@ signoff: handoff
 	$(MAKE) GRADE=wide signoff || status=1; \
 	exit $$status
 
-# runs/release_1.0.sha256 holds the SHA-256 of run r10's final.def
+# runs/release_1.0.sha256 holds the SHA-256 of run r11's final.def
 .PHONY: release-identity release-identity-bad
 release-identity: eco
 	sha256sum -c runs/release_1.0.sha256

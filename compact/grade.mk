@@ -35,7 +35,7 @@ cross-clock-bad: eco
 handoff-views: handoff
 	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) handoff/release_1.3/
 
-# runs/release_1.3.sha256 holds the SHA-256 of run c4's final.def
+# runs/release_1.3.sha256 holds the SHA-256 of run c5's final.def
 identity: eco
 	sha256sum -c runs/release_1.3.sha256
 

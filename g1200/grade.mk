@@ -51,7 +51,7 @@ abstract-compare-bad: handoff
 handoff-views: handoff
 	cp $(HANDOFF)/acq.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/acq_%.lib) handoff/release_1.2/
 
-# runs/release_1.2.sha256 holds the SHA-256 of run g6's final.def
+# runs/release_1.2.sha256 holds the SHA-256 of run g7's final.def
 identity: eco
 	sha256sum -c runs/release_1.2.sha256
 

@@ -22,9 +22,9 @@ set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
 set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
 # A grade on an outline sized for another (UTILIZATION_TARGET=none) has its
 # utilization reported, not held.
-# The wide-word derivative, whose added registers fill its outline a little
-# more, is held between 51% and 54% (UTILIZATION_TARGET=52.5,
-# UTILIZATION_SPAN=1.5).
+# The low-power revision and the wide-word derivative, whose gates, spares
+# and added registers fill the outline a little more, are held between 51%
+# and 54% (UTILIZATION_TARGET=52.5, UTILIZATION_SPAN=1.5).
 set target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 52}]
 set span [expr {[info exists ::env(UTILIZATION_SPAN)] ? $::env(UTILIZATION_SPAN) : 1.0}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s" \

@@ -3,330 +3,352 @@
 # make eco-except and compared with the plan by make eco-plan
 [frozen]
 except = [
-  "_123825_",
-  "_123824_",
-  "_123823_",
-  "_114566_",
-  "_123821_",
-  "_114563_",
-  "_123822_",
-  "_114565_",
-  "_114564_",
-  "_125002_",
-  "_125001_",
-  "_125000_",
-  "_124999_",
-  "_124998_",
-  "_115666_",
-  "_124997_",
-  "_115668_",
-  "_115667_",
-  "_114766_",
-  "_101453_",
-  "_085407_",
-  "_114765_",
-  "_086454_",
-  "_101013_",
-  "_084672_",
-  "_084670_",
-  "_084671_",
-  "_101012_",
-  "_101011_",
-  "_084673_",
-  "_129464_",
-  "_129348_",
-  "_114268_",
-  "_125559_",
-  "_115194_",
-  "_115193_",
-  "_114269_",
-  "_115192_",
-  "_101010_",
-  "_125558_",
-  "_125557_",
-  "_125556_",
-  "_115665_",
-  "_115664_",
-  "_115191_",
-  "_115663_",
-  "_115662_",
-  "_114267_",
-  "_114266_",
-  "rebuffer3225",
-  "rebuffer1371",
-  "rebuffer1370",
-  "_132048_",
-  "_132030_",
-  "_123817_",
+  "_125658_",
+  "_125657_",
+  "_103749_",
+  "_103748_",
+  "_125656_",
+  "_103747_",
+  "_113425_",
+  "_113424_",
+  "_125655_",
+  "_125654_",
+  "_103745_",
+  "_103746_",
+  "_125653_",
+  "_103744_",
+  "_117819_",
+  "_117818_",
+  "_103743_",
+  "_103741_",
+  "_086978_",
+  "_103742_",
+  "_087533_",
+  "_086985_",
+  "_086981_",
+  "_086979_",
+  "_086980_",
+  "_086984_",
+  "_086982_",
+  "_086983_",
+  "_134488_",
+  "_134483_",
+  "_103738_",
+  "rebuffer1499",
+  "_130664_",
+  "_125652_",
+  "_125651_",
+  "_103740_",
+  "_125650_",
+  "_103739_",
+  "_131881_",
+  "_131880_",
+  "_116710_",
+  "_126271_",
+  "_125649_",
+  "_125648_",
+  "_103736_",
+  "_125647_",
+  "_103737_",
+  "_134482_",
+  "_134481_",
+  "_116709_",
+  "_130663_",
+  "_125646_",
+  "_125645_",
+  "_103735_",
+  "_103734_",
+  "_125644_",
+  "_126174_",
+  "_126003_",
+  "_113423_",
+  "_103733_",
+  "_103732_",
+  "_103729_",
+  "_103731_",
+  "_103730_",
+  "_126002_",
+  "_117272_",
+  "_126251_",
+  "_126250_",
+  "_126006_",
+  "_117290_",
+  "_125709_",
+  "_116235_",
+  "_116234_",
+  "_131884_",
+  "_126152_",
+  "_126151_",
+  "_125708_",
+  "_116232_",
+  "_116233_",
+  "_117289_",
+  "_117288_",
+  "_136949_",
+  "_134461_",
+  "_116708_",
+  "_130662_",
+  "_125643_",
+  "_125642_",
+  "_125641_",
+  "_103727_",
+  "_103728_",
+  "_131903_",
+  "_126153_",
+  "_125707_",
+  "_125706_",
+  "_125705_",
+  "_116230_",
+  "_116231_",
+  "_117287_",
+  "_125704_",
+  "_125703_",
+  "_116228_",
+  "_116229_",
+  "_125702_",
+  "_116227_",
+  "_117286_",
+  "_117285_",
+  "_134457_",
+  "_131539_",
+  "_125701_",
+  "_125700_",
+  "_125699_",
+  "_116225_",
+  "_116226_",
+  "_113434_",
+  "_125698_",
+  "_125697_",
+  "_125696_",
+  "_125695_",
+  "_116224_",
+  "_116223_",
+  "_117284_",
+  "_117283_",
+  "_126177_",
+  "_126056_",
+  "_116221_",
+  "_116222_",
+  "_126055_",
+  "_116966_",
+  "_117282_",
+  "_117281_",
+  "_125694_",
+  "_125693_",
+  "_116219_",
+  "_116220_",
+  "_125692_",
+  "_116218_",
+  "_113028_",
+  "_113027_",
+  "_126256_",
+  "_126247_",
+  "_126246_",
+  "_125691_",
+  "_116216_",
+  "_116217_",
+  "_116728_",
+  "_116727_",
+  "_131883_",
+  "_126075_",
+  "_126004_",
+  "_113433_",
+  "_125690_",
+  "_125689_",
+  "_125688_",
+  "_116214_",
+  "_116215_",
+  "_125687_",
+  "_125686_",
+  "_116212_",
+  "_116213_",
+  "_125685_",
+  "_116211_",
+  "_113432_",
+  "_113431_",
+  "_131941_",
+  "_131904_",
+  "_126176_",
+  "_126175_",
+  "_126054_",
+  "_116209_",
+  "_116210_",
+  "_113430_",
+  "_126173_",
+  "_126172_",
+  "_116983_",
+  "_116982_",
+  "_116707_",
+  "_103714_",
+  "_103726_",
+  "_125640_",
+  "_103725_",
+  "_125684_",
+  "_125683_",
+  "_116674_",
+  "_121385_",
+  "_125682_",
+  "_116208_",
+  "_117280_",
+  "_117279_",
+  "_125681_",
+  "_125680_",
+  "_113429_",
+  "_113428_",
+  "_121384_",
+  "_125679_",
+  "_116207_",
+  "_116673_",
+  "_125678_",
+  "_125677_",
+  "_116672_",
+  "_121383_",
+  "_125676_",
+  "_116206_",
+  "_117278_",
+  "_117277_",
+  "_126249_",
+  "_126248_",
+  "_116205_",
+  "_121382_",
+  "_125675_",
+  "_103765_",
+  "_113427_",
+  "_113426_",
+  "_125674_",
+  "_125673_",
+  "_103763_",
+  "_103764_",
+  "_125672_",
+  "_103762_",
+  "_116713_",
+  "_116712_",
+  "_131882_",
+  "_126272_",
+  "_126053_",
+  "_126052_",
+  "_126051_",
+  "_103760_",
+  "_103761_",
+  "_116711_",
+  "_125671_",
+  "_125670_",
+  "_103759_",
+  "_116671_",
+  "_125669_",
+  "_103758_",
+  "_117292_",
+  "_117291_",
+  "rebuffer1507",
+  "_125668_",
+  "_125667_",
+  "_103756_",
+  "_103757_",
+  "_125666_",
+  "_103755_",
+  "_117276_",
+  "_117275_",
+  "_125665_",
+  "_125664_",
+  "_103753_",
+  "rebuffer1501",
+  "_103754_",
+  "_125663_",
+  "rebuffer1558",
+  "rebuffer1498",
+  "_103752_",
+  "_117274_",
+  "_117273_",
+  "_103696_",
+  "_125662_",
+  "_125661_",
+  "_125660_",
+  "_125659_",
+  "rebuffer1605",
+  "_103750_",
+  "rebuffer1510",
+  "rebuffer1508",
+  "_103751_",
+  "_117191_",
+  "_117190_",
+  "_131879_",
+  "_131878_",
+  "rebuffer1572",
+  "_103722_",
+  "rebuffer1505",
+  "_103709_",
+  "rebuffer1506",
+  "_103711_",
+  "_086967_",
+  "_103704_",
+  "rebuffer1500",
+  "_103703_",
+  "_126270_",
+  "_125639_",
+  "_125638_",
+  "_125637_",
+  "_117271_",
+  "rebuffer1573",
+  "_103718_",
+  "_103701_",
+  "_103700_",
+  "_086966_",
+  "_103724_",
+  "rebuffer1509",
+  "_103721_",
+  "_103702_",
+  "rebuffer1497",
+  "_103699_",
+  "_103697_",
+  "_103720_",
+  "_103719_",
+  "rebuffer302",
+  "_086965_",
+  "_103723_",
+  "_103717_",
+  "_103716_",
+  "_103713_",
+  "rebuffer1604",
+  "_103712_",
+  "_086973_",
+  "rebuffer304",
+  "_086971_",
+  "rebuffer1503",
+  "rebuffer1502",
+  "_103705_",
+  "rebuffer1504",
+  "_103707_",
+  "rebuffer1571",
+  "_103695_",
+  "_104630_",
+  "rebuffer1387",
+  "rebuffer1385",
+  "rebuffer1383",
+  "rebuffer1381",
+  "rebuffer1377",
+  "rebuffer1375",
   "rebuffer1369",
-  "rebuffer1368",
-  "_129864_",
-  "_123820_",
-  "_123819_",
-  "_114561_",
-  "_123818_",
-  "_114562_",
-  "_115190_",
-  "_115189_",
-  "_115188_",
-  "_101009_",
-  "_114265_",
-  "_101514_",
-  "_101513_",
-  "_114264_",
-  "_114263_",
-  "_124535_",
-  "_124332_",
-  "_124331_",
-  "_114585_",
-  "_123842_",
-  "_114584_",
-  "_123843_",
-  "_115687_",
-  "_115686_",
-  "_124534_",
-  "_124436_",
-  "_115221_",
-  "_115220_",
-  "_115219_",
-  "_114288_",
-  "_101021_",
-  "_115685_",
-  "_129075_",
-  "_129074_",
-  "_129073_",
-  "_124051_",
-  "_114261_",
-  "_101510_",
-  "_115187_",
-  "_114262_",
-  "_101008_",
-  "_115218_",
-  "_115217_",
-  "_115216_",
-  "_115215_",
-  "_115214_",
-  "_114287_",
-  "_101020_",
-  "_114286_",
-  "_115213_",
-  "_115212_",
-  "_115211_",
-  "_101019_",
-  "_114285_",
-  "_114284_",
-  "_115210_",
-  "_114583_",
-  "_114582_",
-  "_124290_",
-  "_124289_",
-  "_123841_",
-  "_123840_",
-  "_123839_",
-  "_123838_",
-  "_114581_",
-  "_114580_",
-  "_124533_",
-  "_124435_",
-  "_115209_",
-  "_115208_",
-  "_115207_",
-  "_114283_",
-  "_101018_",
-  "_115684_",
-  "_124288_",
-  "_124287_",
-  "_123837_",
-  "_123836_",
-  "_123835_",
-  "_123834_",
-  "_114579_",
-  "_114282_",
-  "_124658_",
-  "_124602_",
-  "_124286_",
-  "_124285_",
-  "_123833_",
-  "_114281_",
-  "_101017_",
-  "_114280_",
-  "_124520_",
-  "_124519_",
-  "_124302_",
-  "_124301_",
-  "_115206_",
-  "_114279_",
-  "_114578_",
-  "_114278_",
-  "_124518_",
-  "_124418_",
-  "_115205_",
-  "_115204_",
-  "_115203_",
-  "_114277_",
-  "_101016_",
-  "_114577_",
-  "_124517_",
-  "_124300_",
-  "_124299_",
-  "_123848_",
-  "_114575_",
-  "_123832_",
-  "_123831_",
-  "_114576_",
-  "_123775_",
-  "_123774_",
-  "_123773_",
-  "_101015_",
-  "_114276_",
-  "_114275_",
-  "_115202_",
-  "_115683_",
-  "_115682_",
-  "_124284_",
-  "_124283_",
-  "_115166_",
-  "_101007_",
-  "_114260_",
-  "_114259_",
-  "_115186_",
-  "_115185_",
-  "_101509_",
-  "_125024_",
-  "_125023_",
-  "_115655_",
-  "_115654_",
-  "_125022_",
-  "_125021_",
-  "_115681_",
-  "_129865_",
-  "_123830_",
-  "_114574_",
-  "_123828_",
-  "_114571_",
-  "_123829_",
-  "_114573_",
-  "_114572_",
-  "_125020_",
-  "_125019_",
-  "_125018_",
-  "_115679_",
-  "_125017_",
-  "_125016_",
-  "_115680_",
-  "_132219_",
-  "_130172_",
-  "_130171_",
-  "_125015_",
-  "_125014_",
-  "_115678_",
-  "_115677_",
-  "_115676_",
-  "_125013_",
-  "_125012_",
-  "_125011_",
-  "_115675_",
-  "_115674_",
-  "rebuffer596",
-  "_125009_",
-  "_125010_",
-  "_115938_",
-  "_123772_",
-  "_123771_",
-  "_115201_",
-  "_115200_",
-  "_115199_",
-  "_114274_",
-  "_101014_",
-  "_115673_",
-  "_124537_",
-  "_124298_",
-  "_124297_",
-  "_114611_",
-  "_114569_",
-  "_123827_",
-  "_123826_",
-  "_114570_",
-  "_115198_",
-  "_115197_",
-  "_115196_",
-  "_115195_",
-  "_114272_",
-  "_101515_",
-  "_114273_",
-  "_114271_",
-  "_114270_",
-  "_125625_",
-  "_125606_",
-  "_125605_",
-  "_115937_",
-  "_125259_",
-  "_115672_",
-  "_125008_",
-  "_114568_",
-  "_114567_",
-  "_125007_",
-  "_125006_",
-  "_125005_",
-  "_115936_",
-  "_125003_",
-  "rebuffer1488",
-  "_115669_",
-  "rebuffer1484",
-  "_125004_",
-  "_115671_",
-  "_115670_",
-  "rebuffer3287",
-  "rebuffer1410",
-  "_129479_",
-  "_129387_",
-  "rebuffer1544",
-  "rebuffer1543",
-  "_114257_",
-  "rebuffer1485",
-  "_101507_",
-  "rebuffer3296",
-  "_101508_",
-  "_085219_",
-  "_101003_",
-  "_101002_",
-  "_125555_",
-  "_115184_",
-  "_115183_",
-  "_114258_",
-  "rebuffer1590",
-  "_114253_",
-  "rebuffer1591",
-  "_114256_",
-  "_114255_",
-  "_114252_",
-  "_100999_",
-  "rebuffer4090",
-  "_100998_",
-  "_115181_",
-  "rebuffer1568",
-  "_114764_",
-  "rebuffer1476",
-  "_101001_",
-  "_102459_",
-  "_084669_",
-  "_084245_",
-  "_115182_",
-  "_114763_",
-  "_114762_",
-  "rebuffer1478",
-  "_101006_",
-  "_101000_",
-  "rebuffer3967",
-  "rebuffer1477",
-  "_101004_",
-  "_084668_",
-  "_101504_",
-  "_101503_",
-  "_101505_",
-  "_101502_",
-  "_101501_",
-  "_101445_",
+  "rebuffer1367",
+  "rebuffer1365",
+  "rebuffer1363",
+  "rebuffer1361",
+  "rebuffer1359",
+  "rebuffer1357",
+  "rebuffer1355",
+  "rebuffer1353",
+  "rebuffer1351",
+  "rebuffer1349",
+  "rebuffer1347",
+  "rebuffer1345",
+  "rebuffer1343",
+  "rebuffer1341",
+  "rebuffer1339",
+  "rebuffer1337",
+  "rebuffer1331",
+  "rebuffer1329",
+  "rebuffer1327",
+  "rebuffer1325",
+  "rebuffer1321",
   "u_result.hold_lost_q$_SDFFE_PP0P_",
   "u_result.out_lost_q$_SDFFE_PP0P_",
 ]
