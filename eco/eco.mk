@@ -137,7 +137,7 @@ eco-handoff-views: eco-handoff
 # make handoff builds release 1.1's views as well
 handoff: eco-handoff
 
-# runs/release_1.1.sha256 holds the SHA-256 of run e4's final.def
+# runs/release_1.1.sha256 holds the SHA-256 of run e5's final.def
 .PHONY: eco-identity eco-identity-bad
 eco-identity: eco-layout
 	sha256sum -c runs/release_1.1.sha256

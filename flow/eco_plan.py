@@ -275,6 +275,23 @@ def next_scan_flops(layout, net, depth=8):
     return found
 
 
+def on_clock_port(layout, net, port):
+    """True when the clock net comes from the port through buffers and inverters alone."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = layout.drivers.get(net)
+        if driver is None:
+            return False
+        if driver[0] == "<port>":
+            return net == port
+        cell, connections = layout.cells[driver[0]]
+        if not REPEATER.match(family(cell)):
+            return False
+        net = connections["A"]
+    return False
+
+
 def trace_chains(layout, report):
     """{chain: [flops in order]} from scan_in to scan_out in the layout."""
     chains = {}
@@ -435,7 +452,10 @@ def main():
     for name in new_cells:
         plan.edits.append(f"eco_place {{{name}}} {position[name][0]} {position[name][1]}")
 
-    # new flops join the chain of their clock beside the nearest chain flop
+    # New flops join the chain of their clock beside the nearest chain flop
+    # whose clock comes straight from the port. The new netlist clocks them
+    # from the port, and a neighbour behind a clock gate would hand them its
+    # gated leaf.
     chains = trace_chains(layout, scan_report)
     report_lines = open(scan_report).read().splitlines()
     header, rows = report_lines[0], [line.split() for line in report_lines[1:]]
@@ -453,6 +473,8 @@ def main():
                 continue
             for index, flop in enumerate(order[1:], start=1):
                 if flop not in places:
+                    continue
+                if not on_clock_port(layout, layout.cells[flop][1]["CLK"], clock):
                     continue
                 fx, fy = places[flop]
                 distance = abs(fx - x) + abs(fy - y)
