@@ -205,15 +205,15 @@ too.
        and ``clk_core``, at SS and FF
      - ``make g1200-cross-clock-bad``, a layout without parasitics, and
        release 1.1's routed layout at the grade's clocks, whose read of
-       ``RESULT`` and ``STATUS`` misses by 76.9 ps
+       ``RESULT`` and ``STATUS`` has -12.5 ps of setup
    * - ``make g1200-identity``
-     - the grade's rebuilt ``final.def`` against run g6's SHA-256 in
+     - the grade's rebuilt ``final.def`` against run g7's SHA-256 in
        ``runs/release_1.2.sha256``
      - ``make g1200-identity-bad``, a copy with one line added
 
 ``make g1200-signoff`` runs the identity check and its failing case before
 the sign-off, so ``make signoff``, which calls it, fails if the grade's
-layout no longer rebuilds to run g6's. Releases 1.0 and 1.1 are held to
+layout no longer rebuilds to run g7's. Releases 1.0 and 1.1 are held to
 ``runs/release_1.0.sha256`` and ``runs/release_1.1.sha256`` by
 ``make release-identity`` and ``make eco-identity``, whose failing cases
 ``make signoff`` does not run.
@@ -429,9 +429,9 @@ so the check runs on routed layouts too. Until then the trace lost the
 flops behind repair cells, and it found only 3,698, 3,698, 4,414 and 6,746
 of about 12,176 flops on chains in the routed layouts of releases 1.0 to
 1.3. With the change it traces 16 of 16 chains with every flop on all
-four. Release 1.1's routed layout has two chains of 829 flops and the
-others of 827, because the ECO added a flop to chains 13 and 15, so its
-routed check takes ``CHAIN_SPREAD=2`` (``make eco-check-routed``).
+four. Release 1.1's routed layout has two chains of 842 flops and the
+others of 840 or 841, because the ECO added a flop to chains 12 and 14, so
+its routed check takes ``CHAIN_SPREAD=2`` (``make eco-check-routed``).
 
 Every build's sign-off target runs the check on its ``final.def``
 (``make check-routed``, ``make lp-check-routed`` and the like). The
@@ -447,17 +447,17 @@ Cross-clock hold floor
 unless set. The revision's ``make lp-cross-clock`` sets it to 20 ps and
 reports setup and hold in both directions between ``clk_cfg`` and
 ``clk_core`` at SS and at FF, so a path under 20 ps of setup or hold fails
-(design review, DR-48). On run l5 the least figure was 39.0 ps of hold at
-FF, from ``clk_core`` to ``clk_cfg``.
+(design review, DR-48). On run l6 the least figure was 43.0 ps of hold at
+FF, from ``clk_cfg`` to ``clk_core``.
 
 ``make lp-cross-clock-bad`` runs the report on a layout without
 parasitics, which must fail, and at FF with the floor of 20 ps on the
 revision's own routed layout with the ``clk_core`` pin 30 ps behind
 ``clk_cfg``'s (a source latency added to a copy of ``func.sdc``). That
-leaves 15.8 ps of hold from ``clk_cfg`` to ``clk_core`` on run l5, and the
+leaves 13.0 ps of hold from ``clk_cfg`` to ``clk_core`` on run l6, and the
 report must fail with ``clk_cfg to clk_core hold ... MISS, under 20``.
 ``make wide-cross-clock-bad`` does the same on the wide-word derivative
-(9.8 ps on run w3).
+(6.2 ps on run w4).
 
 Gating slack
 ~~~~~~~~~~~~
@@ -580,7 +580,7 @@ by side.
 ``make signoff`` builds release 1.0 and runs its sign-off, the utilization,
 hold-buffer, SLVT, clock and loop-slack reports (``make metrics``), the
 floorplan check and the reset and scan shift simulations of the routed
-netlist. It then checks that release 1.0's ``final.def`` is run r10's
+netlist. It then checks that release 1.0's ``final.def`` is run r11's
 (``make release-identity``) and runs the ECO (``eco/eco.mk``): the patched
 copy in ``build/eco/tree``, its synthesis, the plan, the ECO stage, GDS, the strict
 equivalence check, the views, the sign-off ``signoff/acq_eco.toml`` and the
@@ -588,11 +588,11 @@ same own checks with the cross-clock slack. Last it builds the grade from
 synthesis to GDS (``make g1200-signoff``) with its views, its sign-off
 ``signoff/acq_1200.toml``, the same own checks, the cross-clock slack, the
 strict equivalence of the routed netlist and the comparison of its abstract
-with release 1.1's, after checking that its ``final.def`` is run g6's. Then
+with release 1.1's, after checking that its ``final.def`` is run g7's. Then
 the compact derivative follows in the same way (``make compact-signoff``),
-checked against run c4's ``final.def``, with its sign-off
+checked against run c5's ``final.def``, with its sign-off
 ``signoff/acq_compact.toml`` and the same own checks. Last comes the
-low-power revision (``make lp-signoff``), checked against run l5's
+low-power revision (``make lp-signoff``), checked against run l6's
 ``final.def``, with its sign-off ``signoff/acq_lp.toml``, the same own checks,
 the cross-clock hold floor of 20 ps, the routed spare check and the
 port-trace comparison of all twelve runs. Every build's sign-off target
@@ -609,7 +609,7 @@ its build folder is ``build/compact`` and its sign-off configuration is
 model in ``wide/``.
 
 The wide-word derivative (``make wide-signoff``) comes last, checked
-against run w3's ``final.def`` (``runs/release_1.5.sha256``), with its
+against run w4's ``final.def`` (``runs/release_1.5.sha256``), with its
 sign-off ``signoff/acq_wide.toml``, the same own checks, the port-trace
 compare of the twelve locked runs and the two rate-edge runs, the
 five-entry queue case, the gate-rule cases and the gate-share probe. In CI

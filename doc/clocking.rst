@@ -313,11 +313,11 @@ delayed at its root until it arrives within 10 ps of ``clk_core``. The
 figures in this section are from the routed run g4 with extracted
 parasitics (``runs/g1200.rst``).
 
-Run g6, the grade laid out on the resampler with the start offset
-(``runs/start_offset.rst``), took one late group, ``u_sof_corr.s2_d_im``,
-with 20 ps intended. Its offset came out 34.7 ps at SS and 18.1 ps at FF,
-and the ``clk_core`` insertion delay is 288.1 ps at SS (``make
-g1200-metrics``).
+Run g7, the grade laid out on the RTL with the warm turn
+(``runs/warm_turn.rst``), took one late group,
+``u_carrier.u_phase_loop.e45_q``, with 50 ps intended. Its offset came out
+59.2 ps at SS and 39.6 ps at FF, and the ``clk_core`` insertion delay is
+308.2 ps at SS (``make g1200-metrics``).
 
 Our schedule is derived from the placed timing at SS with ideal clocks.
 The frame-buffer lead follows the same rule as before. The placed slack

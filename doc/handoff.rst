@@ -15,8 +15,8 @@ The abstract and the three timing views of release 1.1 are committed in
 ``handoff/`` (``acq.lef``, ``acq_SS.lib``, ``acq_TT.lib``,
 ``acq_FF.lib``), so the top can take them from the release commit alone.
 ``make eco-handoff-views`` copies them there from ``build/eco/handoff/``.
-They were written from the routed database of the ECO run e3. Release
-1.0's views, written from run r10 (RTL of commit 1231ccf), stay in
+They were written from the routed database of the ECO run e5. Release
+1.0's views, written from run r11 (RTL of commit a3ba243), stay in
 ``handoff/release_1.0/``, and ``make handoff-views`` copies them there. The
 sign-off command's rebuilt check of each release's configuration compares
 its committed views with the ones just built, the abstract byte for byte
@@ -37,8 +37,8 @@ pin shapes and their order, and the M1, M2, M8 and M9 obstructions.
 refuses an abstract with one pin shape moved (``make eco-handoff-bad``).
 
 The obstructions on M3 to M7 and on the threshold implants are drawn from
-the routed metal and the placed cells, which the ECO changes, so 3,944 of
-their lines differ in run e3. The specification of the ECO asked for an
+the routed metal and the placed cells, which the ECO changes, so 4,706 of
+their lines differ in run e5. The specification of the ECO asked for an
 unchanged abstract, and this is a miss, listed in ``signoff/pending``. The
 top is asked to cross the block only on M8 and M9 (*Integration notes*,
 Power), where nothing changed, so no route of the top that keeps to that
@@ -130,7 +130,7 @@ writes from its routed database into ``build/compact/handoff/``, each as in
 the table above. Its abstract and its timing views at SS, TT and FF are
 committed in ``handoff/release_1.3/`` (``make compact-handoff-views``),
 under the derivative's own rebuilt check, which passed 4 of 4 in the
-sign-off of run c4. The GDS, the netlist, the SPEF and both SDC files stay
+sign-off of run c5. The GDS, the netlist, the SPEF and both SDC files stay
 in ``build/compact/handoff/`` and are not committed. The views of releases
 1.0, 1.1 and 1.2 (``handoff/release_1.0/``, ``handoff/`` and
 ``handoff/release_1.2/``) stay as they were handed over, and the miss of
@@ -149,7 +149,7 @@ westernmost (VSS) covers x 6.98 to 8.58 um and the easternmost (VDD)
 x 160.78 to 162.38 um in block coordinates, so a top that lines up its own
 M9 straps over the block must take them from this abstract.
 
-The clock-to-output of ``res_valid`` in the views from run c4 is given
+The clock-to-output of ``res_valid`` in the views from run c5 is given
 below, at 20 ps of clock slew and 10 fF, with release 1.1's early rise as
 the integration notes quote it (1.2 GHz grade).
 
@@ -161,20 +161,20 @@ the integration notes quote it (1.2 GHz grade).
      - late rise (ps)
      - release 1.1, early rise (ps)
    * - SS
-     - 406.3
-     - 494.2
-     - 403.2
+     - 364.6
+     - 455.3
+     - 416.8
    * - TT
-     - 292.4
-     - 356.3
+     - 264.1
+     - 329.6
      -
    * - FF
-     - 227.5
-     - 277.7
-     - 227.0
+     - 206.5
+     - 256.6
+     - 237.6
 
-The minimum periods of the views at SS are 913.1 ps for ``clk_core``,
-784.6 ps for ``clk_cfg`` and 690.7 ps for ``clk_cap``. ``check.rpt`` finds
+The minimum periods of the views at SS are 910.1 ps for ``clk_core``,
+791.6 ps for ``clk_cfg`` and 749.7 ps for ``clk_cap``. ``check.rpt`` finds
 all 683 arcs and periods faster at FF than at SS.
 
 Release 1.4
@@ -261,7 +261,7 @@ Caveats
   analysis assumed is in the integration notes.
 - The fakerams have no layout in the kit, so their cells in ``acq.gds`` are
   empty. The block's sign-off took them as their LEF pins.
-- The flow's extraction read setup at SS 8.1 ps worse than sign-off's in
-  run r10 (+27.2 ps in the flow's ``final_summary.rpt`` against +35.3 ps,
-  ``runs/start_offset.rst``), and 4.1 ps worse in run c4 (+28.1 ps against
-  +32.2 ps), so the late arcs of the views may be a little slow.
+- The flow's extraction read setup at SS 7.0 ps worse than sign-off's in
+  run r11 (+32.7 ps in the flow's ``final_summary.rpt`` against +39.7 ps,
+  ``runs/warm_turn.rst``), and 7.3 ps worse in run c5 (+31.1 ps against
+  +38.4 ps), so the late arcs of the views may be a little slow.

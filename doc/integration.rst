@@ -6,8 +6,8 @@ list what the top must provide and what it can rely on. Port behaviour,
 registers and reset effects are specified in the interface document
 (*Blusher-ACQ interface*), and the views that the top reads are described
 in *Hand-off views*. The figures below come from the routed layout of
-release 1.1, the ECO run e3 on release 1.0's routed database (RTL of
-commit 1231ccf with ``eco/acq_eco.patch``), unless a row says otherwise.
+release 1.1, the ECO run e5 on release 1.0's routed database (RTL of
+commit a3ba243 with ``eco/acq_eco.patch``), unless a row says otherwise.
 
 Clocks
 ------
@@ -40,7 +40,7 @@ included, arrives within that at SS. Every port budget counts from the mean
 arrival of its clock at the block's registers, so the top should balance
 to that mean, not to the latest sink.
 
-.. list-table:: Clock latency from the pin, ``make eco-metrics`` on run e3
+.. list-table:: Clock latency from the pin, ``make eco-metrics`` on run e5
    :header-rows: 1
 
    * - clock
@@ -49,27 +49,26 @@ to that mean, not to the latest sink.
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 250.0
-     - 266.4
-     - 147.6
-     - 157.4
+     - 250.2
+     - 264.2
+     - 149.5
+     - 160.2
    * - ``clk_cfg``
-     - 245.1
-     - 246.7
-     - 143.2
-     - 144.5
+     - 236.9
+     - 238.6
+     - 137.7
+     - 139.3
    * - ``clk_cap``
-     - 149.7
-     - 150.8
-     - 93.8
-     - 95.3
+     - 139.5
+     - 141.0
+     - 86.4
+     - 88.4
 
 The figures are late arrivals with the 5% derate, and the means are taken
-over the unscheduled sinks. The latest sink of each clock is a register,
-except for ``clk_core`` at FF, where it is the capture FIFO's read clock
-pin (``rclk``). The earliest ``clk_core`` sink is a symbol RAM's clock
-pin. Both macro figures rest on the macros' typical-only views and are
-estimates.
+over the unscheduled sinks. The latest sink of each clock is a register at
+both corners. The earliest ``clk_core`` sink is a symbol RAM's clock pin,
+and that figure rests on the macro's typical-only view and is an
+estimate.
 
 The timing views carry the latency from the pin as the clock tree paths of
 their clock pins. These leave out the input driver of ``func.sdc`` and the
@@ -80,15 +79,15 @@ SS.
 ``clk_cfg`` is timed as a synchronous copy of ``clk_core`` whose rising
 edges coincide at the pins. Inside the block its tree is padded at the
 clock tree stage until its mean arrival, on the placement estimate, is
-within 10 ps of that of ``clk_core`` (4.9 ps apart at SS on the routed
-run e3). Any offset between the two pins comes straight off the slack of
-the paths between the two clocks. On the routed layout of run e3, with the
+within 10 ps of that of ``clk_core`` (13.3 ps apart at SS on the routed
+run e5). Any offset between the two pins comes straight off the slack of
+the paths between the two clocks. On the routed layout of run e5, with the
 flow's extraction (``scripts/cross_clock.tcl``, in ``make eco-metrics``),
-the tightest of these was hold at FF, with 23.2 ps from ``clk_core`` to
-``clk_cfg`` and 23.1 ps the other way after the 8 ps of hold uncertainty.
-Setup had 27.8 ps from ``clk_cfg`` to ``clk_core`` at SS, on the register
+the tightest of these was hold at FF, with 23.6 ps from ``clk_core`` to
+``clk_cfg`` and 24.0 ps the other way after the 8 ps of hold uncertainty.
+Setup had 95.3 ps from ``clk_cfg`` to ``clk_core`` at SS, on the register
 read of ``RESULT`` and ``STATUS`` that the ECO rebuilt (from the read
-address to the read data register), and 534.0 ps or more the other way.
+address to the read data register), and 553.4 ps or more the other way.
 In release 1.0 (run r4) these figures were 22.1 ps and 24.9 ps of hold
 and 234 ps or more of setup. All of these paths run between registers.
 The top should therefore keep the two pins within about 20 ps of each
@@ -245,7 +244,7 @@ after the first global placement, so their lengths and their order change
 with each layout. The stitch report (``scan_chains.txt`` of the flow's
 reports) lists them.
 
-.. list-table:: Chains of run e3
+.. list-table:: Chains of run e5
    :header-rows: 1
 
    * - chain
@@ -262,9 +261,9 @@ reports) lists them.
      - inverted
    * - 2 to 15
      - ``clk_core``
-     - 836 or 837 each (837 on chains 14 and 15, which took the ECO's
+     - 840 to 842 each (842 on chains 12 and 14, which took the ECO's
        two new flops)
-     - inverted on chains 14 and 15, true on the others
+     - inverted on chains 3, 5, 7, 8, 10 and 15, true on the others
 
 The scan flops have only an inverted output, so a chain of odd length
 inverts and one of even length does not. The shift simulation
@@ -276,7 +275,7 @@ other input has 2 ns of the 5 ns cycle at the top, and every output 2 ns,
 counted from the mean arrival of the port's clock as in function.
 ``scan_en`` opens every clock gate. ``scan_mode`` must stay 1
 throughout test and 0 in function, where it holds ``scan_out`` at 0.
-Loading every chain takes 837 shift cycles, about 4.19 us. Capture cycles,
+Loading every chain takes 842 shift cycles, about 4.21 us. Capture cycles,
 with ``scan_en`` at 0 and ``scan_mode`` at 1, are not timed as a mode of
 their own.
 
@@ -295,7 +294,7 @@ because their drops add. The block's own drop, from the sign-off's static
 analysis at the workload's power, leaves the rest to the top's grid down to
 the block's M9 pins.
 
-.. list-table:: Static IR drop, sign-off of run e3
+.. list-table:: Static IR drop, sign-off of run e5
    :header-rows: 1
 
    * - rail
@@ -304,7 +303,7 @@ the block's M9 pins.
      - left for the top
    * - VDD
      - 3%
-     - 2.14% (14.9 mV)
+     - 2.14% (15.0 mV)
      - 0.86%
    * - VSS
      - 3%
@@ -321,12 +320,12 @@ The check then adds the specification's figure for each macro, 3 mW for a
 frame-buffer macro and 1 mW for any other, to every instance. The views are
 typical-only and not characterised, so both SRAM rows are estimates.
 
-.. list-table:: Power on the workload at TT, sign-off of runs r10 and e3 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs r11 and e5 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.0 (run r10)
-     - release 1.1 (run e3)
+     - release 1.0 (run r11)
+     - release 1.1 (run e5)
    * - clock
      - 6.8
      - 6.8
@@ -365,7 +364,7 @@ view has two clock pins (``rclk`` on ``clk_core`` and ``wclk`` on
 ``clk_cap``). The top should keep these currents for its grid until the
 macros have characterised views.
 
-.. list-table:: SRAM power each at TT, sign-off of run e3 (mW)
+.. list-table:: SRAM power each at TT, sign-off of run e5 (mW)
    :header-rows: 1
 
    * - macro
@@ -394,7 +393,7 @@ macros have characterised views.
      - 1.00
      - 3.99
 
-Run r10 gives the same SRAM figures to within 0.01 mW.
+Run r11 gives the same SRAM figures to within 0.01 mW.
 
 SRAM timing
 -----------
@@ -412,7 +411,7 @@ skew, and the slack of every path into or out of a macro.
 Release 1.2 is the same block at a faster clock. It has release 1.1's
 function, ports, SRAMs, die and pins, so it drops into the same slot, and
 its own views are in ``handoff/release_1.2/``. The figures here are from
-its routed run g6, with its sign-off for power and IR drop.
+its routed run g7, with its sign-off for power and IR drop.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +437,7 @@ The port budgets stay the same in picoseconds (650 ps on the capture bus,
 of those paths does not get faster. The pins, the supply straps and the
 rule that the top crosses the block only on M8 and M9 are as above.
 
-.. list-table:: Clock latency from the pin, ``make g1200-clock-report`` on run g6
+.. list-table:: Clock latency from the pin, ``make g1200-clock-report`` on run g7
    :header-rows: 1
 
    * - clock
@@ -447,64 +446,64 @@ rule that the top crosses the block only on M8 and M9 are as above.
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 246.7
-     - 288.1
-     - 144.4
-     - 167.5
+     - 247.0
+     - 308.2
+     - 144.8
+     - 185.6
    * - ``clk_cfg``
-     - 242.4
-     - 243.7
-     - 141.9
-     - 143.4
+     - 240.4
+     - 241.5
+     - 140.2
+     - 141.2
    * - ``clk_cap``
-     - 173.2
-     - 176.6
-     - 103.2
-     - 105.8
+     - 172.4
+     - 175.3
+     - 102.8
+     - 104.4
 
 The latest ``clk_core`` sink at both corners is in a late group, the
-imaginary part of the SOF correlator's second-stage differential product
-(``u_sof_corr.s2_d_im``, 12 registers), scheduled 20 ps after the mean
-(*Clocking*, 1.2 GHz grade). The group arrives 34.7 ps after the mean at
-SS and 18.1 ps after it at FF. A top that balances to the mean, as the
-port budgets ask, needs no change for it.
+phase loop's error term for symbols at 45 degrees
+(``u_carrier.u_phase_loop.e45_q``, 16 registers), scheduled 50 ps after
+the mean (*Clocking*, 1.2 GHz grade). The group arrives 59.2 ps after the
+mean at SS and 39.6 ps after it at FF. A top that balances to the mean, as
+the port budgets ask, needs no change for it.
 
-Between ``clk_cfg`` and ``clk_core`` the grade keeps 113.7 ps of setup
-from ``clk_cfg`` to ``clk_core`` and 338.3 ps the other way at SS, and
-24.1 ps and 22.5 ps of hold at FF (``make g1200-cross-clock``). The
+Between ``clk_cfg`` and ``clk_core`` the grade keeps 96.0 ps of setup
+from ``clk_cfg`` to ``clk_core`` and 323.0 ps the other way at SS, and
+22.6 ps and 20.7 ps of hold at FF (``make g1200-cross-clock``). The
 tightest setup path is the read of ``RESULT`` and ``STATUS``, as in release
-1.1, where it has 27.8 ps, but the grade maps it afresh for the faster
+1.1, where it has 95.3 ps, but the grade maps it afresh for the faster
 clock. The 20 ps allowance between the two clock pins therefore holds for
-both grades, with about 2.5 ps to spare on hold at FF.
+both grades, with about 0.7 ps to spare on hold at FF.
 
 The clock-to-output of ``res_valid`` at 20 ps of clock slew and 10 fF is
-354.6 ps at SS and 201.1 ps at FF (early rise), against 403.2 ps and
-227.0 ps in release 1.1. The grade's timing views give every arc.
+351.5 ps at SS and 199.6 ps at FF (early rise), against 416.8 ps and
+237.6 ps in release 1.1. The grade's timing views give every arc.
 
-The workload draws 138.2 mW at the grade's periods in the sign-off's power
-check of run g6 at TT, against 122.4 mW for release 1.1, and the total
+The workload draws 138.3 mW at the grade's periods in the sign-off's power
+check of run g7 at TT, against 122.4 mW for release 1.1, and the total
 again counts the SRAMs twice. The placeholder views' clock-pin power rises
 with ``clk_core``, while the capture FIFO's write clock stays at 720 MHz.
 For the grade the specification scales its per-macro figures to 3.4 mW for
 each frame-buffer macro and 1.13 mW for each other macro. As in release
 1.1, both SRAM rows are estimates, and a budget at the top should take the
-logic with one of them. With the placeholder views that is 92.8 mW.
+logic with one of them. With the placeholder views that is 93.0 mW.
 
-.. list-table:: Power on the workload at TT, sign-off of runs e3 and g6 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs e5 and g7 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.1 (run e3)
-     - 1.2 GHz grade (run g6)
+     - release 1.1 (run e5)
+     - 1.2 GHz grade (run g7)
    * - clock
      - 6.8
      - 7.6
    * - sequential
      - 17.3
-     - 19.6
+     - 19.9
    * - combinational
      - 8.5
-     - 9.9
+     - 9.7
    * - SRAM, placeholder views (estimate)
      - 49.8
      - 55.8
@@ -513,15 +512,15 @@ logic with one of them. With the placeholder views that is 92.8 mW.
      - 45.3
    * - total reported, and taken by the IR analysis
      - 122.4
-     - 138.2
+     - 138.3
    * - logic with the specification's SRAM figures
      - 72.6
-     - 82.4
+     - 82.5
    * - leakage, included above
      - 2.2
      - 2.3
 
-.. list-table:: SRAM power each at TT, sign-off of run g6 (mW)
+.. list-table:: SRAM power each at TT, sign-off of run g7 (mW)
    :header-rows: 1
 
    * - macro
@@ -550,13 +549,13 @@ logic with one of them. With the placeholder views that is 92.8 mW.
      - 1.13
      - 4.49
 
-The IR analysis of run g6 again takes each macro's view power plus its
-scaled figure, the whole 138.2 mW, so its drop is conservative against
+The IR analysis of run g7 again takes each macro's view power plus its
+scaled figure, the whole 138.3 mW, so its drop is conservative against
 either SRAM figure alone. The block's static drop rises with its current,
 and the 3% limit covers block and top together, so a slot meant for either
 grade must be sized for this one.
 
-.. list-table:: Static IR drop, sign-off of run g6
+.. list-table:: Static IR drop, sign-off of run g7
    :header-rows: 1
 
    * - rail
@@ -566,8 +565,8 @@ grade must be sized for this one.
      - release 1.1's block
    * - VDD
      - 3%
-     - 2.32% (16.2 mV)
-     - 0.68%
+     - 2.31% (16.2 mV)
+     - 0.69%
      - 2.14%
    * - VSS
      - 3%
@@ -589,7 +588,7 @@ Function, ports, clocks, resets, modes and port budgets are those of
 release 1.1, and so are the edge of every pin and the order of the pins
 along each edge, so the top's bus plan carries over. Only the places of
 the pins and the supply straps move with the outline. The figures here
-are from the derivative's routed run c4, with its sign-off for power and
+are from the derivative's routed run c5, with its sign-off for power and
 IR drop, and its views are in ``handoff/release_1.3/``.
 
 The pin placer picks the places within a region of each edge, and the
@@ -603,7 +602,7 @@ The spans below run from the first pin's centre to the last one's,
 measured from the south or west end of the edge, and the abstract gives
 every place.
 
-.. list-table:: Pin spans, run c4 and release 1.1
+.. list-table:: Pin spans, run c5 and release 1.1
    :header-rows: 1
 
    * - edge
@@ -614,7 +613,7 @@ every place.
    * - west
      - 35 (``cap_data``, ``cap_valid``, ``clk_cap``, ``rst_cap_n``)
      - M4
-     - 9.32 to 38.99
+     - 9.42 to 38.99
      - 9.23 to 38.99
    * - west
      - 1 (``clk_core``)
@@ -624,12 +623,12 @@ every place.
    * - north
      - 108 (AXI4-Lite, ``clk_cfg``, ``rst_cfg_n``)
      - M5
-     - 71.05 to 149.29
+     - 71.05 to 150.92
      - 20.08 to 142.00
    * - east
      - 130 (``res_data``, ``res_valid``, ``res_ready``)
      - M4
-     - 112.62 to 128.56
+     - 113.48 to 128.46
      - 145.36 to 162.64
    * - south
      - 35 (``rst_core_n``, scan)
@@ -642,7 +641,7 @@ the port list and the order along each edge with release 1.1's routed
 layout, and the floorplan check compares edges and order with release
 1.1's abstract.
 
-.. list-table:: Clock latency from the pin, ``make compact-clock-report`` on run c4
+.. list-table:: Clock latency from the pin, ``make compact-clock-report`` on run c5
    :header-rows: 1
 
    * - clock
@@ -651,44 +650,44 @@ layout, and the floorplan check compares edges and order with release
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 255.4
-     - 275.5
-     - 151.1
-     - 160.3
+     - 244.7
+     - 253.4
+     - 144.3
+     - 152.9
    * - ``clk_cfg``
+     - 237.5
      - 239.9
-     - 241.4
-     - 143.6
-     - 145.1
+     - 138.9
+     - 140.3
    * - ``clk_cap``
-     - 136.8
-     - 139.0
-     - 84.9
-     - 87.0
+     - 149.0
+     - 151.0
+     - 94.6
+     - 96.2
 
 The latest sink of each clock is a register at both corners. The top
 should balance to the means, as for release 1.1.
 
 The port budgets are unchanged (650 ps on the capture bus, 380 ps on the
 result port and 900 ps on AXI4-Lite). The clock-to-output of ``res_valid``
-at 20 ps of clock slew and 10 fF is 406.3 ps at SS and 227.5 ps at FF
-(early rise), against 403.2 ps and 227.0 ps in release 1.1. The timing
+at 20 ps of clock slew and 10 fF is 364.6 ps at SS and 206.5 ps at FF
+(early rise), against 416.8 ps and 237.6 ps in release 1.1. The timing
 views give every arc.
 
-Between ``clk_cfg`` and ``clk_core`` run c4 keeps 132.9 ps of setup from
-``clk_cfg`` to ``clk_core`` and 559.9 ps the other way at SS
-(``make compact-cross-clock``). Hold at FF is 21.2 ps from ``clk_core`` to
-``clk_cfg`` and 26.4 ps from ``clk_cfg`` to ``clk_core``, after the 8 ps of
+Between ``clk_cfg`` and ``clk_core`` run c5 keeps 178.9 ps of setup from
+``clk_cfg`` to ``clk_core`` and 545.1 ps the other way at SS
+(``make compact-cross-clock``). Hold at FF is 24.5 ps from ``clk_core`` to
+``clk_cfg`` and 19.8 ps from ``clk_cfg`` to ``clk_core``, after the 8 ps of
 hold uncertainty. For this build the top must keep the ``clk_cfg`` and
 ``clk_core`` pins within 15 ps of each other at every corner, not 20 ps.
-The 15 ps keeps a margin of 6.2 ps on the tighter of the two holds. The
-limit binds where ``clk_cfg`` arrives after ``clk_core``.
+The 15 ps keeps a margin of 4.8 ps on the tighter of the two holds. The
+limit binds where ``clk_core`` arrives after ``clk_cfg``.
 
 The scan chains are stitched anew. Chain 0 has 211 flops and chain 1 has
-375 as before, chains 8 and 15 have 837 and the other ``clk_core`` chains
-836, so loading takes 837 shift cycles. Chains 0, 1, 8 and 15 invert and
-the others do not, as the shift simulation of the routed netlist prints in
-the sign-off of run c4.
+375 as before, chains 2, 5, 9 and 12 have 840 and the other ``clk_core``
+chains 841, so loading takes 841 shift cycles. Chains 2, 5, 9 and 12 do
+not invert and the others do, as the shift simulation of the routed
+netlist prints in the sign-off of run c5.
 
 The block's supply pins are again on M9 only, eight straps of each net,
 1.6 um wide at a pitch of 21.6 um, running from 1.07 to 212.23 um up the
@@ -697,7 +696,7 @@ straps reach the east edge of the core, where the context RAM and a
 symbol RAM stand. Release 1.1's offsets on this core would have left the
 east 12.2 um without a VDD strap.
 
-.. list-table:: Upper straps of run c4, die coordinates (um)
+.. list-table:: Upper straps of run c5, die coordinates (um)
    :header-rows: 1
 
    * - layer
@@ -738,29 +737,29 @@ its east edge, and the M8 straps lie 5.47 um inside the south edge and
 lie on the block's, and the top should cross the block only on M8 and M9,
 between the straps, as for release 1.1.
 
-The IR drop and power figures below are from the sign-off of run c4. The
-workload draws 122.7 mW in its power check at TT, against 122.4 mW for
+The IR drop and power figures below are from the sign-off of run c5. The
+workload draws 122.5 mW in its power check at TT, against 122.4 mW for
 release 1.1, and the total again counts the SRAMs twice. Both SRAM rows
 are estimates. A budget at the top should take the logic with one of
-them, which gives 72.8 mW with the specification's figures and 82.7 mW
+them, which gives 72.7 mW with the specification's figures and 82.5 mW
 with the placeholder views. Each row is rounded on its own, so a sum can
 differ by 0.1 mW.
 
-.. list-table:: Power on the workload at TT, sign-off of runs e3 and c4 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs e5 and c5 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.1 (run e3)
-     - compact derivative (run c4)
+     - release 1.1 (run e5)
+     - compact derivative (run c5)
    * - clock
      - 6.8
      - 6.8
    * - sequential
      - 17.3
-     - 17.3
+     - 17.4
    * - combinational
      - 8.5
-     - 8.7
+     - 8.4
    * - SRAM, placeholder views (estimate)
      - 49.8
      - 49.8
@@ -769,23 +768,23 @@ differ by 0.1 mW.
      - 40.0
    * - total reported, and taken by the IR analysis
      - 122.4
-     - 122.7
+     - 122.5
    * - logic with the specification's SRAM figures
      - 72.6
-     - 72.8
+     - 72.7
    * - leakage, included above
      - 2.2
      - 2.2
 
-Each macro draws the same as in run e3, to 0.01 mW, in its placeholder
-view, by the specification and in the IR analysis (the table of run e3
+Each macro draws the same as in run e5, to 0.01 mW, in its placeholder
+view, by the specification and in the IR analysis (the table of run e5
 under Power). The IR analysis again takes the whole reported power, so
 its drop is conservative against either SRAM figure alone, but it rests
 on the placeholder views too and is an estimate. The block draws release
 1.1's current in a smaller area, and its drop is larger. The worst point
 of both rails is again at the capture FIFO's macro.
 
-.. list-table:: Static IR drop, sign-off of run c4
+.. list-table:: Static IR drop, sign-off of run c5
    :header-rows: 1
 
    * - rail
@@ -795,13 +794,13 @@ of both rails is again at the capture FIFO's macro.
      - release 1.1's block
    * - VDD
      - 3%
-     - 2.48% (17.4 mV)
-     - 0.52%
+     - 2.51% (17.6 mV)
+     - 0.49%
      - 2.14%
    * - VSS
      - 3%
-     - 2.20% (15.4 mV)
-     - 0.80%
+     - 2.22% (15.6 mV)
+     - 0.78%
      - 1.91%
 
 The share left to the top is smaller than for release 1.1 or the 1.2 GHz
@@ -817,7 +816,7 @@ resets, modes and port budgets are release 1.1's, and so are the outline
 (162.00 x 257.85 um), every pin with its layer, shape and place, and the
 supply straps, so the block drops into release 1.1's slot unchanged. Its
 views are in ``handoff/release_1.4/``. The figures here are from its
-routed run l5, with its sign-off for power and IR drop
+routed run l6, with its sign-off for power and IR drop
 (``runs/lowpower.rst``).
 
 The RTL adds 24 clock gates to the three of release 1.1, one on the
@@ -827,7 +826,7 @@ the requests of the logic behind it, so no record, field or cycle at a
 port changes. The gates and their rules are described in the block
 specification (*Blusher-ACQ specification*, Clock gating).
 
-.. list-table:: Clock latency from the pin, ``make lp-metrics`` on run l5
+.. list-table:: Clock latency from the pin, ``make lp-metrics`` on run l6
    :header-rows: 1
 
    * - clock
@@ -836,28 +835,27 @@ specification (*Blusher-ACQ specification*, Clock gating).
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 261.1
-     - 293.5
-     - 156.3
-     - 172.7
+     - 257.4
+     - 279.0
+     - 153.4
+     - 161.6
    * - ``clk_cfg``
-     - 261.9
-     - 263.5
-     - 152.5
-     - 154.4
+     - 268.6
+     - 270.6
+     - 157.7
+     - 159.5
    * - ``clk_cap``
-     - 169.5
-     - 171.5
-     - 106.7
-     - 108.8
+     - 162.1
+     - 164.8
+     - 96.1
+     - 98.4
 
-The latest ``clk_core`` sink at both corners is the clock pin of the
-second symbol RAM (``u_sym_store.g_bank[1]``), so the latest ``clk_core``
-figures rest on the macro's typical-only view and are estimates. The
-latest sinks of ``clk_cfg`` and ``clk_cap`` are registers. The top should
-balance to the means, as for release 1.1. The port budgets are
-unchanged (650 ps on the capture bus, 380 ps on the result port and 900 ps
-on AXI4-Lite).
+The latest ``clk_core`` sink at SS is the capture FIFO's read clock pin
+(``rclk``), so that figure rests on the macro's typical-only view and is
+an estimate. The latest ``clk_core`` sink at FF and the latest sinks of
+``clk_cfg`` and ``clk_cap`` are registers. The top should balance to the
+means, as for release 1.1. The port budgets are unchanged (650 ps on the
+capture bus, 380 ps on the result port and 900 ps on AXI4-Lite).
 
 The revision keeps release 1.1's allowance of 20 ps between the
 ``clk_cfg`` and ``clk_core`` pins, in both directions (design review,
@@ -868,7 +866,7 @@ they are. ``make lp-cross-clock`` measures these paths on the routed
 layout with the constraints' uncertainty and fails under 20 ps of setup or
 hold at either corner.
 
-.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run l5
+.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run l6
    :header-rows: 1
 
    * - direction
@@ -876,15 +874,15 @@ hold at either corner.
      - hold at SS (ps)
      - hold at FF (ps)
    * - ``clk_cfg`` to ``clk_core``
-     - 218.9
-     - 109.5
-     - 45.8
+     - 201.9
+     - 101.0
+     - 43.0
    * - ``clk_core`` to ``clk_cfg``
-     - 519.3
-     - 72.7
-     - 39.0
+     - 540.3
+     - 92.5
+     - 43.7
 
-Release 1.1 kept 23.2 and 23.1 ps of hold at FF and 27.8 ps of setup from
+Release 1.1 kept 23.6 and 24.0 ps of hold at FF and 95.3 ps of setup from
 ``clk_cfg`` to ``clk_core``. A top built for release 1.1 or 1.4 can
 therefore keep the two clock pins within 20 ps of each other at every
 corner. The 15 ps of the compact derivative hold for that build only.
@@ -901,24 +899,24 @@ that holds whatever the SRAM model. The revision's goals are at most
 80 mW in all and at most 25.9 mW of logic (clock, sequential and
 combinational), 21% below release 1.1's 32.6 mW.
 
-.. list-table:: Power on the workload at TT, sign-off of runs e3 and l5 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs e5 and l6 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.1 (run e3)
-     - low-power revision (run l5)
+     - release 1.1 (run e5)
+     - low-power revision (run l6)
    * - clock
      - 6.8
-     - 4.3
+     - 4.2
    * - sequential
      - 17.3
-     - 9.9
+     - 10.1
    * - combinational
      - 8.5
-     - 7.0
+     - 7.1
    * - logic, the three rows above
      - 32.6
-     - 21.1
+     - 21.4
    * - SRAM, placeholder views (estimate)
      - 49.8
      - 3.7
@@ -930,7 +928,7 @@ combinational), 21% below release 1.1's 32.6 mW.
      - 43.7
    * - total reported, and taken by the IR analysis
      - 122.4
-     - 64.8
+     - 65.1
 
 A budget at the top should again take the logic with one of the two SRAM
 rows, not both.
@@ -948,7 +946,7 @@ view's power and its specification figure, so its drop is conservative
 against either SRAM figure alone. It rests on the placeholder views and is
 an estimate.
 
-.. list-table:: Static IR drop, sign-off of run l5
+.. list-table:: Static IR drop, sign-off of run l6
    :header-rows: 1
 
    * - rail
@@ -957,29 +955,29 @@ an estimate.
      - left for the top
    * - VDD
      - 3%
-     - 1.56%
-     - 1.44%
+     - 1.47%
+     - 1.53%
    * - VSS
      - 3%
-     - 1.50%
-     - 1.50%
+     - 1.72%
+     - 1.28%
 
 Release 1.1's drop is given under Power above.
 
 The block has 16 scan chains, as release 1.1, each inside one clock
 domain and stitched anew by location, so the stitch report of the run
-gives their lengths and polarity. The gates add no register (12,330 in
+gives their lengths and polarity. The gates add no register (12,394 in
 synthesis, as in release 1.1), and their test enable on ``scan_en`` opens
 every gate in shift. The spare flops are not scan flops and are on no
 chain.
 
 The block carries spare cells for later metal-only changes, 810 cells in
-81 clusters, 1.04% of the 77,879 standard cells of run l5 (taps, fill and
+81 clusters, 1.03% of the 78,937 standard cells of run l6 (taps, fill and
 decap not counted). Each cluster stands in one row, 3.4 um long, and
 holds one cell of each master below, all of the L flavour. The clusters
 stand on a grid of 7 columns by 11 rows at a pitch of 24 um, centred on
 the core, with four more beside the gaps between frame-buffer banks. In
-run l5 no point of the standard-cell area is more than 18.92 um from a
+run l6 no point of the standard-cell area is more than 18.92 um from a
 cluster, against a limit of 20 um. ``handoff/release_1.4/spares.csv``
 lists every cluster with its lower-left and upper-right corners in die
 coordinates (um) and its cells from west to east.
@@ -1045,10 +1043,10 @@ resets, modes, port budgets, clock gates and spare cells are release
 1.4's, and so are the outline (162.00 x 257.85 um), every pin with its
 layer, shape and place, and the supply straps, so the block drops into
 release 1.1's slot unchanged. The block has 10 macros. Its views are in
-``handoff/release_1.5/``. The figures here are from its routed run w3,
+``handoff/release_1.5/``. The figures here are from its routed run w4,
 with its sign-off for power and IR drop (``runs/wide.rst``).
 
-.. list-table:: Clock latency from the pin, ``make wide-metrics`` on run w3
+.. list-table:: Clock latency from the pin, ``make wide-metrics`` on run w4
    :header-rows: 1
 
    * - clock
@@ -1057,23 +1055,23 @@ with its sign-off for power and IR drop (``runs/wide.rst``).
      - mean at FF (ps)
      - latest at FF (ps)
    * - ``clk_core``
-     - 259.3
-     - 273.4
-     - 153.6
-     - 162.9
+     - 259.2
+     - 276.7
+     - 150.5
+     - 158.3
    * - ``clk_cfg``
-     - 263.2
-     - 266.2
-     - 155.1
-     - 157.5
+     - 247.1
+     - 249.2
+     - 144.8
+     - 146.4
    * - ``clk_cap``
-     - 166.2
-     - 168.3
-     - 100.0
-     - 101.9
+     - 153.6
+     - 155.5
+     - 97.9
+     - 99.1
 
 The top should balance to the means, as for release 1.1. The frame-buffer
-banks are clocked 63.0 ps before the mean at SS and 48.8 ps at FF, by
+banks are clocked 58.9 ps before the mean at SS and 42.2 ps at FF, by
 the schedule's lead of 60 ps. That figure rests on the macros'
 typical-only views and is an estimate.
 
@@ -1083,7 +1081,7 @@ The derivative keeps release 1.1's allowance of 20 ps between the
 paths with the constraints' uncertainty and fails under 20 ps of setup or
 hold at either corner.
 
-.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run w3
+.. list-table:: Paths between ``clk_cfg`` and ``clk_core``, run w4
    :header-rows: 1
 
    * - direction
@@ -1091,13 +1089,13 @@ hold at either corner.
      - hold at SS (ps)
      - hold at FF (ps)
    * - ``clk_cfg`` to ``clk_core``
-     - 213.1
-     - 85.3
-     - 39.8
+     - 192.8
+     - 79.3
+     - 36.2
    * - ``clk_core`` to ``clk_cfg``
-     - 485.7
-     - 100.0
-     - 46.2
+     - 486.4
+     - 94.1
+     - 43.7
 
 The specification gives 3 mW for each 256x64 frame-buffer macro. The
 derivative takes 6 mW for each 256x128 macro, because an access moves
@@ -1108,24 +1106,24 @@ The sign-off's power check runs the workload at TT as before, and its
 macro class again holds the placeholder views' own power with the
 specification's figures on top.
 
-.. list-table:: Power on the workload at TT, sign-off of runs l5 and w3 (mW)
+.. list-table:: Power on the workload at TT, sign-off of runs l6 and w4 (mW)
    :header-rows: 1
 
    * - class
-     - release 1.4 (run l5)
-     - wide-word derivative (run w3)
+     - release 1.4 (run l6)
+     - wide-word derivative (run w4)
    * - clock
-     - 4.3
-     - 4.5
+     - 4.2
+     - 4.4
    * - sequential
-     - 9.9
-     - 10.4
+     - 10.1
+     - 10.5
    * - combinational
-     - 7.0
+     - 7.1
      - 7.0
    * - logic, the three rows above
-     - 21.1
-     - 21.8
+     - 21.4
+     - 21.9
    * - SRAM, placeholder views (estimate)
      - 3.7
      - 2.3
@@ -1136,8 +1134,8 @@ specification's figures on top.
      - 43.7
      - 42.3
    * - total reported, and taken by the IR analysis
-     - 64.8
-     - 64.1
+     - 65.1
+     - 64.2
 
 A budget at the top should again take the logic with one of the two SRAM
 rows, not both.
@@ -1149,7 +1147,7 @@ in the same share as in release 1.4, except the first symbol RAM's, which
 is open in 0.0337 of the cycles against the 0.0335 given for release 1.4
 (``make wide-gate-share``, block specification, Clock gating).
 
-.. list-table:: Static IR drop, sign-off of run w3
+.. list-table:: Static IR drop, sign-off of run w4
    :header-rows: 1
 
    * - rail
@@ -1158,20 +1156,20 @@ is open in 0.0337 of the cycles against the 0.0335 given for release 1.4
      - left for the top
    * - VDD
      - 3%
-     - 1.23%
-     - 1.77%
+     - 1.09%
+     - 1.91%
    * - VSS
      - 3%
-     - 1.20%
-     - 1.80%
+     - 1.02%
+     - 1.98%
 
 The test enable and the gates' behaviour in shift are release 1.4's. The
-wider banks add registers, so the 16 chains hold 12,665 scan flops: chain
-0 has 211 and chain 1 has 375 as before, and the ``clk_core`` chains 862
-or 863 each, so loading takes 863 shift cycles (run w3's stitch report).
+wider banks add registers, so the 16 chains hold 12,729 scan flops: chain
+0 has 211 and chain 1 has 375 as before, and the ``clk_core`` chains 867
+or 868 each, so loading takes 868 shift cycles (run w4's stitch report).
 The spare cells are release 1.4's masters in the same
-clusters of one row each: 780 cells in 78 clusters, 0.99% of the 78,482
-standard cells of run w3, on the same grid of 7 columns by 11 rows at
+clusters of one row each: 780 cells in 78 clusters, 0.98% of the 79,996
+standard cells of run w4, on the same grid of 7 columns by 11 rows at
 24 um and one more beside a gap between frame-buffer banks, where release
 1.4 needs four. No point of the standard-cell area is more than 18.92 um
 from a cluster. ``handoff/release_1.5/spares.csv`` lists them as release

@@ -156,9 +156,19 @@ Known limits
 ------------
 
 The phase in the record is the phase behind the equalizer, and the
-equalizer's error ignores the phase. Over several passes its taps can turn
-the signal by 10 to 30 degrees on a noisy channel, and the reported phase
-turns with them.
+equalizer's error ignores the phase. Over the passes of one acquisition its
+taps can turn the signal by 10 to 30 degrees on a noisy channel, and the
+reported phase turns with them. A warm start turns the loaded taps back to
+a real centre tap, so the turn does not build up over a channel's
+acquisitions. Over the 60 workload draws of ``tests/cases/warm_chain``,
+acquired in turn on one channel, the phase error was at most 124 in 2^-12
+turns (10.9 degrees), as with every draw started cold. Over 8 chains of 60
+new workload signals, with the header 300 to 4,000 symbols into the window,
+any frame type and an offset within 0.20 cycles per symbol, it was at most
+183 (16.1 degrees), against 184 with a cold start before every
+acquisition, leaving out the 4 records with a wrong turn choice of the
+measuring pass. Both figures are from ``python3 -m model.warm_chain`` at
+a3ba243.
 
 Each carrier pass measures the header phase as the mean residual of the
 derotated header symbols, starting from the decoder's phase. In the

@@ -1,6 +1,66 @@
 Releases
 ========
 
+Warm turn in every release
+--------------------------
+
+A warm start turns the loaded equalizer taps back by the angle of their
+centre tap, so the phase of an ``ok`` record carries only the turn of its
+own acquisition's passes, however many warm starts of the channel came
+before it (carrier section, Taps at the start of an acquisition; commit
+a3ba243). ``rtl/`` carries the turn, so every release carries it, and
+release 1.4's patch takes the turn's tap writes into the tap gate's rules.
+The cases ``tests/cases/warm_chain`` hold 60 fresh workload draws that the
+bench acquires in turn on one channel. They pass on releases 1.0, 1.1, 1.4
+and 1.5, and release 1.0 without the turn fails them on the phase of 21
+records (``make warm-chain`` and ``make warm-chain-bad``, both in CI).
+
+The turn adds 64 registers and about 1,500 cells. Release 1.4's routed
+utilization rose to 53.5%, so its check now holds it between 51% and 54%,
+as the wide-word derivative's (DR-51).
+
+Every release was laid out again on the RTL of a3ba243 with the flow
+files of ae3d41f: release 1.0 as run r11, release 1.1 as the functional
+ECO e5 on r11's routed database, release 1.2 as g7, 1.3 as c5, 1.4 as l6
+and 1.5 as w4. Each run's ``final.def`` hash is in
+``runs/release_1.N.sha256`` and its views in ``handoff/``, and the
+README's table gives each target against these runs
+(``runs/warm_turn.rst``).
+
+``make signoff RECORD=1`` at 5cf55be, from the working tree with every
+stage built on the machine, rebuilt every release to the committed
+hashes, ran each build's own checks and failing cases, and ended with
+``rc=2`` and
+
+::
+
+   SIGNOFF PASS acq: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS acq_1200: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_compact: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_lp: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS acq_wide: 31 passed; not applicable: antenna, levels, record
+
+Its one failure was the sign-off of ``acq_eco`` on run e4, the first ECO
+on r11, whose plan gave a new flop the clock leaf of a gated neighbour.
+Commit f7f0a33 mends the plan, and run e5 is the ECO built with it.
+``make eco-signoff RECORD=1`` at a59b1a3 ended with ``rc=2`` and
+
+::
+
+   SIGNOFF FAIL acq_eco (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, record
+
+because the equivalence check left the next states of 39 of the
+equalizer's registers undecided. Its check against the patched RTL, its
+gate-level runs and the ECO's own checks passed, and so did the
+project's strict equivalence check of the ECO netlist against the patched
+RTL (``make eco-equivalence``), which stands in. The item is open in
+``signoff/pending``, and release 1.1 is not signed off on run e5
+(``runs/warm_turn.rst``, Sign-off).
+
+Each run passed the sign-off's one draw of the rule deck. No ``--seed``
+draw, no ``--release`` run and no run from a clean clone were made on
+these layouts.
+
 Start offset in every release
 -----------------------------
 
@@ -25,31 +85,6 @@ release 1.1's abstract. In the compact derivative ``scan_mode`` reaches
 the scan output gates through four buffers, one for each group of
 neighbouring gates, since as one net it broke the slew limit at sign-off
 (commit 4cb90f0).
-
-Every release was laid out with the flow files of ae3d41f: release 1.0 as
-run r10, release 1.1 as the functional ECO e3 on r10's routed database,
-release 1.2 as g6, 1.3 as c4, 1.4 as l5 and 1.5 as w3. Each run's
-``final.def`` hash is in ``runs/release_1.N.sha256`` and its views in
-``handoff/``, and the README's table gives each target against these runs
-(``runs/start_offset.rst``).
-
-``make signoff RECORD=1`` at 221af19, from the working tree with every
-stage rebuilt on the machine, rebuilt every release to the committed
-hashes, ran each build's own checks and failing cases, and ended with
-``rc=0`` and
-
-::
-
-   SIGNOFF PASS acq: 30 passed; not applicable: frozen, antenna, levels, record
-   SIGNOFF PASS acq_eco: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_1200: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_compact: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_lp: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS acq_wide: 31 passed; not applicable: antenna, levels, record
-
-Each run passed the sign-off's one draw of the rule deck. No ``--seed``
-draw, no ``--release`` run and no run from a clean clone were made on
-these layouts.
 
 Release 1.5: the wide-word derivative
 -------------------------------------

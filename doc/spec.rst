@@ -26,8 +26,8 @@ cycle, so later writes affect only the next acquisition.
    rate outside 1.5 to 4.0 samples per symbol, ends at once with
    ``bad_config``.
 2. **Warm start.** If the channel's context valid bit is set, its taps are
-   loaded from the context RAM. Otherwise the equalizer starts cold, from a
-   single centre tap.
+   loaded from the context RAM and turned back by the angle of their centre
+   tap. Otherwise the equalizer starts cold, from a single centre tap.
 3. **Capture.** The capture enable is raised. When 3,072 words have been
    written since the enable, the enable falls and the FIFO is drained.
    Draining ends only when the ingress has acknowledged the disable, its
@@ -460,8 +460,8 @@ its 72,940 ``clk_cfg`` cycles.
    * - ``u_carrier.u_eq.u_tap_gate`` (release 1.1)
      - ``clk_core``
      - equalizer tap accumulators
-     - warm load at the first carrier pass, ``cold_load_q`` and tap
-       updates (``step`` with ``update``)
+     - warm load at the first carrier pass, the warm turn's tap writes,
+       ``cold_load_q`` and tap updates (``step`` with ``update``)
      - tap loads and updates
      - all other cycles
      - 0.2220

@@ -463,13 +463,13 @@ check on the slew of the ``scan_mode`` net, and its figures were not kept.
 Start offset
 ------------
 
-Runs r10 to w3 are every release laid out again on the resampler whose
+Runs r10 to w3 laid out every release again on the resampler whose
 header and carrier passes start at the winning rate pass's start offset
 (commits b35063e and 1231ccf), each on its own RTL and patches as before,
 with the flow files of ae3d41f (``start_offset.rst``). Their WNS and TNS
-are at SS in ``func`` and their hold the worst over both modes and all
-corners, all from the sign-off of ``make signoff RECORD=1`` at 221af19,
-with one draw of the rule deck each.
+were taken at SS in ``func`` and their hold as the worst over both modes
+and all corners, all from the sign-off of ``make signoff RECORD=1`` at
+221af19, with one draw of the rule deck each.
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +545,106 @@ with one draw of the rule deck each.
      - 221af19
      - 2026-12-23
 
+Warm turn
+---------
+
+Runs r11 to w4 laid out every release again on the RTL of a3ba243, whose
+equalizer turns the loaded taps back after a warm start, each on its own
+patches as before, with the flow files of ae3d41f (``warm_turn.rst``).
+Their WNS and TNS are at SS in ``func`` and their hold is the worst over
+both modes and all corners, from the sign-off of ``make signoff
+RECORD=1`` at 5cf55be and, for run e5, of ``make eco-signoff RECORD=1``
+at a59b1a3, with one draw of the rule deck each. Their area is the
+standard cells and macros of the routed utilization check. Run e4, the
+first ECO of release 1.1 on r11, failed the sign-off because a new flop
+took a gated clock leaf. Run e5 is the same ECO with the mended plan, and
+its sign-off failed only the equivalence check, which left the next
+states of 39 registers undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, cells and macros (um2)
+     - commit
+     - date
+   * - r11, release 1.0 with the warm turn
+     - GDS, whole sign-off
+     - +39.7
+     - 0.0
+     - +0.8 (shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 21,602 (52.9%)
+     - 5cf55be
+     - 2026-12-25
+   * - e4, release 1.1: functional ECO on r11's routed database
+     - GDS, sign-off failed
+     - +40.1
+     - 0.0
+     - +1.6 (shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 21,623 (52.9%)
+     - 5cf55be
+     - 2026-12-25
+   * - e5, release 1.1: e4 with the mended ECO plan
+     - GDS, sign-off failed on equivalence (undecided)
+     - +39.8
+     - 0.0
+     - +1.5 (shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 21,623 (52.9%)
+     - f7f0a33, sign-off at a59b1a3
+     - 2026-12-25
+   * - g7, release 1.2
+     - GDS, whole sign-off
+     - +29.4
+     - 0.0
+     - +7.5
+     - 0
+     - 0 router, 0 deck
+     - 21,639 (52.9%)
+     - 5cf55be
+     - 2026-12-25
+   * - c5, release 1.3
+     - GDS, whole sign-off
+     - +38.4
+     - 0.0
+     - +8.8
+     - 0
+     - 0 router, 0 deck
+     - 21,605 (60.6%)
+     - 5cf55be
+     - 2026-12-25
+   * - l6, release 1.4
+     - GDS, whole sign-off
+     - +36.6
+     - 0.0
+     - +7.9
+     - 0
+     - 0 router, 0 deck
+     - 21,874 (53.5%)
+     - 5cf55be
+     - 2026-12-25
+   * - w4, release 1.5
+     - GDS, whole sign-off
+     - +36.5
+     - 0.0
+     - +8.0
+     - 0
+     - 0 router, 0 deck
+     - 22,059 (54.0%)
+     - 5cf55be
+     - 2026-12-25
+
 Records
 -------
 
@@ -589,6 +689,10 @@ Records
 - ``start_offset.rst``: the header and carrier passes start at the
   winning rate pass's start offset, the new runs r10, e3, g6, c4, l5 and
   w3 of every release and the sign-off of them all.
+- ``warm_turn.rst``: a warm start turns the loaded taps back by the
+  angle of the centre tap, the new runs r11, e4, e5, g7, c5, l6 and w4 of
+  every release, the gated clock leaf that failed e4 and the sign-off of
+  them all.
 - ``wide.rst``: the wide-word derivative's run w1, its placement, sign-off
   and own measurements, and where release 1.4's hold buffers went.
 
@@ -605,12 +709,12 @@ on all 16 figures, so the committed flow reproduced run r4.
 
 The release check of release 1.0 is in ``signoff_r8.rst``.
 
-``signoff.csv`` holds the main figures of the runs r10 to w3, against which
-the sign-off's record check compares later runs.
+``signoff.csv`` holds the main figures of the runs r11, e5, g7, c5, l6
+and w4, against which the sign-off's record check compares later runs.
 
-The pictures show the runs r10 to w3 with the supply straps hidden:
+The pictures show the runs r11 to w4 with the supply straps hidden:
 ``placed.png`` and ``routed.png`` release 1.0, ``eco_routed.png`` release
-1.1, ``g1200_routed.png`` the grade, ``compact_placed.png`` and
+1.1 (drawn from run e4, before run e5 existed), ``g1200_routed.png`` the grade, ``compact_placed.png`` and
 ``compact_routed.png`` the compact derivative, ``lowpower_placed.png`` and
 ``lowpower_routed.png`` the low-power revision, and ``wide_placed.png`` and
 ``wide_routed.png`` the wide-word derivative.

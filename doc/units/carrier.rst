@@ -329,9 +329,8 @@ about two. As an example, ``Am`` = 400 gives ``g`` = 9 and, with
 Taps at the start of an acquisition
 """""""""""""""""""""""""""""""""""
 
-With ``car_first`` set, the taps are set at ``pass_start``. A warm start
-loads ``A_k = W_k 256`` from ``car_taps_in``. A cold start clears every tap
-except the centre tap, whose real part is
+With ``car_first`` set, the taps are set at ``pass_start``. A cold start
+clears every tap except the centre tap, whose real part is
 
 ::
 
@@ -339,10 +338,42 @@ except the centre tap, whose real part is
 
 with ``N`` from the ring table. The mean output modulus then equals the
 constellation's mean radius, and the ring decisions start in the right
-place. The division is serial and sets the tap 17 cycles after
-``pass_start``, which is harmless because the first pass has ``car_mode``
-0. The taps stay in the unit between passes, and ``car_taps_out`` shows
-``W_k`` at all times.
+place.
+
+A warm start loads ``A_k = W_k 256`` from ``car_taps_in`` and then turns
+every tap back by the angle of the centre tap, so that a warm acquisition
+also starts from a real, positive centre tap. The equalizer's error does
+not change when all the taps turn together, so noise turns them freely
+within a pass. Without the turn, the turn that one acquisition leaves in
+the saved taps would be where the next one starts, and the header phase,
+which is taken behind the equalizer, would carry the sum of the turns of
+all the channel's warm starts. The turn repeats the CORDIC steps of
+``vec`` on the centre tap, in 20-bit registers, for every tap ``k``:
+
+::
+
+   (x_k, y_k) = (4 W_k.re, 4 W_k.im), negated for every k when W_c.re < 0
+   step i = 0 to 13, with d = 1 when y_c >= 0 before the step, -1 otherwise:
+     (x_k, y_k) = (x_k + d floor(y_k / 2^i), y_k - d floor(x_k / 2^i))
+   gain, in turn, for x_k and y_k alike:
+     x = x - floor(x / 2), x + floor(x / 4), x - floor(x / 32),
+         x + floor(x / 512), x + floor(x / 1024)
+   A_k = 256 (ssat_16(floor((x_k + 2) / 4)), ssat_16(floor((y_k + 2) / 4)))
+
+The centre tap ends on the positive real axis, and every other tap turns
+by the same angle. The five gain steps multiply by 0.607237, which takes
+back the gain of 1.646760 of the 14 steps.
+
+The division and the turn are serial. The division sets the centre tap 17
+cycles after ``pass_start``. The turn takes 21 cycles a tap, the centre tap
+first and then the others in tap order, so it ends 63 cycles after
+``pass_start`` at ``TAPS`` = 3. Both are harmless because the first pass
+has ``car_mode`` 0, in which the taps are neither used nor updated, and it
+lasts longer than that, since the header alone brings 90 symbols. A
+simulation assertion in the equalizer checks that no tap update comes
+during the turn. A later ``pass_start`` with ``car_first`` sets the taps
+again from ``car_taps_in``. The taps stay in the unit between passes, and
+``car_taps_out`` shows ``W_k`` at all times, during the turn included.
 
 Ring table
 """"""""""
@@ -608,7 +639,9 @@ with ``s`` the normalizing shift of the frequency estimate and ``df`` the
 measured change of frequency below, 0 in the other passes. The offset
 0x2000 takes away the 45 degrees of the reference points. This is the
 carrier phase at the first SOF symbol as seen behind the equalizer, which
-may turn the signal slightly as its taps adapt. With the loop open the
+may turn the signal slightly as its taps adapt in the acquisition's own
+passes. The turns of earlier acquisitions do not reach it, because a warm
+start turns the loaded taps back to a real centre tap. With the loop open the
 header's mean phase is that of its centre, 44.5 symbols after its start,
 which the term in ``df`` takes back.
 
@@ -955,7 +988,7 @@ Outputs and latency
      - ``car_phase_in``
      - from the header phase
    * - ``car_taps_out``
-     - taps as set at ``pass_start``
+     - taps as set at ``pass_start``, turned after a warm load
      - taps after the last update
    * - store
      - not written
