@@ -714,7 +714,7 @@ and w4, against which the sign-off's record check compares later runs.
 
 The pictures show the runs r11 to w4 with the supply straps hidden:
 ``placed.png`` and ``routed.png`` release 1.0, ``eco_routed.png`` release
-1.1 (drawn from run e4, before run e5 existed), ``g1200_routed.png`` the grade, ``compact_placed.png`` and
+1.1 (run e5), ``g1200_routed.png`` the grade, ``compact_placed.png`` and
 ``compact_routed.png`` the compact derivative, ``lowpower_placed.png`` and
 ``lowpower_routed.png`` the low-power revision, and ``wide_placed.png`` and
 ``wide_routed.png`` the wide-word derivative.
