@@ -148,6 +148,21 @@ What each release changed, and its release check, are in
   23.6 ps at FF, from `u_seq.mem_data_q` to `u_cfg.rdata_q`. The top's
   20 ps allowance between the two clock pins has about 3.6 ps to spare
   there.
+- Release 1.1's sign-off of run e5 leaves 39 register next states of the
+  equalizer's error products undecided, because the ECO keeps release
+  1.0's multiplier cones and the patched RTL's synthesis builds them from
+  other cells. The strict equivalence check of the ECO netlist against the
+  patched RTL (`make eco-equivalence`) proves them and stands in, and the
+  item is open in `signoff/pending`, so release 1.1 is not signed off on
+  run e5.
+- The warm turn adds 64 registers and about 1,500 cells to every build.
+  Release 1.4's routed utilization is 53.5% (run l6), past release 1.1's
+  52% ± 1, and its check now holds 51% to 54% as the wide-word
+  derivative's (DR-51). Run w4 measures 53.98%, at the top of that window.
+- The worst hold of runs r11 and e5 is in the shift mode at FF, from
+  `scan_in[12]` into the first flop of its chain: 0.8 ps on r11 and 1.5 ps
+  on e5, met but with little to spare. In the functional mode it is
+  7.5 ps or more.
 - The ECO's plan finds changed registers by 4,096 random words per cone,
   and by proofs where the cones read other leaves. A change that the words
   miss and that keeps the leaves would be caught only by the strict
